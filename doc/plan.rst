@@ -1,0 +1,591 @@
+==========================
+Abeokuta-BPM specification
+==========================
+
+Abeokuta-BPM is the beam position monitor processor of a ramping ion-therapy
+synchrotron. Two 14-bit converters deliver four button signals (a, b, c, d) and
+the RF cavity reference at 50 MSPS over double data rate pins. The chip locks a
+32-bit numerically controlled oscillator (NCO) to the reference, places every
+button sample in one of 32 phase bins of its RF bucket, accumulates the bins
+over a programmed number of turns and sends difference-over-sum positions to a
+board FPGA over an 8-bit double data rate link.
+
+It is a full chip in IHP SG13G2 with a pad ring and a seal ring. Revision A
+runs the core at 115 MHz. Revision B is the same RTL, closed at 120 MHz by
+timing ECO rounds on revision A's routed database. Everything at the ports and
+registers is specified in the interface specification (doc/interface.rst).
+This document gives the units, memories, clocks, floorplan, power grid and
+timing plan, and derives the main sizes and margins.
+
+Figures marked (est.) rest on the SRAMs' Liberty models or on the size
+estimate before synthesis. No layout has been run for this revision of the
+document.
+
+
+Units and data path
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - unit
+     - module (instance)
+     - clock
+     - function
+   * - input unit
+     - adc_rx (u_adc)
+     - adc_clk, clk_core
+     - DDR capture of 35 data pins, three asynchronous FIFOs of 8 entries
+       (reference, lane 0 pair, lane 1 pair), drop count
+   * - phase tracker
+     - phase_tracker (u_tracker)
+     - clk_core
+     - mixer against the sine table, low pass, amplitude normalization, PI
+       filter, NCO, bucket, turn and page counters, acquisition control
+   * - phase queue
+     - phase_queue (u_queue)
+     - clk_core
+     - 16 entries of 18 bits, one writer, two readers
+   * - resampler lanes
+     - resampler_lane (u_lane0, u_lane1)
+     - clk_core
+     - baseline subtraction, fractional-delay FIR of TAPS taps, outside-window
+       residual
+   * - bin accumulators
+     - bin_accumulator (u_acc_a to u_acc_d)
+     - clk_core
+     - read-add-write of one button's bank with same-address bypass, clear
+       sweep, read-and-clear service
+   * - position unit
+     - position_unit (u_position)
+     - clk_core
+     - baseline update, difference over sum, result buffer
+   * - output link
+     - output_link (u_link)
+     - clk_core, adc_clk
+     - framer with CRC-16, asynchronous FIFO into adc_clk, DDR output
+   * - register port
+     - spi_regs (u_spi)
+     - spi_sck, clk_core
+     - SPI slave, register file, table windows
+
+The core module bpm_core (u_core) holds these units and the reset
+synchronizers. The top module abeokuta_bpm holds the pad cells, the test-mode
+output multiplexer and u_core.
+
+A sample travels as follows. The five converter channels are captured on both
+edges of adc_clk and written on the same adc_clk edge into the three FIFOs,
+which are written together or not at all, so a sample index means the same
+instant in every channel. The tracker pops a reference sample whenever the
+phase queue has space, advances the NCO by the sample's step, and pushes the
+sample's bin, bucket, page and coefficient address into the queue. Each lane
+pops one pair word and the matching queue entry together, filters the two
+buttons of the pair in two consecutive cycles, and adds each filter output to
+its button's bank at {page, bucket, bin}. At every bucket boundary each lane
+gives each of its two banks two service slots, in which a word of the finished
+page is read for the position unit and cleared. The position unit forms
+positions for every bin of the finished page and writes them to the result
+buffer. When a page is complete the output link reads it from the result
+buffer and sends it as one frame through its FIFO into adc_clk.
+
+The NCO advances once per reference sample, by the stored step times the
+number of samples it stands for, so its phase is exact at every converter
+instant whatever the ratio of the two clocks. A bucket ends at every NCO
+carry, h buckets make a turn, and N turns make a page. The two bank pages are
+used alternately.
+
+Lane budget
+-----------
+
+Each lane spends one cycle on each button of a sample, so 2 f_adc = 100 M
+cycles per second, and four cycles at every bucket boundary (two service slots
+for each of its two banks). A bucket boundary comes once per RF period, so a
+lane needs 100 M + 4 f_RF cycles per second. The covered RF is therefore
+
+    f_RF,max = (f_core - 2 f_adc) / 4
+
+for the actual clock frequencies. This is 3.75 MHz at 115 MHz (revision A) and
+5 MHz at 120 MHz (revision B). The budget has no margin at the top RF. An excess
+fills the input FIFOs and is handled as a drop, which keeps the NCO phase exact
+and marks the block damaged. With adc_clk 20 ppm fast against clk_core at the
+top RF the FIFOs fill in about 8 ms.
+
+Phase loop and its latency bound
+--------------------------------
+
+A reference sample that leaves its FIFO output register must reach the NCO
+phase register, with its correction applied, within 16 core cycles. The
+planned pipeline takes 12 cycles, which leaves 4 cycles for later additions.
+The testbench asserts the bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - register loaded
+   * - 0
+     - reference sample popped from the FIFO output register
+   * - 1
+     - stepmul = (c + 1) x step_eff
+   * - 2
+     - NCO phase (phase of the popped sample)
+   * - 3
+     - sine table address taken by the SRAM
+   * - 4
+     - table word in the DOUT register
+   * - 5, 6
+     - mixer products I and Q (two stages)
+   * - 7
+     - low pass If, Qf
+   * - 8, 9
+     - normalization (Qf x Ramp, shift and saturation)
+   * - 10, 11
+     - PI products, sum and clamp, corr_valid
+   * - 12
+     - NCO phase with the correction
+
+The NCO takes phase + step + correction in one three-input 32-bit add, and
+takes a correction in the cycle it arrives, whether or not a step falls in
+that cycle. The integral term enters the step (step_eff), so it is multiplied
+by the number of samples a pop stands for, and the correction carries only the
+proportional term. The amplitude reciprocal and the coefficient-address
+reciprocal come from two sequential dividers that run continuously outside the
+loop.
+
+Clear sweep
+-----------
+
+After every release of the processing reset and at every accepted ramp_start,
+the four accumulators clear all 512 words of their banks through port B, in
+parallel, one word per cycle. The sweep takes 512 cycles, 4.45 us at 115 MHz
+and 4.27 us at 120 MHz. No sample is binned meanwhile, and the first bucket 0
+starts at the first NCO carry after the sweep.
+
+Frame length and rate
+---------------------
+
+A frame of h buckets holds 4 sync bytes, 8 header bytes, 32 h result words of
+8 bytes and 2 CRC bytes, which is 256 h + 14 bytes. At two bytes per adc_clk
+cycle (100 MB/s) it takes (2.56 h + 0.14) us. A page is read out over exactly
+16 turns after its last bucket and the next page ends N >= 16 turns after it,
+so the link has at least 16 turns, 16 h / f_RF, for each frame. At 5 MHz that
+is 3.2 h us, which exceeds the frame time for every h from 1 to 8 (the margin
+is 0.50 us at h = 1 and 4.98 us at h = 8). At 3.75 MHz the margin is larger.
+A page that is ready while the previous frame is still being sent is dropped
+and counted.
+
+Bank sum range
+--------------
+
+A filter output y lies in -8192 .. 8191, so its magnitude is at most 2^13. A
+bin lasts 1 / (32 f_RF), which is 40 ns, two sample periods, at 0.78125 MHz
+(f_adc / 64), so at and above that RF a bin receives at most 2 samples per
+bucket. Over a page of N <= 65535 turns a bin receives fewer than 2^17
+samples, so the sum stays below 2^17 x 2^13 = 2^30 in magnitude, which fits
+the 31-bit signed sum of a bank word. Below 0.78125 MHz the coefficient
+address saturates at 63 and the product of N and the samples per bin per
+bucket must stay below 2^17. The bank sum wraps at 31 bits and is not
+saturated.
+
+The position sum S of four bins is below 2^32 in magnitude, so S >>> 1 fits
+the 32-bit result field. A page holds at most 65535 x 8 x 64 < 2^25 samples at
+0.78125 MHz, so the 40-bit outside-window residual cannot overflow.
+
+Result buffer bandwidth
+-----------------------
+
+The position unit writes two result words per bucket boundary, at most
+10 M words/s at 5 MHz. The output link reads one word per four adc_clk cycles,
+12.5 M words/s. The single port gives the position unit priority and still
+has more than 100 M free cycles per second for the link.
+
+
+Memories
+========
+
+Every macro sits behind a wrapper (sram_1p_256x32, sram_1p_64x64,
+sram_2p_512x32, sram_1p_512x64), with the BIST inputs tied off and A_DLY and
+B_DLY tied to 1. The macro instance inside each wrapper is u_macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 14 30
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - u_core/u_tracker/u_sine
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.6 x 118.8
+     - sine and cosine (Q1.15), read once per reference sample, written over
+       SPI while disabled
+   * - u_core/u_lane0/u_coef, u_core/u_lane1/u_coef
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.5 x 64.4
+     - filter coefficients, read once per sample, written over SPI while
+       disabled
+   * - u_core/u_acc_a/u_bank to u_core/u_acc_d/u_bank
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.5 x 219.8
+     - bins of one button, two pages of 8 buckets x 32 bins; port A reads,
+       port B writes
+   * - u_core/u_position/u_results
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.5 x 191.3
+     - results, two pages of 8 x 32 words of {x, y, sum}
+
+The eight macros take 0.903 mm2. The Liberty models give a slow-corner
+clock-to-DOUT of 6.56 ns for the banks, 6.42 ns for the result buffer and
+5.15 ns for the other macros, input setup below zero, and address and data
+hold of up to 1.03 ns (est.). DOUT therefore goes straight into a register
+placed next to the pins, and every SRAM clock pin is taken from the tree 0.8 to
+1.0 ns ahead of the registers around it.
+
+DOUT capture margin at 8.333 ns, for a bank with its clock 0.8 ns early (the
+least favourable end of the range):
+
+    8.333 + 0.8 - 0.261 - 1.05 x 6.56 - 0.15 = 1.83 ns (est.)
+
+where 0.261 ns is the setup uncertainty, 1.05 the OCV derate and 0.15 ns the
+register setup and the wire. The same sum gives 1.98 ns for the result buffer
+and 3.31 ns for the other macros (est.). Hold into the SRAM inputs is covered
+without delay cells, because the launching register's clock is at least
+0.8 ns later than the SRAM clock and its clock-to-output adds about 0.3 ns,
+against 1.03 ns of hold and 0.05 ns of uncertainty.
+
+The SRAMs are not reset and hold random words after power-up. The banks are
+cleared by the sweep. The tables must be written over SPI before the first
+acquisition. The result buffer is written in full for every page before it is
+read.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 18 38
+
+   * - clock
+     - source
+     - period (ns)
+     - registers
+   * - clk_core
+     - pad clk_core
+     - 8.695 (A), 8.333 (B)
+     - every register of the processing units, the register file and the
+       FIFO core sides
+   * - adc_clk
+     - pad adc_clk
+     - 20
+     - DDR capture (both edges), input FIFO write sides, output FIFO read
+       side, DDR output (both edges)
+   * - out_clk
+     - generated on port out_clk from adc_clk, divide 1
+     - 20
+     - none (forwarded clock)
+   * - spi_sck
+     - pad spi_sck
+     - 100
+     - SPI bit counter and shift register (rising edge), MISO (falling edge)
+   * - scan_clk
+     - pads clk_core, adc_clk and spi_sck, shift mode only
+     - 40
+     - every scan flop
+
+The three functional clocks are asynchronous to each other. Every crossing is
+an asynchronous FIFO with Gray pointers and two-flop synchronizers, a toggle
+handshake with held data, or a two-flop synchronizer of a level, and each is
+bounded by a maximum delay of 8.0 ns. out_clk is adc_clk passed through one
+buffer cell (clock_forward) to the out_clk pad. Negative-edge registers are
+used only for the DDR capture of the low half-word, the DDR output and SPI
+MISO. The DDR output uses two registers whose outputs are combined by XOR, so
+no clock drives data logic.
+
+Resets
+======
+
+rst_n is asserted asynchronously and released through a reset synchronizer in
+each clock domain. Two soft resets in CTRL reset one domain alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - reset
+     - source
+     - registers reset
+   * - core_rst_n
+     - rst_n through reset_sync in clk_core
+     - register file, SPI back end, input FIFO core sides, and through
+       the processing reset everything in the next row
+   * - processing reset (proc_rst_n)
+     - core_rst_n and not CTRL.soft_core_reset, registered, then reset_sync in
+       clk_core
+     - tracker, queue, lanes, accumulators, position unit, output link core
+       side with its FIFO's write side
+   * - adc side reset
+     - rst_n through reset_sync in adc_clk, and not CTRL.soft_adc_reset
+       (two-flop synchronizer, then reset_sync in adc_clk)
+     - DDR capture, input FIFO write sides, output FIFO read side, DDR output
+   * - SPI front end
+     - spi_cs_n high or core_rst_n, asynchronous
+     - bit counter and shift register only
+   * - SPI hand-off
+     - core_rst_n
+     - request toggle, held address and data, read-return capture
+
+Each asynchronous FIFO is reset as a whole. A reset of either side reaches the
+other side through a synchronizer, both ends stay closed until the reset has
+completed on both sides (the write side refuses and counts nothing as a drop,
+the read side shows empty), and the block that was running is marked damaged.
+The observable effect of each reset alone (rst_n, soft core reset, soft adc
+reset, spi_cs_n) is given in the interface specification, section "Resets".
+In short:
+
+* rst_n resets both domains and the SPI port. No SPI frame is taken while it
+  is low, and none for 1 us after its release. A sweep follows the release.
+* A soft core reset stops the processing units, abandons the frame in
+  flight, and leaves the register file and the SPI port working. Table
+  windows refuse access while it lasts.
+* A soft adc reset closes the input FIFOs and the output link's adc side.
+  A running acquisition then ends in its error state, because no sample
+  arrives for 16 core cycles.
+* spi_cs_n high ends a frame. A frame cut short writes nothing.
+
+In test_mode every reset synchronizer is bypassed and its output is rst_n.
+
+
+Modes and scan
+==============
+
+The chip has two modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+   * - func
+     - 0
+     - 0
+     - clk_core, adc_clk and spi_sck independent
+   * - shift
+     - 1
+     - 1
+     - one 25 MHz clock on the clk_core, adc_clk and spi_sck pads
+
+Every flop is on one of eight scan chains, and the SRAM contents are not. The
+chains are balanced so that the longest is at most 10% longer than the
+shortest. With about 4,700 flops (est.) a chain holds about 590 flops and a
+load takes about 24 us at 25 MHz. The chain inputs scan_in[6:0] come from the
+pad outputs of adc_a[6:0] and scan_in[7] from adc_b[0]. The chain outputs
+scan_out[7:0] drive the out_data pads through the test-mode multiplexer in
+abeokuta_bpm (out_data = test_mode ? scan_out : DDR output). A chain that
+crosses from one clock domain or clock edge to another gets a lockup latch at
+the crossing. No chain ends on the first stage of a synchronizer. Clock gates
+have a test enable. The chains are stitched by location after the first global
+placement and tied to scan_out[7:0], which are constant 0 in the RTL.
+
+
+Floorplan
+=========
+
+Standard cells at synthesis, scan flops included, are estimated at 0.6 mm2
+(est.). With the 0.903 mm2 of macros at 56% utilization the core would be
+2.68 mm2. The macro rows below need a core at least 2.12 mm wide, so the core
+is about 2.15 mm x 1.21 mm (2.60 mm2). At 56% of that core the standard cells
+may take 0.55 mm2, which is the budget that the 32,000 placed cells (repair,
+clock and hold buffers included) must meet. The first synthesis count sets
+TAPS to come nearest it.
+
+The pad ring takes about 375 um on each side: 70 um of seal-ring offset, 70 um
+of bond pad, and 180 um of pad with ring and routing. The die is therefore
+about 2.90 mm x 1.96 mm. The pad row lies 140 um inside the die edge between
+180 um corner cells, so with 80 um pad cells the north and south edges have 28
+sites (2,260 um free) and the west and east edges 16 (1,320 um free), 88 sites
+in all for 72 pads. Signals route on Metal2 to Metal5, and Metal1 holds the cell pins and
+rails.
+
+Pads
+----
+
+There are 54 signal pads and 18 supply pads. Every input uses
+sg13g2_IOPadIn and every output sg13g2_IOPadOut16mA. The supply pads are one
+VDD and VSS pair on each side, and five IOVDD and IOVSS pairs (north-west,
+south-west, south, and two on the east beside the DDR drivers). Every supply
+pad is separated from its neighbours by an I/O filler. Pad instances are named
+u_pad_<port>[_<bit>].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 65 15
+
+   * - side
+     - pads
+     - sites used
+   * - west
+     - adc_clk at the centre, adc_ref[6:0], adc_b[6:5], adc_d[6:5], VDD, VSS
+     - 14 of 16
+   * - north, west end
+     - adc_a[6:0], adc_b[4:0], IOVDD, IOVSS
+     - 14 of 28
+   * - north, rest
+     - clk_core above the gap between banks a and b, rst_n, ramp_start,
+       spi_sck, spi_cs_n, spi_mosi, spi_miso, VDD, VSS
+     - 9 of 28
+   * - south, west end
+     - adc_c[6:0], adc_d[4:0], IOVDD, IOVSS
+     - 14 of 28
+   * - south, rest
+     - test_mode, scan_en, VDD, VSS, IOVDD, IOVSS
+     - 6 of 28
+   * - east
+     - out_clk at the centre, out_data[7:0] around it, two IOVDD and IOVSS
+       pairs, VDD, VSS
+     - 15 of 16
+
+Lane 0's converter pads (buttons a and b) face its band in the north, lane 1's
+(c and d) face the south band, and the reference comes in at the west beside
+the tracker.
+
+Macro rows
+----------
+
+The SRAMs have every signal pin on their bottom edge and block Metal1 to
+Metal4, and Metal5 runs east-west, so no signal can cross a macro from north
+to south. The macros therefore form three rows with their pins facing logic,
+and they are never rotated (R0 and MX only). Positions are in core
+coordinates (um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - row
+     - macros, west to east
+     - orientation
+   * - north edge, y 960 to 1180
+     - u_sine at x 100, bank a at x 557, bank b at x 1282
+     - R0, pins facing south
+   * - centre, y 510 to 701
+     - coefficient pair at x 130 (lane 0 over lane 1, back to back), result
+       buffer at x 1094
+     - lane 0 MX, pins facing north; lane 1 R0, pins facing south; result
+       buffer R0
+   * - south edge, y 30 to 250
+     - bank c at x 557, bank d at x 1282
+     - MX, pins facing north
+
+Lane 0 sits in the north band (about 260 um high, y 701 to 960) between its
+coefficient table and banks a and b. Lane 1 sits in the south band (y 250 to
+510) with banks c and d. The input unit and the phase tracker sit at the west,
+where the west channel (at least 100 um) joins both bands. The position unit
+and the output link sit at the east, where the east channel (about 270 um
+beside the result buffer, 182 um beside banks b and d) gathers all four banks
+and the result buffer, next to the east pads. The gaps between the macros of
+the north and south rows are about 40 um wide. The 30 um strips between the
+edge rows and the core edge hold the DDR capture registers of the converter
+pads above and below them and carry their wires west.
+
+The macros are placed by a script that finds them by instance name, with soft
+placement blockages in the mouths of the channels.
+
+
+Power grid
+==========
+
+The grid has a core ring, stripes on TopMetal1 (north-south) and TopMetal2
+(east-west) fed from the VDD and VSS pads, Metal1 rails in the standard cell
+rows, and Metal5 straps over each SRAM joined to its Metal4 supply pins VDD!,
+VDDARRAY! and VSS!. The straps take only part of the Metal5 tracks over a
+macro, and the rest carry signals east and west. Static IR drop must stay at
+or below 3% of the supply on each rail (36 mV at 1.2 V) at the workload's
+power, fed from the pads alone. The chip is signed off flat as one level, so
+the whole 3% belongs to it. Pad and I/O supplies (IOVDD, IOVSS) are connected
+in the flow by global connection and are left open in the RTL.
+
+
+Clock structure
+===============
+
+The clk_core tree root sits in the 180 um gap between the coefficient pair and
+the result buffer, at the centre of the core. The SRAM clock pins are taken
+from the tree 0.8 to 1.0 ns ahead of the registers around them, so the tree's
+insertion delay to ordinary registers must exceed 1.0 ns. The adc_clk tree
+spans the west capture registers, the strips under the north and south edge
+rows and the east output registers, and keeps its port registers within 300 ps
+of their mean. The spi_sck tree serves the SPI front end near the north pads.
+Revision B keeps the whole tree, so the early SRAM clocks are built in
+revision A.
+
+
+Timing plan
+===========
+
+Every path is pipelined for 8.333 ns. Revision A is signed off at 8.695 ns,
+but its synthesis and repair aim at 8.333 ns where that costs little area, and
+every revision A run reports its worst slack and failing endpoints at
+8.333 ns. Setup is checked at the slow corner (1.08 V, 125 C) with 5% OCV and
+0.261 ns of uncertainty (3% of revision A's period, kept for revision B), hold
+at the slow and fast corners with 0.05 ns of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - path
+     - plan
+   * - bank and result DOUT to register
+     - no logic, SRAM clock 0.8 to 1.0 ns early, 1.8 ns margin (est.)
+   * - register to SRAM address and data
+     - one level of logic at most, hold covered by the early SRAM clock
+   * - NCO update
+     - three-input 32-bit add in one cycle
+   * - reference sample to corrected NCO phase
+     - 12 cycles planned, 16 at most
+   * - phase fan-out to two coefficient tables and four banks
+     - registered at the queue output and again in each lane
+   * - accumulator add
+     - 32 bits spread along the bank's 685 um pin edge, one full cycle
+   * - 32 x 16 multiply
+     - two stages; about 25 logic levels per stage at most
+   * - clock domain crossings
+     - maximum delay 8.0 ns
+
+Port budgets, with the pin as the reference:
+
+* Converter inputs change 1.0 to 4.5 ns after each adc_clk edge and are
+  captured at the next edge. The capture register has 5.5 ns of setup window
+  and 1.0 ns of hold, so its clock may arrive at most about 0.9 ns after its
+  data (1.0 ns less the hold uncertainty and the flop's hold time).
+* out_data must be valid 4.5 ns before the out_clk edge that captures it and
+  must not change before the out_clk edge that launched it, so at the pins
+  out_data may lag out_clk by 0 to 5.5 ns. Both paths run through the same
+  kind of output pad into 5 pF, so their pad delays cancel.
+* SPI inputs and MISO have 40 ns of board budget in each 50 ns half period,
+  which leaves 10 ns inside the chip from the spi_sck pin to MISO at its pin.
+* rst_n and ramp_start are asynchronous and bounded by a maximum delay.
+
+
+Revision B
+==========
+
+Revision B runs clk_core at 120 MHz (8.333 ns) and covers RF to 5 MHz. It is
+built from revision A's routed database by timing ECO rounds on the same RTL
+and is proven equivalent to it. The outline, pads, SRAM placement, power grid
+and clock tree stay as they are. All rounds together add, resize or move at
+most 1,500 instances, reported per round. The workload of revision B runs at
+5 MHz.
+
+
+RTL freeze
+==========
+
+Not declared yet.
