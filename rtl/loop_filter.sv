@@ -1,0 +1,99 @@
+module loop_filter (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               loop_enable,
+  input  logic               error_valid,
+  input  logic signed [15:0] error,
+  input  logic        [15:0] kp,
+  input  logic        [15:0] ki,
+  output logic               correction_valid,
+  output logic signed [23:0] correction,
+  output logic signed [31:0] integral
+);
+
+  // proportional and integral products
+  logic signed [23:0] proportional_product;
+  logic signed [31:0] integral_product;
+  logic               product_valid;
+
+  split_multiplier #(
+    .A_WIDTH      (16),
+    .B_WIDTH      (17),
+    .SPLIT        (8),
+    .OUTPUT_SHIFT (8),
+    .OUTPUT_WIDTH (24)
+  ) u_proportional (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .a       (error),
+    .b       ({1'b0, kp}),
+    .product (proportional_product)
+  );
+
+  split_multiplier #(
+    .A_WIDTH      (16),
+    .B_WIDTH      (17),
+    .SPLIT        (8),
+    .OUTPUT_WIDTH (32)
+  ) u_integral (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .a       (error),
+    .b       ({1'b0, ki}),
+    .product (integral_product)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= error_valid;
+    end
+  end
+
+  // correction and integral step
+  // err * KP fits in 32 bits, so after the shift by 8 the clamp to +-(2^24 - 1) never acts
+  logic signed [31:0] integral_step;
+  logic               integral_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction <= '0;
+      correction_valid <= 1'b0;
+      integral_step <= '0;
+      integral_valid <= 1'b0;
+    end else begin
+      if (product_valid) begin
+        correction <= proportional_product;
+        integral_step <= integral_product;
+      end
+      correction_valid <= product_valid && loop_enable;
+      integral_valid <= product_valid && loop_enable;
+    end
+  end
+
+  // saturating integrator
+  logic signed [32:0] integral_sum;
+  logic signed [31:0] integral_saturated;
+
+  assign integral_sum = integral + integral_step;
+
+  always_comb begin
+    if (integral_sum[32] != integral_sum[31]) begin
+      integral_saturated = integral_sum[32] ? 32'sh8000_0000 : 32'sh7fff_ffff;
+    end else begin
+      integral_saturated = integral_sum[31:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integral <= '0;
+    end else if (!loop_enable) begin
+      integral <= '0;
+    end else if (integral_valid) begin
+      integral <= integral_saturated;
+    end
+  end
+
+endmodule

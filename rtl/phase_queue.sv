@@ -1,0 +1,89 @@
+module phase_queue #(
+  parameter int RESERVE = 3
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        push,
+  input  logic [17:0] entry,
+  output logic        space,
+  output logic        valid0,
+  output logic [17:0] entry0,
+  input  logic        pop0,
+  output logic        valid1,
+  output logic [17:0] entry1,
+  input  logic        pop1
+);
+
+  logic [17:0] slots [16];
+  logic [4:0]  write_pointer;
+  logic [4:0]  read_pointer0;
+  logic [4:0]  read_pointer1;
+
+  // occupancy up to the reader that is further behind
+  logic [4:0] used0;
+  logic [4:0] used1;
+  logic [4:0] used;
+
+  assign used0 = write_pointer - read_pointer0;
+  assign used1 = write_pointer - read_pointer1;
+  assign used = (used0 > used1) ? used0 : used1;
+
+  // pops take a few cycles to reach the write port, so space leaves room for them
+  assign space = used <= 5'(16 - RESERVE);
+
+  // write port
+  logic write;
+
+  assign write = push && (used != 5'd16);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      for (int i = 0; i < 16; i++) begin
+        slots[i] <= '0;
+      end
+    end else if (write) begin
+      slots[write_pointer[3:0]] <= entry;
+      write_pointer <= write_pointer + 1'b1;
+    end
+  end
+
+  // reader 0 output register
+  logic load0;
+
+  assign load0 = (used0 != 5'd0) && (!valid0 || pop0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer0 <= '0;
+      entry0 <= '0;
+      valid0 <= 1'b0;
+    end else if (load0) begin
+      entry0 <= slots[read_pointer0[3:0]];
+      read_pointer0 <= read_pointer0 + 1'b1;
+      valid0 <= 1'b1;
+    end else if (pop0) begin
+      valid0 <= 1'b0;
+    end
+  end
+
+  // reader 1 output register
+  logic load1;
+
+  assign load1 = (used1 != 5'd0) && (!valid1 || pop1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer1 <= '0;
+      entry1 <= '0;
+      valid1 <= 1'b0;
+    end else if (load1) begin
+      entry1 <= slots[read_pointer1[3:0]];
+      read_pointer1 <= read_pointer1 + 1'b1;
+      valid1 <= 1'b1;
+    end else if (pop1) begin
+      valid1 <= 1'b0;
+    end
+  end
+
+endmodule
