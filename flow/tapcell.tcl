@@ -1,0 +1,3 @@
+# the kit has no taps or end caps; rows stay clear of the macro halos
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
