@@ -1,0 +1,80 @@
+# layout through OpenROAD-flow-scripts, with laypnr standing in for openroad
+LAYOUT_EXE := $(shell command -v laypnr)
+IMAGE_EXE := $(shell command -v openroad)
+NUM_CORES := 8
+
+FLOW_WORK ?= build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/abeokuta_bpm/base
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/abeokuta_bpm/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/abeokuta_bpm/base
+
+# The flow would run its own synthesis whenever it sees no yosys outputs, so
+# the netlist and constraints are copied in under those names and marked old.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
+  NETLIST=$(abspath $(NETLIST)) SDC=$(abspath $(SDC)) \
+  -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+
+define write_def
+	ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) \
+	  $(LAYOUT_EXE) -no_init -threads $(NUM_CORES) -exit $(FLOW_HOME)/scripts/write_def.tcl \
+	  > $(FLOW_LOGS)/$(basename $(notdir $@))_def.log 2>&1
+endef
+
+$(FLOW_RESULTS)/1_synth.odb: $(NETLIST) $(SDC) flow/config.mk
+	test -n "$(FLOW_HOME)" -a -n "$(LAYOUT_EXE)"
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
+	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/pad_ring.tcl flow/macro_place.tcl \
+    flow/scan_replace.tcl flow/pdn.tcl flow/pad_straps.tcl flow/tapcell.tcl flow/make_tracks.tcl flow/fastroute.tcl
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/post_cts.tcl
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	$(write_def)
+
+# timing at global placement, at the revision A and B periods
+$(FLOW_REPORTS)/3_3_place_gp_timing.rpt: $(FLOW_RESULTS)/3_3_place_gp.odb flow/report_timing.tcl
+	mkdir -p $(FLOW_REPORTS)
+	rm -f $@
+	ODB_FILE=$(abspath $<) REPORT_FILE=$(abspath $@) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_3_place_gp_timing >/dev/null
+	cat $@
+
+# checks after global placement: constraints, macros and supplies; the
+# report is written only when every check passes
+$(FLOW_REPORTS)/3_3_place_gp_check.rpt: $(FLOW_RESULTS)/3_3_place_gp.odb flow/check_place.tcl
+	mkdir -p $(FLOW_REPORTS)
+	rm -f $@ $@.failed
+	ODB_FILE=$(abspath $<) REPORT_FILE=$(abspath $@) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_3_place_gp_check >/dev/null
+	test -f $@ || { cat $@.failed; exit 1; }
+	cat $@
+
+# picture: the open tool draws from the DEF
+$(FLOW_WORK)/placed.png: $(FLOW_RESULTS)/3_3_place_gp.def flow/save_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) \
+	  $(ORFS) run OPENROAD_EXE=$(IMAGE_EXE) RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl \
+	  RUN_LOG_NAME_STEM=3_3_place_gp_image >/dev/null
+	test -f $@
+
+.PHONY: clean-floorplan clean-place
+clean-floorplan:
+	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_LOGS)/2_* $(FLOW_LOGS)/3_*
+clean-place:
+	rm -f $(FLOW_RESULTS)/3_* $(FLOW_LOGS)/3_*

@@ -1,0 +1,44 @@
+TOP := abeokuta_bpm
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SYNTH_LIBS := \
+  $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# synthesis aims at the revision B clock on both revisions
+SYNTH_DIR := build/synth
+SYNTH_PERIOD ?= 8.333
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
+
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/synth.mk
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	CORE_PERIOD=$(SYNTH_PERIOD) gatesyn tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp constraints/func.sdc $(SYNTH_SDC)
+
+.PHONY: synth eqcheck
+synth: $(SYNTH_NETLIST)
+
+# equivalence of the last netlist with the rtl
+# The checker refuses paths through links and inputs in its working folder,
+# so it runs in the resolved build folder with its inputs in in/.
+EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_DIR := build/eqcheck
+
+eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in/lib
+	cp $(SYNTH_LIBS) $(EQCHECK_DIR)/in/lib/
+	gatesyn ref --top $(TOP) --all-boxes $(addprefix --lib ,$(SYNTH_LIBS)) -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	cp $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	cp tools/eqcheck.yaml $(EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml
