@@ -23,6 +23,13 @@ module reset_sync (
     end
   end
 
-  assign sync_rst_n = test_mode ? test_rst_n : released;
+  // the bypass is a kit mux cell, so that synthesis cannot fold the raw reset
+  // into the synchronized one, which would let it reach every flop unsynchronized
+  sg13g2_mux2_1 u_bypass (
+    .A0 (released),
+    .A1 (test_rst_n),
+    .S  (test_mode),
+    .X  (sync_rst_n)
+  );
 
 endmodule
