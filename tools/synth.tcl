@@ -37,6 +37,9 @@ read_sdc $sdc_file
 # every pad stays, also those whose core side is read only once scan is stitched
 set_dont_touch [get_cells u_pad_*]
 
+# reset bypass muxes stay cells, so the raw reset never folds into a synchronized one
+set_dont_touch [get_cells -hierarchical *u_bypass]
+
 synthesize -stages $out_dir/stages
 
 report_cell_usage > $out_dir/cells.rpt
