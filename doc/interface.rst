@@ -125,8 +125,8 @@ SPI port
 ========
 
 The port is an SPI slave in mode 0 (CPOL 0, CPHA 0). MOSI is sampled on the
-rising edge of spi_sck, MISO changes on the falling edge, and bits go MSB
-first. A frame is spi_cs_n low for exactly 56 rising edges of spi_sck.
+rising edge of spi_sck, MISO changes just after the rising edge that samples
+the bit before it, and bits go MSB first. A frame is spi_cs_n low for exactly 56 rising edges of spi_sck.
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +150,8 @@ first. A frame is spi_cs_n low for exactly 56 rising edges of spi_sck.
 
 Rising edge k (1 to 56) samples bit 56 - k. A read request is issued after
 bit 40 (edge 16) is sampled, and the core returns the word within the
-8 turnaround clocks, so read bit 31 is on MISO from the falling edge after
-edge 24. A write takes effect after edge 56 and is complete before the read
+8 turnaround clocks, so read bit 31 is on MISO from edge 24 and is sampled
+by the master at edge 25. A write takes effect after edge 56 and is complete before the read
 request of any later frame. A frame cut short (spi_cs_n high before edge 56)
 writes nothing. Rising edges after the 56th, before spi_cs_n rises, are
 ignored. spi_miso is not a tri-state output, so the port cannot share its MISO
@@ -170,12 +170,20 @@ line with another slave.
    * - spi_cs_n low to first rising edge of spi_sck
      - 50 ns
      -
-   * - spi_mosi valid after a falling edge of spi_sck (board budget)
+   * - spi_mosi and spi_cs_n valid after a rising edge of spi_sck, for the
+       next rising edge (board budget)
      -
      - 40 ns
-   * - spi_miso valid after a falling edge of spi_sck (chip)
+   * - spi_mosi and spi_cs_n held after a rising edge of spi_sck
+     - 0 ns
      -
-     - 10 ns
+   * - spi_miso valid after the rising edge of spi_sck that launches it (chip),
+       which leaves the board 40 ns before the next rising edge
+     -
+     - 60 ns
+   * - spi_miso held after that rising edge
+     - 0 ns
+     -
    * - last rising edge of spi_sck to spi_cs_n high
      - 20 ns
      -

@@ -569,8 +569,10 @@ Port budgets, with the pin as the reference:
   must not change before the out_clk edge that launched it, so at the pins
   out_data may lag out_clk by 0 to 5.5 ns. Both paths run through the same
   kind of output pad into 5 pF, so their pad delays cancel.
-* SPI inputs and MISO have 40 ns of board budget in each 50 ns half period,
-  which leaves 10 ns inside the chip from the spi_sck pin to MISO at its pin.
+* SPI inputs and MISO have 40 ns of board budget in each 100 ns period.
+  MISO is launched by the rising edge that samples the bit before it, which
+  leaves 60 ns inside the chip from the spi_sck pin to MISO at its pin
+  (a first route launched it on the falling edge and missed by 0.73 ns).
 * rst_n and ramp_start are asynchronous and bounded by a maximum delay.
 
 

@@ -411,4 +411,18 @@ module phase_tracker (
     .integral         (integral)
   );
 
+  // loop bound: a popped reference sample's correction enters the phase 12 cycles after its pop
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
+  correction_at_fixed_latency: assert property (
+    @(posedge clk) disable iff (in_reset || !cfg_loop_enable)
+    !$past(cfg_loop_enable, 11) || correction_valid == $past($past(ref_pop, 5), 6));
+
+  // review case 1: the bucket only moves on a pushed carry
+  bucket_advances_on_carry: assert property (
+    @(posedge clk) disable iff (in_reset)
+    !(q_push && q_entry[17] && $past(q_entry[17]) && q_entry[15:13] != $past(q_entry[15:13])) || q_entry[12]);
+
 endmodule

@@ -77,14 +77,16 @@ module spi_frontend (
     end
   end
 
-  // miso changes on the falling edge, data bit 31 after the 24th rising edge
+  // miso changes just after the rising edge that samples the bit before it,
+  // which leaves the output budget a whole spi_sck period; data bit 31
+  // follows the 24th rising edge
   logic       send;
   logic [4:0] send_index;
 
-  assign send = ~frame_write & (bit_count >= 6'd24) & (bit_count != 6'd56);
-  assign send_index = 5'd23 - bit_count[4:0];
+  assign send = ~frame_write & (bit_count >= 6'd23) & (bit_count < 6'd55);
+  assign send_index = 5'd22 - bit_count[4:0];
 
-  always_ff @(negedge spi_sck or negedge frame_clear_n) begin
+  always_ff @(posedge spi_sck or negedge frame_clear_n) begin
     if (!frame_clear_n) begin
       spi_miso <= 1'b0;
     end else if (send) begin
