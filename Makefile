@@ -4,7 +4,8 @@ SDC ?= constraints/func.sdc
 include tools/synth.mk
 include tools/layout.mk
 
-.PHONY: floorplan place picture check-place cts route gds floorplan-check floorplan-check-bad
+.PHONY: floorplan place picture check-place cts route gds floorplan-check floorplan-check-bad \
+  routed-picture clock-report timing-report utilization
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 
@@ -20,7 +21,26 @@ route: $(FLOW_RESULTS)/5_route.def
 
 gds: $(FLOW_RESULTS)/6_final.gds
 
-# a small copy of the placement picture for the repository
+routed-picture: runs/img/routed.png
+
+# clock figures after the tree and on the routed layout
+clock-report: $(FLOW_REPORTS)/4_cts_clock.rpt $(FLOW_REPORTS)/6_final_clock.rpt
+
+# routed timing at both periods, for revision B's budget
+timing-report: $(FLOW_REPORTS)/6_final_timing.rpt
+
+# cells and macros over the core, and the hold buffers' share of the cell area
+utilization: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/6_final.gds
+	python3 scripts/utilization.py --config flow/config.mk \
+	  --lef '$$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef' \
+	  '$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef' -- \
+	  $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/6_final.def
+
+# small copies of the pictures for the repository
+runs/img/routed.png: $(FLOW_WORK)/routed.png
+	mkdir -p $(dir $@)
+	magick $< -colors 32 PNG8:$@
+
 runs/img/placed.png: $(FLOW_WORK)/placed.png
 	mkdir -p $(dir $@)
 	magick $< -colors 32 PNG8:$@
@@ -34,3 +54,33 @@ floorplan-check: $(FLOW_RESULTS)/3_3_place_gp.def
 floorplan-check-bad: $(FLOW_RESULTS)/3_3_place_gp.def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk \
 	  --case tests/cases/floorplan_bad/case.json; test $$? -eq 1
+
+# scan shift through every chain, on the placed netlist unless SCAN_NETLIST
+# names another (the routed one, for example)
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad
+SCAN_NETLIST ?= build/scan_shift/3_3_place_gp.v
+
+build/scan_shift/%.v: $(FLOW_RESULTS)/%.odb
+	mkdir -p $(dir $@) $(FLOW_LOGS)
+	ODB_FILE=$(abspath $<) VERILOG_FILE=$(abspath $@) \
+	  $(ORFS) run NUM_CORES=4 RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=$*_netlist >/dev/null
+	test -f $@
+
+scan-shift: $(SCAN_NETLIST)
+	python3 scripts/scan_shift.py $< --work build/scan_shift/good
+
+# must fail: chain 3 with its scan input cut
+scan-shift-bad: $(SCAN_NETLIST)
+	python3 scripts/scan_shift.py $< --work build/scan_shift/bad --break 3; test $$? -eq 1
+
+# no unknown output after reset, in four states
+four-state:
+	tools/four_state.sh --outputs
+
+# must fail: the falling half of the output DDR register without its reset
+four-state-bad:
+	mkdir -p build/four_state/bad
+	sed "s/fall_half <= 1'b0;/fall_half <= fall_half;/" rtl/ddr_out.sv > build/four_state/bad/ddr_out.sv
+	! cmp -s rtl/ddr_out.sv build/four_state/bad/ddr_out.sv
+	tools/four_state.sh --outputs build/four_state/bad/ddr_out.sv; test $$? -eq 1
+	grep -q "with an unknown output" build/four_state/outputs_replaced.log

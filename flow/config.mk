@@ -64,10 +64,19 @@ export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
 # clock tree
+# the kit's fanout limit of 8 binds clock nets too; the skew bound in
+# clock_root.tcl keeps the tree builder from spending skew on data paths, and
+# no buffer distance is given, since 150 um made the tree 18 levels deep
 export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(FLOW_DIR)clock_root.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
 
 # routing and finish
+# fill cells without decaps, which break the kit's Metal1 spacing; metal
+# fill by the platform's rules
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)fastroute.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL = 1
