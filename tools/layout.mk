@@ -36,14 +36,25 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/pad_ring.tcl f
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/post_cts.tcl
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock_root.tcl flow/post_cts.tcl
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/fastroute.tcl
 	$(ORFS) do-route
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) do-finish do-gds
+# seal ring over the whole die, from the kit's own generator
+DIE_SIZE = $(shell sed -n 's/^export DIE_AREA = 0 0 //p' flow/config.mk)
+$(FLOW_WORK)/sealring.gds: flow/config.mk
+	mkdir -p $(dir $@)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+	  -rd width=$(word 1,$(DIE_SIZE)) -rd height=$(word 2,$(DIE_SIZE)) -rd output=$(abspath $@)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/sealring.gds
+	$(ORFS) do-finish do-gds SEAL_GDS=$(abspath $(FLOW_WORK))/sealring.gds
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	$(write_def)
@@ -71,6 +82,28 @@ $(FLOW_WORK)/placed.png: $(FLOW_RESULTS)/3_3_place_gp.def flow/save_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) \
 	  $(ORFS) run OPENROAD_EXE=$(IMAGE_EXE) RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl \
 	  RUN_LOG_NAME_STEM=3_3_place_gp_image >/dev/null
+	test -f $@
+
+# clock tree figures: latency and skew per clock, sram clock advance, port
+# registers around their mean
+$(FLOW_REPORTS)/%_clock.rpt: $(FLOW_RESULTS)/%.odb scripts/clock_report.tcl
+	mkdir -p $(FLOW_REPORTS)
+	ODB_FILE=$(abspath $<) SDC_NAME=$*.sdc SPEF_FILE=$(abspath $(FLOW_RESULTS))/$*.spef REPORT_FILE=$(abspath $@) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$*_clock >/dev/null
+	cat $@
+
+# setup at the slow and hold at the fast corner, at the revision A and B
+# periods, with the final report's extracted parasitics where they exist
+$(FLOW_REPORTS)/%_timing.rpt: $(FLOW_RESULTS)/%.odb scripts/timing_report.tcl
+	mkdir -p $(FLOW_REPORTS)
+	ODB_FILE=$(abspath $<) SDC_NAME=$*.sdc SPEF_FILE=$(abspath $(FLOW_RESULTS))/$*.spef REPORT_FILE=$(abspath $@) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=$*_timing >/dev/null
+	cat $@
+
+$(FLOW_WORK)/routed.png: $(FLOW_RESULTS)/6_final.gds flow/save_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(FLOW_RESULTS))/6_final.def IMAGE_FILE=$(abspath $@) \
+	  $(ORFS) run OPENROAD_EXE=$(IMAGE_EXE) RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl \
+	  RUN_LOG_NAME_STEM=6_final_image >/dev/null
 	test -f $@
 
 .PHONY: clean-floorplan clean-place

@@ -40,6 +40,9 @@ set_dont_touch [get_cells u_pad_*]
 # reset bypass muxes stay cells, so the raw reset never folds into a synchronized one
 set_dont_touch [get_cells -hierarchical *u_bypass]
 
+# the forwarded clock keeps its own driver, so out_clk is not loaded onto the adc_clk pad
+set_dont_touch [get_cells -hierarchical *u_clock_forward*]
+
 synthesize -stages $out_dir/stages
 
 report_cell_usage > $out_dir/cells.rpt
