@@ -25,7 +25,18 @@ module spi_frontend (
   logic        header_done;
   logic        frame_done;
 
-  assign frame_clear_n = test_mode ? test_rst_n : (~spi_cs_n & core_rst_n);
+  logic frame_open;
+
+  assign frame_open = ~spi_cs_n & core_rst_n;
+
+  // the test bypass is a kit mux cell, so that synthesis cannot fold the raw
+  // reset into the frame clear
+  sg13g2_mux2_1 u_bypass (
+    .A0 (frame_open),
+    .A1 (test_rst_n),
+    .S  (test_mode),
+    .X  (frame_clear_n)
+  );
   assign header_done = bit_count == 6'd15;
   assign frame_done = bit_count == 6'd55;
 

@@ -39,13 +39,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# output pads drive the 5 pF board load, beyond their Liberty capacitance
+# limit of 2.1 pF but inside their delay tables
+[[timing.macro_pin]]
+name = ["u_pad_out_data_*/pad", "u_pad_out_clk/pad", "u_pad_spi_miso/pad"]
+reason = "the board's 5 pF lies beyond the output pad's Liberty capacitance limit (2.1 pF) and inside its delay tables (to 30 pF)"
 
 # resets
 [[crossing]]
