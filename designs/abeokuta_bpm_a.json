@@ -1,11 +1,13 @@
 {
   "top": "abeokuta_bpm",
   "files": [
+    "rtl/abeokuta_bpm.sv",
     "rtl/acq_control.sv",
     "rtl/adc_rx.sv",
     "rtl/async_fifo.sv",
     "rtl/baseline_update.sv",
     "rtl/bin_accumulator.sv",
+    "rtl/bpm_core.sv",
     "rtl/clock_forward.sv",
     "rtl/ddr_in.sv",
     "rtl/ddr_out.sv",
@@ -34,9 +36,7 @@
     "rtl/sram_2p_512x32.sv",
     "rtl/sync_2ff.sv",
     "rtl/tap_multiplier.sv",
-    "rtl/toggle_sync.sv",
-    "rtl/bpm_core.sv",
-    "rtl/abeokuta_bpm.sv"
+    "rtl/toggle_sync.sv"
   ],
   "inc": [],
   "clocks": [
@@ -64,8 +64,7 @@
   "bench": {
     "top": "abeokuta_bpm_tb",
     "files": [
-      "tb/abeokuta_bpm_tb.sv",
-      "tb/latency_checks.sv"
+      "tb/abeokuta_bpm_tb.sv"
     ],
     "inc": [],
     "data": [

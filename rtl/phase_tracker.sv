@@ -416,9 +416,14 @@ module phase_tracker (
 
   assign in_reset = !rst_n;
 
+  // the loop only runs while both enables have held over the whole latency
+  logic loop_running;
+
+  assign loop_running = cfg_enable && cfg_loop_enable;
+
   correction_at_fixed_latency: assert property (
-    @(posedge clk) disable iff (in_reset || !cfg_loop_enable)
-    !$past(cfg_loop_enable, 11) || correction_valid == $past($past(ref_pop, 5), 6));
+    @(posedge clk) disable iff (in_reset || !loop_running)
+    !$past(loop_running, 11) || !$past(loop_running, 6) || correction_valid == $past($past(ref_pop, 5), 6));
 
   // review case 1: the bucket only moves on a pushed carry
   bucket_advances_on_carry: assert property (

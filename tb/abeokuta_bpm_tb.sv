@@ -1,0 +1,1487 @@
+`timescale 1ns/1ps
+
+module abeokuta_bpm_tb;
+
+  // register map
+  localparam logic [14:0] reg_id = 15'h0000;
+  localparam logic [14:0] reg_ctrl = 15'h0001;
+  localparam logic [14:0] reg_status = 15'h0002;
+  localparam logic [14:0] reg_freq_word = 15'h0003;
+  localparam logic [14:0] reg_harmonic = 15'h0004;
+  localparam logic [14:0] reg_turns = 15'h0005;
+  localparam logic [14:0] reg_window = 15'h0006;
+  localparam logic [14:0] reg_loop_gain = 15'h0007;
+  localparam logic [14:0] reg_lpf_shift = 15'h0008;
+  localparam logic [14:0] reg_nco_phase = 15'h0009;
+  localparam logic [14:0] reg_frames = 15'h000a;
+  localparam logic [14:0] reg_drops = 15'h000b;
+  localparam logic [14:0] reg_baseline = 15'h0010;
+  localparam logic [14:0] sine_base = 15'h1000;
+  localparam logic [14:0] coef_base = 15'h2000;
+
+  localparam logic [31:0] chip_id = 32'h4250_4d41;
+
+  localparam logic [31:0] ctrl_enable = 32'h1;
+  localparam logic [31:0] ctrl_loop = 32'h2;
+  localparam logic [31:0] ctrl_soft_core = 32'h4;
+  localparam logic [31:0] ctrl_soft_adc = 32'h8;
+
+  localparam int max_samples = 1 << 16;
+  localparam int max_frame_bytes = 1 << 16;
+  localparam int max_frame_length = 256 * 8 + 14;
+  localparam int max_log = 256;
+
+  // chip ports
+  logic       clk_core = 1'b0;
+  logic       rst_n = 1'b0;
+  logic       ramp_start = 1'b0;
+  logic       adc_clk = 1'b0;
+  logic [6:0] adc_a = '0;
+  logic [6:0] adc_b = '0;
+  logic [6:0] adc_c = '0;
+  logic [6:0] adc_d = '0;
+  logic [6:0] adc_ref = '0;
+  wire        out_clk;
+  wire  [7:0] out_data;
+  logic       spi_sck = 1'b0;
+  logic       spi_cs_n = 1'b1;
+  logic       spi_mosi = 1'b0;
+  wire        spi_miso;
+  logic       test_mode = 1'b0;
+  logic       scan_en = 1'b0;
+
+  abeokuta_bpm dut (
+    .clk_core   (clk_core),
+    .rst_n      (rst_n),
+    .ramp_start (ramp_start),
+    .adc_clk    (adc_clk),
+    .adc_a      (adc_a),
+    .adc_b      (adc_b),
+    .adc_c      (adc_c),
+    .adc_d      (adc_d),
+    .adc_ref    (adc_ref),
+    .out_clk    (out_clk),
+    .out_data   (out_data),
+    .spi_sck    (spi_sck),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en)
+  );
+
+  // failures
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("%0.3f us: BENCH FAIL: %s", $realtime / 1000.0, message);
+    $error("%s", message);
+  endtask
+
+  task automatic note(input string message);
+    $display("%0.3f us: %s", $realtime / 1000.0, message);
+  endtask
+
+  // core clock
+  real period_ns = 8.695;
+  real core_half = 4.3475;
+
+  always begin
+    #(core_half);
+    clk_core = ~clk_core;
+  end
+
+  task automatic core_wait(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic set_core_period(input real period);
+    core_half = period / 2.0;
+    note($sformatf("core clock period %0.3f ns", period));
+  endtask
+
+  // watchdog
+  real watchdog_us = 4000.0;
+
+  initial begin
+    while ($realtime < watchdog_us * 1000.0) begin
+      #1000;
+    end
+    fail($sformatf("watchdog: run still going after %0.0f us", watchdog_us));
+    $finish;
+  end
+
+  // test case files
+  logic [31:0] meta [16];
+  logic [79:0] adc_memory [max_samples];
+  logic [31:0] sine_memory [256];
+  logic [63:0] coef_memory [64];
+  logic [7:0]  frame_memory [max_frame_bytes];
+  int          case_samples;
+  int          case_frames;
+  int          case_h;
+  int          case_n;
+  string       case_name;
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return 1'b0;
+    end
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string dir;
+    dir = {"tests/cases/", name, "/"};
+    case_name = name;
+    foreach (meta[i]) begin
+      meta[i] = '0;
+    end
+    if (!file_exists({dir, "meta.hex"}) || !file_exists({dir, "adc.hex"}) || !file_exists({dir, "sine.hex"})
+        || !file_exists({dir, "coef.hex"}) || !file_exists({dir, "frames.hex"})) begin
+      fail($sformatf("case %s is missing a file in %s", name, dir));
+      return;
+    end
+    $readmemh({dir, "meta.hex"}, meta);
+    $readmemh({dir, "sine.hex"}, sine_memory);
+    $readmemh({dir, "coef.hex"}, coef_memory);
+    case_samples = int'(meta[0]);
+    case_frames = int'(meta[1]);
+    case_h = int'(meta[2]);
+    case_n = int'(meta[3]);
+    if (case_samples <= 0 || case_samples > max_samples || case_h < 1 || case_h > 8
+        || case_frames * (256 * case_h + 14) > max_frame_bytes) begin
+      fail($sformatf("case %s: meta.hex out of range (S %0d, F %0d, h %0d)", name, case_samples, case_frames, case_h));
+      return;
+    end
+    $readmemh({dir, "adc.hex"}, adc_memory, 0, case_samples - 1);
+    $readmemh({dir, "frames.hex"}, frame_memory, 0, case_frames * (256 * case_h + 14) - 1);
+    note($sformatf("case %s: RF %0d kHz, h %0d, N %0d, %0d samples, %0d frames, TAPS %0d",
+                   name, meta[9], case_h, case_n, case_samples, case_frames, meta[8]));
+  endtask
+
+  // converter driver
+  // data changes 3 ns after each adc_clk edge, so the high half is stable around the
+  // rising edge and the low half around the falling edge.
+  localparam int source_zero = 0;
+  localparam int source_case = 1;
+  localparam int source_synth = 2;
+
+  bit          adc_run = 1'b0;
+  int          adc_source = source_zero;
+  int          play_index = 0;
+  int          pause_at_index = -1;
+  longint      adc_presented = 0;
+  logic [13:0] current [5];
+
+  logic [31:0] synth_step = '0;
+  logic [31:0] synth_phase = '0;
+  real         synth_gain [4] = '{1.0, 0.8, 0.6, 0.9};
+  real         synth_peak = 5000.0;
+  real         synth_reference = 6000.0;
+  real         synth_sigma = 0.07;
+  real         synth_centre = 0.5;
+
+  function automatic logic [13:0] clamp14(input real value);
+    int rounded;
+    rounded = $rtoi($floor(value + 0.5));
+    if (rounded > 8191) begin
+      rounded = 8191;
+    end
+    if (rounded < -8192) begin
+      rounded = -8192;
+    end
+    return 14'(rounded);
+  endfunction
+
+  task automatic next_sample();
+    logic [79:0] word;
+    real turns;
+    real distance;
+    real pulse;
+    if (adc_source == source_case) begin
+      word = (play_index < case_samples) ? adc_memory[play_index] : '0;
+      play_index++;
+      current[0] = word[77:64];
+      current[1] = word[61:48];
+      current[2] = word[45:32];
+      current[3] = word[29:16];
+      current[4] = word[13:0];
+    end else if (adc_source == source_synth) begin
+      synth_phase = synth_phase + synth_step;
+      turns = real'(synth_phase) / 4294967296.0;
+      distance = turns - synth_centre;
+      distance = distance - $floor(distance + 0.5);
+      pulse = synth_peak * $exp(-distance * distance / (2.0 * synth_sigma * synth_sigma));
+      for (int i = 0; i < 4; i++) begin
+        current[i] = clamp14(synth_gain[i] * pulse);
+      end
+      current[4] = clamp14(synth_reference * $cos(2.0 * 3.14159265358979 * turns));
+    end else begin
+      for (int i = 0; i < 5; i++) begin
+        current[i] = '0;
+      end
+    end
+  endtask
+
+  task automatic drive_high();
+    adc_a = current[0][13:7];
+    adc_b = current[1][13:7];
+    adc_c = current[2][13:7];
+    adc_d = current[3][13:7];
+    adc_ref = current[4][13:7];
+  endtask
+
+  task automatic drive_low();
+    adc_a = current[0][6:0];
+    adc_b = current[1][6:0];
+    adc_c = current[2][6:0];
+    adc_d = current[3][6:0];
+    adc_ref = current[4][6:0];
+  endtask
+
+  initial begin
+    forever begin
+      wait (adc_run);
+      adc_clk = 1'b1;
+      adc_presented++;
+      #3;
+      drive_low();
+      #7;
+      adc_clk = 1'b0;
+      #3;
+      next_sample();
+      drive_high();
+      if (adc_source == source_case && play_index == pause_at_index) begin
+        adc_run = 1'b0;
+        pause_at_index = -1;
+      end
+      #7;
+    end
+  end
+
+  task automatic adc_select(input int source);
+    adc_source = source;
+    if (!adc_run) begin
+      next_sample();
+      drive_high();
+    end
+  endtask
+
+  // frame receiver
+  // each byte is taken 5 ns after its out_clk edge, in the middle of its half period.
+  localparam int rx_idle = 0;
+  localparam int rx_body = 1;
+
+  int          rx_state = rx_idle;
+  bit          rx_on = 1'b0;
+  bit          rx_allow = 1'b0;
+  logic [7:0]  rx_buffer [max_frame_length];
+  int          rx_count = 0;
+  int          rx_length = 0;
+  int          rx_frames = 0;
+  int          rx_abandoned = 0;
+  real         rx_start_time = 0.0;
+
+  bit          rx_expect_on = 1'b0;
+  int          rx_expect_index = 0;
+  int          rx_expect_count = 0;
+  int          rx_expect_length = 0;
+  bit          rx_mismatch = 1'b0;
+
+  int          rx_check_h = 0;
+  int          rx_check_n = 0;
+  bit          rx_positions = 1'b0;
+  bit          rx_list = 1'b0;
+
+  int          log_block [max_log];
+  int          log_h [max_log];
+  int          log_n [max_log];
+  logic [7:0]  log_flags [max_log];
+  logic [7:0]  log_dropped [max_log];
+  real         log_time [max_log];
+  int          log_peak [max_log];
+
+  function automatic logic [15:0] crc16(input int first, input int last);
+    logic [15:0] crc;
+    crc = 16'hffff;
+    for (int i = first; i <= last; i++) begin
+      crc ^= {rx_buffer[i], 8'h00};
+      for (int b = 0; b < 8; b++) begin
+        crc = crc[15] ? ((crc << 1) ^ 16'h1021) : (crc << 1);
+      end
+    end
+    return crc;
+  endfunction
+
+  always @(out_clk) begin
+    #5;
+    if (rx_on) begin
+      if ($isunknown(out_data) || $isunknown(out_clk)) begin
+        fail($sformatf("out_data %b or out_clk %b unknown after reset", out_data, out_clk));
+      end
+      rx_take(out_data);
+    end
+  end
+
+  task automatic rx_take(input logic [7:0] value);
+    logic [7:0] expected;
+    if (rx_state == rx_idle) begin
+      if (value == 8'h00) begin
+        return;
+      end
+      if (!rx_allow) begin
+        fail($sformatf("out_data 0x%02h while no frame may be sent", value));
+        return;
+      end
+      if (value != 8'h1a) begin
+        fail($sformatf("out_data 0x%02h between frames, expected 0x00 or a sync word", value));
+        return;
+      end
+      rx_state = rx_body;
+      rx_count = 0;
+      rx_length = 12;
+      rx_mismatch = 1'b0;
+      rx_start_time = $realtime;
+    end
+    rx_buffer[rx_count] = value;
+    if (rx_count == 1 && value != 8'hcf || rx_count == 2 && value != 8'hfc || rx_count == 3 && value != 8'h1d) begin
+      fail($sformatf("frame %0d: sync byte %0d is 0x%02h", rx_frames, rx_count, value));
+    end
+    if (rx_count == 8) begin
+      if (value < 8'd1 || value > 8'd8) begin
+        fail($sformatf("frame %0d: h = %0d in the header", rx_frames, value));
+        rx_state = rx_idle;
+        return;
+      end
+      rx_length = 256 * int'(value) + 14;
+    end
+    if (rx_expect_on && rx_expect_index < rx_expect_count && !rx_mismatch) begin
+      expected = frame_memory[rx_expect_index * rx_expect_length + rx_count];
+      if (rx_length != rx_expect_length && rx_count >= 8) begin
+        rx_mismatch = 1'b1;
+        fail($sformatf("frame %0d: length %0d, expected %0d", rx_expect_index, rx_length, rx_expect_length));
+      end else if (value !== expected) begin
+        rx_mismatch = 1'b1;
+        fail($sformatf("frame %0d of case %s: byte %0d is 0x%02h, expected 0x%02h", rx_expect_index, case_name,
+                       rx_count, value, expected));
+      end
+    end
+    rx_count++;
+    if (rx_count == rx_length) begin
+      rx_state = rx_idle;
+      rx_finish();
+    end
+  endtask
+
+  task automatic rx_finish();
+    logic [15:0] crc;
+    int block;
+    int turns;
+    int h;
+    block = int'({rx_buffer[4], rx_buffer[5]});
+    turns = int'({rx_buffer[6], rx_buffer[7]});
+    h = int'(rx_buffer[8]);
+    crc = crc16(4, rx_length - 3);
+    if (crc != {rx_buffer[rx_length - 2], rx_buffer[rx_length - 1]}) begin
+      fail($sformatf("frame %0d (block %0d): CRC 0x%02h%02h, computed 0x%04h", rx_frames, block,
+                     rx_buffer[rx_length - 2], rx_buffer[rx_length - 1], crc));
+    end
+    if (rx_buffer[11] != 8'h00) begin
+      fail($sformatf("frame %0d: header byte 11 is 0x%02h", rx_frames, rx_buffer[11]));
+    end
+    if (rx_buffer[9][7:3] != '0) begin
+      fail($sformatf("frame %0d: flags 0x%02h have a reserved bit set", rx_frames, rx_buffer[9]));
+    end
+    if (rx_check_h != 0 && h != rx_check_h) begin
+      fail($sformatf("frame %0d: h = %0d, expected %0d", rx_frames, h, rx_check_h));
+    end
+    if (rx_check_n != 0 && turns != rx_check_n) begin
+      fail($sformatf("frame %0d: N = %0d, expected %0d", rx_frames, turns, rx_check_n));
+    end
+    if (rx_positions) begin
+      check_positions(h);
+    end
+    if (rx_list) begin
+      list_frame(h);
+    end
+    if (rx_frames < max_log) begin
+      log_block[rx_frames] = block;
+      log_h[rx_frames] = h;
+      log_n[rx_frames] = turns;
+      log_flags[rx_frames] = rx_buffer[9];
+      log_dropped[rx_frames] = rx_buffer[10];
+      log_time[rx_frames] = rx_start_time;
+      log_peak[rx_frames] = peak_bin();
+    end
+    if (rx_expect_on && rx_expect_index < rx_expect_count) begin
+      rx_expect_index++;
+    end
+    rx_frames++;
+  endtask
+
+  // bin of bucket 0 with the largest sum
+  function automatic int peak_bin();
+    logic signed [31:0] sum;
+    logic signed [31:0] best;
+    int peak;
+    best = 32'sh8000_0000;
+    peak = 0;
+    for (int w = 0; w < 32; w++) begin
+      sum = {rx_buffer[16 + 8 * w], rx_buffer[17 + 8 * w], rx_buffer[18 + 8 * w], rx_buffer[19 + 8 * w]};
+      if (sum > best) begin
+        best = sum;
+        peak = w;
+      end
+    end
+    return peak;
+  endfunction
+
+  // the bunch stays in its bins only if the NCO phase is exact at every sample.
+  task automatic check_peaks(input int first, input int last, input string what);
+    int distance;
+    for (int i = first + 1; i <= last && i < max_log; i++) begin
+      distance = (log_peak[i] - log_peak[first] + 32) % 32;
+      if (distance > 1 && distance < 31) begin
+        fail($sformatf("%s: bunch peak in bin %0d of frame %0d, in bin %0d of frame %0d", what, log_peak[i], i,
+                       log_peak[first], first));
+      end
+    end
+  endtask
+
+  task automatic rx_abandon();
+    if (rx_state == rx_body) begin
+      rx_abandoned++;
+      note($sformatf("frame in flight abandoned after %0d bytes", rx_count));
+    end
+    rx_state = rx_idle;
+    rx_expect_on = 1'b0;
+  endtask
+
+  // listing of a received frame against the expected one, for diagnosis
+  task automatic list_frame(input int h);
+    int base;
+    logic [63:0] seen;
+    logic [63:0] expected;
+    base = rx_expect_index * rx_expect_length;
+    $display("frame %0d header %02h%02h %02h%02h %02h %02h %02h %02h", rx_frames, rx_buffer[4], rx_buffer[5],
+             rx_buffer[6], rx_buffer[7], rx_buffer[8], rx_buffer[9], rx_buffer[10], rx_buffer[11]);
+    for (int w = 0; w < 32 * h; w++) begin
+      for (int i = 0; i < 8; i++) begin
+        seen[63 - 8 * i -: 8] = rx_buffer[12 + 8 * w + i];
+        expected[63 - 8 * i -: 8] = frame_memory[base + 12 + 8 * w + i];
+      end
+      $display("  word %3d  seen %04h %04h %08h  expected %04h %04h %08h%s", w, seen[63:48], seen[47:32], seen[31:0],
+               expected[63:48], expected[47:32], expected[31:0], seen == expected ? "" : "  *");
+    end
+  endtask
+
+  // x and y of every bin with signal, against the button gains of the synthetic bunch
+  int position_tolerance = 200;
+  int position_min_sum = 5000;
+
+  task automatic check_positions(input int h);
+    real total;
+    int expected_x;
+    int expected_y;
+    int checked;
+    int offset;
+    logic signed [15:0] x;
+    logic signed [15:0] y;
+    logic signed [31:0] sum;
+    total = synth_gain[0] + synth_gain[1] + synth_gain[2] + synth_gain[3];
+    expected_x = $rtoi((synth_gain[0] + synth_gain[3] - synth_gain[1] - synth_gain[2]) / total * 32768.0);
+    expected_y = $rtoi((synth_gain[0] + synth_gain[1] - synth_gain[2] - synth_gain[3]) / total * 32768.0);
+    checked = 0;
+    for (int w = 0; w < 32 * h; w++) begin
+      offset = 12 + 8 * w;
+      x = {rx_buffer[offset], rx_buffer[offset + 1]};
+      y = {rx_buffer[offset + 2], rx_buffer[offset + 3]};
+      sum = {rx_buffer[offset + 4], rx_buffer[offset + 5], rx_buffer[offset + 6], rx_buffer[offset + 7]};
+      if (sum > position_min_sum) begin
+        checked++;
+        if (int'(x) - expected_x > position_tolerance || expected_x - int'(x) > position_tolerance
+            || int'(y) - expected_y > position_tolerance || expected_y - int'(y) > position_tolerance) begin
+          fail($sformatf("frame %0d, bucket %0d, bin %0d: x %0d y %0d sum %0d, expected x %0d y %0d", rx_frames,
+                         w / 32, w % 32, x, y, sum, expected_x, expected_y));
+          return;
+        end
+      end
+    end
+    if (checked < h) begin
+      fail($sformatf("frame %0d: only %0d bins carry the bunch", rx_frames, checked));
+    end
+  endtask
+
+  task automatic wait_frames(input int count, input real timeout_us, input string what);
+    real limit;
+    limit = $realtime + timeout_us * 1000.0;
+    while (rx_frames < count && $realtime < limit) begin
+      #100;
+    end
+    if (rx_frames < count) begin
+      fail($sformatf("%s: %0d frames after %0.0f us, expected %0d", what, rx_frames, timeout_us, count));
+    end
+  endtask
+
+  task automatic expect_quiet(input real time_us, input string what);
+    int frames_before;
+    frames_before = rx_frames;
+    rx_allow = 1'b0;
+    #(time_us * 1000.0);
+    if (rx_state != rx_idle || rx_frames != frames_before) begin
+      fail($sformatf("%s: a frame was sent", what));
+    end
+  endtask
+
+  // SPI master, mode 0
+  logic [55:0] spi_miso_bits;
+  logic [31:0] spi_request_phase;
+  int          spi_hold_last = 0;
+
+  // one process drives every frame, so the bit loop exists once in the compiled bench.
+  bit          spi_request = 1'b0;
+  bit          spi_write_bit;
+  logic [14:0] spi_address;
+  logic [31:0] spi_data;
+  int          spi_bits;
+  real         spi_cs_hold;
+  bit          spi_check = 1'b0;
+  logic [31:0] spi_expected;
+  logic [31:0] spi_mask;
+  string       spi_what;
+
+  initial begin
+    logic [55:0] word;
+    forever begin
+      wait (spi_request);
+      word = {spi_write_bit, spi_address, 8'h00, spi_write_bit ? spi_data : 32'h0};
+      spi_miso_bits = '0;
+      spi_cs_n = 1'b0;
+      for (int i = 55; i >= 56 - spi_bits; i--) begin
+        spi_mosi = word[i];
+        #50;
+        spi_miso_bits[i] = spi_miso;
+        if (rx_on && $isunknown(spi_miso)) begin
+          fail("spi_miso unknown after reset");
+        end
+        if (i == 0 && spi_hold_last == 1) begin
+          wait (rx_state == rx_body && rx_count >= 48);
+          #7.3;
+        end
+        if (i == 0 && spi_hold_last != 0) begin
+          rx_expect_on = 1'b0;
+        end
+        spi_sck = 1'b1;
+        if (i == 40) begin
+          spi_request_phase = synth_phase;
+        end
+        if (i == 56 - spi_bits && spi_cs_hold < 50.0) begin
+          #(spi_cs_hold);
+          spi_cs_n = 1'b1;
+          #(50.0 - spi_cs_hold);
+          spi_sck = 1'b0;
+        end else begin
+          #50;
+          spi_sck = 1'b0;
+        end
+      end
+      if (!spi_cs_n) begin
+        #(spi_cs_hold - 50.0);
+        spi_cs_n = 1'b1;
+      end
+      spi_mosi = 1'b0;
+      #100;
+      if (spi_bits == 56 && spi_write_bit && spi_miso_bits[39:0] != '0) begin
+        fail($sformatf("spi_miso not 0 during a write frame to 0x%04h (bits 39:0 = 0x%010h)", spi_address,
+                       spi_miso_bits[39:0]));
+      end
+      if (spi_bits == 56 && !spi_write_bit && spi_miso_bits[39:32] != 8'h00) begin
+        fail($sformatf("spi_miso not 0 in the turnaround of a read of 0x%04h", spi_address));
+      end
+      if (spi_check && (spi_miso_bits[31:0] & spi_mask) != (spi_expected & spi_mask)) begin
+        fail($sformatf("%s: register 0x%04h reads 0x%08h, expected 0x%08h (mask 0x%08h)", spi_what, spi_address,
+                       spi_miso_bits[31:0], spi_expected, spi_mask));
+      end
+      spi_check = 1'b0;
+      spi_request = 1'b0;
+    end
+  end
+
+  task automatic spi_frame(input bit write, input logic [14:0] address, input logic [31:0] data,
+                           output logic [31:0] read_data, input int bits = 56, input real cs_hold = 100.0);
+    spi_write_bit = write;
+    spi_address = address;
+    spi_data = data;
+    spi_bits = bits;
+    spi_cs_hold = cs_hold;
+    spi_request = 1'b1;
+    wait (!spi_request);
+    read_data = spi_miso_bits[31:0];
+  endtask
+
+  task automatic spi_write(input logic [14:0] address, input logic [31:0] data, input real cs_hold = 100.0);
+    logic [31:0] unused;
+    spi_frame(1'b1, address, data, unused, 56, cs_hold);
+  endtask
+
+  task automatic spi_read(input logic [14:0] address, output logic [31:0] data);
+    spi_frame(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic expect_reg(input logic [14:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] unused;
+    spi_expected = expected;
+    spi_mask = mask;
+    spi_what = what;
+    spi_check = 1'b1;
+    spi_frame(1'b0, address, 32'h0, unused);
+  endtask
+
+  function automatic logic [14:0] coef_address(input int lane, input int entry, input int half);
+    return coef_base + 15'(lane * 256 + entry * 2 + half);
+  endfunction
+
+  // tables, rewritten only when their contents change (the SRAMs keep them across resets)
+  bit          sine_known = 1'b0;
+  bit          coef_known = 1'b0;
+  logic [31:0] sine_in_chip [256];
+  logic [63:0] coef_in_chip [64];
+
+  // bulk loads run with a 20 ns core clock to save simulation time. Writes reach the core
+  // through the toggle handshake, which works at any clock ratio.
+  task automatic load_tables(input bit with_sine);
+    bit same;
+    real saved_half;
+    saved_half = core_half;
+    core_half = 10.0;
+    if (with_sine) begin
+      same = sine_known;
+      foreach (sine_memory[k]) begin
+        same &= sine_in_chip[k] == sine_memory[k];
+      end
+      if (!same) begin
+        foreach (sine_memory[k]) begin
+          spi_write(sine_base + 15'(k), sine_memory[k]);
+          sine_in_chip[k] = sine_memory[k];
+        end
+        sine_known = 1'b1;
+      end
+    end
+    same = coef_known;
+    foreach (coef_memory[e]) begin
+      same &= coef_in_chip[e] == coef_memory[e];
+    end
+    if (!same) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        foreach (coef_memory[e]) begin
+          spi_write(coef_address(lane, e, 0), coef_memory[e][31:0]);
+          spi_write(coef_address(lane, e, 1), coef_memory[e][63:32]);
+        end
+      end
+      foreach (coef_memory[e]) begin
+        coef_in_chip[e] = coef_memory[e];
+      end
+      coef_known = 1'b1;
+    end
+    core_half = saved_half;
+  endtask
+
+  // chip control
+  task automatic ramp_pulse();
+    ramp_start = 1'b1;
+    #(12.0 * period_ns);
+    ramp_start = 1'b0;
+  endtask
+
+  // from a random start a reset synchronizer may already be low, and the flops behind it
+  // then reset only at their clock edges, so out_data is judged from the first release on.
+  // spi_sck pulses with spi_cs_n high serve the same purpose for the SPI front end.
+  task automatic chip_reset(input bit clock_running);
+    rst_n = 1'b0;
+    #30;
+    rx_abandon();
+    rx_allow = 1'b0;
+    adc_run = 1'b0;
+    wait (!adc_clk);
+    adc_source = source_zero;
+    play_index = 0;
+    next_sample();
+    drive_high();
+    adc_run = clock_running;
+
+    #50;
+    repeat (2) begin
+      spi_sck = 1'b1;
+      #50;
+      spi_sck = 1'b0;
+      #50;
+    end
+    #50;
+    rx_on = 1'b1;
+    rst_n = 1'b1;
+    core_wait(720);
+  endtask
+
+  task automatic expect_status(input logic [31:0] expected, input logic [31:0] mask, input string what);
+    expect_reg(reg_status, expected, mask, what);
+  endtask
+
+  task automatic program_case(input bit with_sine);
+    logic [31:0] status;
+    spi_read(reg_status, status);
+    if (status[1]) begin
+      fail("sweep still busy 700 core cycles after reset");
+    end
+    spi_write(reg_ctrl, 32'h0);
+    load_tables(with_sine);
+    spi_write(reg_freq_word, meta[4]);
+    spi_write(reg_harmonic, meta[2]);
+    spi_write(reg_turns, meta[3]);
+    spi_write(reg_window, meta[5]);
+    spi_write(reg_lpf_shift, meta[6]);
+    spi_write(reg_loop_gain, meta[7]);
+    spi_write(reg_ctrl, ctrl_enable);
+  endtask
+
+  // cases above the lane budget of the given clock run at the 120 MHz core clock.
+  task automatic pick_case_clock();
+    real budget_khz;
+    budget_khz = (1.0e6 / period_ns - 100000.0) / 4.0;
+    if (real'(meta[9]) > budget_khz) begin
+      set_core_period(8.333);
+    end else begin
+      set_core_period(period_ns);
+    end
+  endtask
+
+  // open-loop case procedure. The converter clock runs from reset with zero samples while
+  // FREQ_WORD is 0, and stops after sample 0 has been taken at the pins, so sample 0 is the
+  // first written after the restart whatever the input side's reset release takes.
+  string adc_start = "primed";
+  real   play_start_time;
+
+  // the sine table only matters in closed loop, so the other runs leave it out to save time.
+  task automatic start_case(input string name, input bit with_sine = 1'b0);
+    load_case(name);
+    pick_case_clock();
+    chip_reset(adc_start != "cold");
+    if (adc_start != "cold") begin
+      pause_at_index = 2;
+      adc_select(source_case);
+      wait (!adc_run);
+    end
+    program_case(with_sine);
+    ramp_pulse();
+    core_wait(800);
+    if (adc_start == "cold") begin
+      adc_select(source_case);
+    end
+    rx_expect_index = 0;
+    rx_expect_count = case_frames;
+    rx_expect_length = 256 * case_h + 14;
+    rx_expect_on = 1'b1;
+    rx_check_h = case_h;
+    rx_check_n = case_n;
+    rx_positions = 1'b0;
+    rx_frames = 0;
+    rx_allow = 1'b1;
+    play_start_time = $realtime;
+    adc_presented = 0;
+    adc_run = 1'b1;
+  endtask
+
+  task automatic finish_case(input real timeout_us);
+    wait_frames(case_frames, timeout_us, {"case ", case_name});
+    if (rx_expect_index != case_frames) begin
+      fail($sformatf("case %s: %0d of %0d frames compared", case_name, rx_expect_index, case_frames));
+    end
+    note($sformatf("case %s: %0d frames equal to the model", case_name, case_frames));
+  endtask
+
+  task automatic check_counters(input int min_frames);
+    logic [31:0] value;
+    spi_read(reg_drops, value);
+    if (value[15:0] != 16'd0) begin
+      fail($sformatf("DROPS = %0d, expected 0", value[15:0]));
+    end
+    spi_read(reg_frames, value);
+    if (int'(value[15:0]) < min_frames || value[31:16] != 16'd0) begin
+      fail($sformatf("FRAMES = %0d sent, %0d dropped, expected at least %0d sent and none dropped", value[15:0],
+                     value[31:16], min_frames));
+    end
+  endtask
+
+  // synthetic bunch locked to a step, with the gains of synth_gain
+  task automatic start_synth(input logic [31:0] step);
+    synth_step = step;
+    adc_select(source_synth);
+  endtask
+
+  function automatic logic [31:0] step_for(input real rf_khz);
+    return 32'($rtoi(rf_khz * 1000.0 / 50.0e6 * 4294967296.0 + 0.5));
+  endfunction
+
+  task automatic program_synth(input logic [31:0] step, input int h, input int turns, input logic [31:0] window);
+    spi_write(reg_ctrl, 32'h0);
+    spi_write(reg_freq_word, step);
+    spi_write(reg_harmonic, 32'(h));
+    spi_write(reg_turns, 32'(turns));
+    spi_write(reg_window, window);
+    spi_write(reg_lpf_shift, 32'd4);
+    spi_write(reg_loop_gain, 32'h0);
+    spi_write(reg_ctrl, ctrl_enable);
+  endtask
+
+  // frames of a fresh acquisition, from block 0
+  task automatic check_new_acquisition(input int first, input int count, input int h, input int turns,
+                                       input bit check_damage);
+    for (int i = first; i < first + count && i < max_log; i++) begin
+      if (log_block[i] != i - first) begin
+        fail($sformatf("frame %0d: block %0d, expected %0d", i, log_block[i], i - first));
+      end
+      if (log_h[i] != h || log_n[i] != turns) begin
+        fail($sformatf("frame %0d: h %0d N %0d, expected h %0d N %0d", i, log_h[i], log_n[i], h, turns));
+      end
+      if (log_flags[i][1] != (i - first < 2)) begin
+        fail($sformatf("frame %0d (block %0d): baseline_initial is %0d", i, log_block[i], log_flags[i][1]));
+      end
+      if (check_damage && log_flags[i][0]) begin
+        fail($sformatf("frame %0d (block %0d) is marked damaged", i, log_block[i]));
+      end
+      if (log_dropped[i] != 8'd0) begin
+        fail($sformatf("frame %0d: %0d frames dropped before it", i, log_dropped[i]));
+      end
+    end
+  endtask
+
+  // runs
+  task automatic run_workload();
+    string name;
+    real steady_ns;
+    real throughput;
+    logic [31:0] drops;
+    watchdog_us = 4000.0;
+    if (!$value$plusargs("case=%s", name)) begin
+      name = "workload";
+    end
+    start_case(name, 1'b1);
+    finish_case(1500.0);
+    steady_ns = $realtime - play_start_time;
+    spi_read(reg_drops, drops);
+    check_counters(case_frames);
+    throughput = 4.0 * (real'(adc_presented) - real'(drops[15:0])) / (real'(adc_presented) * 0.020);
+    $display("FIGURE throughput_msps %0.1f", throughput);
+    $display("FIGURE rf_khz %0d", meta[9]);
+    $display("FIGURE steady_start_ns %0.0f", play_start_time);
+    $display("FIGURE steady_end_ns %0.0f", play_start_time + steady_ns);
+  endtask
+
+  task automatic run_harmonic();
+    watchdog_us = 5000.0;
+    start_case("harmonic1");
+    finish_case(500.0);
+    check_counters(case_frames);
+    start_case("harmonic8");
+    finish_case(1000.0);
+    check_counters(case_frames);
+  endtask
+
+  task automatic run_window();
+    bit invalid_seen;
+    string window_case;
+    string rational_case;
+    watchdog_us = 5000.0;
+
+    // refused window
+    set_core_period(period_ns);
+    chip_reset(1'b1);
+    program_synth(step_for(3000.0), 2, 16, 32'h0000_2000);
+    start_synth(step_for(3000.0));
+    rx_allow = 1'b0;
+    ramp_pulse();
+    #2000;
+    expect_status(32'h0000_0040, 32'h0000_0041, "window of 32 bins");
+    spi_write(reg_status, 32'h0000_0040);
+    expect_status(32'h0, 32'h0000_0040, "window_refused after W1C");
+    spi_write(reg_window, 32'h0000_2a05);
+    ramp_pulse();
+    #2000;
+    expect_status(32'h0000_0040, 32'h0000_0041, "window of 42 bins");
+    expect_quiet(40.0, "refused window");
+    note("windows of 32 and 42 bins refused");
+
+    // revision A runs the 3.125 MHz cases, revision B the 5 MHz ones
+    if (!$value$plusargs("window_case=%s", window_case)) begin
+      window_case = "window3mhz";
+    end
+    if (!$value$plusargs("rational_case=%s", rational_case)) begin
+      rational_case = "rational3";
+    end
+
+    start_case(window_case);
+    finish_case(500.0);
+    invalid_seen = 1'b0;
+    for (int i = 0; i < case_frames; i++) begin
+      invalid_seen |= log_flags[i][2];
+    end
+    if (!invalid_seen) begin
+      fail($sformatf("%s: no frame carries baseline_invalid", window_case));
+    end
+    check_counters(case_frames);
+
+    start_case(rational_case);
+    finish_case(800.0);
+    check_counters(case_frames);
+  endtask
+
+  task automatic run_ramp();
+    logic [31:0] step;
+    int first;
+    real restart_time;
+    watchdog_us = 3000.0;
+    load_case("workload");
+    set_core_period(period_ns);
+    chip_reset(1'b1);
+    adc_run = 1'b0;
+    load_tables(1'b0);
+    adc_run = 1'b1;
+    // HARMONIC 12 stands for h = 8, and TURNS 3 for N = 16
+    step = step_for(3000.0);
+    program_synth(step, 12, 16, 32'h0000_080c);
+    start_synth(step);
+    rx_check_h = 8;
+    rx_check_n = 16;
+    rx_positions = 1'b1;
+    rx_frames = 0;
+    rx_allow = 1'b1;
+    ramp_pulse();
+    wait_frames(2, 400.0, "first acquisition, h = 8");
+    check_new_acquisition(0, 2, 8, 16, 1'b1);
+    check_peaks(0, 1, "first acquisition");
+    note("first acquisition with h = 8");
+
+    // a frame of the first acquisition may still be on its way out after the restart.
+    spi_write(reg_harmonic, 32'd4);
+    spi_write(reg_turns, 32'd3);
+    rx_check_h = 0;
+    ramp_pulse();
+    restart_time = $realtime;
+    #5000;
+    wait (rx_state == rx_idle);
+    first = rx_frames;
+    wait_frames(first + 3, 400.0, "second acquisition, h = 4");
+    if (log_time[first] < restart_time + 15000.0) begin
+      fail("a frame of the new acquisition came too soon after the restart");
+    end
+    check_new_acquisition(first, 3, 4, 16, 1'b1);
+    expect_reg(reg_window, 32'h0000_080c, 32'hffff_ffff, "WINDOW after restart");
+    check_counters(3);
+    note("restart with h = 4, first two frames flagged baseline_initial");
+  endtask
+
+  task automatic run_overflow();
+    logic [31:0] value;
+    real rf_khz;
+    real limit;
+    int damaged;
+    int first;
+    watchdog_us = 2500.0;
+    set_core_period(period_ns);
+    rf_khz = (1.0e6 / period_ns - 100000.0) / 4.0 + 250.0;
+    load_case("workload");
+    chip_reset(1'b1);
+    adc_run = 1'b0;
+    load_tables(1'b0);
+    adc_run = 1'b1;
+    program_synth(step_for(rf_khz), 1, 16, 32'h0000_080c);
+    start_synth(step_for(rf_khz));
+    rx_check_h = 1;
+    rx_check_n = 16;
+    rx_positions = 1'b1;
+    rx_frames = 0;
+    rx_allow = 1'b1;
+    ramp_pulse();
+    note($sformatf("converter RF %0.0f kHz, above the lane budget", rf_khz));
+
+    // drops
+    value = '0;
+    limit = $realtime + 400000.0;
+    while (value[15:0] == 16'd0 && $realtime < limit) begin
+      #20000;
+      spi_read(reg_drops, value);
+    end
+    if (value[15:0] == 16'd0) begin
+      fail("no drop counted 400 us into an acquisition above the lane budget");
+    end
+    expect_status(32'h0000_0081, 32'h0000_0091, "drops while running");
+    first = rx_frames;
+    wait_frames(first + 4, 100.0, "frames after the first drop");
+    damaged = 0;
+    for (int i = first; i < rx_frames && i < max_log; i++) begin
+      damaged += log_flags[i][0];
+    end
+    if (damaged == 0) begin
+      fail("no frame marked damaged after samples were dropped");
+    end
+    check_peaks(0, rx_frames - 1, "samples dropped");
+    spi_read(reg_drops, value);
+    note($sformatf("%0d samples dropped, %0d of %0d frames damaged", value[15:0], damaged, rx_frames - first));
+
+    // stopped converter clock; a frame in flight resumes with the clock
+    wait (!adc_clk);
+    adc_run = 1'b0;
+    #2000;
+    expect_status(32'h0000_0010, 32'h0000_0011, "converter clock stopped in RUN");
+    note("converter clock stopped for 2 us: acq_error set");
+
+    // recovery at an RF inside the budget
+    spi_write(reg_freq_word, step_for(3000.0));
+    start_synth(step_for(3000.0));
+    adc_run = 1'b1;
+    #20000;
+    wait (rx_state == rx_idle);
+    expect_quiet(10.0, "acquisition ended by the stopped clock");
+    spi_write(reg_harmonic, 32'd0);
+    spi_write(reg_status, 32'h0000_00f0);
+    first = rx_frames;
+    rx_allow = 1'b1;
+    ramp_pulse();
+    wait_frames(first + 3, 200.0, "frames after recovery");
+    check_new_acquisition(first, 3, 1, 16, 1'b1);
+    check_peaks(first, rx_frames - 1, "after recovery");
+    check_counters(3);
+    expect_status(32'h0000_0001, 32'h0000_0011, "after recovery");
+    note("new ramp_start recovers");
+  endtask
+
+  task automatic run_loop();
+    logic [31:0] phase;
+    logic [31:0] offset [6];
+    logic signed [31:0] drift;
+    logic [31:0] programmed;
+    logic [31:0] reference;
+    int first;
+    watchdog_us = 4000.0;
+    load_case("workload");
+    set_core_period(period_ns);
+    // the loop is closed while the converter clock is stopped, so the latency check starts
+    // from an empty pipeline.
+    chip_reset(1'b1);
+    adc_run = 1'b0;
+    load_tables(1'b1);
+    programmed = step_for(1000.0);
+    reference = step_for(1003.0);
+    program_synth(programmed, 1, 16, 32'h0000_080c);
+    spi_write(reg_lpf_shift, 32'd4);
+    spi_write(reg_loop_gain, {16'h0060, 16'h4000});
+    spi_write(reg_ctrl, ctrl_enable | ctrl_loop);
+    start_synth(reference);
+    adc_run = 1'b1;
+    rx_check_h = 1;
+    rx_check_n = 16;
+    rx_frames = 0;
+    rx_allow = 1'b1;
+    ramp_pulse();
+
+    // lock: the NCO phase keeps a fixed offset to the reference
+    #200000;
+    for (int i = 0; i < 6; i++) begin
+      spi_read(reg_nco_phase, phase);
+      offset[i] = phase - spi_request_phase;
+      #20000;
+    end
+    for (int i = 1; i < 6; i++) begin
+      drift = offset[i] - offset[0];
+      if (drift > 32'sd429496730 || drift < -32'sd429496730) begin
+        fail($sformatf("NCO not locked: phase offset moved by %0.3f turns in %0d us", real'(drift) / 4294967296.0,
+                       i * 26));
+      end
+    end
+    note($sformatf("NCO locked 3 kHz off FREQ_WORD, offset %0.3f turns", real'(offset[0]) / 4294967296.0));
+
+    // frames while locked
+    first = rx_frames;
+    rx_positions = 1'b1;
+    wait_frames(first + 3, 100.0, "frames in closed loop");
+    check_peaks(first, rx_frames - 1, "closed loop");
+    expect_status(32'h0000_0001, 32'h0000_0011, "closed loop");
+    check_counters(3);
+    note($sformatf("%0d frames in closed loop, positions within %0d", rx_frames - first, position_tolerance));
+  endtask
+
+  // register test values: address, mask, reset value
+  typedef struct {
+    logic [14:0] address;
+    logic [31:0] mask;
+    logic [31:0] reset;
+    string       name;
+  } register_t;
+
+  register_t registers [7] = '{
+    '{reg_ctrl, 32'h0000_0003, 32'h0, "CTRL"},
+    '{reg_freq_word, 32'hffff_ffff, 32'h0, "FREQ_WORD"},
+    '{reg_harmonic, 32'h0000_000f, 32'h1, "HARMONIC"},
+    '{reg_turns, 32'h0000_ffff, 32'h10, "TURNS"},
+    '{reg_window, 32'h0000_3f1f, 32'h0, "WINDOW"},
+    '{reg_loop_gain, 32'hffff_ffff, 32'h0, "LOOP_GAIN"},
+    '{reg_lpf_shift, 32'h0000_000f, 32'h4, "LPF_SHIFT"}
+  };
+
+  logic [31:0] shadow [7];
+
+  task automatic check_all_registers(input string what);
+    foreach (registers[i]) begin
+      expect_reg(registers[i].address, shadow[i], 32'hffff_ffff, {what, " ", registers[i].name});
+    end
+  endtask
+
+  task automatic run_spi();
+    logic [31:0] value;
+    logic [14:0] unmapped [6] = '{15'h000c, 15'h000f, 15'h0014, 15'h0fff, 15'h2080, 15'h7fff};
+    watchdog_us = 2000.0;
+    set_core_period(period_ns);
+    chip_reset(1'b1);
+
+    // identity and reset values
+    expect_reg(reg_id, chip_id, 32'hffff_ffff, "ID");
+    foreach (registers[i]) begin
+      shadow[i] = registers[i].reset;
+    end
+    check_all_registers("reset value");
+    expect_status(32'h0, 32'hffff_ffff, "STATUS after reset");
+    expect_reg(reg_nco_phase, 32'h0, 32'hffff_ffff, "NCO_PHASE after reset");
+    expect_reg(reg_frames, 32'h0, 32'hffff_ffff, "FRAMES after reset");
+    expect_reg(reg_drops, 32'h0, 32'hffff_ffff, "DROPS after reset");
+    for (int i = 0; i < 4; i++) begin
+      expect_reg(reg_baseline + 15'(i), 32'h0, 32'hffff_ffff, "BASELINE after reset");
+    end
+    foreach (unmapped[i]) begin
+      expect_reg(unmapped[i], 32'h0, 32'hffff_ffff, "unmapped address");
+    end
+
+    // writes to read-only and unmapped addresses
+    spi_write(reg_id, 32'h0);
+    spi_write(reg_nco_phase, 32'h1234_5678);
+    spi_write(reg_drops, 32'hffff_ffff);
+    spi_write(15'h000c, 32'hffff_ffff);
+    expect_reg(reg_id, chip_id, 32'hffff_ffff, "ID after a write");
+    expect_reg(reg_nco_phase, 32'h0, 32'hffff_ffff, "NCO_PHASE after a write");
+    expect_reg(reg_drops, 32'h0, 32'hffff_ffff, "DROPS after a write");
+    expect_reg(15'h000c, 32'h0, 32'hffff_ffff, "unmapped address after a write");
+    check_all_registers("after writes to read-only addresses");
+    note("ID and reset values");
+
+    // write and read back; CTRL never gets its soft reset bits here
+    foreach (registers[i]) begin
+      value = (registers[i].address == reg_ctrl) ? 32'h0000_0002 : 32'ha5c3_5a3c;
+      spi_write(registers[i].address, value);
+      shadow[i] = value & registers[i].mask;
+      expect_reg(registers[i].address, shadow[i], 32'hffff_ffff, {"read-back ", registers[i].name});
+      value = (registers[i].address == reg_ctrl) ? 32'h0000_0003 : 32'h5a3c_a5c3;
+      spi_write(registers[i].address, value);
+      shadow[i] = value & registers[i].mask;
+    end
+    check_all_registers("second pattern");
+    note("register write and read-back");
+
+    // back-to-back writes, chip select raised 20 ns after the last edge
+    spi_write(reg_freq_word, 32'h1357_9bdf, 20.0);
+    spi_write(reg_turns, 32'h0000_0123, 20.0);
+    spi_write(reg_loop_gain, 32'h8000_0001, 20.0);
+    spi_write(reg_window, 32'h0000_0a11, 20.0);
+    spi_write(reg_freq_word, 32'h2468_ace0);
+    spi_write(reg_freq_word, 32'h0f0f_1e1e);
+    shadow[1] = 32'h0f0f_1e1e;
+    shadow[3] = 32'h0000_0123;
+    shadow[4] = 32'h0000_0a11;
+    shadow[5] = 32'h8000_0001;
+    check_all_registers("back-to-back writes");
+    expect_reg(reg_id, chip_id, 32'hffff_ffff, "ID after back-to-back writes");
+    note("back-to-back writes with short chip select hold");
+
+    // frames cut short
+    spi_frame(1'b1, reg_freq_word, 32'hdead_beef, value, 55);
+    spi_frame(1'b1, reg_turns, 32'h0000_7777, value, 40);
+    spi_frame(1'b1, reg_window, 32'h0000_3f1f, value, 1);
+    spi_frame(1'b0, reg_id, 32'h0, value, 44);
+    expect_reg(reg_id, chip_id, 32'hffff_ffff, "ID after a cut read");
+    check_all_registers("after frames cut short");
+    note("frames cut short write nothing");
+
+    // tables while disabled
+    spi_write(reg_ctrl, 32'h0);
+    shadow[0] = 32'h0;
+    spi_write(sine_base, 32'h1111_2222);
+    spi_write(sine_base + 15'h80, 32'h3333_4444);
+    spi_write(sine_base + 15'hff, 32'h5555_6666);
+    spi_write(coef_address(0, 0, 0), 32'h0101_0202);
+    spi_write(coef_address(0, 0, 1), 32'h0303_0404);
+    spi_write(coef_address(0, 63, 0), 32'h0505_0606);
+    spi_write(coef_address(0, 63, 1), 32'h0707_0808);
+    spi_write(coef_address(1, 5, 0), 32'h0909_0a0a);
+    spi_write(coef_address(1, 5, 1), 32'h0b0b_0c0c);
+    sine_known = 1'b0;
+    coef_known = 1'b0;
+    expect_reg(sine_base, 32'h1111_2222, 32'hffff_ffff, "sine word 0");
+    expect_reg(sine_base + 15'h80, 32'h3333_4444, 32'hffff_ffff, "sine word 128");
+    expect_reg(sine_base + 15'hff, 32'h5555_6666, 32'hffff_ffff, "sine word 255");
+    expect_reg(coef_address(0, 0, 0), 32'h0101_0202, 32'hffff_ffff, "lane 0 entry 0 low");
+    expect_reg(coef_address(0, 0, 1), 32'h0303_0404, 32'hffff_ffff, "lane 0 entry 0 high");
+    expect_reg(coef_address(0, 63, 0), 32'h0505_0606, 32'hffff_ffff, "lane 0 entry 63 low");
+    expect_reg(coef_address(0, 63, 1), 32'h0707_0808, 32'hffff_ffff, "lane 0 entry 63 high");
+    expect_reg(coef_address(1, 5, 0), 32'h0909_0a0a, 32'hffff_ffff, "lane 1 entry 5 low");
+    expect_reg(coef_address(1, 5, 1), 32'h0b0b_0c0c, 32'hffff_ffff, "lane 1 entry 5 high");
+
+    // a lower half alone is held until its upper half is written
+    spi_write(coef_address(1, 5, 0), 32'h1212_3434);
+    expect_reg(coef_address(1, 5, 0), 32'h0909_0a0a, 32'hffff_ffff, "lane 1 entry 5 low before its high half");
+    spi_write(coef_address(1, 5, 1), 32'h5656_7878);
+    expect_reg(coef_address(1, 5, 0), 32'h1212_3434, 32'hffff_ffff, "lane 1 entry 5 low after its high half");
+    expect_reg(coef_address(1, 5, 1), 32'h5656_7878, 32'hffff_ffff, "lane 1 entry 5 high after its high half");
+    expect_status(32'h0, 32'h0000_0020, "table access while disabled");
+    note("table write and read-back while disabled");
+
+    // tables while enabled
+    spi_write(reg_ctrl, ctrl_enable);
+    spi_write(sine_base + 15'h80, 32'h7777_8888);
+    expect_status(32'h0000_0020, 32'h0000_0020, "sine write while enabled");
+    spi_write(reg_status, 32'h0000_0020);
+    expect_status(32'h0, 32'h0000_0020, "table_write_refused after W1C");
+    spi_write(coef_address(0, 63, 1), 32'h7777_8888);
+    expect_status(32'h0000_0020, 32'h0000_0020, "coefficient write while enabled");
+    spi_write(reg_status, 32'h0000_000f);
+    expect_status(32'h0000_0020, 32'h0000_0020, "W1C of bits 3:0");
+    spi_write(reg_status, 32'h0000_00f0);
+    expect_status(32'h0, 32'h0000_00f0, "W1C of bits 7:4");
+    expect_reg(sine_base + 15'h80, 32'h0, 32'hffff_ffff, "sine read while enabled");
+    expect_status(32'h0000_0020, 32'h0000_0020, "sine read while enabled");
+    spi_write(reg_status, 32'h0000_0020);
+    spi_write(reg_ctrl, 32'h0);
+    expect_reg(sine_base + 15'h80, 32'h3333_4444, 32'hffff_ffff, "sine word 128 after a refused write");
+    expect_reg(coef_address(0, 63, 1), 32'h0707_0808, 32'hffff_ffff, "lane 0 entry 63 after a refused write");
+    expect_status(32'h0, 32'h0000_00f0, "status at the end");
+    note("table writes refused while enabled");
+  endtask
+
+  // resets in mid-traffic. The workload case plays and a frame is in flight when the reset
+  // is asserted; afterwards a synthetic bunch checks a fresh acquisition.
+  task automatic resume_synth_acquisition(input bit rewrite);
+    int first;
+    logic [31:0] step;
+    step = meta[4];
+    if (rewrite) begin
+      spi_write(reg_freq_word, meta[4]);
+      spi_write(reg_harmonic, meta[2]);
+      spi_write(reg_turns, meta[3]);
+      spi_write(reg_window, meta[5]);
+      spi_write(reg_lpf_shift, meta[6]);
+      spi_write(reg_loop_gain, meta[7]);
+      spi_write(reg_ctrl, ctrl_enable);
+    end
+    expect_status(32'h0, 32'h0000_0001, "before ramp_start");
+    expect_quiet(20.0, "after the reset, before ramp_start");
+    spi_write(reg_status, 32'h0000_00f0);
+    start_synth(step);
+    #2000;
+    first = rx_frames;
+    rx_check_h = case_h;
+    rx_check_n = case_n;
+    rx_positions = 1'b1;
+    rx_allow = 1'b1;
+    ramp_pulse();
+    wait_frames(first + 3, 600.0, "acquisition after the reset");
+    check_new_acquisition(first, 3, case_h, case_n, 1'b1);
+    check_counters(3);
+    expect_status(32'h0000_0001, 32'h0000_00ff, "acquisition after the reset");
+    note($sformatf("acquisition after the reset: %0d frames, positions within %0d", rx_frames - first,
+                   position_tolerance));
+  endtask
+
+  task automatic run_reset(input string kind);
+    logic [31:0] status;
+    watchdog_us = 5000.0;
+    start_case("workload");
+    if (kind == "rstn") begin
+      wait (rx_state == rx_body && rx_count >= 48);
+      #7.3;
+      rx_expect_on = 1'b0;
+      rst_n = 1'b0;
+      #30;
+      rx_abandon();
+      rx_allow = 1'b0;
+      #2000;
+      rst_n = 1'b1;
+      #1000;
+      foreach (registers[i]) begin
+        shadow[i] = registers[i].reset;
+      end
+      check_all_registers("after rst_n");
+      expect_status(32'h0, 32'h0000_00fd, "after rst_n");
+      note("register file back at its reset values");
+      core_wait(720);
+      resume_synth_acquisition(1'b1);
+    end else begin
+      spi_hold_last = 1;
+      spi_write(reg_ctrl, ctrl_enable | (kind == "core" ? ctrl_soft_core : ctrl_soft_adc));
+      spi_hold_last = 0;
+      #300;
+      rx_abandon();
+      rx_allow = 1'b0;
+      expect_status(kind == "core" ? 32'h0000_0004 : 32'h0000_0008, 32'h0000_000c, "during the soft reset");
+      expect_reg(reg_freq_word, meta[4], 32'hffff_ffff, "FREQ_WORD during the soft reset");
+      #2000;
+      spi_write(reg_ctrl, ctrl_enable);
+      spi_read(reg_status, status);
+      if (kind == "adc" && !status[4]) begin
+        fail("acq_error not set after the converter side was reset in RUN");
+      end
+      expect_status(32'h0, 32'h0000_000d, "after the soft reset");
+      shadow[0] = ctrl_enable;
+      shadow[1] = meta[4];
+      shadow[2] = meta[2];
+      shadow[3] = meta[3];
+      shadow[4] = meta[5];
+      shadow[5] = meta[7];
+      shadow[6] = meta[6];
+      check_all_registers("after the soft reset");
+      note("register file kept across the soft reset");
+      resume_synth_acquisition(1'b0);
+    end
+    if (rx_abandoned != 1) begin
+      fail($sformatf("%0d frames abandoned, expected the one in flight", rx_abandoned));
+    end
+  endtask
+
+  task automatic run_reset_csn();
+    logic [31:0] value;
+    watchdog_us = 4000.0;
+    start_case("workload");
+    wait (rx_state == rx_body && rx_count >= 16);
+    spi_frame(1'b1, reg_freq_word, 32'h0bad_0bad, value, 55);
+    expect_reg(reg_freq_word, meta[4], 32'hffff_ffff, "FREQ_WORD after a write cut at bit 55");
+    spi_frame(1'b1, reg_ctrl, 32'h0, value, 30);
+    expect_reg(reg_ctrl, ctrl_enable, 32'hffff_ffff, "CTRL after a write cut at bit 30");
+    spi_frame(1'b0, reg_drops, 32'h0, value, 45);
+    expect_reg(reg_id, chip_id, 32'hffff_ffff, "ID after a read cut at bit 45");
+    spi_frame(1'b1, reg_harmonic, 32'h3, value, 56, 20.0);
+    spi_frame(1'b1, reg_harmonic, meta[2], value, 56, 20.0);
+    expect_reg(reg_harmonic, meta[2], 32'hffff_ffff, "HARMONIC rewritten with a short hold");
+    note("frames cut short during a frame in flight wrote nothing");
+    finish_case(1200.0);
+    check_counters(case_frames);
+  endtask
+
+  // run selection; each run is its own process to keep the compiled bench small
+  string run_names [11] = '{"workload", "loop", "harmonic", "spi", "reset_core", "reset_adc", "reset_rstn",
+                            "reset_csn", "overflow", "window", "ramp"};
+  int    run_index = -1;
+  bit    run_done = 1'b0;
+
+  initial begin
+    string test;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 8.695;
+    end
+    rx_list = $test$plusargs("list_frames");
+    if (!$value$plusargs("adc_start=%s", adc_start)) begin
+      adc_start = "primed";
+    end
+    core_half = period_ns / 2.0;
+    note($sformatf("run %s, core clock %0.3f ns", test, period_ns));
+    foreach (run_names[i]) begin
+      if (run_names[i] == test) begin
+        run_index = i;
+      end
+    end
+    if (run_index < 0) begin
+      fail({"unknown run ", test});
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_index == 0);
+    run_workload();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 1);
+    run_loop();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 2);
+    run_harmonic();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 3);
+    run_spi();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 4);
+    run_reset("core");
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 5);
+    run_reset("adc");
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 6);
+    run_reset("rstn");
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 7);
+    run_reset_csn();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 8);
+    run_overflow();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 9);
+    run_window();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 10);
+    run_ramp();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_done);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
