@@ -36,9 +36,11 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in/lib
 	cp $(SYNTH_LIBS) $(EQCHECK_DIR)/in/lib/
-	gatesyn ref --top $(TOP) --all-boxes $(addprefix --lib ,$(SYNTH_LIBS)) -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) \
+	gatesyn ref --top $(TOP) --all-boxes $(addprefix --lib ,$(SYNTH_LIBS)) -o $(EQCHECK_DIR)/rtl_ref.v $(RTL_FILES) \
 	  > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
-	python3 scripts/strip_cells.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v --cell bondpad_70x70
+	cp $(EQCHECK_DIR)/rtl_ref.v.boxes $(EQCHECK_DIR)/in/ref.v.boxes
+	python3 scripts/equivalence_netlist.py $(EQCHECK_DIR)/rtl_ref.v $(EQCHECK_DIR)/in/ref.v
+	python3 scripts/equivalence_netlist.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	cp tools/eqcheck.yaml $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml
