@@ -84,3 +84,20 @@ four-state-bad:
 	! cmp -s rtl/ddr_out.sv build/four_state/bad/ddr_out.sv
 	tools/four_state.sh --outputs build/four_state/bad/ddr_out.sv; test $$? -eq 1
 	grep -q "with an unknown output" build/four_state/outputs_replaced.log
+
+# continuous integration: model, bench with coverage and mutants, the flow
+# through global placement with its checks, equivalence of the placed
+# netlist, and the early sign-off of the placed layout
+.PHONY: ci model-test
+CI_OUT := build/ci
+CI_CORES := 8
+
+model-test:
+	python3 model/test_model.py
+
+ci: model-test
+	signoff run signoff/abeokuta_bpm.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function
+	$(MAKE) place
+	$(MAKE) floorplan-check-bad
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(SCAN_NETLIST)
+	signoff run signoff/abeokuta_bpm.toml --early $(FLOW_RESULTS)/3_3_place_gp.def -j $(CI_CORES) --out $(CI_OUT)/early
