@@ -22,7 +22,7 @@ Figures are from commit `COMMIT`, runs named in `runs/`.
 | core clock, revision A | 8.695 ns | routed clk_core setup slack +1.454 ns, slow corner, extracted | 002 |
 | core clock, revision B | 8.333 ns | routed clk_core setup slack +1.092 ns at 8.333 ns (revision A layout) | 002 |
 | hold, fast corner | >= 0 | +0.098 ns | 002 |
-| throughput at the top RF | 200.0 MSPS at 3,750 kHz | 200.0 MSPS at 3,750 kHz (bench, workload) | 004 |
+| throughput at the top RF | 200.0 MSPS at 3,750 kHz | 200.0 MSPS at 3,750 kHz (bench, workload) | 005 |
 | utilization | 56% | 56.1% at placement, 56.4% routed | 002 |
 | hold buffers | < 8% of cell area | 0.23% | 002 |
 | placed cells | about 32,000 | 58,313 instances at placement (TAPS 3) | 001 |
