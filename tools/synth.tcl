@@ -7,7 +7,7 @@ set top abeokuta_bpm
 
 set_thread_count 4
 
-# libraries, slow corner; the first sets the units and the macros come last
+# slow-corner libraries, standard cells first for the units and macros last
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
@@ -26,7 +26,7 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
-# registers pair by name with the rtl, so the equivalence and rtl checks can follow them
+# registers keep their rtl names, so the equivalence and rtl checks can pair them
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
