@@ -9,9 +9,10 @@ severity, the fix now in the specification (or the reason for none), and the
 test or run that covers it. Bench tests are runs of tb/abeokuta_bpm_tb.sv
 selected by ``+test=NAME``.
 
-None of the bench tests or layout runs below has been run yet, because the RTL
-and the layout do not exist at this revision of the document. The status
-column says so for every row and changes as the runs are made.
+The eleven bench runs (workload, loop, harmonic, spi, reset_core, reset_adc,
+reset_rstn, reset_csn, overflow, window, ramp) pass at 8.695 ns in run 005,
+and again at 8.333 ns with the 5 MHz cases. The status column names the run
+that shows each row, or says what has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ column says so for every row and changes as the runs are made.
      - Each FIFO is reset as a whole, both ends stay closed until both sides
        are done, and the running block is marked damaged.
      - reset_core, reset_adc
-     - not run yet
+     - passes (run 005)
    * - R2
      - A full FIFO or a stopped adc_clk loses samples, the NCO misses steps
        and later samples land in the wrong bins with no flag.
@@ -40,7 +41,7 @@ column says so for every row and changes as the runs are made.
        count + 1 steps, the block is marked damaged, and 16 idle cycles or a
        count of 7 end the acquisition with an error.
      - overflow
-     - not run yet
+     - passes (run 005)
    * - R3
      - After power-up, scan or a soft reset the banks hold old words, so the
        first frames are wrong, and a change of h leaves buckets uncleared.
@@ -48,15 +49,17 @@ column says so for every row and changes as the runs are made.
      - Every bank is swept after each reset release and at each ramp_start,
        and h, N and the window are latched at ramp_start.
      - ramp, reset_core, reset_rstn
-     - not run yet
+     - passes (run 005)
    * - R4
      - Revision A repaired only to 8.695 ns leaves many paths failing at
        8.333 ns, and the revision B ECO may exceed 1,500 instances.
      - serious
      - Paths are pipelined and repaired for 8.333 ns, and every revision A
        run reports its failing endpoints at 8.333 ns.
-     - runs/ table: failing endpoints at 8.333 ns
-     - not run yet
+     - slack at 8.333 ns in every revision A run of the run table; the revision
+       B ECO rounds
+     - revision A: no clk_core endpoint fails at 8.333 ns, slack +1.092 ns
+       routed (run 002); revision B not run yet
    * - R5
      - spi_cs_n high resets the request toggle after a write, which the core
        takes as a second write of 0 to address 0.
@@ -65,22 +68,23 @@ column says so for every row and changes as the runs are made.
        registers are reset by core reset, and a minimum spi_cs_n hold is
        specified.
      - spi, reset_csn
-     - not run yet
+     - passes (run 005)
    * - R6
      - With h = 1 the bucket number never changes, so no service slots open
        and no frame is sent.
      - serious
      - Every NCO carry is a bucket boundary and travels in the queue entry.
-     - harmonic
-     - not run yet
+     - harmonic (h = 1)
+     - passes (run 005)
    * - R7
      - The lane budget is exactly full at the top RF, so a slightly fast
        adc_clk fills the FIFOs within milliseconds.
      - serious
      - None to the budget, which the requirements fix. Drops keep the phase
        exact, and the covered RF is stated as (f_core - 2 f_adc) / 4.
-     - workload (no drop), overflow (drops and flags above the top RF)
-     - not run yet
+     - workload (no drop, 200.0 MSPS at 3.75 MHz), overflow (drops and flags
+       above the top RF)
+     - passes (run 005)
    * - R8
      - At a rational RF many bins stay empty, so a baseline taken per bin
        instead of per sample biases the positions.
@@ -88,73 +92,77 @@ column says so for every row and changes as the runs are made.
      - The baseline is the outside-window sum over the outside-window sample
        count, subtracted from every sample, and empty bins are marked.
      - window (rational RF with offset)
-     - not run yet
+     - passes (run 005)
    * - R9
      - The north macro row did not fit the core width, and the clock root
        fell inside the result buffer.
      - serious
-     - Core about 2.15 mm x 1.21 mm, die about 2.90 mm x 1.96 mm, rows and
-       clock root placed as the specification states.
-     - floorplan run and scripts/check_floorplan.py
-     - not run yet
+     - Core 2150.4 um x 1534.68 um and die 2900 um x 2284 um, grown for the
+       cell area of run 001; rows and clock root placed as the specification
+       states.
+     - floorplan check on the placed design (scripts/check_floorplan.py)
+     - passes on the placement of run 001
    * - R10
      - The west edge had no free site, and supply pads abutting other pads
        break the kit's rules.
      - serious
-     - 14 pads on the west, the other converter pads at the west ends of the
-       north and south edges, and an I/O filler beside every supply pad.
-     - DRC of the pad ring in the first full pass
+     - 14 pads on the 20 west sites, the other converter pads at the west ends
+       of the north and south edges, and an I/O filler beside every supply pad.
+     - DRC of the pad ring with the kit's decks
      - not run yet
    * - R11
      - SRAM clocks only 0.3 to 0.6 ns early leave hold into the SRAM inputs
        short by up to 0.33 ns.
      - minor
-     - SRAM clocks 0.8 to 1.0 ns early.
-     - sign-off hold at slow and fast
-     - not run yet
+     - SRAM clock pins on a tree of their own, 0.8 to 1.0 ns early (0.88 to
+       0.93 ns routed at the slow corner, run 002).
+     - sign-off hold at the slow and fast corners with the SRAM timing
+     - not run yet; the flow's routed hold at the fast corner is +0.098 ns (run
+       002, est.)
    * - R12
      - The NCO took a correction only with a step, so it could wait several
        more cycles.
      - minor
      - The correction is added in the cycle it arrives.
-     - loop (16-cycle latency assertion)
-     - not run yet
+     - loop, and every other run (latency assertion, exactly 12 cycles)
+     - passes (run 005)
    * - R13
      - A tap costs about 2,000 cells over both lanes, not 750, so the size
        estimate was low.
      - minor
      - Size table corrected, and TAPS is set from the first full synthesis.
-     - first synthesis count
-     - not run yet
+     - first synthesis at TAPS 3, 4 and 5
+     - done (run 001): 50,418 / 51,253 / 53,241 cells, TAPS 3
    * - R14
      - Clearing one word per boundary leaves half a page uncleared at
        N = 16.
      - minor
      - Two words read and cleared per bank per boundary on a fixed schedule.
      - workload, harmonic (N = 16)
-     - not run yet
+     - passes (run 005)
    * - R15
      - Results written only for window bins leave stale words in the frame.
      - minor
      - Every bin is written.
      - workload (frames against the model)
-     - not run yet
+     - passes (run 005)
    * - R16
      - Four full bins overflow a 32-bit sum, and a 32-bin window leaves no
        baseline bins.
      - minor
      - The sum is halved (range derived in the specification), and a 32-bin
        window is refused.
-     - window (refused 32-bin window); no bench test runs the largest N
-     - not run yet
+     - window (refused 32-bin window); no bench run uses the largest N
+     - passes (run 005); the sum range rests on its derivation
    * - S1
      - A negative correction just after a carry takes the phase back below
        zero, and the next step counts the same RF period as a second bucket.
      - serious
      - Wraps are summed with sign between pops, and only a net forward wrap
        at a pop gives a carry.
-     - loop (wrap-count assertion)
-     - not run yet
+     - loop, and every other run (assertion that the bucket moves only on a
+       carry)
+     - passes (run 005)
    * - S2
      - A coefficient address taken from the phase fraction gives the right
        delay at only one RF, so samples shift by up to a bin during the
@@ -162,9 +170,10 @@ column says so for every row and changes as the runs are made.
      - serious
      - The address is the delay in sample periods, from the phase fraction
        times a reciprocal of the step.
-     - workload, window (two RFs, one coefficient table, frames against the
+     - workload, harmonic, window (cases from 1.25 to 3.75 MHz on one
+       coefficient table, entry 39 beyond one sample, frames against the
        model)
-     - not run yet
+     - passes (run 005)
    * - S3
      - With the frequency offset carried by the correction, two corrections
        can fall on one step and none on the next, so the sample phase
@@ -172,13 +181,15 @@ column says so for every row and changes as the runs are made.
      - serious
      - The integral term is added to the step (and multiplied with it), and
        the correction carries only the proportional term.
-     - loop (lock with the step set away from the RF)
-     - not run yet
+     - loop (lock 3 kHz away from the programmed step)
+     - passes (run 005), but its lock criterion is also met with no correction
+       (run 005), so it does not yet show the fix
    * - S4
      - A window that is accepted but leaves no sample outside it makes the
        baseline 0/0.
      - serious
      - With a zero count the baseline is kept and the frame is flagged
        baseline_invalid.
-     - window (window with no outside sample)
-     - not run yet
+     - window (the only outside bin receives no sample, frame flagged
+       baseline_invalid)
+     - passes (run 005)

@@ -6,13 +6,14 @@ Abeokuta-BPM sits between two 14-bit converters (a quad for the four buttons
 and a single one for the RF reference, on one forwarded clock) and a board
 FPGA that receives the position frames. A host programs it over SPI. These
 notes give what the board and the host must provide. The behaviour at every
-port is specified in doc/interface.rst, and the sizes in doc/plan.rst.
+port is specified in the Abeokuta-BPM interface specification, and the sizes
+in the Abeokuta-BPM specification.
 
 
 Package and pads
 ================
 
-The die is about 2.90 mm x 1.96 mm with a pad ring and a seal ring, and has
+The die is 2.900 mm x 2.284 mm with a pad ring and a seal ring, and has
 54 signal pads and 18 supply pads. Inputs are sg13g2_IOPadIn cells and outputs
 sg13g2_IOPadOut16mA cells, both CMOS at IOVDD levels. The converter pads fill
 the west edge and the west ends of the north and south edges, the output link
@@ -28,7 +29,7 @@ north and south edges (pad table in the specification, section "Floorplan").
      - nominal
    * - VDD, VSS
      - 4 each, one per side
-     - 1.2 V core (timing is signed off at 1.08 V and 1.32 V)
+     - 1.2 V core (timing is checked at 1.08 V and 1.32 V)
    * - IOVDD, IOVSS
      - 5 each: north-west, south-west, south, two on the east
      - 3.3 V pad ring
@@ -75,8 +76,8 @@ Clocks
 The top RF that the chip processes without loss is (f_core - 2 f_adc) / 4 for
 the actual clocks, 3.75 MHz for revision A and 5 MHz for revision B at
 nominal frequencies. A clk_core source below nominal lowers that limit, and
-one above nominal is outside the signed-off timing. The bank sums are guaranteed not to wrap down to
-0.78125 MHz.
+one above nominal is outside the timed range. The bank sums are guaranteed
+not to wrap down to 0.78125 MHz.
 
 
 Reset sequence
@@ -128,10 +129,10 @@ round(32767 sin(2 pi k / 256)).
 Coefficient entry e holds the fractional-delay filter for a delay of e / 32
 sample periods, from the start of the sample's bin back to the sample. With
 TAPS taps of W = floor(64 / TAPS) bits, tap i sits in bits [W i + W - 1 : W i]
-as a signed value with W - 2 fraction bits, and unused upper bits are 0. For
-the planned TAPS = 4 the taps are Q2.14 and weight s(n+1), s(n), s(n-1) and
-s(n-2) (tap 0 to tap 3). A four-point Lagrange interpolator, for example,
-gives for a delay d:
+as a signed value with W - 2 fraction bits, and unused upper bits are 0. The
+chip is built with TAPS = 3, so the taps are 21 bits wide in Q2.19, weight
+s(n+1), s(n) and s(n-1) (tap 0 to tap 2), and bit 63 is 0. A three-point
+Lagrange interpolator, for example, gives for a delay d:
 
 .. list-table::
    :header-rows: 1
@@ -140,13 +141,11 @@ gives for a delay d:
    * - tap
      - coefficient
    * - 0, s(n+1)
-     - -d (1 - d) (2 - d) / 6
+     - -d (1 - d) / 2
    * - 1, s(n)
-     - (1 + d) (1 - d) (2 - d) / 2
+     - (1 + d) (1 - d)
    * - 2, s(n-1)
-     - d (1 + d) (2 - d) / 2
-   * - 3, s(n-2)
-     - -d (1 + d) (1 - d) / 6
+     - d (1 + d) / 2
 
 The TAPS value is fixed in the netlist and is not readable over SPI. The two
 lanes' tables may differ, for example to match the two converters.
@@ -181,9 +180,10 @@ Scan access
 Scan shift uses test_mode = 1 and scan_en = 1 with one 25 MHz clock on the
 clk_core, adc_clk and spi_sck pads. Chain inputs are adc_a[6:0] (chains 0 to
 6) and adc_b[0] (chain 7), and chain k comes out on out_data[k]. The eight
-chains hold about 590 flops each (est.). In test_mode the reset synchronizers
-are bypassed, so rst_n resets every flop directly. A capture cycle uses
-test_mode = 1, scan_en = 0 and one clock pulse. Only the shift mode is timed
-at sign-off. The SRAMs are not on the chains and their BIST pins are tied off,
+chains hold 969 or 970 flops each (7,754 flops in the netlist of run 001), so
+a load takes 38.8 us. Hold rst_n high and ramp_start low while shifting. In
+test_mode the reset synchronizers and the SPI frame clear are bypassed, so
+rst_n resets every flop directly. A capture cycle uses test_mode = 1,
+scan_en = 0 and one clock pulse. Only the shift mode is timed. The SRAMs are not on the chains and their BIST pins are tied off,
 so the tables are tested through the SPI windows and the banks and the result
 buffer only through the function.

@@ -8,7 +8,7 @@ controlled oscillator (NCO) locked to the reference, accumulates the bins over
 N turns of h buckets, and sends one frame of positions per page of N turns on
 an 8-bit double data rate link. It is programmed over SPI. This document gives
 everything that is seen at the ports and registers. The units behind them are
-described in the specification (doc/plan.rst).
+described in the Abeokuta-BPM specification.
 
 Notation. ``>>>`` is an arithmetic and ``>>`` a logical right shift.
 ``satN(v)`` clamps v to the N-bit signed range. ``trunc`` rounds toward zero.
@@ -425,9 +425,10 @@ Per sample::
     prop  = err * KP                          (32-bit signed)
     corr  = clamp(prop >>> 8, -(2^24 - 1), 2^24 - 1)
 
-corr_valid is 1 for one cycle per sample, in the cycle its corr is ready. A
-reference sample that leaves its FIFO reaches P with its correction within 16
-core cycles. With loop_enable = 0, corr_valid is never 1 and integ is held at 0.
+corr_valid is 1 for one cycle per sample, 11 core cycles after the cycle in
+which the sample is popped, so P includes its correction 12 cycles after the
+pop (the limit is 16). Pops are at least two core cycles apart. With
+loop_enable = 0, corr_valid is never 1 and integ is held at 0.
 
 Bin, coefficient address and buckets
 ------------------------------------
@@ -466,8 +467,9 @@ value with W - 2 fraction bits, and::
     y(n) = sat14((sum over i of c_i * s(n + o - i) + 2^(W-3)) >>> (W - 2))
 
 with i = 0 to TAPS - 1 and o = 1 for TAPS = 3 and 4, o = 2 for TAPS = 5.
-TAPS is 4 in the planned build (W = 16, Q2.14 coefficients, taps on
-s(n+1), s(n), s(n-1), s(n-2)). The sample history runs on across buckets.
+The chip is built with TAPS = 3, so W = 21, the coefficients are Q2.19
+(19 fraction bits), bit 63 of the word is unused, and the taps weight s(n+1),
+s(n) and s(n-1). The sample history runs on across buckets.
 
 Each bank word is ``{hit, sum[30:0]}``. In RUN, y(n) of a button is added to
 its bank at address ``{page, bucket[2:0], bin[4:0]}`` of sample n::
@@ -516,6 +518,27 @@ The result word is ``{x[15:0], y[15:0], sum[31:0]}``. 0x8000 never occurs as a
 valid position, so it marks a bin that received no sample or has no positive
 sum. When all 32 h words of a page are written, the page is offered to the
 output link.
+
+Test procedure for the model's cases
+------------------------------------
+
+The cases generated from the reference model (tests/cases) are played at the
+pins so that sample 0 of a case is the first sample written into the input
+FIFOs, whatever time the release of the adc side reset takes. This is the
+primed start:
+
+1. Run adc_clk with zero samples at the pins through rst_n low and its
+   release, while FREQ_WORD is still 0. The NCO stays at phase 0, the lane
+   history holds zeros, and the input FIFOs open.
+2. Present sample 0 at the pins and stop adc_clk once it has been taken.
+3. With CTRL.enable = 0, load the tables and the registers of the case, then
+   write CTRL = 1 (loop open).
+4. Raise ramp_start and wait for the sweep to end.
+5. Restart adc_clk and present samples 1 onwards, then zeros until the
+   expected frames have been received.
+
+Sample k then has phase (k + 1) FREQ_WORD, bucket 0 opens at the first sample
+whose step carries, and every frame equals the case's frame byte for byte.
 
 
 Output frame

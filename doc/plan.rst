@@ -13,13 +13,11 @@ board FPGA over an 8-bit double data rate link.
 It is a full chip in IHP SG13G2 with a pad ring and a seal ring. Revision A
 runs the core at 115 MHz. Revision B is the same RTL, closed at 120 MHz by
 timing ECO rounds on revision A's routed database. Everything at the ports and
-registers is specified in the interface specification (doc/interface.rst).
-This document gives the units, memories, clocks, floorplan, power grid and
-timing plan, and derives the main sizes and margins.
+registers is specified in the Abeokuta-BPM interface specification.
 
-Figures marked (est.) rest on the SRAMs' Liberty models or on the size
-estimate before synthesis. No layout has been run for this revision of the
-document.
+Measured figures name the run that produced them (runs 001 to 004 of the run
+records). Figures marked (est.) rest on the SRAMs' Liberty models or on
+synthesis estimates.
 
 
 Units and data path
@@ -78,7 +76,7 @@ A sample travels as follows. The five converter channels are captured on both
 edges of adc_clk and written on the same adc_clk edge into the three FIFOs,
 which are written together or not at all, so a sample index means the same
 instant in every channel. The tracker pops a reference sample whenever the
-phase queue has space, advances the NCO by the sample's step, and pushes the
+phase queue has space and it did not pop in the previous cycle, advances the NCO by the sample's step, and pushes the
 sample's bin, bucket, page and coefficient address into the queue. Each lane
 pops one pair word and the matching queue entry together, filters the two
 buttons of the pair in two consecutive cycles, and adds each filter output to
@@ -116,8 +114,10 @@ Phase loop and its latency bound
 
 A reference sample that leaves its FIFO output register must reach the NCO
 phase register, with its correction applied, within 16 core cycles. The
-planned pipeline takes 12 cycles, which leaves 4 cycles for later additions.
-The testbench asserts the bound.
+pipeline takes 12 cycles, which leaves 4. An assertion in phase_tracker
+(correction_at_fixed_latency) requires corr_valid exactly 11 cycles after
+every pop while CTRL.enable and loop_enable have been held over that time,
+and it is evaluated in every bench run.
 
 .. list-table::
    :header-rows: 1
@@ -241,8 +241,9 @@ The eight macros take 0.903 mm2. The Liberty models give a slow-corner
 clock-to-DOUT of 6.56 ns for the banks, 6.42 ns for the result buffer and
 5.15 ns for the other macros, input setup below zero, and address and data
 hold of up to 1.03 ns (est.). DOUT therefore goes straight into a register
-placed next to the pins, and every SRAM clock pin is taken from the tree 0.8 to
-1.0 ns ahead of the registers around it.
+placed next to the pins, and the SRAM clock pins have a clock tree of their
+own that arrives 0.8 to 1.0 ns ahead of the registers around them (section
+"Clock structure").
 
 DOUT capture margin at 8.333 ns, for a bank with its clock 0.8 ns early (the
 least favourable end of the range):
@@ -290,7 +291,8 @@ Clocks
    * - spi_sck
      - pad spi_sck
      - 100
-     - SPI bit counter and shift register (rising edge), MISO (falling edge)
+     - SPI bit counter, shift register, held request, read return and MISO,
+       all on the rising edge
    * - scan_clk
      - pads clk_core, adc_clk and spi_sck, shift mode only
      - 40
@@ -301,8 +303,8 @@ an asynchronous FIFO with Gray pointers and two-flop synchronizers, a toggle
 handshake with held data, or a two-flop synchronizer of a level, and each is
 bounded by a maximum delay of 8.0 ns. out_clk is adc_clk passed through one
 buffer cell (clock_forward) to the out_clk pad. Negative-edge registers are
-used only for the DDR capture of the low half-word, the DDR output and SPI
-MISO. The DDR output uses two registers whose outputs are combined by XOR, so
+used only for the DDR capture of the low half-word and the DDR output (43
+flops in the netlist of run 001). The DDR output uses two registers whose outputs are combined by XOR, so
 no clock drives data logic.
 
 Resets
@@ -333,7 +335,7 @@ each clock domain. Two soft resets in CTRL reset one domain alone.
      - DDR capture, input FIFO write sides, output FIFO read side, DDR output
    * - SPI front end
      - spi_cs_n high or core_rst_n, asynchronous
-     - bit counter and shift register only
+     - bit counter, shift register, frame header and MISO register only
    * - SPI hand-off
      - core_rst_n
      - request toggle, held address and data, read-return capture
@@ -356,7 +358,11 @@ In short:
   arrives for 16 core cycles.
 * spi_cs_n high ends a frame. A frame cut short writes nothing.
 
-In test_mode every reset synchronizer is bypassed and its output is rst_n.
+In test_mode every reset synchronizer is bypassed and its output is rst_n,
+and the SPI frame clear is rst_n as well. Each bypass is a kit multiplexer
+cell (sg13g2_mux2_1) instantiated in the RTL and kept through synthesis.
+The cell keeps synthesis from folding the raw reset into the synchronized
+one, which would let rst_n reach the flops unsynchronized in functional mode.
 
 
 Modes and scan
@@ -379,38 +385,90 @@ The chip has two modes.
    * - shift
      - 1
      - 1
-     - one 25 MHz clock on the clk_core, adc_clk and spi_sck pads
+     - one 25 MHz clock on the clk_core, adc_clk and spi_sck pads; rst_n held
+       high and ramp_start held low by the tester
 
 Every flop is on one of eight scan chains, and the SRAM contents are not. The
-chains are balanced so that the longest is at most 10% longer than the
-shortest. With about 4,700 flops (est.) a chain holds about 590 flops and a
-load takes about 24 us at 25 MHz. The chain inputs scan_in[6:0] come from the
-pad outputs of adc_a[6:0] and scan_in[7] from adc_b[0]. The chain outputs
-scan_out[7:0] drive the out_data pads through the test-mode multiplexer in
-abeokuta_bpm (out_data = test_mode ? scan_out : DDR output). A chain that
-crosses from one clock domain or clock edge to another gets a lockup latch at
-the crossing. No chain ends on the first stage of a synchronizer. Clock gates
-have a test enable. The chains are stitched by location after the first global
-placement and tied to scan_out[7:0], which are constant 0 in the RTL.
+flops become scan flops of the same name after floorplanning and are stitched
+after global placement. The stitching groups them by the clock pad and edge
+that drive them, orders each group in 30 um bands from north to south,
+alternately east and west, and cuts the order into eight chains that differ by
+one flop at most. The netlist of run 001 has 7,754 flops (6,828 on clk_core,
+745 on the rising and 43 on the falling edge of adc_clk, 138 on spi_sck), so a
+chain holds 969 or 970 flops and a load takes 970 x 40 ns = 38.8 us at 25 MHz.
+
+The chain inputs scan_in[6:0] come from the pad outputs of adc_a[6:0] and
+scan_in[7] from adc_b[0]. Chain k leaves on out_data[k] through a multiplexer
+that the stitching places at the core edge next to the pad and test_mode
+selects, so the functional path keeps its length (scan_out[7:0] is constant 0
+in the RTL). A lockup latch (sg13g2_dllrq_1, open while the launching clock is
+low) is placed only where a chain passes from a rising-edge flop to a
+rising-edge flop of another clock tree. A change of edge already leaves half a
+period between launch and capture, and a latch there would only add a shift
+cycle and a hold race. No chain ends on the first stage of a synchronizer. The
+design has no clock gates (synthesis may not use the kit's clock gate cells).
+
+The scan data pins (SCD) are timed in shift mode only. In func mode scan_en is
+held at 0, but the library times SCD whatever scan_en is, and a chain
+neighbour in another clock domain puts the crossing bound on it (four such
+endpoints failed by up to 0.484 ns in run 002). They are therefore false paths
+in the func constraints.
 
 
 Floorplan
 =========
 
-Standard cells at synthesis, scan flops included, are estimated at 0.6 mm2
-(est.). With the 0.903 mm2 of macros at 56% utilization the core would be
-2.68 mm2. The macro rows below need a core at least 2.12 mm wide, so the core
-is about 2.15 mm x 1.21 mm (2.60 mm2). At 56% of that core the standard cells
-may take 0.55 mm2, which is the budget that the 32,000 placed cells (repair,
-clock and hold buffers included) must meet. The first synthesis count sets
-TAPS to come nearest it.
+Size
+----
 
-The pad ring takes about 375 um on each side: 70 um of seal-ring offset, 70 um
-of bond pad, and 180 um of pad with ring and routing. The die is therefore
-about 2.90 mm x 1.96 mm. The pad row lies 140 um inside the die edge between
-180 um corner cells, so with 80 um pad cells the north and south edges have 28
-sites (2,260 um free) and the west and east edges 16 (1,320 um free), 88 sites
-in all for 72 pads. Signals route on Metal2 to Metal5, and Metal1 holds the cell pins and
+The plan estimated 0.6 mm2 of standard cells and about 32,000 placed cells.
+The first synthesis (run 001) is far above that at every accepted tap count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - figure
+     - plan (est.)
+     - run 001
+   * - cells at synthesis, TAPS 3 / 4 / 5
+     - 32,000 placed
+     - 50,418 / 51,253 / 53,241
+   * - phase tracker cells
+     - 5,000
+     - about 13,000
+   * - flops
+     - 4,700
+     - 7,754
+   * - standard cell area at synthesis, TAPS 3
+     - 0.6 mm2
+     - 0.78 mm2
+   * - standard cell area at placement, scan and repair included
+     -
+     - 0.94 mm2 (943,263 um2)
+
+TAPS is 3, the smallest of the three. The tap count moves the size little,
+because the 64-bit coefficient word is split evenly, and three taps of 21 bits
+cost about as many partial products as four of 16. The tracker is large
+because each of its multiplies, its two dividers and the delay multiply of the
+coefficient address is a full array.
+
+With 0.943 mm2 of cells and 0.903 mm2 of macros at 56% utilization the core
+needs (0.943 + 0.903) / 0.56 = 3.297 mm2. The north macro row with its gaps
+and the east channel sets the core width at 2150.4 um (4,480 sites), so the
+core is 3.297 / 2.1504 = 1.533 mm high, which rounds up to 406 rows of 3.78 um
+(1534.68 um). The first floorplan's core of 2.15 mm x 1.21 mm would have been
+71% full. Utilization is 56.1% at placement (run 001) and 56.4% routed
+(run 002).
+
+The pad ring takes 320 um on each side: 70 um of seal-ring offset, 70 um of
+bond pad and 180 um of pad. A further 55 um holds the core supply ring (two
+10 um rings, 2 um apart, 4.5 um from the core). The core edges lie on the site
+and row grid, 374.2 to 375.1 um inside the die edge, which makes the die
+2900 um x 2284 um. The pad row lies 140 um inside the die edge between 180 um
+corner cells, so with 80 um pad cells the north and south edges have 28 sites
+(2,260 um) and the west and east edges 20 (1,644 um), 96 sites in all for 72
+pads. Signals route on Metal2 to Metal5, and Metal1 holds the cell pins and
 rails.
 
 Pads
@@ -429,27 +487,28 @@ u_pad_<port>[_<bit>].
 
    * - side
      - pads
-     - sites used
+     - pads / sites
    * - west
-     - adc_clk at the centre, adc_ref[6:0], adc_b[6:5], adc_d[6:5], VDD, VSS
-     - 14 of 16
+     - adc_clk at the centre, adc_ref[6:0] around it, adc_b[1:0] at the north
+       end, adc_d[1:0] at the south end, VDD, VSS
+     - 14 / 20
    * - north, west end
-     - adc_a[6:0], adc_b[4:0], IOVDD, IOVSS
-     - 14 of 28
+     - adc_a[6:0], adc_b[6:2], IOVDD, IOVSS
+     - 14 / 28
    * - north, rest
      - clk_core above the gap between banks a and b, rst_n, ramp_start,
        spi_sck, spi_cs_n, spi_mosi, spi_miso, VDD, VSS
-     - 9 of 28
+     - 9 / 28
    * - south, west end
-     - adc_c[6:0], adc_d[4:0], IOVDD, IOVSS
-     - 14 of 28
+     - adc_c[6:0], adc_d[6:2], IOVDD, IOVSS
+     - 14 / 28
    * - south, rest
      - test_mode, scan_en, VDD, VSS, IOVDD, IOVSS
-     - 6 of 28
+     - 6 / 28
    * - east
      - out_clk at the centre, out_data[7:0] around it, two IOVDD and IOVSS
        pairs, VDD, VSS
-     - 15 of 16
+     - 15 / 20
 
 Lane 0's converter pads (buttons a and b) face its band in the north, lane 1's
 (c and d) face the south band, and the reference comes in at the west beside
@@ -461,8 +520,10 @@ Macro rows
 The SRAMs have every signal pin on their bottom edge and block Metal1 to
 Metal4, and Metal5 runs east-west, so no signal can cross a macro from north
 to south. The macros therefore form three rows with their pins facing logic,
-and they are never rotated (R0 and MX only). Positions are in core
-coordinates (um).
+and they are never rotated (R0 and MX only). The rows follow the core height:
+the edge rows lie 30 um inside the core edge and the centre row on the core's
+centre line (y 767). Positions are in core coordinates (um), after snapping
+to the site and row grid.
 
 .. list-table::
    :header-rows: 1
@@ -471,67 +532,105 @@ coordinates (um).
    * - row
      - macros, west to east
      - orientation
-   * - north edge, y 960 to 1180
-     - u_sine at x 100, bank a at x 557, bank b at x 1282
+   * - north edge, y 1285 to 1505
+     - u_sine at x 100 (y 1387 to 1506), bank a at x 557, bank b at x 1282
      - R0, pins facing south
-   * - centre, y 510 to 701
-     - coefficient pair at x 130 (lane 0 over lane 1, back to back), result
-       buffer at x 1094
+   * - centre, y 673 to 864
+     - coefficient pair at x 130 (lane 1 y 703 to 767, lane 0 above it to
+       832, back to back), result buffer at x 1094 (y 673 to 864)
      - lane 0 MX, pins facing north; lane 1 R0, pins facing south; result
        buffer R0
    * - south edge, y 30 to 250
      - bank c at x 557, bank d at x 1282
      - MX, pins facing north
 
-Lane 0 sits in the north band (about 260 um high, y 701 to 960) between its
-coefficient table and banks a and b. Lane 1 sits in the south band (y 250 to
-510) with banks c and d. The input unit and the phase tracker sit at the west,
-where the west channel (at least 100 um) joins both bands. The position unit
-and the output link sit at the east, where the east channel (about 270 um
-beside the result buffer, 182 um beside banks b and d) gathers all four banks
-and the result buffer, next to the east pads. The gaps between the macros of
-the north and south rows are about 40 um wide. The 30 um strips between the
-edge rows and the core edge hold the DDR capture registers of the converter
-pads above and below them and carry their wires west.
+Lane 0 sits in the north band (from y 832 or 864 to y 1285, 420 to 450 um
+high) between its coefficient table and banks a and b. Lane 1 sits in the
+south band (from y 250 to y 673 or 703) with banks c and d. The input unit
+and the phase tracker sit at the west, where the west channel (at least
+100 um) joins both bands. The position unit and the output link sit at the
+east, where the east channel (272 um beside the result buffer, 183 um beside
+banks b and d) gathers all four banks and the result buffer, next to the east
+pads. The gaps between the macros of the north and south rows are about 40 um
+wide, and the gap between the coefficient pair and the result buffer is
+179 um. The 30 um strips between the edge rows and the core edge hold the DDR
+capture registers of the converter pads above and below them and carry their
+wires west.
 
 The macros are placed by a script that finds them by instance name, with soft
-placement blockages in the mouths of the channels.
+placement blockages in the gaps between the edge-row macros. The floorplan
+check holds the placed design to these positions, the pad sides, the
+utilization and the scan chains.
 
 
 Power grid
 ==========
 
-The grid has a core ring, stripes on TopMetal1 (north-south) and TopMetal2
-(east-west) fed from the VDD and VSS pads, Metal1 rails in the standard cell
-rows, and Metal5 straps over each SRAM joined to its Metal4 supply pins VDD!,
-VDDARRAY! and VSS!. The straps take only part of the Metal5 tracks over a
-macro, and the rest carry signals east and west. Static IR drop must stay at
-or below 3% of the supply on each rail (36 mV at 1.2 V) at the workload's
-power, fed from the pads alone. The chip is signed off flat as one level, so
-the whole 3% belongs to it. Pad and I/O supplies (IOVDD, IOVSS) are connected
-in the flow by global connection and are left open in the RTL.
+The grid has a core ring on TopMetal1 and TopMetal2, stripes on TopMetal1
+(north-south) and TopMetal2 (east-west) at a 75.6 um pitch, Metal1 rails in
+the standard cell rows, and Metal5 straps over each SRAM joined to its Metal4
+supply pins VDD!, VDDARRAY! and VSS!. The straps take only part of the Metal5
+tracks over a macro, and the rest carry signals east and west. The core supply
+pads carry VDD and VSS only on the pad ring's buses, which stop short of the
+pads' inner edge, so each VDD and VSS pad is joined to its ring by a strap of
+its own. Static IR drop must stay at or below 3% of the supply on each rail
+(36 mV at 1.2 V) at the workload's power, fed from the pads alone. The chip is
+signed off flat as one level, so the whole 3% belongs to it. Pad and I/O
+supplies (IOVDD, IOVSS) are connected in the flow by global connection and
+are left open in the RTL. Power and IR drop have not been analysed yet.
 
 
 Clock structure
 ===============
 
-The clk_core tree root sits in the 180 um gap between the coefficient pair and
-the result buffer, at the centre of the core. The SRAM clock pins are taken
-from the tree 0.8 to 1.0 ns ahead of the registers around them, so the tree's
-insertion delay to ordinary registers must exceed 1.0 ns. The adc_clk tree
-spans the west capture registers, the strips under the north and south edge
-rows and the east output registers, and keeps its port registers within 300 ps
-of their mean. The spi_sck tree serves the SPI front end near the north pads.
-Revision B keeps the whole tree, so the early SRAM clocks are built in
+The clk_core pad drives an entry buffer in the channel between banks a and b
+below the pad, which drives two roots in the gap between the coefficient pair
+and the result buffer, on the core's centre line. One root takes every
+register, the other, 8 um above it, only the 12 SRAM clock pins. Both trees
+are built in one call with a skew bound of 0.15 ns and clusters of eight, and
+neither waits for the other. Buffers are then added at the root of the later
+tree until the mean SRAM advance over the registers around each macro lies
+between 0.85 and 0.95 ns at the slow corner, inside the 0.8 to 1.0 ns that
+the SRAM timing needs. The tree's insertion delay to ordinary registers must
+therefore exceed 1.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - clk_core, routed and extracted (run 002)
+     - value
+   * - skew, slow / fast (ns)
+     - 0.145 / 0.068
+   * - mean latency, slow / fast (ns)
+     - 2.93 / 1.13
+   * - SRAM advance, slow / fast (ns)
+     - 0.88 to 0.93 / 0.33 to 0.37
+   * - buffers added for the advance
+     - 2, on the register side
+
+The input pad passes a falling adc_clk edge later than a rising one (about
+0.56 ns at the slow corner in run 004), and the tree builder balances rising edges only. The
+adc_clk pad therefore drives two roots beside it at the west core edge: one
+for the inverters in front of the falling-edge registers, one for every other
+load, the forwarded clock included. Buffers are added at the root of the
+earlier tree until the mean arrivals of the rising-edge and falling-edge port
+registers lie within 0.1 ns at the slow corner. The port registers must lie
+within 0.3 ns of their mean, each measured by the edge that triggers it. In
+run 004 six buffers were added on the rising side, and the routed port
+registers lie -0.031 to +0.041 ns from their mean at the slow corner.
+
+The spi_sck tree starts at its pad and serves the SPI front end near the north
+pads. Revision B keeps every tree, so the early SRAM clocks are built in
 revision A.
 
 
 Timing plan
 ===========
 
-Every path is pipelined for 8.333 ns. Revision A is signed off at 8.695 ns,
-but its synthesis and repair aim at 8.333 ns where that costs little area, and
-every revision A run reports its worst slack and failing endpoints at
+Every path is pipelined for 8.333 ns. Revision A is to be signed off at 8.695 ns,
+but its synthesis aims at 8.333 ns, its repair keeps a setup margin of 0.36 ns
+(8.695 - 8.333 ns), and every revision A run reports its worst slack at
 8.333 ns. Setup is checked at the slow corner (1.08 V, 125 C) with 5% OCV and
 0.261 ns of uncertainty (3% of revision A's period, kept for revision B), hold
 at the slow and fast corners with 0.05 ns of uncertainty.
@@ -549,15 +648,44 @@ at the slow and fast corners with 0.05 ns of uncertainty.
    * - NCO update
      - three-input 32-bit add in one cycle
    * - reference sample to corrected NCO phase
-     - 12 cycles planned, 16 at most
+     - 12 cycles, 16 at most
    * - phase fan-out to two coefficient tables and four banks
      - registered at the queue output and again in each lane
    * - accumulator add
      - 32 bits spread along the bank's 685 um pin edge, one full cycle
    * - 32 x 16 multiply
-     - two stages; about 25 logic levels per stage at most
+     - two stages
    * - clock domain crossings
      - maximum delay 8.0 ns
+   * - scan data pins
+     - timed in shift mode only
+
+The synthesis estimate of run 001 missed 8.333 ns by up to 1.85 ns, in the
+multiplies, the residual sums and the position unit's dividers. The routed
+layout has the slack that the estimate lacked, so the RTL was kept as written
+(run 003). The figures below are for the routed and extracted layout at the
+slow corner with 5% derates, hold at the fast corner, and rest on the SRAM
+Liberty models for the paths at the macros (est.).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure (ns)
+     - run 002
+     - run 004
+   * - clk_core setup slack at 8.695 ns
+     - +1.454
+     - +1.743
+   * - clk_core setup slack at 8.333 ns
+     - +1.092
+     - +1.381
+   * - worst hold slack, fast corner
+     - +0.098
+     - +0.003
+
+Run 004's figures come from the flow's timing report. Sign-off's timing check
+has not been run on the layout of run 004.
 
 Port budgets, with the pin as the reference:
 
@@ -571,9 +699,11 @@ Port budgets, with the pin as the reference:
   kind of output pad into 5 pF, so their pad delays cancel.
 * SPI inputs and MISO have 40 ns of board budget in each 100 ns period.
   MISO is launched by the rising edge that samples the bit before it, which
-  leaves 60 ns inside the chip from the spi_sck pin to MISO at its pin
-  (a first route launched it on the falling edge and missed by 0.73 ns).
-* rst_n and ramp_start are asynchronous and bounded by a maximum delay.
+  leaves 60 ns inside the chip from the spi_sck pin to MISO at its pin.
+  Launched on the falling edge, as first planned, it left 10 ns and missed by
+  0.733 ns in run 002, mostly in the output pad driving 5 pF.
+* rst_n and ramp_start are asynchronous and bounded by a maximum delay of
+  8.0 ns. In shift mode the tester holds them constant.
 
 
 Revision B
