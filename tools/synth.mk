@@ -42,5 +42,8 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	python3 scripts/equivalence_netlist.py $(EQCHECK_DIR)/rtl_ref.v $(EQCHECK_DIR)/in/ref.v
 	python3 scripts/equivalence_netlist.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	for stage in $(EQCHECK_DIR)/in/stages/*.v; do \
+	  python3 scripts/equivalence_netlist.py $(SYNTH_DIR)/stages/$$(basename $$stage) $$stage || exit 1; \
+	done
 	cp tools/eqcheck.yaml $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml
