@@ -176,6 +176,7 @@ module abeokuta_bpm_tb;
   int          play_index = 0;
   int          pause_at_index = -1;
   longint      adc_presented = 0;
+  longint      stop_after = -1;
   logic [13:0] current [5];
 
   logic [31:0] synth_step = '0;
@@ -259,6 +260,10 @@ module abeokuta_bpm_tb;
       if (adc_source == source_case && play_index == pause_at_index) begin
         adc_run = 1'b0;
         pause_at_index = -1;
+      end
+      if (stop_after >= 0 && adc_presented >= stop_after) begin
+        adc_run = 1'b0;
+        stop_after = -1;
       end
       #7;
     end
@@ -540,7 +545,6 @@ module abeokuta_bpm_tb;
 
   // SPI master, mode 0
   logic [55:0] spi_miso_bits;
-  logic [31:0] spi_request_phase;
   int          spi_hold_last = 0;
 
   // one process drives every frame, so the bit loop exists once in the compiled bench.
@@ -577,9 +581,6 @@ module abeokuta_bpm_tb;
           rx_expect_on = 1'b0;
         end
         spi_sck = 1'b1;
-        if (i == 40) begin
-          spi_request_phase = synth_phase;
-        end
         if (i == 56 - spi_bits && spi_cs_hold < 50.0) begin
           #(spi_cs_hold);
           spi_cs_n = 1'b1;
@@ -1060,52 +1061,194 @@ module abeokuta_bpm_tb;
     note("new ramp_start recovers");
   endtask
 
-  task automatic run_loop();
+  // The converter clock stops after the given samples and the NCO phase is read once the
+  // pipeline has drained, so the reading holds the step and correction of every sample.
+  task automatic advance_and_read(input int samples, output logic [31:0] phase);
+    stop_after = adc_presented + samples;
+    adc_run = 1'b1;
+    wait (!adc_run);
+    #1000;
+    spi_read(reg_nco_phase, phase);
+  endtask
+
+  // NCO phase against the phase of the reference sample on the pins
+  task automatic reference_offset(input int samples, output logic [31:0] offset);
     logic [31:0] phase;
-    logic [31:0] offset [6];
+    advance_and_read(samples, phase);
+    offset = phase - synth_phase;
+  endtask
+
+  // loop correction of a constant reference r and a constant sine word {sin, cos}
+  function automatic longint settle(input longint state, input longint target, input int shift);
+    for (int i = 0; i < 64; i++) begin
+      state = state + ((target - state) >>> shift);
+    end
+    return state;
+  endfunction
+
+  function automatic longint saturate(input longint value, input longint limit);
+    if (value > limit) begin
+      return limit;
+    end
+    if (value < -limit - 1) begin
+      return -limit - 1;
+    end
+    return value;
+  endfunction
+
+  function automatic longint loop_correction(input longint in_phase, input longint quadrature, input int kp);
+    longint amplitude;
+    longint reciprocal;
+    longint error;
+    longint correction;
+    amplitude = (in_phase < 0 ? -in_phase : in_phase) >>> 14;
+    if (amplitude < 64) begin
+      amplitude = 64;
+    end
+    reciprocal = (longint'(1) << 30) / amplitude;
+    if (reciprocal > (1 << 24) - 1) begin
+      reciprocal = (1 << 24) - 1;
+    end
+    error = saturate((saturate(quadrature >>> 14, 32767) * reciprocal) >>> 16, 32767);
+    correction = (error * longint'(kp)) >>> 8;
+    if (correction > (1 << 24) - 1) begin
+      correction = (1 << 24) - 1;
+    end
+    if (correction < -(1 << 24) + 1) begin
+      correction = -(1 << 24) + 1;
+    end
+    return correction;
+  endfunction
+
+  // static phase error of a proportional loop in turns, from err = 2^14 tan(theta)
+  function automatic real static_error(input logic [31:0] frequency_offset, input int kp);
+    real error;
+    error = (real'($signed(frequency_offset)) + 0.5) * 256.0 / real'(kp);
+    return -$atan(error / 16384.0) / (2.0 * 3.14159265358979);
+  endfunction
+
+  // offset to the reference, averaged over four readings 1000 samples apart. The bound is
+  // 0.02 turns, where the open loop would move by 0.4 turns or more between readings.
+  task automatic locked_offset(input int settle_samples, input string what, output logic [31:0] average);
+    logic [31:0] offset [4];
     logic signed [31:0] drift;
+    longint sum;
+    reference_offset(settle_samples, offset[0]);
+    sum = 0;
+    for (int i = 1; i < 4; i++) begin
+      reference_offset(1000, offset[i]);
+      drift = offset[i] - offset[0];
+      sum += longint'(drift);
+      if (drift > 32'sd85899346 || drift < -32'sd85899346) begin
+        fail($sformatf("NCO not locked %s: offset moved by %0.4f turns in %0d samples", what,
+                       real'(drift) / 4294967296.0, 1000 * i));
+      end
+    end
+    average = offset[0] + 32'(sum / 4);
+    note($sformatf("NCO locked %s, offset %0.4f turns", what, real'(average) / 4294967296.0));
+  endtask
+
+  task automatic run_loop();
+    int          reference_level [3] = '{8191, 8191, -8192};
+    logic [15:0] table_sine [3] = '{16'h7fff, 16'hb1e0, 16'h3039};
+    logic [15:0] table_cosine [3] = '{16'h7fff, 16'h7fff, 16'h8ad0};
+    int          gain [3] = '{256, 256, 512};
+    longint      in_phase;
+    longint      quadrature;
+    longint      correction;
+    logic [31:0] start_phase;
+    logic [31:0] end_phase;
+    logic [31:0] expected;
     logic [31:0] programmed;
     logic [31:0] reference;
+    logic [31:0] offset [2];
+    logic [31:0] static_offset [2];
+    real moved_turns;
+    real expected_turns;
     int first;
     watchdog_us = 4000.0;
     load_case("workload");
     set_core_period(period_ns);
-    // the loop is closed while the converter clock is stopped, so the latency check starts
-    // from an empty pipeline.
     chip_reset(1'b1);
     adc_run = 1'b0;
+
+    // Every sine word that the NCO meets holds one {sin, cos} and the reference is constant.
+    // err and corr are then constant, and with FREQ_WORD = 0 and KI = 0 the NCO advances by
+    // exactly corr per sample, which checks the phase error arithmetic bit for bit.
+    in_phase = 0;
+    quadrature = 0;
+    synth_step = '0;
+    synth_phase = '0;
+    sine_known = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      spi_write(reg_ctrl, 32'h0);
+      for (int k = -4; k < 4; k++) begin
+        spi_write(sine_base + 15'(k & 255), {table_sine[i], table_cosine[i]});
+      end
+      spi_write(reg_freq_word, 32'h0);
+      spi_write(reg_lpf_shift, 32'd1);
+      spi_write(reg_loop_gain, 32'(gain[i]));
+      spi_write(reg_ctrl, ctrl_enable | ctrl_loop);
+      synth_reference = real'(reference_level[i]);
+      adc_select(source_synth);
+      in_phase = settle(in_phase, longint'(reference_level[i]) * longint'($signed(table_cosine[i])), 1);
+      quadrature = settle(quadrature, longint'(reference_level[i]) * longint'($signed(table_sine[i])), 1);
+      correction = loop_correction(in_phase, quadrature, gain[i]);
+      advance_and_read(300, start_phase);
+      advance_and_read(256, end_phase);
+      expected = 32'(correction * 256);
+      if (end_phase - start_phase != expected) begin
+        fail($sformatf("r %0d, sine word %04h%04h, KP %0d: NCO moved by %0d in 256 samples, expected %0d",
+                       reference_level[i], table_sine[i], table_cosine[i], gain[i], $signed(end_phase - start_phase),
+                       $signed(expected)));
+      end
+    end
+    note("loop correction of a constant reference equal to the model");
+
+    // open loop, 20 kHz off FREQ_WORD: the offset to the reference moves by the step difference
+    synth_reference = 6000.0;
+    spi_write(reg_ctrl, 32'h0);
     load_tables(1'b1);
     programmed = step_for(1000.0);
-    reference = step_for(1003.0);
+    reference = step_for(1020.0);
     program_synth(programmed, 1, 16, 32'h0000_080c);
-    spi_write(reg_lpf_shift, 32'd4);
-    spi_write(reg_loop_gain, {16'h0060, 16'h4000});
-    spi_write(reg_ctrl, ctrl_enable | ctrl_loop);
+    spi_write(reg_loop_gain, 32'h0000_ffff);
     start_synth(reference);
+    reference_offset(50, offset[0]);
+    reference_offset(1000, offset[1]);
+    expected = 32'(1000) * (programmed - reference);
+    if (offset[1] - offset[0] != expected) begin
+      fail($sformatf("open loop: offset moved by %0d in 1000 samples, expected %0d", $signed(offset[1] - offset[0]),
+                     $signed(expected)));
+    end
+
+    // proportional loop: pull-in, then a static phase error set by the frequency offset and KP
+    spi_write(reg_ctrl, ctrl_enable | ctrl_loop);
+    locked_offset(3000, "20 kHz off FREQ_WORD", static_offset[0]);
+    spi_write(reg_freq_word, step_for(990.0));
+    locked_offset(3000, "30 kHz off FREQ_WORD", static_offset[1]);
+    moved_turns = real'($signed(static_offset[1] - static_offset[0])) / 4294967296.0;
+    expected_turns = static_error(reference - step_for(990.0), 65535)
+                     - static_error(reference - step_for(1000.0), 65535);
+    if (moved_turns - expected_turns > 0.008 || expected_turns - moved_turns > 0.008) begin
+      fail($sformatf("static phase error moved by %0.4f turns after a 10 kHz FREQ_WORD step, expected %0.4f",
+                     moved_turns, expected_turns));
+    end
+    note($sformatf("NCO follows a 10 kHz FREQ_WORD step: static phase error moved by %0.4f turns, expected %0.4f",
+                   moved_turns, expected_turns));
+
+    // integral term on
+    spi_write(reg_loop_gain, {16'h0060, 16'hffff});
     adc_run = 1'b1;
+    #100000;
+
+    // frames while locked
     rx_check_h = 1;
     rx_check_n = 16;
     rx_frames = 0;
     rx_allow = 1'b1;
     ramp_pulse();
-
-    // lock: the NCO phase keeps a fixed offset to the reference
-    #200000;
-    for (int i = 0; i < 6; i++) begin
-      spi_read(reg_nco_phase, phase);
-      offset[i] = phase - spi_request_phase;
-      #20000;
-    end
-    for (int i = 1; i < 6; i++) begin
-      drift = offset[i] - offset[0];
-      if (drift > 32'sd429496730 || drift < -32'sd429496730) begin
-        fail($sformatf("NCO not locked: phase offset moved by %0.3f turns in %0d us", real'(drift) / 4294967296.0,
-                       i * 26));
-      end
-    end
-    note($sformatf("NCO locked 3 kHz off FREQ_WORD, offset %0.3f turns", real'(offset[0]) / 4294967296.0));
-
-    // frames while locked
+    #100000;
     first = rx_frames;
     rx_positions = 1'b1;
     wait_frames(first + 3, 100.0, "frames in closed loop");
@@ -1265,8 +1408,24 @@ module abeokuta_bpm_tb;
     spi_write(reg_ctrl, 32'h0);
     expect_reg(sine_base + 15'h80, 32'h3333_4444, 32'hffff_ffff, "sine word 128 after a refused write");
     expect_reg(coef_address(0, 63, 1), 32'h0707_0808, 32'hffff_ffff, "lane 0 entry 63 after a refused write");
-    expect_status(32'h0, 32'h0000_00f0, "status at the end");
     note("table writes refused while enabled");
+
+    // table words survive register writes that follow table reads
+    spi_write(reg_freq_word, 32'h0f0f_1e1e);
+    spi_write(reg_turns, 32'h0000_0123);
+    expect_reg(sine_base, 32'h1111_2222, 32'hffff_ffff, "sine word 0 after register writes");
+    spi_write(reg_window, 32'h0000_0a11);
+    expect_reg(sine_base + 15'h80, 32'h3333_4444, 32'hffff_ffff, "sine word 128 after register writes");
+    expect_reg(sine_base + 15'hff, 32'h5555_6666, 32'hffff_ffff, "sine word 255 after register writes");
+    expect_reg(coef_address(0, 0, 0), 32'h0101_0202, 32'hffff_ffff, "lane 0 entry 0 low after register writes");
+    spi_write(reg_freq_word, 32'h0f0f_1e1e);
+    expect_reg(coef_address(0, 63, 1), 32'h0707_0808, 32'hffff_ffff, "lane 0 entry 63 high after register writes");
+    expect_reg(coef_address(1, 5, 0), 32'h1212_3434, 32'hffff_ffff, "lane 1 entry 5 low after register writes");
+    spi_write(reg_turns, 32'h0000_0123);
+    expect_reg(coef_address(1, 5, 1), 32'h5656_7878, 32'hffff_ffff, "lane 1 entry 5 high after register writes");
+    expect_reg(sine_base, 32'h1111_2222, 32'hffff_ffff, "sine word 0 at the end");
+    expect_status(32'h0, 32'h0000_00f0, "status at the end");
+    note("table contents kept across register writes");
   endtask
 
   // resets in mid-traffic. The workload case plays and a frame is in flight when the reset
