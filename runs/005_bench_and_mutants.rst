@@ -40,9 +40,45 @@ control-logic draw passes. The survivors:
    * - toggle_sync.sv:37
      - the SPI read return's last toggle stuck at 0
 
-Two of them show real weaknesses of the bench. The loop run judged lock by a
-drift of the NCO phase against the reference under 0.1 turn between reads,
-which the 0.3% frequency offset of the run also meets with no loop
-correction at all, and the SPI run did not read the sine table back after
-register writes. The row ``abeokuta_bpm:mutants`` stands in signoff/pending
-until better tests catch enough of them.
+Two of them showed real weaknesses of the bench. The loop run judged lock by
+a drift of the NCO phase against the reference under 0.1 turn between reads,
+which the 0.3% frequency offset of the run also met with no loop correction
+at all, and the SPI run did not read the sine table back after register
+writes.
+
+The bench was then extended. The SPI run reads all three tables back after
+register writes. The loop run checks the loop error arithmetic exactly: with
+a constant reference, a few sine words set to one {sin, cos}, FREQ_WORD and KI
+at 0 and adc_clk stopped after an exact number of samples, NCO_PHASE must move
+by exactly 256 times the correction that the specification's formulas give,
+for three sign combinations and two values of KP. The open-loop drift with a
+20 kHz offset must be exact, the proportional loop must hold the phase within
+0.02 turn, and a 10 kHz step of FREQ_WORD must move the static phase error by
+the predicted 0.0258 turn within 0.008 turn (measured 0.0242).
+
+.. list-table:: Mutants after the bench changes
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - bar
+   * - all modules
+     - 27 of 30
+     - 26
+   * - control logic
+     - 16 of 20
+     - 14
+
+Coverage rose to 97.0% of lines and 94.3% of branches. The eleven runs take
+18.3 s together. Three survivors cannot be shown at the ports:
+
+* nco.sv:59, step_done without reset: it copies step_valid at every core clock
+  edge, and the reset synchronizer holds reset for two edges, so it is 0
+  again before release. Only test mode, which bypasses the synchronizer,
+  could show it.
+* mixer_low_pass.sv:72, the quadrature saturation constant: no input reaches
+  the saturation, since the product is at most 8192 x 32768 = 2^28 and the
+  low pass stays inside its inputs' range, so Qf >>> 14 is at most 16384.
+* toggle_sync.sv:37, the read return's last toggle stuck at 0: the core loads
+  its return word one cycle before it flips the toggle, so the extra captures
+  load the same word; the difference needs metastability to show.
