@@ -101,3 +101,7 @@ ci: model-test
 	$(MAKE) floorplan-check-bad
 	$(MAKE) eqcheck EQCHECK_NETLIST=$(SCAN_NETLIST)
 	signoff run signoff/abeokuta_bpm.toml --early $(FLOW_RESULTS)/3_3_place_gp.def -j $(CI_CORES) --out $(CI_OUT)/early
+
+# revision B from revision A's routed database
+.PHONY: revision-b
+revision-b: $(REVB_RESULTS)/6_final.gds

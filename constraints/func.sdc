@@ -73,13 +73,6 @@ set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sck]
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk_core]
 
-# scan data pins
-# A chain links flops of all three clocks, so a scan data pin can take data
-# from another clock. The pin is read only while scan_en is 1, which the case
-# analysis above holds at 0, and the library times it whatever scan_en is, so
-# these paths are timed in shift mode alone.
-set_false_path -to [get_pins -hierarchical */SCD]
-
 # design rules
 set_max_fanout 8 [current_design]
 set_max_transition 2.5074 [current_design]

@@ -82,19 +82,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# each group in bands across the core from north to south, snaking east and west
+# each group in bands across the core, snaking east and west; the groups
+# alternate north to south and south to north, so that a chain passes from
+# one clock's group to the next between neighbouring flops
 set order {}
+set direction -1
 foreach key [lsort [dict keys $groups]] {
   set keyed {}
   foreach inst [dict get $groups $key] {
     lassign [$inst getLocation] x y
-    set band [expr {-int([ord::dbu_to_microns $y] / $band_height)}]
+    set band [expr {$direction * int([ord::dbu_to_microns $y] / $band_height)}]
     set along [expr {$band % 2 ? -$x : $x}]
     lappend keyed [list $band $along $inst]
   }
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend order [list $key [lindex $item 2]]
   }
+  set direction [expr {-$direction}]
   utl::info FLW 302 "scan group [lindex $key 0] [expr {[lindex $key 1] ? {falling} : {rising}}]: [llength [dict get $groups $key]] flops"
 }
 set flop_count [llength $order]
@@ -132,8 +136,10 @@ foreach chain $chains {
 }
 set chains $fixed
 
-# stitch; a lockup latch, open while the launching clock is low, sits
-# wherever the clock domain or edge changes
+# stitch; a lockup latch, open while the launching clock is low, sits where
+# a chain passes from a rising-edge flop to a rising-edge flop of another
+# clock tree. A change of edge already leaves half a period between launch
+# and capture, and a latch there would only add a shift cycle and a hold race.
 set test_mode [pin_net u_pad_test_mode p2c]
 set lockups 0
 for {set c 0} {$c < $chain_count} {incr c} {
@@ -141,7 +147,9 @@ for {set c 0} {$c < $chain_count} {incr c} {
   set previous {}
   foreach item [lindex $chains $c] {
     lassign $item key inst
-    if { $previous ne {} && [lindex $previous 0] ne $key } {
+    set previous_key [lindex $previous 0]
+    if { $previous ne {} && [lindex $previous_key 0] ne [lindex $key 0]
+         && ![lindex $previous_key 1] && ![lindex $key 1] } {
       set launch [lindex $previous 1]
       lassign [$launch getLocation] x y
       set latch [new_cell sg13g2_dllrq_1 "scan_lockup_${c}_$lockups" $x $y]

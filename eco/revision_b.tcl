@@ -1,0 +1,125 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+set block [ord::get_db_block]
+set report [open $::env(ECO_REPORT) w]
+set rounds $::env(ECO_ROUNDS)
+set limit 1500
+
+# revision B constraints on the built trees
+set ::env(CORE_PERIOD) 8.333
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+proc extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_OUT)/eco.spef
+  read_spef $::env(ECO_OUT)/eco.spef
+}
+
+proc worst { kind corner } {
+  return [format %.3f [worst_slack -scene $corner -$kind]]
+}
+
+# master and place of every instance, for the change count
+proc snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match sg13g2_fill_* [[$inst getMaster] getName]] } continue
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+proc changes { before after } {
+  set added 0
+  set resized 0
+  set moved 0
+  dict for {name state} $after {
+    if { ![dict exists $before $name] } {
+      incr added
+    } elseif { [lindex [dict get $before $name] 0] ne [lindex $state 0] } {
+      incr resized
+    } elseif { [lindex [dict get $before $name] 1] ne [lindex $state 1] } {
+      incr moved
+    }
+  }
+  set removed [llength [lmap name [dict keys $before] { if { [dict exists $after $name] } continue; set name }]]
+  return [list $added $resized $moved $removed]
+}
+
+# the database is written before each extraction, which drops the router's patches
+proc save {} {
+  write_db $::env(ECO_OUT)/6_final.odb
+  write_def $::env(ECO_OUT)/6_final.def
+  write_verilog $::env(ECO_OUT)/6_final.v
+}
+
+save
+extract
+set start [snapshot]
+puts $report "start: setup slow [worst max slow] ns, hold fast [worst min fast] ns at 8.333 ns"
+
+# rounds: repair on the routed database, then legalize and reroute only what moved
+for {set round 1} {$round <= $rounds} {incr round} {
+  if { [worst max slow] >= 0 && [worst min fast] >= 0 } {
+    puts $report "round $round: setup and hold met, no instance changed"
+    break
+  }
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.02 -skip_pin_swap
+  repair_timing -hold -hold_margin 0.02
+
+  # new and resized cells are legalized around fixed neighbours
+  foreach inst [$block getInsts] {
+    if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # wires of every net whose pins changed are routed again
+  set after [snapshot]
+  set touched 0
+  dict for {name state} $after {
+    if { [dict exists $before $name] && [dict get $before $name] eq $state } continue
+    incr touched
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  if { $touched > 0 } {
+    detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -verbose 0
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  lassign [changes $before [snapshot]] added resized moved removed
+  set count [expr {$added + $resized + $moved + $removed}]
+  if { $count == 0 } {
+    puts $report "round $round: no instance changed"
+    break
+  }
+  save
+  extract
+  puts $report "round $round: added $added, resized $resized, moved $moved, removed $removed;\
+    setup slow [worst max slow] ns, hold fast [worst min fast] ns"
+}
+lassign [changes $start [snapshot]] added resized moved removed
+puts $report "all rounds: added $added, resized $resized, moved $moved, removed $removed\
+  ([expr {$added + $resized + $moved + $removed}] of at most $limit)"
+close $report
