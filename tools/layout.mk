@@ -45,16 +45,20 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock_root.tcl flow/
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/fastroute.tcl
 	$(ORFS) do-route
 
-# seal ring over the whole die, from the kit's own generator
+# seal ring over the whole die, from the kit's own generator, whose width
+# runs along y: it is given the die's height as width and its width as height
 DIE_SIZE = $(shell sed -n 's/^export DIE_AREA = 0 0 //p' flow/config.mk)
-$(FLOW_WORK)/sealring.gds: flow/config.mk
+$(FLOW_WORK)/sealring.gds: flow/config.mk tools/layout.mk
 	mkdir -p $(dir $@)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
 	  klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
-	  -rd width=$(word 1,$(DIE_SIZE)) -rd height=$(word 2,$(DIE_SIZE)) -rd output=$(abspath $@)
+	  -rd width=$(word 2,$(DIE_SIZE)) -rd height=$(word 1,$(DIE_SIZE)) -rd output=$(abspath $@)
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/sealring.gds
+# Activ, GatPoly and Metal1 fill in the streamed top cell, which the
+# platform's metal fill leaves out or leaves short
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/sealring.gds flow/gds_fill.py
 	$(ORFS) do-finish do-gds SEAL_GDS=$(abspath $(FLOW_WORK))/sealring.gds
+	klayout -b -r flow/gds_fill.py -rd gds=$(abspath $@) -rd top=abeokuta_bpm
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	$(write_def)
@@ -111,3 +115,21 @@ clean-floorplan:
 	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_LOGS)/2_* $(FLOW_LOGS)/3_*
 clean-place:
 	rm -f $(FLOW_RESULTS)/3_* $(FLOW_LOGS)/3_*
+
+# revision B: timing ECO rounds on revision A's routed database, in a flow
+# variant of its own, then the same GDS steps as revision A
+REVB_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/abeokuta_bpm/revb
+ECO_ROUNDS ?= 3
+
+$(REVB_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.gds eco/revision_b.tcl constraints/func.sdc
+	rm -rf $(REVB_RESULTS)
+	mkdir -p $(REVB_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.sdc $(REVB_RESULTS)/
+	ECO_OUT=$(abspath $(REVB_RESULTS)) ECO_REPORT=$(abspath $(REVB_RESULTS))/eco.rpt ECO_ROUNDS=$(ECO_ROUNDS) \
+	  ECO_SDC=$(abspath constraints/func.sdc) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision_b.tcl RUN_LOG_NAME_STEM=eco_revision_b
+	cat $(REVB_RESULTS)/eco.rpt
+
+$(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.odb $(FLOW_WORK)/sealring.gds flow/gds_fill.py
+	$(ORFS) FLOW_VARIANT=revb do-gds SEAL_GDS=$(abspath $(FLOW_WORK))/sealring.gds
+	klayout -b -r flow/gds_fill.py -rd gds=$(abspath $@) -rd top=abeokuta_bpm
