@@ -99,7 +99,7 @@ ci: model-test
 	signoff run signoff/abeokuta_bpm.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function
 	$(MAKE) place
 	$(MAKE) floorplan-check-bad
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(SCAN_NETLIST)
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(SCAN_NETLIST)
 	signoff run signoff/abeokuta_bpm.toml --early $(FLOW_RESULTS)/3_3_place_gp.def -j $(CI_CORES) --out $(CI_OUT)/early
 
 # revision B from revision A's routed database

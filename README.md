@@ -54,7 +54,7 @@ Test command (CI):
     make ci
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make gds`,
-`make scan-shift`, `make four-state`, `make eqcheck`, and
+`make scan-shift`, `make four-state`, `make equivalence`, and
 `signoff run signoff/abeokuta_bpm.toml` for the whole sign-off.
 
 ## Layout of the repository
