@@ -23,16 +23,16 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/synth.
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cp constraints/func.sdc $(SYNTH_SDC)
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 synth: $(SYNTH_NETLIST)
 
 # equivalence of the last netlist with the rtl
 # The checker refuses paths through links and inputs in its working folder,
 # so it runs in the resolved build folder with its inputs in in/.
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_DIR := build/eqcheck
 
-eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
+equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in/lib
 	cp $(SYNTH_LIBS) $(EQCHECK_DIR)/in/lib/
@@ -40,7 +40,7 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	  > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
 	cp $(EQCHECK_DIR)/rtl_ref.v.boxes $(EQCHECK_DIR)/in/ref.v.boxes
 	python3 scripts/equivalence_netlist.py $(EQCHECK_DIR)/rtl_ref.v $(EQCHECK_DIR)/in/ref.v
-	python3 scripts/equivalence_netlist.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v
+	python3 scripts/equivalence_netlist.py $(EQUIVALENCE_NETLIST) $(EQCHECK_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	for stage in $(EQCHECK_DIR)/in/stages/*.v; do \
 	  python3 scripts/equivalence_netlist.py $(SYNTH_DIR)/stages/$$(basename $$stage) $$stage || exit 1; \
