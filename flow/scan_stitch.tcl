@@ -140,10 +140,29 @@ set chains $fixed
 # a chain passes from a rising-edge flop to a rising-edge flop of another
 # clock tree. A change of edge already leaves half a period between launch
 # and capture, and a latch there would only add a shift cycle and a hold race.
+# a cell at the core edge next to a pad
+proc edge_cell { master name pad_name pin } {
+  set block [ord::get_db_block]
+  set pad [$block findInst $pad_name]
+  lassign [[$pad findITerm $pin] getAvgXY] - x y
+  set core [$block getCoreArea]
+  set margin [ord::microns_to_dbu 5]
+  set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  return [new_cell $master $name $x $y]
+}
+
 set test_mode [pin_net u_pad_test_mode p2c]
 set lockups 0
 for {set c 0} {$c < $chain_count} {incr c} {
-  set source [pin_net [lindex $scan_inputs $c] p2c]
+
+  # the chain input passes only in test mode, so that the converter pad's
+  # functional timing does not reach the first flop's scan data pin
+  set pad_name [lindex $scan_inputs $c]
+  set gate [edge_cell sg13g2_and2_1 "scan_in_gate_$c" $pad_name p2c]
+  [$gate findITerm A] connect [pin_net $pad_name p2c]
+  [$gate findITerm B] connect $test_mode
+  set source [output_net $gate X]
   set previous {}
   foreach item [lindex $chains $c] {
     lassign $item key inst
@@ -170,12 +189,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
   set pad [$block findInst [lindex $scan_outputs $c]]
   set pad_input [$pad findITerm c2p]
   set functional [$pad_input getNet]
-  lassign [$pad_input getAvgXY] - x y
-  set core [$block getCoreArea]
-  set margin [ord::microns_to_dbu 5]
-  set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
-  set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
-  set mux [new_cell sg13g2_mux2_1 "scan_out_mux_$c" $x $y]
+  set mux [edge_cell sg13g2_mux2_1 "scan_out_mux_$c" [lindex $scan_outputs $c] c2p]
   $pad_input disconnect
   [$mux findITerm A0] connect $functional
   [$mux findITerm A1] connect $source

@@ -152,10 +152,12 @@ def mutate(design, settings, case):
         elif kind == "drop_blockages":
             design["blockages"] = [b for b in design["blockages"] if not b["soft"]]
         elif kind == "cut_chain":
+            # the scan input no longer reaches the chain's test-mode gate
             start = SCAN_INPUTS[edit["chain"]]
             for net, pins in design["nets"].items():
                 if (start, "p2c") in pins:
-                    design["nets"][net] = [(c, p) for c, p in pins if p != "SCD"]
+                    design["nets"][net] = [(c, p) for c, p in pins
+                                           if p != "SCD" and not c.startswith("scan_in_gate_")]
         else:
             raise ValueError(f"unknown edit {kind}")
 
@@ -314,6 +316,10 @@ def check(design, settings, sizes):
     lengths = []
     for index, (start, end) in enumerate(zip(SCAN_INPUTS, SCAN_OUTPUTS)):
         net = net_of.get((start, "p2c"))
+        # the test-mode gate at the chain input
+        gates = [c for c, p in loads.get(net, []) if p == "A" and c.startswith("scan_in_gate_")]
+        if len(gates) == 1:
+            net = net_of.get((gates[0], "X"))
         flops = []
         last = None
         reached = False

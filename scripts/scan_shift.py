@@ -171,6 +171,8 @@ class Netlist:
                     pending.append((self.net(name, "X"), inverted))
                 elif pin == "A" and cell.startswith("sg13g2_inv_"):
                     pending.append((self.net(name, "Y"), inverted ^ 1))
+                elif pin == "A" and cell.startswith("sg13g2_and2") and self.net(name, "B") in test_mode_nets:
+                    pending.append((self.net(name, "X"), inverted))
                 elif pin == "A1" and cell.startswith("sg13g2_mux2") and self.net(name, "S") in test_mode_nets:
                     muxes.append((name, inverted))
         return found if found else muxes
