@@ -7,6 +7,11 @@ patience = 4
 rev = "a"
 flow = "build/flow"
 
+# the kit's extra rules are left out, as at a release of a design over
+# 10,000 cells; they ran for over an hour on this die
+[decks]
+extra_rules = false
+
 # the flow's views: the kit's cells with its pads and bond pads
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
