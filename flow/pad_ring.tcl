@@ -102,3 +102,22 @@ place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* \
   -offset [list [expr {($::env(IO_WIDTH) - $::env(IO_BONDPAD_SIZE)) / 2.0}] [expr {-$::env(IO_BONDPAD_SIZE)}]]
 
 remove_io_rows
+
+# signal ports on the bond pads' Metal5, the top signal layer; the bond pad
+# joins all its metals, and only the supplies keep their ports on TopMetal2
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if { [[$box getTechLayer] getName] ne "TopMetal2" } {
+        continue
+      }
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $metal5 {*}$rect
+    }
+  }
+}
