@@ -39,7 +39,7 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stit
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock_root.tcl flow/post_cts.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock_root.tcl flow/post_cts.tcl constraints/shift.sdc
 	$(ORFS) do-cts
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/fastroute.tcl
@@ -130,6 +130,11 @@ $(REVB_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.gds eco/revision_b.tcl cons
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision_b.tcl RUN_LOG_NAME_STEM=eco_revision_b
 	cat $(REVB_RESULTS)/eco.rpt
 
+# a round that changed no instance leaves revision A's layout, and its GDS
 $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.odb $(FLOW_WORK)/sealring.gds flow/gds_fill.py
-	$(ORFS) FLOW_VARIANT=revb do-gds SEAL_GDS=$(abspath $(FLOW_WORK))/sealring.gds
-	klayout -b -r flow/gds_fill.py -rd gds=$(abspath $@) -rd top=abeokuta_bpm
+	if grep -q "^all rounds: added 0, resized 0, moved 0, removed 0" $(REVB_RESULTS)/eco.rpt; then \
+	  cp $(FLOW_RESULTS)/6_final.gds $@; \
+	else \
+	  $(ORFS) FLOW_VARIANT=revb do-gds SEAL_GDS=$(abspath $(FLOW_WORK))/sealring.gds && \
+	  klayout -b -r flow/gds_fill.py -rd gds=$(abspath $@) -rd top=abeokuta_bpm; \
+	fi
