@@ -57,10 +57,38 @@ set sram_root [insert_buffer -load_pins [get_pins $::sram_clock_pins] -buffer_ce
   -location [list $root_x [expr {$root_y + 8}]] -buffer_name sram_clock_root -net_name sram_clock]
 set ::sram_clock_net [[[$sram_root findITerm X] getNet] getName]
 
-# trees start at both roots and at the other two clock pads; neither clk_core
-# tree may be delayed to the other's latency
+# adc_clk roots beside its pad
+# The input pad passes a falling edge about 0.7 ns later than a rising one at
+# the slow corner. The falling-edge registers, behind the inverter, therefore
+# get a tree of their own, and the later of the two trees is delayed at its
+# root once both are built.
+set rise_pins {}
+set fall_pins {}
+foreach iterm [[pad_net u_pad_adc_clk] getITerms] {
+  if { [$iterm isOutputSignal] } {
+    continue
+  }
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  if { [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]] } {
+    lappend fall_pins $name
+  } else {
+    lappend rise_pins $name
+  }
+}
+set pad [find_inst u_pad_adc_clk]
+set adc_x [expr {[ord::dbu_to_microns [$core xMin]] + 12}]
+set adc_y [ord::dbu_to_microns [expr {([[$pad getBBox] yMin] + [[$pad getBBox] yMax]) / 2}]]
+set rise_root [insert_buffer -load_pins [get_pins $rise_pins] -buffer_cell sg13g2_buf_16 \
+  -location [list $adc_x $adc_y] -buffer_name adc_clk_rise_root -net_name adc_clk_rise]
+set fall_root [insert_buffer -load_pins [get_pins $fall_pins] -buffer_cell sg13g2_buf_8 \
+  -location [list $adc_x [expr {$adc_y - 8}]] -buffer_name adc_clk_fall_root -net_name adc_clk_fall]
+set ::adc_rise_net [[[$rise_root findITerm X] getNet] getName]
+set ::adc_fall_net [[[$fall_root findITerm X] getNet] getName]
+
+# trees start at both clk_core roots, both adc_clk roots and the spi_sck pad;
+# no tree may be delayed to another's latency
 set ::env(CTS_ARGS) [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew 0.15 -no_tree_balance \
-  -clk_nets [list $::clock_root_net $::sram_clock_net [[pad_net u_pad_adc_clk] getName] \
+  -clk_nets [list $::clock_root_net $::sram_clock_net $::adc_rise_net $::adc_fall_net \
   [[pad_net u_pad_spi_sck] getName]]]
 if { [env_var_exists_and_non_empty CTS_BUF_DISTANCE] } {
   lappend ::env(CTS_ARGS) -distance_between_buffers $::env(CTS_BUF_DISTANCE)

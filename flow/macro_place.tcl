@@ -52,8 +52,11 @@ set bank_a [place_sram *u_acc_a?u_bank?u_macro 557 [expr {$north_top - 219.77}] 
 set bank_b [place_sram *u_acc_b?u_bank?u_macro 1282 [expr {$north_top - 219.77}] R0]
 
 # centre row: coefficient tables back to back, lane 0 facing north
+# The tables stand 2 um apart, since both draw Metal2 within 0.025 um of
+# the facing edges and NWell up to them, and the kit wants 0.21 um between
+# Metal2 and 1.8 um of PWell between NWells there.
 set coef_1 [place_sram *u_lane1?u_coef?u_macro 130 [expr {$centre - 64.4}] R0]
-set coef_0 [place_sram *u_lane0?u_coef?u_macro 130 [lindex $coef_1 3] MX 1]
+set coef_0 [place_sram *u_lane0?u_coef?u_macro 130 [expr {[lindex $coef_1 3] + 2.0}] MX 1]
 set results [place_sram *u_position?u_results?u_macro 1094 [expr {$centre - 95.65}] R0]
 
 # south edge row, pins facing north

@@ -114,13 +114,17 @@ foreach pad [$block getInsts] {
     set strap [list [expr {min($rx0, $px0)}] [expr {[$box yMin] + $inset}] [expr {max($rx1, $px1)}] [expr {[$box yMax] - $inset}]]
   }
 
-  # narrow the strap to the widest gap between the other net's wires
+  # narrow the strap to the widest gap between the other net's wires,
+  # counting those that end within the spacing beside it
   set axis [expr {$vertical ? 0 : 1}]
   set edges [list [lindex $strap $axis] [lindex $strap [expr {$axis + 2}]]]
+  set reach $strap
+  lset reach $axis [expr {[lindex $strap $axis] - $spacing}]
+  lset reach [expr {$axis + 2}] [expr {[lindex $strap [expr {$axis + 2}]] + $spacing}]
   foreach swire [[$block findNet $other] getSWires] {
     foreach wire [$swire getWires] {
       if { ![$wire isVia] && [$wire getTechLayer] eq $layer
-           && [overlap $strap [wire_box $wire]] ne {} } {
+           && [overlap $reach [wire_box $wire]] ne {} } {
         lappend edges [expr {[lindex [wire_box $wire] $axis] - $spacing}] \
           [expr {[lindex [wire_box $wire] [expr {$axis + 2}]] + $spacing}]
       }
@@ -142,14 +146,25 @@ foreach pad [$block getInsts] {
   lset strap $axis [lindex $best 0]
   lset strap [expr {$axis + 2}] [lindex $best 1]
 
+  # fingers of 28 um at most, 3 um apart, since top metal wider than 30 um
+  # needs slits
+  set gap [ord::microns_to_dbu 3]
+  set width [expr {[lindex $best 1] - [lindex $best 0]}]
+  set count [expr {int(ceil(double($width + $gap) / ([ord::microns_to_dbu 28] + $gap)))}]
+  set finger [expr {($width - ($count - 1) * $gap) / $count / 5 * 5}]
   set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $swire $layer {*}$strap STRIPE
-  if { [$ring getTechLayer] ne $layer } {
-    fill_vias $swire $via [overlap $strap [wire_box $ring]]
-  }
-  if { [$layer getName] ne $target } {
-    fill_vias $swire $via [overlap $strap $pin]
+  for {set i 0} {$i < $count} {incr i} {
+    set start [expr {[lindex $best 0] + $i * ($finger + $gap)}]
+    lset strap $axis $start
+    lset strap [expr {$axis + 2}] [expr {$start + $finger}]
+    odb::dbSBox_create $swire $layer {*}$strap STRIPE
+    if { [$ring getTechLayer] ne $layer } {
+      fill_vias $swire $via [overlap $strap [wire_box $ring]]
+    }
+    if { [$layer getName] ne $target } {
+      fill_vias $swire $via [overlap $strap $pin]
+    }
   }
   utl::info FLW 503 "[$pad getName]: [$layer getName] strap to the $side ring,\
-    [ord::dbu_to_microns [expr {[lindex $best 1] - [lindex $best 0]}]] um wide"
+    $count x [ord::dbu_to_microns $finger] um"
 }

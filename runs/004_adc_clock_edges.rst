@@ -32,11 +32,11 @@ The adc_clk pad now drives two root buffers beside it. One takes the
 falling-edge inverter, the other every other load, and each root gets its
 own tree. After the trees are built, buf_8 cells are added at the root of
 the earlier tree until the two groups' mean arrivals at the slow corner
-(placement parasitics) lie within 0.1 ns. Six were added on the rising
-side::
+(placement parasitics) lie within 0.1 ns. Five were added on the rising
+side in the final run::
 
-  [INFO FLW-0303] adc_clk port registers: 44 rising at 1.108 ns, 43 falling at 1.752 ns
-  [INFO FLW-0303] adc_clk port registers: 44 rising at 1.711 ns, 43 falling at 1.752 ns
+  [INFO FLW-0303] adc_clk port registers: 43 rising at 1.144 ns, 43 falling at 1.733 ns
+  [INFO FLW-0303] adc_clk port registers: 43 rising at 1.643 ns, 43 falling at 1.733 ns
 
 A first attempt with delay cells at the root added 1.3 ns in one step,
 since a delay cell drives the tree's first stage slowly. The whole rising
@@ -63,16 +63,16 @@ Results
      - two roots, rising side delayed
    * - slow (ns)
      - 0.574
-     - 0.072
+     - 0.113
    * - typical (ns)
      - 0.386
-     - 0.043
+     - 0.073
    * - fast (ns)
      - 0.249
-     - 0.050
+     - 0.024
    * - scan_clk in shift mode, slow (ns, limit 1.2)
      - 1.100
-     - 1.158
+     - 1.177
 
 .. list-table:: Clock report on the routed layout (slow corner, late arrivals)
    :header-rows: 1
@@ -102,8 +102,8 @@ corner). The router left no marker.
 What is not checked
 -------------------
 
-The shift-mode port spread rose to 1.158 ns of 1.2, set by spi_sck
-registers 1.16 ns ahead of the scan clock mean, which this change does
+The shift-mode port spread rose to 1.177 ns of 1.2, set by spi_sck
+registers 1.18 ns ahead of the scan clock mean, which this change does
 not touch. Sign-off's slack check was not rerun on this layout, so the
 input hold of the delayed capture registers rests on the flow's repair
 and its report. The flow's timing report still reads the pad pin metal on

@@ -3,23 +3,56 @@ load_design [file tail $::env(ODB_FILE)] $::env(SDC_NAME)
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 if { [info exists ::env(SPEF_FILE)] && [file exists $::env(SPEF_FILE)] } {
-  read_spef $::env(SPEF_FILE)
-  set parasitics extracted
+  # The extraction puts the metal of each pad's outer pin (about 1.5 pF) on
+  # the net from the port to the pad, and the slow board edges then double
+  # the clock pad's rise to fall difference. That metal belongs to the pad's
+  # own view, so the port nets are read without parasitics, as sign-off
+  # reads them.
+  set spef [open $::env(SPEF_FILE)]
+  set path [file rootname $::env(REPORT_FILE)].spef
+  set copy [open $path w]
+  set block {}
+  while { [gets $spef line] >= 0 } {
+    if { [string match "\*D_NET *" $line] } {
+      set block [list $line]
+    } elseif { $block ne {} } {
+      lappend block $line
+      if { [string match "\*END*" $line] } {
+        if { [lsearch -glob $block "\*P *"] < 0 } {
+          puts $copy [join $block "\n"]
+        }
+        set block {}
+      }
+    } else {
+      puts $copy $line
+    }
+  }
+  close $spef
+  close $copy
+  read_spef $path
+  file delete $path
+  set parasitics "extracted, ports to pads without"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated at placement"
 }
 
-# latency of a clock's rising edge at a pin, whichever edge the pin takes;
-# max is the slow corner with late derates, min the fast corner with early
+# latency of the edge that triggers a pin, from the clock edge at the
+# source that causes it, so a register behind an inverter counts from the
+# falling edge; max is the slow corner with late derates, min the fast
+# corner with early
 proc latency { pin kind } {
-  set rise [get_property $pin arrival_${kind}_rise]
-  set fall [get_property $pin arrival_${kind}_fall]
-  set values [lsearch -all -inline -not -regexp [list $rise $fall] {INF}]
-  if { $values eq "" } {
-    return ""
+  return [lindex [edge_latency $pin $kind] 1]
+}
+
+proc edge_latency { pin kind } {
+  set scene [expr {$kind eq "max" ? "slow" : "fast"}]
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  foreach {- clock edge early late} [regexp -all -inline {\((\S+) ([v^])\) r ([0-9.]+):([0-9.]+)} $text] {
+    set start [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] [expr {$edge eq "v"}]]]
+    return [list $edge [expr {($kind eq "max" ? $late : $early) - $start}]]
   }
-  return [tcl::mathfunc::min {*}$values]
+  return {}
 }
 
 proc summary { pins kind } {
@@ -117,6 +150,17 @@ dict for {group entry} $groups {
   }
   dict set groups $group $pins
 }
+set rising {}
+set falling {}
+foreach pin $all_adc {
+  if { [lindex [edge_latency $pin max] 0] eq "v" } {
+    lappend falling $pin
+  } else {
+    lappend rising $pin
+  }
+}
+dict set groups "adc_clk ports, rising edge" $rising
+dict set groups "adc_clk ports, falling edge" $falling
 dict set groups "adc_clk ports" $all_adc
 dict for {group pins} $groups {
   foreach kind {max min} corner {slow fast} {
