@@ -62,6 +62,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export SETUP_SLACK_MARGIN = 0.36
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+export SHIFT_SDC = $(FLOW_DIR)../constraints/shift.sdc
+export SHIFT_MODE_TCL = $(FLOW_DIR)shift_mode.tcl
 
 # clock tree
 # the kit's fanout limit of 8 binds clock nets too; the skew bound in
@@ -75,7 +77,7 @@ export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
 # routing and finish
 # fill cells without decaps, which break the kit's Metal1 spacing; metal
 # fill by the platform's rules
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

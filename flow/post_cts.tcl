@@ -61,6 +61,53 @@ for {set step 0} {$step < 12} {incr step} {
   estimate_parasitics -placement
 }
 
+# adc_clk port registers
+# The converter capture and link output registers must lie within 0.3 ns of
+# their mean arrival, each measured by the edge that triggers it. Buffers at
+# the root of the earlier adc_clk tree move the two means together at the
+# slow corner. Delay cells there added over 1 ns each, as they drive the
+# tree's first stage slowly.
+proc edge_latency { pin } {
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+  foreach {- clock edge early late} [regexp -all -inline {\((\S+) ([v^])\) r ([0-9.]+):([0-9.]+)} $text] {
+    set start [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] [expr {$edge eq "v"}]]]
+    return [list $edge [expr {($early + $late) / 2 - $start}]]
+  }
+  return {}
+}
+
+set port_cells [concat [get_fanout -from [get_ports {adc_a[*] adc_b[*] adc_c[*] adc_d[*] adc_ref[*]}] \
+  -endpoints_only -only_cells] [get_fanin -to [get_ports {out_data[*]}] -startpoints_only -only_cells]]
+set port_pins {}
+foreach pin [get_pins -of_objects $port_cells] {
+  if { [get_property $pin is_register_clock] && "adc_clk" in [lmap c [get_property $pin clocks] {get_name $c}] } {
+    lappend port_pins $pin
+  }
+}
+for {set step 0} {$step < 12} {incr step} {
+  set times {^ {} v {}}
+  foreach pin $port_pins {
+    lassign [edge_latency $pin] edge time
+    if { $edge ne "" } {
+      dict lappend times $edge $time
+    }
+  }
+  set rise [expr {[tcl::mathop::+ {*}[dict get $times ^]] / [llength [dict get $times ^]]}]
+  set fall [expr {[tcl::mathop::+ {*}[dict get $times v]] / [llength [dict get $times v]]}]
+  utl::info FLW 303 [format "adc_clk port registers: %d rising at %.3f ns, %d falling at %.3f ns" \
+    [llength [dict get $times ^]] $rise [llength [dict get $times v]] $fall]
+  set net [expr {$fall > $rise ? $::adc_rise_net : $::adc_fall_net}]
+  if { abs($fall - $rise) < 0.1 || ($step > 0 && $net ne $delayed) } {
+    break
+  }
+  set delayed $net
+  lassign [[[[$block findNet $net] getFirstOutput] getInst] getLocation] x y
+  insert_buffer -net $net -buffer_cell sg13g2_buf_8 \
+    -location [list [ord::dbu_to_microns [expr {$x + 8000}]] [ord::dbu_to_microns $y]] \
+    -buffer_name adc_clk_delay -net_name adc_clk_delay
+  estimate_parasitics -placement
+}
+
 # repair with the built tree; port budgets follow it, so the constraints
 # are read again
 set ::clock_tree_built 1
@@ -68,4 +115,14 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
+
+# hold in shift
+# The converter pad nets also feed the capture registers, so they are held
+# while the chain inputs get their hold cells behind the test-mode gates.
+source $::env(SHIFT_MODE_TCL)
+estimate_parasitics -placement
+set pad_nets [get_nets -of_objects [get_pins u_pad_adc_*/p2c]]
+set_dont_touch $pad_nets
+repair_timing_helper
+unset_dont_touch $pad_nets
 detailed_placement

@@ -1,0 +1,2 @@
+source $::env(FASTROUTE_TCL)
+source $::env(SHIFT_MODE_TCL)
