@@ -720,4 +720,9 @@ most 1,500 instances, reported per round. The workload of revision B runs at
 RTL freeze
 ==========
 
-Not declared yet.
+The RTL is frozen at this revision of the specification. The outline that
+56% utilization gave is a die of 2900 um x 2284 um and a core of
+2150.4 um x 1534.68 um (406 rows), with the core's lower left corner at
+(374.88, 374.22). From here on an RTL change needs a reason from a report,
+a review or a failing test, and revision B takes none: it is revision A's
+RTL, closed at 8.333 ns on revision A's routed database.
