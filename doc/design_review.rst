@@ -181,9 +181,11 @@ that shows each row, or says what has not been run.
      - serious
      - The integral term is added to the step (and multiplied with it), and
        the correction carries only the proportional term.
-     - loop (lock 3 kHz away from the programmed step)
-     - passes (run 005), but its lock criterion is also met with no correction
-       (run 005), so it does not yet show the fix
+     - loop (exact open-loop drift with a 20 kHz offset, proportional lock
+       within 0.02 turn, and the static phase error after a 10 kHz step of
+       FREQ_WORD against its prediction)
+     - passes (run 005); a first version of the run judged lock too loosely
+       and was replaced
    * - S4
      - A window that is accepted but leaves no sample outside it makes the
        baseline 0/0.

@@ -108,6 +108,41 @@ for {set step 0} {$step < 12} {incr step} {
   estimate_parasitics -placement
 }
 
+# spi_sck port registers
+# In the shift mode one scan clock drives all three clock pads, and port
+# registers must lie within 1.2 ns of their mean arrival. The spi_sck tree
+# is about 1 ns shorter than the converter trees, so buffers at its root
+# bring its port registers up to the converter port registers' mean; the
+# 40 ns SPI budgets leave ample room for that latency.
+set spi_cells [concat [get_fanout -from [get_ports {spi_cs_n spi_mosi}] -endpoints_only -only_cells] \
+  [get_fanin -to [get_ports spi_miso] -startpoints_only -only_cells]]
+set spi_pins {}
+foreach pin [get_pins -of_objects $spi_cells] {
+  if { [get_property $pin is_register_clock] && "spi_sck" in [lmap c [get_property $pin clocks] {get_name $c}] } {
+    lappend spi_pins $pin
+  }
+}
+set converter [expr {($rise + $fall) / 2}]
+set spi_pad [[[ord::get_db_block] findInst u_pad_spi_sck] findITerm p2c]
+for {set step 0} {$step < 12} {incr step} {
+  set times {}
+  foreach pin $spi_pins {
+    lappend times [lindex [edge_latency $pin] 1]
+  }
+  set spi [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  utl::info FLW 304 [format "spi_sck port registers: %d at %.3f ns, converter port registers at %.3f ns" \
+    [llength $times] $spi $converter]
+  if { $spi > $converter - 0.3 } {
+    break
+  }
+  lassign [$spi_pad getAvgXY] - x y
+  set top [[[ord::get_db_block] getCoreArea] yMax]
+  insert_buffer -net [[$spi_pad getNet] getName] -buffer_cell sg13g2_buf_8 \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$top - 10000 - 8000 * $step}]]] \
+    -buffer_name spi_sck_delay -net_name spi_sck_delay
+  estimate_parasitics -placement
+}
+
 # repair with the built tree; port budgets follow it, so the constraints
 # are read again
 set ::clock_tree_built 1

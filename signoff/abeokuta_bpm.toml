@@ -7,13 +7,6 @@ patience = 4
 rev = "a"
 flow = "build/flow"
 
-# power from the workload's steady part, where every clock runs at its
-# signed-off period; before it the bench loads the tables with a slow core clock
-[power]
-workload = "test=workload"
-from_ns = "steady_start_ns"
-to_ns = "steady_end_ns"
-
 # the kit's extra rules are left out, as at a release of a design over
 # 10,000 cells; they ran for over an hour on this die
 [decks]

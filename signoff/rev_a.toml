@@ -10,3 +10,10 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# power from the workload's steady part, where every clock runs at its
+# signed-off period; before it the bench loads the tables with a slow core clock
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

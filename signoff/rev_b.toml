@@ -30,3 +30,10 @@ min = 5000
 figure = "eco_instances"
 value = "cells_added + cells_resized + cells_moved + cells_removed"
 max = 1500
+
+# power from the workload's steady part, where every clock runs at its
+# signed-off period; before it the bench loads the tables with a slow core clock
+[power]
+workload = "test=workload,case=workload5"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
