@@ -54,7 +54,7 @@ $(FLOW_WORK)/sealring.gds: flow/config.mk tools/layout.mk
 	  klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
 	  -rd width=$(word 2,$(DIE_SIZE)) -rd height=$(word 1,$(DIE_SIZE)) -rd output=$(abspath $@)
 
-# Activ, GatPoly and Metal1 fill in the streamed top cell, which the
+# Activ, GatPoly and Metal1 to Metal4 fill in the streamed top cell, which the
 # platform's metal fill leaves out or leaves short
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/sealring.gds flow/gds_fill.py
 	$(ORFS) do-finish do-gds SEAL_GDS=$(abspath $(FLOW_WORK))/sealring.gds
