@@ -54,3 +54,48 @@ slash. Hold is at the fast corner.
      - 
      - 
      - not taken
+   * - 004 adc_clk trees by edge
+     - same
+     - routed, extracted
+     - (unchanged)
+     - 0 / 0
+     - +0.003 (spi_mosi)
+     - 0
+     - 0
+     - adc_clk port spread 0.113 ns (limit 0.6)
+   * - 005 bench and mutants
+     - RTL
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27 of 30 mutants, 97.0% lines, 94.3% branches
+   * - 006 straps, seal ring, fill
+     - same
+     - routed, GDS
+     - 
+     - 
+     - 
+     - 0
+     - router 0; kit DRC: density rules
+     - Activ 38.0%, GatPoly 18.2%, Metal1 40.7%
+   * - 007 shift-mode hold
+     - same
+     - routed, sign-off slack
+     - +1.160 (slow, func)
+     - 0
+     - shift +0.296 slow, +0.083 fast
+     - 0
+     - 
+     - 891 hold cells, 1.31% of cell area
+   * - 008 first whole sign-off
+     - 51,589 cells synthesized, 59,257 placed
+     - whole sign-off, revision A
+     - +1.297 (slow, func)
+     - 0
+     - func +0.108, shift -1.111
+     - 0
+     - 25 (density rules only)
+     - 965,634 (56.6%)
