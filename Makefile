@@ -105,3 +105,11 @@ ci: model-test
 # revision B from revision A's routed database
 .PHONY: revision-b
 revision-b: $(REVB_RESULTS)/6_final.gds
+
+# whole sign-off of both revisions from a clean checkout, with the project's
+# own checks on the final layout
+.PHONY: signoff
+signoff: gds revision-b floorplan-check four-state
+	$(MAKE) scan-shift SCAN_NETLIST=build/scan_shift/6_final.v
+	signoff run signoff/abeokuta_bpm.toml -j $(CI_CORES) --out build/signoff/rev_a
+	signoff run signoff/abeokuta_bpm.toml -D rev=b -j $(CI_CORES) --out build/signoff/rev_b

@@ -184,7 +184,7 @@ class Netlist:
             current = pending.pop()
             targets = list(self.aliases.get(current, []))
             for name, pin in self.loads.get(current, []):
-                if pin == "A" and self.cell(name).startswith("sg13g2_buf_"):
+                if pin == "A" and self.cell(name).startswith(("sg13g2_buf_", "sg13g2_dlygate")):
                     targets.append(self.net(name, "X"))
             for out in targets:
                 if out not in nets:
