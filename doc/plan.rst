@@ -716,6 +716,20 @@ and clock tree stay as they are. All rounds together add, resize or move at
 most 1,500 instances, reported per round. The workload of revision B runs at
 5 MHz.
 
+The rounds are eco/revision_b.tcl, run by ``make revision-b``. Each round
+reads revision A's routed database with the functional constraints at
+8.333 ns, extracts parasitics and stops if setup at the slow corner and hold
+at the fast corner are met. Otherwise it removes the fill cells, repairs
+setup and hold, legalizes the new and resized cells around fixed neighbours,
+reroutes only the nets whose pins changed and puts the fill back, and
+reports the instances added, resized, moved and removed. Because revision A
+was repaired with the margin of revision B's period (the timing plan), the
+first round on the final revision A layout found setup at +0.664 ns and hold
+at +0.122 ns at 8.333 ns and changed no instance; revision B's database and
+GDS are then revision A's. The repair branch was exercised once on an early
+layout, where the router found no access to the pins of some new hold cells
+(DRT-0073); it has not been run to completion.
+
 
 RTL freeze
 ==========
