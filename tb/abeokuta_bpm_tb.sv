@@ -655,12 +655,17 @@ module abeokuta_bpm_tb;
   logic [63:0] coef_in_chip [64];
 
   // bulk loads run with a 20 ns core clock to save simulation time. Writes reach the core
-  // through the toggle handshake, which works at any clock ratio.
+  // through the toggle handshake, which works at any clock ratio. The workload keeps its
+  // core clock throughout, because its activity gives the power at the signed-off period.
+  bit full_speed_loads = 1'b0;
+
   task automatic load_tables(input bit with_sine);
     bit same;
     real saved_half;
     saved_half = core_half;
-    core_half = 10.0;
+    if (!full_speed_loads) begin
+      core_half = 10.0;
+    end
     if (with_sine) begin
       same = sine_known;
       foreach (sine_memory[k]) begin
@@ -1555,6 +1560,7 @@ module abeokuta_bpm_tb;
       adc_start = "primed";
     end
     core_half = period_ns / 2.0;
+    full_speed_loads = test == "workload";
     note($sformatf("run %s, core clock %0.3f ns", test, period_ns));
     foreach (run_names[i]) begin
       if (run_names[i] == test) begin
