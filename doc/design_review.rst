@@ -58,8 +58,9 @@ that shows each row, or says what has not been run.
        run reports its failing endpoints at 8.333 ns.
      - slack at 8.333 ns in every revision A run of the run table; the revision
        B ECO rounds
-     - revision A: no clk_core endpoint fails at 8.333 ns, slack +1.092 ns
-       routed (run 002); revision B not run yet
+     - passes: revision B's ECO round found setup +0.664 ns and hold
+       +0.122 ns at 8.333 ns and changed no instance; sign-off setup +0.456 ns
+       at 8.333 ns (run 009)
    * - R5
      - spi_cs_n high resets the request toggle after a write, which the core
        takes as a second write of 0 to address 0.
@@ -109,7 +110,9 @@ that shows each row, or says what has not been run.
      - 14 pads on the 20 west sites, the other converter pads at the west ends
        of the north and south edges, and an I/O filler beside every supply pad.
      - DRC of the pad ring with the kit's decks
-     - not run yet
+     - no pad-ring rule marker in the first whole sign-off (run 008); the
+       command notes and does not count the kit's bond pad against its I/O
+       cell (Pad.fR)
    * - R11
      - SRAM clocks only 0.3 to 0.6 ns early leave hold into the SRAM inputs
        short by up to 0.33 ns.
@@ -117,8 +120,8 @@ that shows each row, or says what has not been run.
      - SRAM clock pins on a tree of their own, 0.8 to 1.0 ns early (0.88 to
        0.93 ns routed at the slow corner, run 002).
      - sign-off hold at the slow and fast corners with the SRAM timing
-     - not run yet; the flow's routed hold at the fast corner is +0.098 ns (run
-       002, est.)
+     - passes: sign-off hold at every corner in both modes, worst +0.070 ns
+       (run 009); the SRAMs' timing rests on their Liberty models
    * - R12
      - The NCO took a correction only with a step, so it could wait several
        more cycles.

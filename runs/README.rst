@@ -99,3 +99,12 @@ slash. Hold is at the fast corner.
      - 0
      - 25 (density rules only)
      - 965,634 (56.6%)
+   * - 009 whole sign-off, A and B
+     - same RTL, final layout
+     - whole sign-off, both revisions
+     - +0.818 / +0.456 (all paths)
+     - 0 / 0
+     - func +0.088, shift +0.070
+     - 0
+     - kit deck not finished
+     - 980,779 (57.1%); 0 ECO instances

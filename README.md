@@ -15,32 +15,45 @@ Revision A signs off at 115 MHz core clock. Revision B is the same RTL, closed a
 
 ## Targets and results
 
-Figures are from commit `COMMIT`, runs named in `runs/`.
+Figures are from the layout that `make gds` builds at commit `9d951b8` (run 009 in
+`runs/`): whole sign-off runs of both revisions, with power and IR drop from a
+rerun after the last bench change.
 
-| target | limit | result | run |
+| target | limit | revision A | revision B |
 |---|---|---|---|
-| core clock, revision A | 8.695 ns | routed clk_core setup slack +1.454 ns, slow corner, extracted | 002 |
-| core clock, revision B | 8.333 ns | routed clk_core setup slack +1.092 ns at 8.333 ns (revision A layout) | 002 |
-| hold, fast corner | >= 0 | +0.098 ns | 002 |
-| throughput at the top RF | 200.0 MSPS at 3,750 kHz | 200.0 MSPS at 3,750 kHz (bench, workload) | 005 |
-| utilization | 56% | 56.1% at placement, 56.4% routed | 002 |
-| hold buffers | < 8% of cell area | 0.23% | 002 |
-| placed cells | about 32,000 | 58,313 instances at placement (TAPS 3) | 001 |
-| static IR drop | 3% per rail | not run yet | |
-| sign-off | SIGNOFF PASS | not signed off: see below | |
+| core clock | 8.695 ns (A), 8.333 ns (B) | setup +0.818 ns, slow corner, extracted | setup +0.456 ns at 8.333 ns |
+| hold, every mode and corner | >= 0 | +0.070 ns (shift, fast) | +0.070 ns |
+| throughput at the top RF | 200.0 MSPS at 3,750 kHz (A), 5,000 kHz (B) | 200.0 MSPS at 3,750 kHz | 200.0 MSPS at 5,000 kHz |
+| ECO instances | at most 1,500 | | 0 added, resized, moved or removed |
+| utilization | 56% | 56.1% placed, 57.1% routed | same layout |
+| hold buffers | < 8% of cell area | 1.04% (733 cells) | same layout |
+| static IR drop | 3% per rail | 0.39% (78.1 mW workload) | 0.41% (80.7 mW) |
+| placed cells | about 32,000 | 60,627 routed (TAPS 3) | same layout |
+| coverage, mutants | 90%, 26 of 30 | 97.0% lines, 94.3% branches; 27 of 30 | same |
+| DRC, LVS | clean | LVS passes; DRC: see State | LVS passes |
+| sign-off | SIGNOFF PASS | not signed off | not signed off |
 
 ## State
 
-Closed: specification, reference model, RTL, testbench (eleven runs, all
-passing), constraints for the func and shift modes, floorplan with pad ring and
-macro rows, power grid, scan replacement and eight stitched chains, clock trees
-with the SRAM branch 0.9 ns early, routing, seal ring and GDS of revision A.
-The placed netlist is proved equal to the RTL.
+Not signed off. In the whole runs of run 009 every check but drc, power and
+ir passed for both revisions: bench, gatesim, coverage, mutants, equivalence,
+the RTL comparison, structure, crossings, placement, macros, grid, routing,
+antenna, LVS, corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions, and for revision B frozen. Power and IR drop failed there only
+because the workload loaded its tables with a slow core clock; after the bench
+change they pass for both revisions. The kit's DRC on the final fill had not
+finished when these figures were taken; the run before it failed only the
+Metal2 to Metal4 density rules, which the new fill meets by the project's own
+measurement. The open items stand in `signoff/pending`.
 
-Open: the mutant bar (23 of 30 caught against 26), the adc_clk port skew at the
-slow corner, Activ and GatPoly fill for the density rules, the kit's DRC and LVS
-on the GDS, power and IR drop, the whole sign-off run, and revision B. Each miss
-stands in `signoff/pending` with its figure.
+Closed: specification, reference model, RTL (frozen, see doc/plan.rst),
+testbench, constraints for the func and shift modes, floorplan with pad ring
+and macro rows, power grid, scan chains, clock trees, routing, seal ring, fill
+and GDS of revision A, and revision B by ECO rounds that changed no instance.
+
+The size is far above the planned 32,000 cells: the tracker's multiplies and
+dividers, the position unit's dividers and the lanes' filters cost more than
+the plan's estimate (run 001), and the tap count changes little.
 
 ## Use
 
@@ -53,9 +66,16 @@ Test command (CI):
 
     make ci
 
-Other targets: `make synth`, `make place`, `make cts`, `make route`, `make gds`,
-`make scan-shift`, `make four-state`, `make equivalence`, and
-`signoff run signoff/abeokuta_bpm.toml` for the whole sign-off.
+Other targets:
+
+| target | what it builds or checks |
+|---|---|
+| `make synth`, `make place`, `make cts`, `make route`, `make gds` | revision A, stage by stage |
+| `make revision-b` | revision B from revision A's routed database |
+| `make scan-shift`, `make four-state` | scan shift through every chain, outputs known after reset |
+| `make equivalence` | the placed netlist against the RTL |
+| `make timing-report`, `make clock-report`, `make utilization` | routed timing at both periods, clock figures, utilization and hold-buffer share |
+| `signoff run signoff/abeokuta_bpm.toml [-D rev=b]` | the whole sign-off of a revision |
 
 ## Layout of the repository
 
@@ -68,6 +88,7 @@ Other targets: `make synth`, `make place`, `make cts`, `make route`, `make gds`,
 | tests/cases/ | generated test vectors and the floorplan check's bad input |
 | constraints/ | func.sdc, shift.sdc |
 | flow/ | flow settings and hook scripts |
+| eco/ | revision B's ECO round script |
 | scripts/ | project checks and reports |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | designs/ | design files for revisions A and B |
