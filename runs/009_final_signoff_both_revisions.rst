@@ -38,9 +38,10 @@ through the whole sign-off command side by side, seven cores each.
      - 
      - passes
 
-Every check passed in both runs except power and ir, and drc, which had not
-finished when this record was written. The power check refused the workload
-run::
+Every check passed in both runs except power and ir: 27 for revision A and
+28 for revision B, among them the kit's DRC (main rules, density included,
+the bond pads' 831 Pad.fR markers noted and not counted) and LVS. The power
+check refused the workload run::
 
   fail period/clk_core: the workload test=workload runs clk_core at 20 ns,
   and the mode func signs it off at 8.695 ns
@@ -65,9 +66,13 @@ power and ir were then run again on the same layout:
 
 The routed layout holds 60,627 cells (57.1% with the macros) and 733 hold
 cells, 1.04% of the cell area. Scan shift through all eight chains and the
-four-state check pass on this layout's netlist. The kit's DRC without its
-extra rules was still running; the run before (run 008) failed only M2.j,
-M2Fil.h, M3Fil.h and M4Fil.h, which the new fill meets by the project's own
-density measurement (Metal2 41.2% global, every 800 um window of Metal2 to
-Metal4 over 25%), not yet by the kit's deck. The ECO's repair branch has not
-been run to completion on a layout that needed it.
+four-state check pass on this layout's netlist. The Metal2 to Metal4 fill
+cleared the density rules of run 008::
+
+  PASS  drc          3 of 3 items passed, 3606 s
+  SIGNOFF FAIL abeokuta_bpm-a (not signed off): 27 passed; failed: power, ir
+  SIGNOFF FAIL abeokuta_bpm-b (not signed off): 28 passed; failed: power, ir
+
+Not checked: the kit's extra DRC rules (off, as at a release of this size),
+and a whole run after the bench change. The ECO's repair branch has not been
+run to completion on a layout that needed it.

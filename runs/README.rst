@@ -106,5 +106,5 @@ slash. Hold is at the fast corner.
      - 0 / 0
      - func +0.088, shift +0.070
      - 0
-     - kit deck not finished
+     - 0 (kit deck, main rules)
      - 980,779 (57.1%); 0 ECO instances

@@ -30,21 +30,20 @@ rerun after the last bench change.
 | static IR drop | 3% per rail | 0.39% (78.1 mW workload) | 0.41% (80.7 mW) |
 | placed cells | about 32,000 | 60,627 routed (TAPS 3) | same layout |
 | coverage, mutants | 90%, 26 of 30 | 97.0% lines, 94.3% branches; 27 of 30 | same |
-| DRC, LVS | clean | LVS passes; DRC: see State | LVS passes |
+| DRC, LVS | clean | both pass (kit decks, main rules) | both pass |
 | sign-off | SIGNOFF PASS | not signed off | not signed off |
 
 ## State
 
-Not signed off. In the whole runs of run 009 every check but drc, power and
-ir passed for both revisions: bench, gatesim, coverage, mutants, equivalence,
-the RTL comparison, structure, crossings, placement, macros, grid, routing,
-antenna, LVS, corners, parasitics, slack, clocks, electrical, sdc, constrained,
-exceptions, and for revision B frozen. Power and IR drop failed there only
-because the workload loaded its tables with a slow core clock; after the bench
-change they pass for both revisions. The kit's DRC on the final fill had not
-finished when these figures were taken; the run before it failed only the
-Metal2 to Metal4 density rules, which the new fill meets by the project's own
-measurement. The open items stand in `signoff/pending`.
+Not signed off. In the whole runs of run 009, 27 checks passed for revision A
+and 28 for revision B, DRC and LVS among them: bench, gatesim, coverage,
+mutants, equivalence, the RTL comparison, structure, crossings, placement,
+macros, grid, routing, antenna, DRC, LVS, corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions, goals, and for revision B frozen.
+Power and IR drop failed there only because the workload loaded its tables
+with a slow core clock; after that bench change they pass for both revisions
+in runs of those two checks on the same layout, but no whole run has yet
+shown them passing together with the rest.
 
 Closed: specification, reference model, RTL (frozen, see doc/plan.rst),
 testbench, constraints for the func and shift modes, floorplan with pad ring
