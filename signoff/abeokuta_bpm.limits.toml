@@ -116,3 +116,8 @@ min = 200.0
 [[goal]]
 figure = "bench_rf_khz"
 min = 3750
+
+# outline at RTL freeze: die 2900 x 2284 um, core for 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6623600
