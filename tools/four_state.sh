@@ -25,13 +25,24 @@ $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
 
 # outputs after reset, on the small bench; a file given as an argument takes
-# the place of the RTL file of the same name, and --outputs skips the main bench
+# the place of the RTL file of the same name, --netlist runs a gate netlist of
+# the chip in place of the RTL, and --outputs skips the main bench
 outputs_only=0
 rtl=$(grep '^rtl/' tb/four_state.f)
 log=$work/outputs.log
+netlist=""
 for arg in "$@"; do
+  if [ "$netlist" = "next" ]; then
+    netlist=$arg
+    [ -f "$netlist" ] || { echo "four_state: no netlist $netlist"; exit 2; }
+    rtl="$netlist tb/bondpad_70x70.sv"
+    log=$work/outputs_$(echo "$netlist" | tr / _ | sed "s/\.v\$//").log
+    outputs_only=1
+    continue
+  fi
   case $arg in
     --outputs) outputs_only=1 ;;
+    --netlist) netlist=next ;;
     *.sv)
       name=$(basename "$arg")
       if ! echo "$rtl" | grep -qx "rtl/$name"; then
@@ -41,10 +52,14 @@ for arg in "$@"; do
       rtl=$(echo "$rtl" | sed "s|^rtl/$name\$|$arg|")
       log=$work/outputs_replaced.log ;;
     *)
-      echo "usage: tools/four_state.sh [--outputs] [FILE.sv ...]"
+      echo "usage: tools/four_state.sh [--outputs] [--netlist FILE.v] [FILE.sv ...]"
       exit 2 ;;
   esac
 done
+if [ "$netlist" = "next" ]; then
+  echo "four_state: --netlist needs a file"
+  exit 2
+fi
 
 status=0
 start=$(date +%s)
@@ -52,9 +67,9 @@ poppy sim -DFUNCTIONAL $models $rtl tb/four_state_tb.sv --top four_state_tb --th
 code=$?
 seconds=$(($(date +%s) - start))
 if [ $code -eq 0 ] && grep -q "^four-state: .* known in all" $log; then
-  echo "four_state: outputs passed ($seconds s)"
+  echo "four_state: outputs passed on ${netlist:-the RTL} ($seconds s)"
 else
-  echo "four_state: outputs failed (exit $code, $seconds s), see $log"
+  echo "four_state: outputs failed on ${netlist:-the RTL} (exit $code, $seconds s), see $log"
   grep -m 3 "unknown output" $log
   status=1
 fi
