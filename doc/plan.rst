@@ -562,6 +562,92 @@ placement blockages in the gaps between the edge-row macros. The floorplan
 check holds the placed design to these positions, the pad sides, the
 utilization and the scan chains.
 
+Placement by unit
+-----------------
+
+.. figure:: img/units.png
+   :width: 100%
+
+   Standard cells at global placement coloured by unit, with the SRAMs
+   outlined and the pad groups named. Grey marks inserted buffers, the scan
+   enable tree and scan glue, and the reset synchronizers. Lane 0 lies mostly
+   around the gap between the coefficient pair and the result buffer rather
+   than in the north band, and the phase queue sits in the north band below
+   bank a.
+
+Synthesis keeps hierarchical names only on registers and macros. Every other
+cell is given the unit that most of its neighbours on signal nets already
+have, one ring of neighbours at a time outward from the registers, and clock,
+reset and scan pins and nets of more than 40 pins are not followed. The
+picture and the table below are made by ``make unit-picture`` from the placed
+DEF. The area share is of the standard cell area (949,350 um2), macros
+excluded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 14 14 20
+
+   * - unit
+     - instance
+     - registers
+     - cells
+     - share of cell area
+   * - input unit
+     - u_adc
+     - 877
+     - 3,126
+     - 7.9%
+   * - phase tracker
+     - u_tracker
+     - 1,195
+     - 12,850
+     - 19.7%
+   * - phase queue
+     - u_queue
+     - 323
+     - 1,565
+     - 3.3%
+   * - resampler lane 0
+     - u_lane0
+     - 809
+     - 6,878
+     - 11.5%
+   * - resampler lane 1
+     - u_lane1
+     - 777
+     - 6,741
+     - 11.2%
+   * - bin accumulators
+     - u_acc_a to u_acc_d
+     - 960
+     - 4,461
+     - 9.6%
+   * - position unit
+     - u_position
+     - 1,914
+     - 10,523
+     - 20.8%
+   * - output link
+     - u_link
+     - 480
+     - 1,887
+     - 4.5%
+   * - register port
+     - u_spi
+     - 423
+     - 2,009
+     - 4.3%
+   * - grey
+     - inserted buffers, scan glue, reset synchronizers
+     - 20
+     - 8,136
+     - 7.0%
+   * - total
+     -
+     - 7,778
+     - 58,176
+     - 100%
+
 
 Power grid
 ==========
