@@ -3,13 +3,23 @@ load_design 6_final.odb 6_final.sdc
 
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) w]
+set checks [open $::env(ECO_OUT)/eco_checks.rpt w]
 set rounds $::env(ECO_ROUNDS)
 set limit 1500
 
 # revision B constraints on the built trees
-set ::env(CORE_PERIOD) 8.333
+# ECO_PERIOD and ECO_HOLD_UNCERTAINTY (clk_core only) are set for trial rounds
+# on a layout that has to fail; revision B leaves both unset.
+set period 8.333
+if { [info exists ::env(ECO_PERIOD)] } {
+  set period $::env(ECO_PERIOD)
+}
+set ::env(CORE_PERIOD) $period
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+if { [info exists ::env(ECO_HOLD_UNCERTAINTY)] } {
+  set_clock_uncertainty -hold $::env(ECO_HOLD_UNCERTAINTY) [get_clocks clk_core]
+}
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -22,6 +32,15 @@ proc extract {} {
 
 proc worst { kind corner } {
   return [format %.3f [worst_slack -scene $corner -$kind]]
+}
+
+# worst path of each check and corner
+proc report_paths { file } {
+  foreach kind {max max min min} check {setup setup hold hold} corner {slow fast slow fast} {
+    set path [lindex [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+    puts $file "  $check $corner [worst $kind $corner] ns:\
+      [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+  }
 }
 
 # master and place of every instance, for the change count
@@ -58,10 +77,16 @@ proc save {} {
   write_verilog $::env(ECO_OUT)/6_final.v
 }
 
+proc reroute {} {
+  detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -verbose 0
+}
+
 save
 extract
 set start [snapshot]
-puts $report "start: setup slow [worst max slow] ns, hold fast [worst min fast] ns at 8.333 ns"
+puts $report "start: setup slow [worst max slow] ns, hold fast [worst min fast] ns at $period ns"
+puts $checks "start at $period ns"
+report_paths $checks
 
 # rounds: repair on the routed database, then legalize and reroute only what moved
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -71,6 +96,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   set before [snapshot]
   remove_fillers
+
+  # The finished layout's metal fill shuts new cells' pins in (DRT-0073), so
+  # it is taken out here and put back once the round is routed.
+  foreach fill [$block getFills] {
+    odb::dbFill_destroy $fill
+  }
+
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.02 -skip_pin_swap
   repair_timing -hold -hold_margin 0.02
@@ -87,6 +119,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       $inst setPlacementStatus PLACED
     }
   }
+  check_placement
 
   # wires of every net whose pins changed are routed again
   set after [snapshot]
@@ -103,10 +136,24 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   global_route -end_incremental
   if { $touched > 0 } {
-    detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -verbose 0
+    reroute
   }
+
+  # rerouted nets can break the antenna rules again
+  for {set repair 1} {$repair <= 3 && [check_antennas] > 0} {incr repair} {
+    repair_antennas
+    reroute
+  }
+
   filler_placement $::env(FILL_CELLS)
   global_connect
+  density_fill -rules $::env(FILL_CONFIG)
+
+  # the filled layout against the router's rules
+  drt::check_drc -output_file $::env(ECO_OUT)/eco_drc.rpt
+  set violations [[$block findMarkerCategory DRC] getMarkerCount]
+  set antennas [check_antennas]
+  set routed [design_is_routed]
 
   lassign [changes $before [snapshot]] added resized moved removed
   set count [expr {$added + $resized + $moved + $removed}]
@@ -118,8 +165,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
   extract
   puts $report "round $round: added $added, resized $resized, moved $moved, removed $removed;\
     setup slow [worst max slow] ns, hold fast [worst min fast] ns"
+  puts $checks "round $round: $violations router violations, $antennas antenna violations, routed $routed"
+  report_paths $checks
+  if { $violations > 0 || $antennas > 0 || !$routed } {
+    close $report
+    close $checks
+    error "round $round left $violations router violations and $antennas antenna violations, routed $routed"
+  }
 }
 lassign [changes $start [snapshot]] added resized moved removed
 puts $report "all rounds: added $added, resized $resized, moved $moved, removed $removed\
   ([expr {$added + $resized + $moved + $removed}] of at most $limit)"
 close $report
+close $checks
