@@ -5,7 +5,7 @@ include tools/synth.mk
 include tools/layout.mk
 
 .PHONY: floorplan place picture check-place cts route gds floorplan-check floorplan-check-bad \
-  routed-picture clock-report timing-report utilization
+  routed-picture clock-report timing-report utilization utilization-a utilization-b utilization-bad
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 
@@ -29,12 +29,33 @@ clock-report: $(FLOW_REPORTS)/4_cts_clock.rpt $(FLOW_REPORTS)/6_final_clock.rpt
 # routed timing at both periods, for revision B's budget
 timing-report: $(FLOW_REPORTS)/6_final_timing.rpt
 
-# cells and macros over the core, and the hold buffers' share of the cell area
-utilization: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/6_final.gds
-	python3 scripts/utilization.py --config flow/config.mk \
-	  --lef '$$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef' \
-	  '$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef' -- \
-	  $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/6_final.def
+# cells and macros over the core against the planned utilization, and the
+# hold buffers' share of the cell area, for each revision
+UTILIZATION = python3 scripts/utilization.py --config flow/config.mk \
+  --lef '$$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef' \
+  '$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef'
+
+utilization: utilization-a utilization-b
+
+utilization-a: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/6_final.def
+	$(UTILIZATION) --placed $^
+
+utilization-b: $(FLOW_RESULTS)/3_3_place_gp.def $(REVB_RESULTS)/6_final.def
+	$(UTILIZATION) --placed $^
+
+# must fail twice: a placement that lost every fourth cell, and a routed
+# layout in which every seventh cell is named as a hold buffer
+utilization-bad: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/6_final.def
+	mkdir -p build/utilization_bad
+	awk '/^    - / && $$3 !~ /^sg13g2_(fill|decap|antenna)/ && ++cells % 4 == 0 {skip = 1} \
+	  !skip {print} /;$$/ {skip = 0}' $(FLOW_RESULTS)/3_3_place_gp.def > build/utilization_bad/placed.def
+	awk '/^    - / && $$3 !~ /^sg13g2_(fill|decap|antenna)/ && ++cells % 7 == 0 {$$2 = "hold" 900000 + cells} \
+	  {print}' $(FLOW_RESULTS)/6_final.def > build/utilization_bad/final.def
+	$(UTILIZATION) --placed build/utilization_bad/placed.def build/utilization_bad/final.def \
+	  > build/utilization_bad/report.txt; test $$? -eq 1
+	cat build/utilization_bad/report.txt
+	grep -q "^placed utilization" build/utilization_bad/report.txt
+	grep -q "^hold buffers take" build/utilization_bad/report.txt
 
 # small copies of the pictures for the repository
 runs/img/routed.png: $(FLOW_WORK)/routed.png
@@ -44,6 +65,41 @@ runs/img/routed.png: $(FLOW_WORK)/routed.png
 runs/img/placed.png: $(FLOW_WORK)/placed.png
 	mkdir -p $(dir $@)
 	magick $< -colors 32 PNG8:$@
+
+# placed cells coloured by unit, drawn from the placed DEF
+UNITS_DEF ?= $(FLOW_RESULTS)/3_3_place_gp.def
+UNITS_IMAGE ?= $(FLOW_WORK)/units.png
+UNITS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+UNITS_BAD := build/unit_picture_bad
+UNIT_PICTURE = $(UNITS_PYTHON) scripts/unit_picture.py \
+  --lef '$$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef' \
+  '$$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef' \
+  '$$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef' \
+  '$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*.lef'
+
+.PHONY: unit-picture unit-picture-bad
+
+unit-picture: doc/img/units.png
+
+$(UNITS_IMAGE): $(UNITS_DEF) scripts/unit_picture.py
+	$(UNIT_PICTURE) --def $< --out $@
+
+doc/img/units.png: $(UNITS_IMAGE)
+	mkdir -p $(dir $@)
+	magick $< -colors 32 PNG8:$@
+
+# must fail: a unit prefix that matches no cell, and a DEF cut off after
+# its components
+unit-picture-bad: $(UNITS_DEF)
+	mkdir -p $(UNITS_BAD)
+	rm -f $(UNITS_BAD)/*.png
+	$(UNIT_PICTURE) --def $< --out $(UNITS_BAD)/prefix.png \
+	  --unit "phase tracker=u_core.u_phase_tracker." 2> $(UNITS_BAD)/prefix.log; test $$? -eq 1
+	grep -q "no cell matches u_core.u_phase_tracker." $(UNITS_BAD)/prefix.log
+	sed '/^END COMPONENTS/,$$d' $< > $(UNITS_BAD)/cut.def
+	$(UNIT_PICTURE) --def $(UNITS_BAD)/cut.def --out $(UNITS_BAD)/cut.png 2> $(UNITS_BAD)/cut.log; test $$? -eq 1
+	grep -q "no COMPONENTS section" $(UNITS_BAD)/cut.log
+	test ! -f $(UNITS_BAD)/prefix.png -a ! -f $(UNITS_BAD)/cut.png
 
 # floorplan and scan targets on the placed design
 floorplan-check: $(FLOW_RESULTS)/3_3_place_gp.def
@@ -106,10 +162,102 @@ ci: model-test
 .PHONY: revision-b
 revision-b: $(REVB_RESULTS)/6_final.gds
 
-# whole sign-off of both revisions from a clean checkout, with the project's
-# own checks on the final layout
+# revision B's ECO rounds on a copy of revision A's routed database, once at
+# a period and clk_core hold uncertainty that the layout fails, so that the
+# repair branch runs, and once at revision B's own period, where they must
+# change nothing; neither result ships
+ECO_EXERCISE := build/eco_exercise
+ECO_EXERCISE_INPUT := $(ECO_EXERCISE)/results/ihp-sg13g2/abeokuta_bpm/base
+ECO_EXERCISE_TRIAL := $(ECO_EXERCISE)/results/ihp-sg13g2/abeokuta_bpm/trial
+ECO_EXERCISE_REVB := $(ECO_EXERCISE)/revb_check
+ECO_EXERCISE_FAILING := ECO_PERIOD=7.5 ECO_HOLD_UNCERTAINTY=0.2
+
+# the rounds into folder $(1), with the extra environment $(2), logged as $(3)
+define eco_rounds
+	rm -rf $(1)
+	mkdir -p $(1)
+	ECO_OUT=$(abspath $(1)) ECO_REPORT=$(abspath $(1))/eco.rpt ECO_ROUNDS=$(ECO_ROUNDS) \
+	  ECO_SDC=$(abspath constraints/func.sdc) $(2) \
+	  $(ORFS) run WORK_HOME=$(abspath $(ECO_EXERCISE)) NUM_CORES=4 \
+	  RUN_SCRIPT=$(CURDIR)/eco/revision_b.tcl RUN_LOG_NAME_STEM=$(3) >/dev/null
+	cat $(1)/eco.rpt
+endef
+
+$(ECO_EXERCISE_INPUT)/6_final.odb: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(dir $@)
+
+.PHONY: eco-exercise
+eco-exercise: $(ECO_EXERCISE_INPUT)/6_final.odb
+	$(call eco_rounds,$(ECO_EXERCISE_TRIAL),$(ECO_EXERCISE_FAILING),eco_trial)
+	grep -q "^round 1: added" $(ECO_EXERCISE_TRIAL)/eco.rpt
+	$(call eco_rounds,$(ECO_EXERCISE_REVB),,eco_revb_check)
+	grep -q "^all rounds: added 0, resized 0, moved 0, removed 0" $(ECO_EXERCISE_REVB)/eco.rpt
+
+# the project's own checks on each revision's final layout and netlist: the
+# planned utilization and the hold buffers' share, scan shift through every
+# chain, known outputs after reset in four states, and the ECO round report
+REVA_NETLIST := build/scan_shift/6_final.v
+REVB_NETLIST := build/scan_shift/revb/6_final.v
+
+build/scan_shift/revb/%.v: $(REVB_RESULTS)/%.odb
+	mkdir -p $(dir $@) $(FLOW_LOGS)
+	ODB_FILE=$(abspath $<) VERILOG_FILE=$(abspath $@) \
+	  $(ORFS) run NUM_CORES=4 RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=revb_$*_netlist >/dev/null
+	test -f $@
+
+.PHONY: own-checks-a own-checks-b scan-shift-a scan-shift-b four-state-a four-state-b \
+  four-state-netlist-bad eco-report eco-report-bad
+own-checks-a: floorplan-check utilization-a scan-shift-a four-state four-state-a
+own-checks-b: utilization-b scan-shift-b four-state-b eco-report
+
+scan-shift-a: $(REVA_NETLIST)
+	python3 scripts/scan_shift.py $< --work build/scan_shift/final_a
+
+scan-shift-b: $(REVB_NETLIST)
+	python3 scripts/scan_shift.py $< --work build/scan_shift/final_b
+
+four-state-a: $(REVA_NETLIST)
+	tools/four_state.sh --netlist $<
+
+four-state-b: $(REVB_NETLIST)
+	tools/four_state.sh --netlist $<
+
+# must fail: the falling half of one output DDR register without its reset,
+# holding its own state, in a copy of the final netlist
+four-state-netlist-bad: $(REVA_NETLIST)
+	mkdir -p build/four_state/bad_netlist
+	awk '/u_ddr\.fall_half\$$_DFF/ {cut = 1; match($$0, /\.Q\([^)]*\)/); q = substr($$0, RSTART + 3, RLENGTH - 4)} \
+	  cut && /\.RESET_B\(/ {sub(/\.RESET_B\([^)]*\)/, ".RESET_B(1'"'"'b1)")} \
+	  cut && /\.D\(/ {sub(/\.D\([^)]*\)/, ".D(" q ")")} \
+	  cut && /;$$/ {cut = 0} {print}' $< > build/four_state/bad_netlist/6_final.v
+	! cmp -s $< build/four_state/bad_netlist/6_final.v
+	tools/four_state.sh --netlist build/four_state/bad_netlist/6_final.v; test $$? -eq 1
+
+eco-report: $(REVB_RESULTS)/6_final.odb
+	python3 scripts/eco_report.py $(REVB_RESULTS)/eco.rpt --period 8.333
+
+# must fail: a report over the instance limit and short of setup after its last round
+eco-report-bad:
+	python3 scripts/eco_report.py tests/cases/eco_report_bad/eco.rpt --period 8.333; test $$? -eq 1
+
+# whole sign-off of both revisions after the own checks; revision B runs even
+# where revision A fails, and the target fails if anything failed
+# (SIGNOFF_ARGS=--record or --release passes through)
 .PHONY: signoff
-signoff: gds revision-b floorplan-check four-state
-	$(MAKE) scan-shift SCAN_NETLIST=build/scan_shift/6_final.v
-	signoff run signoff/abeokuta_bpm.toml -j $(CI_CORES) --out build/signoff/rev_a
-	signoff run signoff/abeokuta_bpm.toml -D rev=b -j $(CI_CORES) --out build/signoff/rev_b
+SIGNOFF_ARGS ?=
+SIGNOFF_CORES := 7
+
+signoff: gds revision-b $(REVA_NETLIST) $(REVB_NETLIST) $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def
+	mkdir -p build/signoff
+	status=0; \
+	$(MAKE) -k own-checks-a own-checks-b || status=1; \
+	signoff run signoff/abeokuta_bpm.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/rev_a \
+	  > build/signoff/rev_a.log 2>&1 & rev_a=$$!; \
+	signoff run signoff/abeokuta_bpm.toml -D rev=b $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/rev_b \
+	  > build/signoff/rev_b.log 2>&1 & rev_b=$$!; \
+	wait $$rev_a || status=1; \
+	wait $$rev_b || status=1; \
+	cat build/signoff/rev_a.log build/signoff/rev_b.log; \
+	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see above"; fi; \
+	exit $$status

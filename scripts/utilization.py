@@ -7,8 +7,11 @@ import os
 import re
 import sys
 
-# hold buffers must stay under this share of the standard cell area
+# hold buffers must stay under this share of the standard cell area, and the
+# placed design must fill the core as the floorplan planned
 HOLD_LIMIT_PCT = 8.0
+PLACED_TARGET_PCT = 56.0
+PLACED_TOLERANCE_PCT = 1.0
 PHYSICAL_ONLY = re.compile(r"^sg13g2_(fill|decap|antenna)")
 HOLD_NAME = re.compile(r"^hold\d+$")
 
@@ -78,7 +81,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True, help="flow settings with CORE_AREA")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
-    parser.add_argument("defs", nargs="+", help="placed or routed DEF files")
+    parser.add_argument("--placed", required=True, help="DEF after global placement, held to the planned utilization")
+    parser.add_argument("defs", nargs="*", help="further placed or routed DEF files")
     args = parser.parse_args()
 
     with open(args.config) as config:
@@ -92,7 +96,7 @@ def main():
     print(f"core {core_area:.0f} um2")
     print(f"{'layout':<20} {'cells':>7} {'cell um2':>10} {'macro um2':>10} {'util %':>7} "
           f"{'hold':>6} {'hold um2':>9} {'hold %':>7}")
-    for path in args.defs:
+    for path in [args.placed] + args.defs:
         if not os.path.exists(path):
             print(f"{os.path.basename(path):<20} missing")
             failed = True
@@ -101,9 +105,15 @@ def main():
         print(f"{os.path.basename(path):<20} {f['cells']:>7} {f['cell_area']:>10.0f} "
               f"{f['macro_area']:>10.0f} {f['utilization_pct']:>7.2f} {f['hold_cells']:>6} "
               f"{f['hold_area']:>9.0f} {f['hold_pct']:>7.2f}")
+        if path == args.placed and abs(f["utilization_pct"] - PLACED_TARGET_PCT) > PLACED_TOLERANCE_PCT:
+            print(f"placed utilization {f['utilization_pct']:.2f}%, planned {PLACED_TARGET_PCT} +/- {PLACED_TOLERANCE_PCT}%")
+            failed = True
         if f["hold_pct"] >= HOLD_LIMIT_PCT:
             print(f"hold buffers take {f['hold_pct']:.2f}% of the cell area, limit {HOLD_LIMIT_PCT}%")
             failed = True
+    if not failed:
+        print(f"utilization: placed within {PLACED_TOLERANCE_PCT} point of {PLACED_TARGET_PCT}%, "
+              f"hold buffers under {HOLD_LIMIT_PCT}% of the cell area")
     return 1 if failed else 0
 
 
