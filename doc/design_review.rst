@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Findings R1 to R16 come from the first
-review and S1 to S4 from a second one. Each row gives the failing case, its
+review and S1 to S4 from a second one. L1, L3 and L4 come from a later review
+of the finished design and its sign-off scripts. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none), and the
 test or run that covers it. Bench tests are runs of tb/abeokuta_bpm_tb.sv
 selected by ``+test=NAME``.
@@ -198,3 +199,37 @@ that shows each row, or says what has not been run.
      - window (the only outside bin receives no sample, frame flagged
        baseline_invalid)
      - passes (run 005)
+   * - L1
+     - The specification gave the platform's list of cells that synthesis may
+       not use as the reason for having no clock gates. That list is a flow
+       default, not a design reason, and the requirements allow clock gates
+       behind wrappers.
+     - minor
+     - The specification and README state that no register group is clock
+       gated in this release and give the share of the workload power that
+       the clock trees and the flops' clock pins take. Gating is later work.
+     - power check of the whole runs (run 011), ``make clock-power``
+     - documented; no gating
+   * - L3
+     - The pending list was emptied while power and IR drop had passed only in
+       runs of those two checks, so it claimed more than any whole run had
+       shown.
+     - minor
+     - signoff/pending holds a row for every check that no whole run on the
+       layout of that commit has shown passing, and a row goes only when a
+       whole run shows the item passing.
+     - whole runs of both revisions (run 011)
+     - rows removed after run 011
+   * - L4
+     - make signoff left out the utilization and hold-buffer check, ran the
+       scan shift and four-state checks on neither revision's final netlist,
+       did not read the ECO round report, and stopped before revision B when
+       revision A failed.
+     - minor
+     - make signoff runs every own check on both revisions (utilization at
+       placement, hold-buffer share, scan shift and four-state outputs on each
+       final netlist, the ECO round report), then both whole runs, and fails
+       if anything failed. Each check has a failing case (utilization-bad,
+       four-state-netlist-bad, eco-report-bad).
+     - make signoff (run 011)
+     - see run 011

@@ -405,8 +405,13 @@ in the RTL). A lockup latch (sg13g2_dllrq_1, open while the launching clock is
 low) is placed only where a chain passes from a rising-edge flop to a
 rising-edge flop of another clock tree. A change of edge already leaves half a
 period between launch and capture, and a latch there would only add a shift
-cycle and a hold race. No chain ends on the first stage of a synchronizer. The
-design has no clock gates (synthesis may not use the kit's clock gate cells).
+cycle and a hold race. No chain ends on the first stage of a synchronizer.
+
+No register group is clock gated in this release. Every flop is clocked on
+every cycle of its clock, and a register that holds its value does so through
+a multiplexer ahead of its D pin, so scan needs no gate bypass. The clock trees
+and the flops' clock pins take a large share of the workload power (see the
+README and run 011), and gating the idle groups is left to a later revision.
 
 The scan data pins (SCD) are timed in shift mode only. In func mode scan_en is
 held at 0, but the library times SCD whatever scan_en is, and a chain
