@@ -3,6 +3,7 @@ SDC ?= constraints/func.sdc
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/handoff.mk
 
 .PHONY: floorplan place picture check-place cts route gds floorplan-check floorplan-check-bad \
   routed-picture clock-report timing-report utilization utilization-a utilization-b utilization-bad
@@ -155,6 +156,7 @@ ci: model-test
 	signoff run signoff/abeokuta_bpm.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function
 	$(MAKE) place
 	$(MAKE) floorplan-check-bad
+	$(MAKE) eco-report-bad
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(SCAN_NETLIST)
 	signoff run signoff/abeokuta_bpm.toml --early $(FLOW_RESULTS)/3_3_place_gp.def -j $(CI_CORES) --out $(CI_OUT)/early
 
