@@ -108,3 +108,12 @@ slash. Hold is at the fast corner.
      - 0
      - 0 (kit deck, main rules)
      - 980,779 (57.1%); 0 ECO instances
+   * - 010 ECO trial at 7.5 ns
+     - same layout
+     - ECO rounds, hold uncertainty 0.2 ns
+     - -0.104 before, +0.042 after (at 7.5)
+     - 
+     - -0.028 before, +0.025 after
+     - 0
+     - router 0
+     - 1,843 instances changed; ships nothing

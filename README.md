@@ -15,9 +15,10 @@ Revision A signs off at 115 MHz core clock. Revision B is the same RTL, closed a
 
 ## Targets and results
 
-Figures are from the layout that `make gds` builds at commit `9d951b8` (run 009 in
-`runs/`): whole sign-off runs of both revisions, with power and IR drop from a
-rerun after the last bench change.
+Figures are from the layout that `make gds` builds from commit `9d951b8` on
+(run 009 in `runs/`, whole sign-off runs of both revisions), with power and IR
+drop from runs of those two checks after the last bench change. Later commits
+changed no input of the layout.
 
 | target | limit | revision A | revision B |
 |---|---|---|---|
@@ -25,7 +26,8 @@ rerun after the last bench change.
 | hold, every mode and corner | >= 0 | +0.070 ns (shift, fast) | +0.070 ns |
 | throughput at the top RF | 200.0 MSPS at 3,750 kHz (A), 5,000 kHz (B) | 200.0 MSPS at 3,750 kHz | 200.0 MSPS at 5,000 kHz |
 | ECO instances | at most 1,500 | | 0 added, resized, moved or removed |
-| utilization | 56% | 56.1% placed, 57.1% routed | same layout |
+| die area | at most 6,623,600 um2 | 2900 x 2284 um = 6,623,600 um2 | same layout |
+| utilization at placement | 56% | 56.1% placed, 57.1% routed | same layout |
 | hold buffers | < 8% of cell area | 1.04% (733 cells) | same layout |
 | static IR drop | 3% per rail | 0.39% (78.1 mW workload) | 0.41% (80.7 mW) |
 | placed cells | about 32,000 | 60,627 routed (TAPS 3) | same layout |
@@ -35,24 +37,44 @@ rerun after the last bench change.
 
 ## State
 
-Not signed off. In the whole runs of run 009, 27 checks passed for revision A
-and 28 for revision B, DRC and LVS among them: bench, gatesim, coverage,
-mutants, equivalence, the RTL comparison, structure, crossings, placement,
-macros, grid, routing, antenna, DRC, LVS, corners, parasitics, slack, clocks,
-electrical, sdc, constrained, exceptions, goals, and for revision B frozen.
-Power and IR drop failed there only because the workload loaded its tables
-with a slow core clock; after that bench change they pass for both revisions
-in runs of those two checks on the same layout, but no whole run has yet
-shown them passing together with the rest.
+Not signed off. No whole run has yet passed power and IR drop together with
+the other checks: in run 009 they failed only because the workload loaded its
+tables with a slow core clock. The die-area goal joined the limits at the RTL
+freeze and has not been judged by a whole run. `make signoff` runs the
+project's own checks on both revisions and then both whole runs. The pending
+list is empty at this commit, which is the release candidate 1.0: the release
+runs of both revisions from a clean checkout of it are recorded as run 011,
+and a row goes back for any check that they fail.
 
 Closed: specification, reference model, RTL (frozen, see doc/plan.rst),
 testbench, constraints for the func and shift modes, floorplan with pad ring
 and macro rows, power grid, scan chains, clock trees, routing, seal ring, fill
-and GDS of revision A, and revision B by ECO rounds that changed no instance.
+and GDS of revision A, revision B by ECO rounds that changed no instance, the
+ECO rounds' repair branch on a layout that fails (run 010), hand-off views of
+both revisions (`make handoff`), and the integration notes.
 
-The size is far above the planned 32,000 cells: the tracker's multiplies and
-dividers, the position unit's dividers and the lanes' filters cost more than
-the plan's estimate (run 001), and the tap count changes little.
+No register group is clock gated in this release: every flop is clocked on
+every cycle. Gating the idle groups is later work.
+
+## Known weaknesses
+
+- Size: 60,627 routed cells against the first estimate of about 32,000. The
+  tracker's multiplies and dividers, the position unit's dividers and the
+  lanes' filters cost more than the plan's estimate (run 001), and the tap
+  count changes little.
+- Three mutants survive the bench because their effect cannot reach a port
+  (run 005).
+- No clock gating (see doc/design_review.rst, L1).
+- The kit's extra DRC rules are not run on the full chip; sign-off runs the
+  main rules with density, as at a release of this size.
+- The ECO rounds judge hold at the fast corner only, and their own timing reads
+  -0.062 ns of slow-corner hold on an adc_a capture register where sign-off
+  reads it met (run 010). A trial that needed repair changed 1,843 instances,
+  so a hold miss of that size would not fit revision B's limit.
+- The hand-off models leave out the setup arcs of rst_n and ramp_start, which
+  the constraints bound by a maximum delay, and no shift-mode model is
+  written. The netlist for LVS is read back but not run through LVS on its
+  own.
 
 ## Use
 
@@ -71,10 +93,17 @@ Other targets:
 |---|---|
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | revision A, stage by stage |
 | `make revision-b` | revision B from revision A's routed database |
-| `make scan-shift`, `make four-state` | scan shift through every chain, outputs known after reset |
+| `make signoff` | own checks of both revisions, then both whole sign-off runs side by side (`SIGNOFF_ARGS=--release` for a release) |
+| `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists and SDC of both revisions, each read back, and the models against flat timing |
+| `make utilization`, `make scan-shift`, `make four-state` | utilization and hold-buffer share, scan shift through every chain, outputs known after reset |
+| `make eco-exercise` | the ECO rounds on a copy of revision A at a period that it fails |
 | `make equivalence` | the placed netlist against the RTL |
-| `make timing-report`, `make clock-report`, `make utilization` | routed timing at both periods, clock figures, utilization and hold-buffer share |
-| `signoff run signoff/abeokuta_bpm.toml [-D rev=b]` | the whole sign-off of a revision |
+| `make timing-report`, `make clock-report`, `make unit-picture` | routed timing at both periods, clock figures, placement by unit |
+
+Each own check has a target that feeds it a bad input and must fail
+(`floorplan-check-bad`, `utilization-bad`, `scan-shift-bad`, `four-state-bad`,
+`four-state-netlist-bad`, `eco-report-bad`, `handoff-check-bad`,
+`unit-picture-bad`).
 
 ## Layout of the repository
 
