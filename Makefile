@@ -58,6 +58,38 @@ utilization-bad: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/6_final.def
 	grep -q "^placed utilization" build/utilization_bad/report.txt
 	grep -q "^hold buffers take" build/utilization_bad/report.txt
 
+# share of the workload power in the clock trees and the registers' clock
+# pins, from a sign-off run's typical-corner power analysis
+SIGNOFF_OUT ?= build/signoff/rev_a
+CLOCK_POWER_DIR ?= build/clock_power
+CLOCK_POWER_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(sort $(wildcard $(SIGNOFF_OUT)/power/macro*.lib))
+
+.PHONY: clock-power clock-power-bad
+clock-power:
+	mkdir -p $(CLOCK_POWER_DIR)
+	rm -f $(CLOCK_POWER_DIR)/clock_pins.txt
+	python3 scripts/clock_power.py $(SIGNOFF_OUT) > /dev/null
+	POWER_DIR=$(SIGNOFF_OUT)/power ODB_FILE=$(SIGNOFF_OUT)/layout/final.odb \
+	  SPEF_FILE=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	  ACTIVITY_FILE=$(SIGNOFF_OUT)/activity/activity.tcl \
+	  LIBERTY_FILES="$(CLOCK_POWER_LIBS)" RESULT_FILE=$(CLOCK_POWER_DIR)/clock_pins.txt \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/clock_pin_power.tcl \
+	  > $(CLOCK_POWER_DIR)/clock_pins.log || { cat $(CLOCK_POWER_DIR)/clock_pins.log; false; }
+	python3 scripts/clock_power.py $(SIGNOFF_OUT) --split $(CLOCK_POWER_DIR)/clock_pins.txt
+
+# must fail: one logic cell cut from the power table
+clock-power-bad:
+	mkdir -p build/clock_power_bad/power build/clock_power_bad/activity
+	awk -F '\t' '!cut && $$2 ~ /^sg13g2_a22oi/ {cut = 1; next} {print}' \
+	  $(SIGNOFF_OUT)/power/instances.tsv > build/clock_power_bad/power/instances.tsv
+	cp $(SIGNOFF_OUT)/power/clocks.log build/clock_power_bad/power/
+	cp $(SIGNOFF_OUT)/activity/activity.tcl build/clock_power_bad/activity/
+	python3 scripts/clock_power.py build/clock_power_bad 2> build/clock_power_bad/error.txt; test $$? -eq 1
+	cat build/clock_power_bad/error.txt
+	grep -q "annotated instances are not in instances.tsv" build/clock_power_bad/error.txt
+
 # small copies of the pictures for the repository
 runs/img/routed.png: $(FLOW_WORK)/routed.png
 	mkdir -p $(dir $@)
