@@ -11,6 +11,7 @@ abeokuta_bpm-a,exceptions,16
 abeokuta_bpm-a,hold_slack_ns,0.069902
 abeokuta_bpm-a,max_delays_ns,8
 abeokuta_bpm-a,period_ns,8.695
+abeokuta_bpm-a,power_mw,78.1036
 abeokuta_bpm-a,setup_slack_ns,0.817497
 abeokuta_bpm-a,synth_cells,51589
 abeokuta_bpm-a,timed_endpoints,39714
@@ -28,6 +29,7 @@ abeokuta_bpm-b,exceptions,16
 abeokuta_bpm-b,hold_slack_ns,0.069902
 abeokuta_bpm-b,max_delays_ns,8
 abeokuta_bpm-b,period_ns,8.333
+abeokuta_bpm-b,power_mw,80.6618
 abeokuta_bpm-b,setup_slack_ns,0.455498
 abeokuta_bpm-b,synth_cells,51589
 abeokuta_bpm-b,timed_endpoints,39714
