@@ -209,7 +209,8 @@ that shows each row, or says what has not been run.
        gated in this release and give the share of the workload power that
        the clock trees and the flops' clock pins take. Gating is later work.
      - power check of the whole runs (run 011), ``make clock-power``
-     - documented; no gating
+     - documented: the clocks take 55.2% of revision A's workload power
+       (run 011); no gating
    * - L3
      - The pending list was emptied while power and IR drop had passed only in
        runs of those two checks, so it claimed more than any whole run had
@@ -219,7 +220,8 @@ that shows each row, or says what has not been run.
        layout of that commit has shown passing, and a row goes only when a
        whole run shows the item passing.
      - whole runs of both revisions (run 011)
-     - rows removed after run 011
+     - passes (run 011): the rows went with the release candidate, and no
+       check failed
    * - L4
      - make signoff left out the utilization and hold-buffer check, ran the
        scan shift and four-state checks on neither revision's final netlist,
@@ -232,4 +234,4 @@ that shows each row, or says what has not been run.
        if anything failed. Each check has a failing case (utilization-bad,
        four-state-netlist-bad, eco-report-bad).
      - make signoff (run 011)
-     - see run 011
+     - passes (run 011), each failing case shown

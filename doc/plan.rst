@@ -409,9 +409,13 @@ cycle and a hold race. No chain ends on the first stage of a synchronizer.
 
 No register group is clock gated in this release. Every flop is clocked on
 every cycle of its clock, and a register that holds its value does so through
-a multiplexer ahead of its D pin, so scan needs no gate bypass. The clock trees
-and the flops' clock pins take a large share of the workload power (see the
-README and run 011), and gating the idle groups is left to a later revision.
+a multiplexer ahead of its D pin, so scan needs no gate bypass. In the workload
+of revision A (78.1 mW at the typical corner, run 011) the clock tree cells
+and the wires and clock-pin loads they drive take 13.3 mW (17.0%), and the
+internal power of the flops at their clock pins another 29.8 mW (38.2%), so
+the clocks take 55% of the power while the flops' data pins take 5.1 mW.
+Revision B's workload gives 45.8 of 80.7 mW (56.8%). Gating the idle groups
+is left to a later revision.
 
 The scan data pins (SCD) are timed in shift mode only. In func mode scan_en is
 held at 0, but the library times SCD whatever scan_en is, and a chain

@@ -117,3 +117,12 @@ slash. Hold is at the fast corner.
      - 0
      - router 0
      - 1,843 instances changed; ships nothing
+   * - 011 release 1.0, A and B
+     - same RTL and layout, clean checkout of 694b42d
+     - whole sign-off with release bars, both revisions
+     - +0.8175 / +0.4555 (all paths)
+     - 0 / 0
+     - func +0.088, shift +0.070
+     - 0
+     - 0 (kit deck, main rules); LVS clean
+     - 980,779 (57.1%); 0 ECO instances; SIGNOFF PASS

@@ -12,7 +12,7 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # power from the workload's steady part, where every clock runs at its
-# signed-off period; before it the bench loads the tables with a slow core clock
+# signed-off period, after the tables are loaded
 [power]
 workload = "test=workload"
 from_ns = "steady_start_ns"

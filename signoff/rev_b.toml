@@ -32,7 +32,7 @@ value = "cells_added + cells_resized + cells_moved + cells_removed"
 max = 1500
 
 # power from the workload's steady part, where every clock runs at its
-# signed-off period; before it the bench loads the tables with a slow core clock
+# signed-off period, after the tables are loaded
 [power]
 workload = "test=workload,case=workload5"
 from_ns = "steady_start_ns"

@@ -15,10 +15,10 @@ Revision A signs off at 115 MHz core clock. Revision B is the same RTL, closed a
 
 ## Targets and results
 
-Figures are from the layout that `make gds` builds from commit `9d951b8` on
-(run 009 in `runs/`, whole sign-off runs of both revisions), with power and IR
-drop from runs of those two checks after the last bench change. Later commits
-changed no input of the layout.
+Figures are from the release runs of both revisions (run 011 in `runs/`):
+`make signoff SIGNOFF_ARGS=--release` in a clean checkout of commit `694b42d`,
+tagged `v1.0`, which built both layouts from the committed files and signed
+them off side by side.
 
 | target | limit | revision A | revision B |
 |---|---|---|---|
@@ -29,32 +29,45 @@ changed no input of the layout.
 | die area | at most 6,623,600 um2 | 2900 x 2284 um = 6,623,600 um2 | same layout |
 | utilization at placement | 56% | 56.1% placed, 57.1% routed | same layout |
 | hold buffers | < 8% of cell area | 1.04% (733 cells) | same layout |
-| static IR drop | 3% per rail | 0.39% (78.1 mW workload) | 0.41% (80.7 mW) |
+| workload power, typical | | 78.1 mW, 55% of it in the clocks | 80.7 mW, 57% in the clocks |
+| static IR drop | 3% per rail | 0.39% (VSS), 0.34% (VDD) | 0.41% (VSS), 0.36% (VDD) |
 | placed cells | about 32,000 | 60,627 routed (TAPS 3) | same layout |
 | coverage, mutants | 90%, 26 of 30 | 97.0% lines, 94.3% branches; 27 of 30 | same |
 | DRC, LVS | clean | both pass (kit decks, main rules) | both pass |
-| sign-off | SIGNOFF PASS | not signed off | not signed off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (release) | SIGNOFF PASS (release) |
 
 ## State
 
-Not signed off. No whole run has yet passed power and IR drop together with
-the other checks: in run 009 they failed only because the workload loaded its
-tables with a slow core clock. The die-area goal joined the limits at the RTL
-freeze and has not been judged by a whole run. `make signoff` runs the
-project's own checks on both revisions and then both whole runs. The pending
-list is empty at this commit, which is the release candidate 1.0: the release
-runs of both revisions from a clean checkout of it are recorded as run 011,
-and a row goes back for any check that they fail.
+Signed off. Both revisions end in SIGNOFF PASS with the release bars in run
+011, every check passing, and the project's own checks pass on both final
+netlists under `make signoff`. The pending list is empty.
 
 Closed: specification, reference model, RTL (frozen, see doc/plan.rst),
 testbench, constraints for the func and shift modes, floorplan with pad ring
 and macro rows, power grid, scan chains, clock trees, routing, seal ring, fill
 and GDS of revision A, revision B by ECO rounds that changed no instance, the
 ECO rounds' repair branch on a layout that fails (run 010), hand-off views of
-both revisions (`make handoff`), and the integration notes.
+both revisions (`make handoff`), and the integration notes
+(doc/integration.rst).
 
 No register group is clock gated in this release: every flop is clocked on
-every cycle. Gating the idle groups is later work.
+every cycle, and the clock trees with the flops' clock pins take 55% of
+revision A's workload power (run 011). Gating the idle groups is later work.
+
+## Release 1.0
+
+Release 1.0 is commit `694b42d`, tagged `v1.0`. A clean checkout of it,
+with an empty build folder, rebuilds and signs off both revisions with
+
+    make signoff SIGNOFF_ARGS=--release
+
+in 1 h 20 min on 15 cores (run 011), and reproduces the figures above.
+`make handoff` then writes the hand-off views of both revisions (GDS with
+fill and seal ring, LEF abstract, Liberty and SPEF at the slow, typical and
+fast corners, logical and LVS netlists, SDC of each mode) into
+`build/handoff/a` and `build/handoff/b`, reads each back and compares the
+timing models with flat timing (doc/integration.rst). Revision B is the same
+GDS as revision A, signed off at 120 MHz.
 
 ## Known weaknesses
 
@@ -62,11 +75,11 @@ every cycle. Gating the idle groups is later work.
   tracker's multiplies and dividers, the position unit's dividers and the
   lanes' filters cost more than the plan's estimate (run 001), and the tap
   count changes little.
-- Three mutants survive the bench because their effect cannot reach a port
-  (run 005).
-- No clock gating (see doc/design_review.rst, L1).
+- Three mutants of 30 survive the bench because their effect cannot reach a
+  port, and four of 20 in control logic (runs 005, 011).
+- No clock gating (doc/design_review.rst, L1).
 - The kit's extra DRC rules are not run on the full chip; sign-off runs the
-  main rules with density, as at a release of this size.
+  main rules with density, as at every release of this size.
 - The ECO rounds judge hold at the fast corner only, and their own timing reads
   -0.062 ns of slow-corner hold on an adc_a capture register where sign-off
   reads it met (run 010). A trial that needed repair changed 1,843 instances,
@@ -98,12 +111,12 @@ Other targets:
 | `make utilization`, `make scan-shift`, `make four-state` | utilization and hold-buffer share, scan shift through every chain, outputs known after reset |
 | `make eco-exercise` | the ECO rounds on a copy of revision A at a period that it fails |
 | `make equivalence` | the placed netlist against the RTL |
-| `make timing-report`, `make clock-report`, `make unit-picture` | routed timing at both periods, clock figures, placement by unit |
+| `make timing-report`, `make clock-report`, `make unit-picture`, `make clock-power` | routed timing at both periods, clock figures, placement by unit, clock share of the power |
 
 Each own check has a target that feeds it a bad input and must fail
 (`floorplan-check-bad`, `utilization-bad`, `scan-shift-bad`, `four-state-bad`,
 `four-state-netlist-bad`, `eco-report-bad`, `handoff-check-bad`,
-`unit-picture-bad`).
+`unit-picture-bad`, `clock-power-bad`).
 
 ## Layout of the repository
 
