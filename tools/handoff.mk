@@ -105,7 +105,7 @@ $(H)/%/check/nominal.spef: $(H)/%/layout.txt flow/extract_views.tcl
 	  $(LAYOUT_EXE) -no_init -threads 4 -exit flow/extract_views.tcl \
 	  > $(H)/$*/logs/extract.log 2>&1 || { tail -20 $(H)/$*/logs/extract.log; exit 1; }
 
-# per corner, each in a session of its own: parasitics and timing model,
+# per corner, each in a run of its own: parasitics and timing model,
 # two flat dumps at different port transitions, and their comparison
 define handoff_corner
 $(H)/%/abeokuta_bpm_$(1).spef: $(H)/%/check/nominal.spef scripts/scale_spef.py
