@@ -1,4 +1,4 @@
-# one corner per session: a timing model of a block written with several
+# one corner per tool run: a timing model of a block written with several
 # corners loaded takes the slow clock-to-output at every corner
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib

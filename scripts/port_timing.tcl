@@ -54,9 +54,9 @@ if { $unexplained > 0 } {
 
 # Ports are driven by a set transition, without a driving cell, so that the
 # model is read at a known table point and the driver's own delay, which the
-# model leaves to its user, drops out. Each session reads one point of the
+# model leaves to its user, drops out. Each run reads one point of the
 # tables: the delay of a generated clock did not follow a second
-# set_input_transition on its master within one session.
+# set_input_transition on its master within one run.
 set data_ports {}
 foreach port [all_inputs -no_clocks] {
   if { [get_property $port direction] eq "input" } {
