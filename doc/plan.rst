@@ -407,15 +407,8 @@ rising-edge flop of another clock tree. A change of edge already leaves half a
 period between launch and capture, and a latch there would only add a shift
 cycle and a hold race. No chain ends on the first stage of a synchronizer.
 
-No register group is clock gated in this release. Every flop is clocked on
-every cycle of its clock, and a register that holds its value does so through
-a multiplexer ahead of its D pin, so scan needs no gate bypass. In the workload
-of revision A (78.1 mW at the typical corner, run 011) the clock tree cells
-and the wires and clock-pin loads they drive take 13.3 mW (17.0%), and the
-internal power of the flops at their clock pins another 29.8 mW (38.2%), so
-the clocks take 55% of the power while the flops' data pins take 5.1 mW.
-Revision B's workload gives 45.8 of 80.7 mW (56.8%). Gating the idle groups
-is left to a later revision.
+Every clock gate is open in test mode (section "Clock gating"), so the
+chains shift through gated clocks as through the free-running ones.
 
 The scan data pins (SCD) are timed in shift mode only. In func mode scan_en is
 held at 0, but the library times SCD whatever scan_en is, and a chain
@@ -719,6 +712,561 @@ The spi_sck tree starts at its pad and serves the SPI front end near the north
 pads. Revision B keeps every tree, so the early SRAM clocks are built in
 revision A.
 
+
+Clock gating
+============
+
+Release 1.0 clocked every flop on every cycle, and a register that held its
+value recirculated through a multiplexer ahead of its D pin. In revision A's
+workload (78.1 mW at the typical corner, run 011) the clock tree cells with
+the clock wires and clock-pin loads they drive took 13.3 mW, and the flops'
+internal power at their clock pins another 29.8 mW, 55% of the chip's power
+in all. Revision B's workload gave 45.8 of 80.7 mW (56.8%). Release 1.1
+therefore gates the register groups that hold their value for most of the
+workload, as later-review row L1 proposed.
+
+Gate
+----
+
+Every gate is one instance of the wrapper clock_gate (rtl/clock_gate.sv),
+named u_gate_<group> in the unit that owns the group. It holds the kit's
+latch-based integrated clock gate with a test input (sg13g2_slgcp_1). The
+latch is open while the clock is low, so the enable is taken just before the
+rising edge and the gated clock has no glitch. test_mode drives the test input
+and opens every gate in test mode, so scan shift clocks every flop whatever
+the enables hold. The registers of a gated group are clocked by the gate's
+output, keep their asynchronous reset and lose their recirculating
+multiplexer. A group is a set of registers that load under exactly the same
+condition. Where a register loads under several conditions, the enable is
+their OR and the D input selects among them. Synchronous clears are part of
+the enable.
+
+No gate changes when or what a register loads. Each enable is the load
+condition of release 1.0, with two exceptions that are equal on every edge:
+the NCO phase, which was loaded every cycle but changes only with a step or a
+correction, and the loop integral, which was cleared every cycle while the
+loop was open and is now cleared only when it is not already zero.
+
+Selection
+---------
+
+A gated flop that is disabled for a share (1 - d) of its clock's edges saves
+that share of its clock-pin power and of the tree that drives it. Run 011
+gives 29.8 mW of clock-pin power over 6,828 clk_core flops and 788 adc_clk
+flops, which is 4.16 uW for a clk_core flop at 115 MHz once the adc_clk flops
+are weighted by 50/115, and 1.85 uW of tree power for each such flop. A
+gate's own clock pin and the tree branch to it are counted as two flops. The
+saving of a group of n flops behind g gates is therefore
+
+    n (1 - d) x 6.0 uW - 2 g x 6.0 uW
+
+at clk_core, and 50/115 of that at adc_clk. A group pays when it has about
+eight flops or more and its enable is low for most edges. The duty d is the
+share of the clock's rising edges in the workload's power window at which
+the enable is high, measured on the RTL simulation of revision A's workload
+run by scripts/gate_duty.py (enables written over release 1.0's signals in
+tests/gating/release_1_0.enables).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 13 26 16 5 5 8 6 7
+
+   * - unit
+     - group
+     - registers
+     - enable
+     - gates
+     - flops
+     - clock
+     - duty
+     - saving (uW)
+   * - position unit
+     - bank queue slots
+     - slots of banks[0..3].u_queue
+     - push into that slot
+     - 16
+     - 512
+     - clk_core
+     - 0.013
+     - 2844
+   * - position unit
+     - request slots
+     - slots of u_requests
+     - push into that slot
+     - 4
+     - 36
+     - clk_core
+     - 0.012
+     - 166
+   * - position unit
+     - take
+     - turn, take_word
+     - take or ramp restart
+     - 1
+     - 9
+     - clk_core
+     - 0.053
+     - 39
+   * - position unit
+     - page information
+     - info_block, info_damaged, info_initial of each page
+     - first take of that page
+     - 2
+     - 36
+     - clk_core
+     - 0.000
+     - 192
+   * - position unit
+     - pending
+     - pending_info
+     - page_done
+     - 1
+     - 17
+     - clk_core
+     - 0.000
+     - 90
+   * - position unit
+     - sums
+     - sums_address, sum_ab, sum_ad, sum_bc, sum_cd and flags
+     - take
+     - 1
+     - 139
+     - clk_core
+     - 0.053
+     - 779
+   * - position unit
+     - totals
+     - totals_address, total, difference_x, difference_y and flags
+     - sums_valid
+     - 1
+     - 110
+     - clk_core
+     - 0.053
+     - 614
+   * - position unit
+     - engine operands
+     - divisor, half_sum, signs and result_address of each engine
+     - engine start
+     - 2
+     - 152
+     - clk_core
+     - 0.027
+     - 865
+   * - position unit
+     - engine dividers
+     - remainder, shift and step of four dividers
+     - divider start or busy
+     - 4
+     - 212
+     - clk_core
+     - 0.455
+     - 647
+   * - position unit
+     - result
+     - port_data
+     - write_now
+     - 1
+     - 64
+     - clk_core
+     - 0.053
+     - 352
+   * - position unit
+     - frame
+     - frame_info
+     - last result of a page written
+     - 1
+     - 45
+     - clk_core
+     - 0.000
+     - 258
+   * - position unit
+     - baseline residuals
+     - residual[0..3], count
+     - lane0_valid, lane1_valid
+     - 2
+     - 192
+     - clk_core
+     - 0.000
+     - 1130
+   * - position unit
+     - baselines
+     - previous and baseline_used of each lane
+     - lane valid or ramp restart
+     - 2
+     - 128
+     - clk_core
+     - 0.000
+     - 745
+   * - position unit
+     - next baselines
+     - baseline_next[0..3]
+     - update of that button
+     - 4
+     - 64
+     - clk_core
+     - 0.000
+     - 336
+   * - position unit
+     - baseline divider
+     - remainder, shift, step
+     - divider start or busy
+     - 1
+     - 56
+     - clk_core
+     - 0.018
+     - 318
+   * - input unit
+     - converter FIFO entries
+     - memory[0..7] of u_ref_fifo, u_pair0_fifo and u_pair1_fifo
+     - write into that entry
+     - 24
+     - 584
+     - adc_clk
+     - 0.125
+     - 1210
+   * - input unit
+     - converter FIFO read registers
+     - read_data of the three FIFOs
+     - read_load
+     - 3
+     - 73
+     - clk_core
+     - 0.435
+     - 212
+   * - output link
+     - link FIFO entries
+     - memory[0..7] of u_fifo
+     - write into that entry
+     - 8
+     - 128
+     - clk_core
+     - 0.023
+     - 655
+   * - output link
+     - link FIFO read register
+     - read_data of u_fifo
+     - read_load
+     - 1
+     - 16
+     - adc_clk
+     - 0.430
+     - 19
+   * - output link
+     - frame header
+     - page, block, harmonic, turns, flags, dropped_byte, crc_index
+     - frame start
+     - 1
+     - 64
+     - clk_core
+     - 0.000
+     - 373
+   * - output link
+     - frame counters
+     - frames_sent, frames_dropped
+     - count or ramp start
+     - 2
+     - 32
+     - clk_core
+     - 0.000
+     - 168
+   * - output link
+     - fetch
+     - fetch_count
+     - start, abandon or request
+     - 1
+     - 9
+     - clk_core
+     - 0.047
+     - 40
+   * - output link
+     - result words
+     - next_data, current_data
+     - word returned, word taken
+     - 2
+     - 128
+     - clk_core
+     - 0.046
+     - 710
+   * - output link
+     - word index and CRC
+     - word_index, crc
+     - start or byte accepted
+     - 2
+     - 27
+     - clk_core
+     - 0.187
+     - 108
+   * - register port
+     - configuration
+     - cfg_freq_word, turns, win_start, win_len, cfg_kp, cfg_ki, control, harmonic, lpf_shift
+     - write to its address
+     - 5
+     - 103
+     - clk_core
+     - 0.000
+     - 559
+   * - register port
+     - drops
+     - drops
+     - drop seen or ramp start
+     - 1
+     - 16
+     - clk_core
+     - 0.000
+     - 84
+   * - register port
+     - table windows
+     - address and write data of the sine, coef0 and coef1 windows
+     - access to that table
+     - 3
+     - 118
+     - clk_core
+     - 0.000
+     - 673
+   * - register port
+     - read return
+     - return_data
+     - read or table read return
+     - 1
+     - 32
+     - clk_core
+     - 0.000
+     - 180
+   * - phase queue
+     - queue slots
+     - slots[0..15]
+     - push into that slot
+     - 16
+     - 272
+     - clk_core
+     - 0.027
+     - 1398
+   * - phase queue
+     - read registers
+     - entry0, read_pointer0, entry1, read_pointer1
+     - load0, load1
+     - 2
+     - 44
+     - clk_core
+     - 0.435
+     - 125
+   * - phase tracker
+     - sample pipeline
+     - sample1 to sample3, q_entry and their flags
+     - ref_pop, valid1 to valid3
+     - 4
+     - 68
+     - clk_core
+     - 0.435
+     - 183
+   * - phase tracker
+     - NCO phase
+     - phase, pending
+     - step or correction valid
+     - 1
+     - 34
+     - clk_core
+     - 0.435
+     - 103
+   * - phase tracker
+     - mixer state
+     - in_phase, quadrature, quadrature_scaled
+     - difference_valid
+     - 1
+     - 80
+     - clk_core
+     - 0.435
+     - 260
+   * - phase tracker
+     - phase error
+     - error
+     - product_valid
+     - 1
+     - 16
+     - clk_core
+     - 0.435
+     - 42
+   * - phase tracker
+     - loop terms
+     - correction, integral_step
+     - product_valid
+     - 1
+     - 56
+     - clk_core
+     - 0.435
+     - 178
+   * - phase tracker
+     - loop integral
+     - integral
+     - integral_valid, or clear of a non-zero integral
+     - 1
+     - 32
+     - clk_core
+     - 0.000
+     - 180
+   * - phase tracker
+     - divider operands
+     - divisor_held and quotient of both dividers
+     - count at its start or end value
+     - 4
+     - 92
+     - clk_core
+     - 0.028
+     - 490
+   * - phase tracker
+     - acquisition
+     - win_start, win_len, harmonic, turns, bucket, turn, block, page_done_info
+     - accept, carry, page end
+     - 4
+     - 83
+     - clk_core
+     - 0.008
+     - 447
+   * - resampler lanes
+     - pop
+     - history_x, history_y and the entry fields
+     - pop
+     - 2
+     - 254
+     - clk_core
+     - 0.435
+     - 839
+   * - resampler lanes
+     - page
+     - baseline_x, baseline_y, stream_page, finished
+     - page toggle or ramp restart
+     - 2
+     - 68
+     - clk_core
+     - 0.000
+     - 385
+   * - resampler lanes
+     - word
+     - next_word
+     - page toggle or bubble
+     - 2
+     - 18
+     - clk_core
+     - 0.027
+     - 81
+   * - resampler lanes
+     - table low half
+     - low_half
+     - table write of a low half
+     - 2
+     - 64
+     - clk_core
+     - 0.000
+     - 361
+   * - resampler lanes
+     - residual
+     - resid_x, resid_count
+     - outside-window sample or ramp restart
+     - 2
+     - 112
+     - clk_core
+     - 0.434
+     - 357
+   * - bin accumulators
+     - sweep
+     - sweep_active, sweep_address
+     - sweep request or sweep
+     - 4
+     - 40
+     - clk_core
+     - 0.000
+     - 192
+
+
+The 146 gates cover 4,435 of the 7,754 flops, and the expected saving is
+20.0 mW at 115 MHz, a quarter of the workload power. Revision B's workload
+at 5 MHz RF runs the position unit and the output link more often, so its
+saving is expected to be somewhat smaller in share.
+
+Groups that stay on the free-running clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 10 45
+
+   * - registers
+     - flops
+     - reason
+   * - filter taps and products, filter total and result, accumulator
+       read-add-write stages, mixer products, tap and PI multiplier products,
+       dividers' work, remainder and count registers in the tracker
+     - about 2,400
+     - load on every cycle
+   * - operands and resid_y of each lane, slot stage 0 of each lane
+     - 202
+     - enable high on 87 to 98% of edges, which leaves less than the gate's cost
+   * - FIFO pointers, Gray pointers, synchronizer stages, reset synchronizers
+     - about 170
+     - a synchronizer stage must not be gated, and the pointers load on 43% of
+       edges in groups of three to five flops
+   * - the SPI front end (spi_sck)
+     - 138
+     - spi_sck has no edge in the workload, so there is no clock power to save
+   * - result buffer read register rd_data
+     - 64
+     - loaded from the result buffer's output on every cycle
+   * - valid flags, state registers, small counters and single flops
+     - about 350
+     - under eight flops each, or loaded on every cycle
+
+Enable timing
+-------------
+
+A gate sits above its registers in the tree, so its clock arrives earlier
+than theirs by its own delay and its subtree's, about 0.8 ns at the slow
+corner for a group of a hundred flops (three levels of buffers at a fanout of
+eight). The enable must reach the gate's GATE pin before that earlier edge,
+less the gate's setup. With the clk_core tree's 2.9 ns of insertion delay
+(run 002) and the 0.261 ns of setup uncertainty, an enable launched by a
+clk_core register has about 8.333 - 0.8 - 0.1 - 0.261 = 7.2 ns at revision
+B's period. Most enables come straight from registers or one or two levels
+of logic. The deepest pass through the phase queue's occupancy test: the
+converter reference FIFO's read register, the tracker's pop group, the
+acquisition groups and the phase queue slots, at 11 to 15 levels. They drove
+the hold multiplexers' selects in release 1.0, so they lose only the gate's
+advance and setup less the multiplexer's delay. Sign-off's slack check times
+every gate's enable as a clock gating check in both modes at both corners.
+
+Clock tree
+----------
+
+Before the tree is built, each gate is moved to the centre of the clock pins
+it drives, so that its subtree starts among its registers (flow/clock_root.tcl).
+The tree builder builds a subtree below each gate and balances it against the
+rest of the tree, with the same skew bound and clusters of eight. The SRAM
+clock pins are never gated, since each SRAM has its own enable, and they keep
+their own root. The registers at the ports (converter capture and link
+output) are not gated, so the port skew rules are unchanged.
+
+Cases
+-----
+
+* Resets. Every gated flop keeps its asynchronous reset, which acts whatever
+  the gate holds. The gates themselves have no reset. Every enable is built
+  from registers that are cleared by the reset of its domain, so every gate
+  is closed in the first cycle after release unless a load really happens
+  then, as in release 1.0 (the tracker's divider operands load at count 0,
+  the first edge after release).
+* Clear sweep. The accumulator sweep registers are gated by the sweep request
+  or the sweep itself, and the banks' slot queues in the position unit stay
+  closed while the sweep holds the service slots off.
+* Scan. test_mode opens every gate. In shift mode all three clock pads carry
+  the scan clock, and the gated flops take it through their open gates. The
+  scan capture in test mode also clocks every flop, so the enables themselves
+  are not exercised by a scan test.
+* FIFOs across clocks. Each FIFO entry is gated by its own write, in the write
+  clock. The read register is gated by read_load in the read clock. The Gray
+  pointers and every synchronizer stage stay ungated, and each entry is read
+  only after the write pointer has passed two synchronizer stages, as before.
+* SPI. The spi_sck domain is not gated. The clk_core registers of the
+  register file are gated by a write to their address, which is valid only
+  while the synchronized request toggle is high, so the held address and data
+  from spi_sck qualify the gate as they qualified the multiplexer.
 
 Timing plan
 ===========
