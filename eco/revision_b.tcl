@@ -23,11 +23,26 @@ if { [info exists ::env(ECO_HOLD_UNCERTAINTY)] } {
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# parasitics of the written DEF, one file per corner
+# The layout tool's own extraction gives the unrouted pad nets 1.6 pF, and
+# other nets about 12% more capacitance and far less resistance than
+# sign-off's, so the rounds time on OpenROAD's extraction, scaled to each
+# corner as sign-off scales it.
+set extractor [auto_execok openroad]
+if { $extractor eq "" } {
+  error "openroad is not on the PATH"
+}
+set corner_parasitics [file normalize [file join [file dirname [info script]] .. scripts corner_parasitics.tcl]]
+set ::env(PARASITICS_DEF) $::env(ECO_OUT)/6_final.def
+set ::env(PARASITICS_DIR) $::env(ECO_OUT)/parasitics
+file mkdir $::env(PARASITICS_DIR)
+
 proc extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(ECO_OUT)/eco.spef
-  read_spef $::env(ECO_OUT)/eco.spef
+  exec {*}$::extractor -no_init -no_splash -threads $::env(NUM_CORES) -exit $::corner_parasitics \
+    >& $::env(PARASITICS_DIR)/extract.log
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(PARASITICS_DIR)/$corner.spef
+  }
 }
 
 proc worst { kind corner } {
@@ -84,13 +99,14 @@ proc reroute {} {
 save
 extract
 set start [snapshot]
-puts $report "start: setup slow [worst max slow] ns, hold fast [worst min fast] ns at $period ns"
+puts $report "start: setup slow [worst max slow] ns, hold slow [worst min slow] ns, hold fast [worst min fast] ns\
+  at $period ns"
 puts $checks "start at $period ns"
 report_paths $checks
 
 # rounds: repair on the routed database, then legalize and reroute only what moved
 for {set round 1} {$round <= $rounds} {incr round} {
-  if { [worst max slow] >= 0 && [worst min fast] >= 0 } {
+  if { [worst max slow] >= 0 && [worst min slow] >= 0 && [worst min fast] >= 0 } {
     puts $report "round $round: setup and hold met, no instance changed"
     break
   }
@@ -164,7 +180,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   save
   extract
   puts $report "round $round: added $added, resized $resized, moved $moved, removed $removed;\
-    setup slow [worst max slow] ns, hold fast [worst min fast] ns"
+    setup slow [worst max slow] ns, hold slow [worst min slow] ns, hold fast [worst min fast] ns"
   puts $checks "round $round: $violations router violations, $antennas antenna violations, routed $routed"
   report_paths $checks
   if { $violations > 0 || $antennas > 0 || !$routed } {

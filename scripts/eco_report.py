@@ -7,11 +7,12 @@ import sys
 
 INSTANCE_LIMIT = 1500
 
-START = re.compile(r"^start: setup slow (-?[\d.]+) ns, hold fast (-?[\d.]+) ns at ([\d.]+) ns$")
+START = re.compile(r"^start: setup slow (-?[\d.]+) ns, hold slow (-?[\d.]+) ns, hold fast (-?[\d.]+) ns "
+                   r"at ([\d.]+) ns$")
 MET = re.compile(r"^round (\d+): setup and hold met, no instance changed$")
 UNCHANGED = re.compile(r"^round (\d+): no instance changed$")
 CHANGED = re.compile(r"^round (\d+): added (\d+), resized (\d+), moved (\d+), removed (\d+); "
-                     r"setup slow (-?[\d.]+) ns, hold fast (-?[\d.]+) ns$")
+                     r"setup slow (-?[\d.]+) ns, hold slow (-?[\d.]+) ns, hold fast (-?[\d.]+) ns$")
 TOTAL = re.compile(r"^all rounds: added (\d+), resized (\d+), moved (\d+), removed (\d+) "
                    r"\((\d+) of at most (\d+)\)$")
 
@@ -23,7 +24,8 @@ def main():
     args = parser.parse_args()
 
     problems = []
-    setup = hold = None
+    setup = None
+    holds = {}
     total = None
     rounds = 0
     with open(args.report) as text:
@@ -31,7 +33,7 @@ def main():
     for line in lines:
         print(line)
         if match := START.match(line):
-            setup, hold, period = (float(v) for v in match.groups())
+            setup, holds["slow"], holds["fast"], period = (float(v) for v in match.groups())
             if abs(period - args.period) > 0.0005:
                 problems.append(f"rounds ran at {period} ns, not {args.period} ns")
         elif match := MET.match(line):
@@ -40,7 +42,8 @@ def main():
             rounds += 1
         elif match := CHANGED.match(line):
             rounds += 1
-            setup, hold = float(match.group(6)), float(match.group(7))
+            setup = float(match.group(6))
+            holds = {"slow": float(match.group(7)), "fast": float(match.group(8))}
         elif match := TOTAL.match(line):
             added, resized, moved, removed, count, limit = (int(v) for v in match.groups())
             total = count
@@ -61,8 +64,9 @@ def main():
         problems.append(f"{total} instances changed, limit {INSTANCE_LIMIT}")
     if setup is not None and setup < 0:
         problems.append(f"setup slack {setup} ns after the last round")
-    if hold is not None and hold < 0:
-        problems.append(f"hold slack {hold} ns after the last round")
+    for corner, hold in holds.items():
+        if hold < 0:
+            problems.append(f"{corner} hold slack {hold} ns after the last round")
 
     for problem in problems:
         print(f"eco report: {problem}")
