@@ -121,7 +121,7 @@ clean-place:
 REVB_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/abeokuta_bpm/revb
 ECO_ROUNDS ?= 3
 
-$(REVB_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.gds eco/revision_b.tcl constraints/func.sdc
+$(REVB_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.gds eco/revision_b.tcl scripts/corner_parasitics.tcl constraints/func.sdc
 	rm -rf $(REVB_RESULTS)
 	mkdir -p $(REVB_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.sdc $(REVB_RESULTS)/
