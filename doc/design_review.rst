@@ -5,7 +5,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Findings R1 to R16 come from the first
 review and S1 to S4 from a second one. L1, L3 and L4 come from a later review
-of the finished design and its sign-off scripts. Each row gives the failing case, its
+of the finished design and its sign-off scripts, and G1 to G5 from a review
+of the clock gating plan of release 1.1 (specification, section "Clock
+gating"). Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none), and the
 test or run that covers it. Bench tests are runs of tb/abeokuta_bpm_tb.sv
 selected by ``+test=NAME``.
@@ -235,3 +237,71 @@ that shows each row, or says what has not been run.
        four-state-netlist-bad, eco-report-bad).
      - make signoff (run 011)
      - passes (run 011), each failing case shown
+   * - G1
+     - The tree builder is given the roots' nets and leaves the nets behind
+       gates as they are, so no branch would be built below a gate. Each
+       gate (sg13g2_slgcp_1, the kit's only size) would drive its whole
+       group, up to 139 clock pins. A 64-flop test with the flow's options
+       gave a fanout of 64 against the limit of 8, 1.86 ns of slew at the
+       registers against 150 ps, and the gate 1.44 ns ahead of its
+       registers. With the gate nets named as roots, the gated registers
+       came out 0.51 ns late.
+     - serious
+     - flow/clock_root.tcl moves each gate to the centre of its clock pins
+       and builds its branch, one buffer for each cluster of at most eight
+       pins and further levels up to the gate, before the single call of
+       the tree builder, which then balances the roots' trees against the
+       branches. In the test this gave 9 ps between gated and ungated
+       registers, 99 ps of slew and the gate 0.76 ns ahead.
+     - clock report after the tree; sign-off clocks and electrical checks
+     - open
+   * - G2
+     - The expected saving spread the whole clock tree power over the flops,
+       1.85 uW each, but a closed gate stops only its own branch. The
+       clk_core leaf buffers of release 1.0's layout take 9.2 of 13.6 mW,
+       1.34 uW for each clk_core flop, so the saving was overstated (20.0
+       against about 18 mW).
+     - minor
+     - The specification takes the tree figure from the leaf buffers and
+       expects 18.3 mW.
+     - power check of the whole runs, ``make clock-power``
+     - open
+   * - G3
+     - The gates' test input takes test_mode, so they are also open in the
+       capture cycle of a scan test. No scan pattern observes a gate's latch
+       or its enable decode, and a gate stuck closed would pass every scan
+       test.
+     - minor
+     - Not taken. Release 1.1 holds the gates open by scan mode, so that
+       shift clocks every flop whatever the enables hold, and capture is
+       clocked the same way. The enables are exercised by the testbench,
+       in which every gated group loads, and by the comparison of every
+       register with release 1.0. Driving the test input from scan_en
+       would let capture test them and is left to a later revision.
+     - scan shift through every chain on both final netlists
+     - documented
+   * - G4
+     - The specification named the level of the synchronized SPI request
+       toggle as the qualifier of the register file's gates. That level
+       holds from one frame to the next, and a gate opened by it would load
+       held data that the next frame changes. Release 1.0 loads on the
+       one-cycle request pulse.
+     - minor
+     - The enables use the one-cycle request pulse, and the specification
+       says so.
+     - bench run spi; crossings check
+     - open
+   * - G5
+     - Nothing checked that no gate changes when or what a register loads.
+       The selection table shortened some conditions (the result words do
+       not load at frame start or abandon, the page information not in a
+       ramp restart), and a term missed in the RTL would change a register
+       only in a corner case that the bench may never reach.
+     - minor
+     - The table names the full conditions. Every register of release 1.1
+       is compared with release 1.0 in each bench run, and release 1.1's
+       synthesized netlist is compared with release 1.0's with the clock
+       gates taken as enables.
+     - register comparison over the bench runs; equivalence of the two
+       netlists
+     - open

@@ -739,7 +739,9 @@ output, keep their asynchronous reset and lose their recirculating
 multiplexer. A group is a set of registers that load under exactly the same
 condition. Where a register loads under several conditions, the enable is
 their OR and the D input selects among them. Synchronous clears are part of
-the enable.
+the enable. One gate serves three small registers of the register port
+(CTRL, HARMONIC and LPF_SHIFT, 12 flops) on a write to any of their
+addresses, and each of them keeps its own select.
 
 No gate changes when or what a register loads. Each enable is the load
 condition of release 1.0, with two exceptions that are equal on every edge:
@@ -754,11 +756,14 @@ A gated flop that is disabled for a share (1 - d) of its clock's edges saves
 that share of its clock-pin power and of the tree that drives it. Run 011
 gives 29.8 mW of clock-pin power over 6,828 clk_core flops and 788 adc_clk
 flops, which is 4.16 uW for a clk_core flop at 115 MHz once the adc_clk flops
-are weighted by 50/115, and 1.85 uW of tree power for each such flop. A
-gate's own clock pin and the tree branch to it are counted as two flops. The
-saving of a group of n flops behind g gates is therefore
+are weighted by 50/115. A closed gate also stops the leaf buffers of its
+branch, but not the trunk and the levels above the gates. The clk_core leaf
+buffers of release 1.0's layout take 9.2 mW at the typical corner, 1.34 uW
+for each clk_core flop. A gate's own clock pin and the tree branch to it are
+counted as two flops. The saving of a group of n flops behind g gates is
+therefore
 
-    n (1 - d) x 6.0 uW - 2 g x 6.0 uW
+    n (1 - d) x 5.5 uW - 2 g x 5.5 uW
 
 at clk_core, and 50/115 of that at adc_clk. A group pays when it has about
 eight flops or more and its enable is low for most edges. The duty d is the
@@ -788,7 +793,7 @@ tests/gating/release_1_0.enables).
      - 512
      - clk_core
      - 0.013
-     - 2844
+     - 2602
    * - position unit
      - request slots
      - slots of u_requests
@@ -797,7 +802,7 @@ tests/gating/release_1_0.enables).
      - 36
      - clk_core
      - 0.012
-     - 166
+     - 152
    * - position unit
      - take
      - turn, take_word
@@ -806,16 +811,16 @@ tests/gating/release_1_0.enables).
      - 9
      - clk_core
      - 0.053
-     - 39
+     - 36
    * - position unit
      - page information
      - info_block, info_damaged, info_initial of each page
-     - first take of that page
+     - first take of that page, not in a ramp restart
      - 2
      - 36
      - clk_core
      - 0.000
-     - 192
+     - 176
    * - position unit
      - pending
      - pending_info
@@ -824,7 +829,7 @@ tests/gating/release_1_0.enables).
      - 17
      - clk_core
      - 0.000
-     - 90
+     - 82
    * - position unit
      - sums
      - sums_address, sum_ab, sum_ad, sum_bc, sum_cd and flags
@@ -833,7 +838,7 @@ tests/gating/release_1_0.enables).
      - 139
      - clk_core
      - 0.053
-     - 779
+     - 713
    * - position unit
      - totals
      - totals_address, total, difference_x, difference_y and flags
@@ -842,7 +847,7 @@ tests/gating/release_1_0.enables).
      - 110
      - clk_core
      - 0.053
-     - 614
+     - 562
    * - position unit
      - engine operands
      - divisor, half_sum, signs and result_address of each engine
@@ -851,7 +856,7 @@ tests/gating/release_1_0.enables).
      - 152
      - clk_core
      - 0.027
-     - 865
+     - 792
    * - position unit
      - engine dividers
      - remainder, shift and step of four dividers
@@ -860,7 +865,7 @@ tests/gating/release_1_0.enables).
      - 212
      - clk_core
      - 0.455
-     - 647
+     - 592
    * - position unit
      - result
      - port_data
@@ -869,7 +874,7 @@ tests/gating/release_1_0.enables).
      - 64
      - clk_core
      - 0.053
-     - 352
+     - 322
    * - position unit
      - frame
      - frame_info
@@ -878,7 +883,7 @@ tests/gating/release_1_0.enables).
      - 45
      - clk_core
      - 0.000
-     - 258
+     - 236
    * - position unit
      - baseline residuals
      - residual[0..3], count
@@ -887,7 +892,7 @@ tests/gating/release_1_0.enables).
      - 192
      - clk_core
      - 0.000
-     - 1130
+     - 1034
    * - position unit
      - baselines
      - previous and baseline_used of each lane
@@ -896,7 +901,7 @@ tests/gating/release_1_0.enables).
      - 128
      - clk_core
      - 0.000
-     - 745
+     - 682
    * - position unit
      - next baselines
      - baseline_next[0..3]
@@ -905,7 +910,7 @@ tests/gating/release_1_0.enables).
      - 64
      - clk_core
      - 0.000
-     - 336
+     - 308
    * - position unit
      - baseline divider
      - remainder, shift, step
@@ -914,7 +919,7 @@ tests/gating/release_1_0.enables).
      - 56
      - clk_core
      - 0.018
-     - 318
+     - 291
    * - input unit
      - converter FIFO entries
      - memory[0..7] of u_ref_fifo, u_pair0_fifo and u_pair1_fifo
@@ -923,7 +928,7 @@ tests/gating/release_1_0.enables).
      - 584
      - adc_clk
      - 0.125
-     - 1210
+     - 1107
    * - input unit
      - converter FIFO read registers
      - read_data of the three FIFOs
@@ -932,7 +937,7 @@ tests/gating/release_1_0.enables).
      - 73
      - clk_core
      - 0.435
-     - 212
+     - 194
    * - output link
      - link FIFO entries
      - memory[0..7] of u_fifo
@@ -941,7 +946,7 @@ tests/gating/release_1_0.enables).
      - 128
      - clk_core
      - 0.023
-     - 655
+     - 600
    * - output link
      - link FIFO read register
      - read_data of u_fifo
@@ -950,7 +955,7 @@ tests/gating/release_1_0.enables).
      - 16
      - adc_clk
      - 0.430
-     - 19
+     - 17
    * - output link
      - frame header
      - page, block, harmonic, turns, flags, dropped_byte, crc_index
@@ -959,7 +964,7 @@ tests/gating/release_1_0.enables).
      - 64
      - clk_core
      - 0.000
-     - 373
+     - 341
    * - output link
      - frame counters
      - frames_sent, frames_dropped
@@ -968,7 +973,7 @@ tests/gating/release_1_0.enables).
      - 32
      - clk_core
      - 0.000
-     - 168
+     - 154
    * - output link
      - fetch
      - fetch_count
@@ -977,16 +982,16 @@ tests/gating/release_1_0.enables).
      - 9
      - clk_core
      - 0.047
-     - 40
+     - 36
    * - output link
      - result words
      - next_data, current_data
-     - word returned, word taken
+     - word returned, word taken, neither at frame start or abandon
      - 2
      - 128
      - clk_core
      - 0.046
-     - 710
+     - 649
    * - output link
      - word index and CRC
      - word_index, crc
@@ -995,16 +1000,16 @@ tests/gating/release_1_0.enables).
      - 27
      - clk_core
      - 0.187
-     - 108
+     - 99
    * - register port
      - configuration
-     - cfg_freq_word, turns, win_start, win_len, cfg_kp, cfg_ki, control, harmonic, lpf_shift
-     - write to its address
+     - cfg_freq_word, turns, win_start, win_len, cfg_kp, cfg_ki; control, harmonic, lpf_shift behind one gate
+     - write to its address (one gate for the three small registers)
      - 5
      - 103
      - clk_core
      - 0.000
-     - 559
+     - 512
    * - register port
      - drops
      - drops
@@ -1013,7 +1018,7 @@ tests/gating/release_1_0.enables).
      - 16
      - clk_core
      - 0.000
-     - 84
+     - 77
    * - register port
      - table windows
      - address and write data of the sine, coef0 and coef1 windows
@@ -1022,7 +1027,7 @@ tests/gating/release_1_0.enables).
      - 118
      - clk_core
      - 0.000
-     - 673
+     - 616
    * - register port
      - read return
      - return_data
@@ -1031,7 +1036,7 @@ tests/gating/release_1_0.enables).
      - 32
      - clk_core
      - 0.000
-     - 180
+     - 165
    * - phase queue
      - queue slots
      - slots[0..15]
@@ -1040,7 +1045,7 @@ tests/gating/release_1_0.enables).
      - 272
      - clk_core
      - 0.027
-     - 1398
+     - 1279
    * - phase queue
      - read registers
      - entry0, read_pointer0, entry1, read_pointer1
@@ -1049,7 +1054,7 @@ tests/gating/release_1_0.enables).
      - 44
      - clk_core
      - 0.435
-     - 125
+     - 115
    * - phase tracker
      - sample pipeline
      - sample1 to sample3, q_entry and their flags
@@ -1058,7 +1063,7 @@ tests/gating/release_1_0.enables).
      - 68
      - clk_core
      - 0.435
-     - 183
+     - 167
    * - phase tracker
      - NCO phase
      - phase, pending
@@ -1067,7 +1072,7 @@ tests/gating/release_1_0.enables).
      - 34
      - clk_core
      - 0.435
-     - 103
+     - 95
    * - phase tracker
      - mixer state
      - in_phase, quadrature, quadrature_scaled
@@ -1076,7 +1081,7 @@ tests/gating/release_1_0.enables).
      - 80
      - clk_core
      - 0.435
-     - 260
+     - 238
    * - phase tracker
      - phase error
      - error
@@ -1085,7 +1090,7 @@ tests/gating/release_1_0.enables).
      - 16
      - clk_core
      - 0.435
-     - 42
+     - 39
    * - phase tracker
      - loop terms
      - correction, integral_step
@@ -1094,7 +1099,7 @@ tests/gating/release_1_0.enables).
      - 56
      - clk_core
      - 0.435
-     - 178
+     - 163
    * - phase tracker
      - loop integral
      - integral
@@ -1103,7 +1108,7 @@ tests/gating/release_1_0.enables).
      - 32
      - clk_core
      - 0.000
-     - 180
+     - 165
    * - phase tracker
      - divider operands
      - divisor_held and quotient of both dividers
@@ -1112,7 +1117,7 @@ tests/gating/release_1_0.enables).
      - 92
      - clk_core
      - 0.028
-     - 490
+     - 448
    * - phase tracker
      - acquisition
      - win_start, win_len, harmonic, turns, bucket, turn, block, page_done_info
@@ -1121,7 +1126,7 @@ tests/gating/release_1_0.enables).
      - 83
      - clk_core
      - 0.008
-     - 447
+     - 409
    * - resampler lanes
      - pop
      - history_x, history_y and the entry fields
@@ -1130,7 +1135,7 @@ tests/gating/release_1_0.enables).
      - 254
      - clk_core
      - 0.435
-     - 839
+     - 768
    * - resampler lanes
      - page
      - baseline_x, baseline_y, stream_page, finished
@@ -1139,7 +1144,7 @@ tests/gating/release_1_0.enables).
      - 68
      - clk_core
      - 0.000
-     - 385
+     - 352
    * - resampler lanes
      - word
      - next_word
@@ -1148,7 +1153,7 @@ tests/gating/release_1_0.enables).
      - 18
      - clk_core
      - 0.027
-     - 81
+     - 74
    * - resampler lanes
      - table low half
      - low_half
@@ -1157,7 +1162,7 @@ tests/gating/release_1_0.enables).
      - 64
      - clk_core
      - 0.000
-     - 361
+     - 330
    * - resampler lanes
      - residual
      - resid_x, resid_count
@@ -1166,7 +1171,7 @@ tests/gating/release_1_0.enables).
      - 112
      - clk_core
      - 0.434
-     - 357
+     - 327
    * - bin accumulators
      - sweep
      - sweep_active, sweep_address
@@ -1175,13 +1180,13 @@ tests/gating/release_1_0.enables).
      - 40
      - clk_core
      - 0.000
-     - 192
+     - 176
 
 
 The 146 gates cover 4,435 of the 7,754 flops, and the expected saving is
-20.0 mW at 115 MHz, a quarter of the workload power. Revision B's workload
-at 5 MHz RF runs the position unit and the output link more often, so its
-saving is expected to be somewhat smaller in share.
+18.3 mW at 115 MHz, 23% of the workload power. Revision B's workload
+(5 MHz RF at 120 MHz) gives nearly the same duties, so its saving is
+expected to take about the same share.
 
 Groups that stay on the free-running clock:
 
@@ -1202,8 +1207,9 @@ Groups that stay on the free-running clock:
      - enable high on 87 to 98% of edges, which leaves less than the gate's cost
    * - FIFO pointers, Gray pointers, synchronizer stages, reset synchronizers
      - about 170
-     - a synchronizer stage must not be gated, and the pointers load on 43% of
-       edges in groups of three to five flops
+     - a synchronizer stage must not be gated, and the pointers come in groups
+       of three to five flops that load on 18% to nearly 100% of their clock's
+       edges
    * - the SPI front end (spi_sck)
      - 138
      - spi_sck has no edge in the workload, so there is no clock power to save
@@ -1218,40 +1224,50 @@ Enable timing
 -------------
 
 A gate sits above its registers in the tree, so its clock arrives earlier
-than theirs by its own delay and its subtree's, about 0.8 ns at the slow
-corner for a group of a hundred flops (three levels of buffers at a fanout of
-eight). The enable must reach the gate's GATE pin before that earlier edge,
-less the gate's setup. With the clk_core tree's 2.9 ns of insertion delay
-(run 002) and the 0.261 ns of setup uncertainty, an enable launched by a
-clk_core register has about 8.333 - 0.8 - 0.1 - 0.261 = 7.2 ns at revision
-B's period. Most enables come straight from registers or one or two levels
-of logic. The deepest pass through the phase queue's occupancy test: the
-converter reference FIFO's read register, the tracker's pop group, the
-acquisition groups and the phase queue slots, at 11 to 15 levels. They drove
-the hold multiplexers' selects in release 1.0, so they lose only the gate's
-advance and setup less the multiplexer's delay. Sign-off's slack check times
-every gate's enable as a clock gating check in both modes at both corners.
+than theirs by its own delay and that of the buffers below it, two levels for
+a group of a hundred flops, about 0.8 ns at the slow corner. The enable must
+reach the gate's GATE pin before that earlier edge, less the gate's setup,
+which the kit gives as 0.09 to 0.62 ns at the slow corner. With the 5%
+derates on the late launch clock and the early gate clock, and 0.261 ns of
+setup uncertainty, an enable launched by a clk_core register has about
+6.9 ns at revision B's period. Most enables come straight from registers or
+through one or two levels of logic. The deepest pass through the phase
+queue's occupancy test: the converter reference FIFO's read register (22
+cells from its launching register in release 1.0's layout) and the tracker's
+pop group (16 cells), with the acquisition groups and the phase queue slots
+close behind. Their paths to the hold multiplexers' selects had 2.86 and
+4.01 ns of slack at 8.333 ns in release 1.0's layout, and the enables that
+cross units (the link's read request into the request slots, the ramp
+restart into the bank queue slots) 3.96 and 4.15 ns, so each keeps over
+1.8 ns once the gate's advance, its setup and the slot decode are paid.
+Sign-off's slack check times every gate's enable as a clock gating check in
+both modes at both corners.
 
 Clock tree
 ----------
 
-Before the tree is built, each gate is moved to the centre of the clock pins
-it drives, so that its subtree starts among its registers (flow/clock_root.tcl).
-The tree builder builds a subtree below each gate and balances it against the
-rest of the tree, with the same skew bound and clusters of eight. The SRAM
-clock pins are never gated, since each SRAM has its own enable, and they keep
-their own root. The registers at the ports (converter capture and link
-output) are not gated, so the port skew rules are unchanged.
+The tree builder is given the roots' nets and leaves every net behind a gate
+as it finds it, and a gate has the kit's fanout limit of eight like any
+other cell. Before the tree is built, flow/clock_root.tcl therefore moves
+each gate to the centre of the clock pins it drives and builds its branch:
+one buffer at the centre of each cluster of at most eight pins, the clusters
+cut in halves along the longer side, and further levels until the gate
+drives eight loads or fewer. The single call of the tree builder then
+balances the roots' trees against these branches, with the same skew bound
+and clusters of eight. The SRAM clock pins are never gated, since each SRAM
+has its own enable, and they keep their own root. The registers at the ports
+(converter capture and link output) are not gated, so the port skew rules
+are unchanged.
 
 Cases
 -----
 
 * Resets. Every gated flop keeps its asynchronous reset, which acts whatever
-  the gate holds. The gates themselves have no reset. Every enable is built
-  from registers that are cleared by the reset of its domain, so every gate
-  is closed in the first cycle after release unless a load really happens
-  then, as in release 1.0 (the tracker's divider operands load at count 0,
-  the first edge after release).
+  the gate holds. The gates themselves have no reset, and each latch follows
+  its enable in every low phase of a running clock. Every gated register
+  loads on exactly the edges on which it loaded in release 1.0, also around
+  each reset (the tracker's divider operands load at count 0, on the first
+  edge after release, as before).
 * Clear sweep. The accumulator sweep registers are gated by the sweep request
   or the sweep itself, and the banks' slot queues in the position unit stay
   closed while the sweep holds the service slots off.
@@ -1264,9 +1280,10 @@ Cases
   pointers and every synchronizer stage stay ungated, and each entry is read
   only after the write pointer has passed two synchronizer stages, as before.
 * SPI. The spi_sck domain is not gated. The clk_core registers of the
-  register file are gated by a write to their address, which is valid only
-  while the synchronized request toggle is high, so the held address and data
-  from spi_sck qualify the gate as they qualified the multiplexer.
+  register file are gated by a write to their address, qualified by the
+  one-cycle request pulse that follows each change of the synchronized
+  request toggle, so the held address and data from spi_sck reach a gate
+  only while they are stable, as they reached the multiplexer.
 
 Timing plan
 ===========
