@@ -9,6 +9,7 @@
     "rtl/bin_accumulator.sv",
     "rtl/bpm_core.sv",
     "rtl/clock_forward.sv",
+    "rtl/clock_gate.sv",
     "rtl/ddr_in.sv",
     "rtl/ddr_out.sv",
     "rtl/filter_datapath.sv",

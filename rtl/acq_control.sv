@@ -1,4 +1,6 @@
 module acq_control (
+  input  logic        test_mode,
+
   input  logic        clk,
   input  logic        rst_n,
   input  logic        cfg_enable,
@@ -100,6 +102,15 @@ module acq_control (
 
   assign acq_running = (state == WAIT_CARRY) || (state == RUN) || ((state == SWEEP) && sweep_for_acq);
 
+  // carries that move the bucket position
+  logic carry_first;
+  logic carry_run;
+  logic page_turn;
+
+  assign carry_first = !start && cfg_enable && (state == WAIT_CARRY) && run_carry;
+  assign carry_run = !start && cfg_enable && (state == RUN) && !run_error && run_carry;
+  assign page_turn = carry_run && page_end;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SWEEP;
@@ -107,14 +118,7 @@ module acq_control (
       sweep_seen <= 1'b0;
       sweep_for_acq <= 1'b0;
       sweep_req <= 1'b0;
-      win_start <= '0;
-      win_len <= '0;
-      harmonic <= 4'd1;
-      turns <= 16'd16;
-      bucket <= '0;
-      turn <= '0;
       page <= 1'b0;
-      block <= '0;
       page_damaged <= 1'b0;
       idle_count <= '0;
       entry_acq <= 1'b0;
@@ -122,7 +126,6 @@ module acq_control (
       entry_bucket <= '0;
       entry_carry <= 1'b0;
       page_done <= 1'b0;
-      page_done_info <= '0;
       acq_error_set <= 1'b0;
       window_refused_set <= 1'b0;
       ramp_restart <= 1'b0;
@@ -149,14 +152,7 @@ module acq_control (
       end
 
       if (accept) begin
-        win_start <= cfg_win_start;
-        win_len <= cfg_win_len;
-        harmonic <= harmonic_legal;
-        turns <= turns_legal;
-        bucket <= '0;
-        turn <= '0;
         page <= 1'b0;
-        block <= '0;
         sweep_pending <= 1'b1;
         sweep_seen <= 1'b0;
         sweep_for_acq <= 1'b1;
@@ -181,8 +177,6 @@ module acq_control (
             if (!cfg_enable) begin
               state <= IDLE;
             end else if (run_carry) begin
-              bucket <= '0;
-              turn <= '0;
               page <= 1'b0;
               page_damaged <= sample_damaged || fifo_reset_seen;
               entry_acq <= 1'b1;
@@ -204,17 +198,13 @@ module acq_control (
               end
 
               if (run_carry) begin
-                bucket <= bucket_next;
-                turn <= turn_next;
                 entry_bucket <= bucket_next;
                 entry_page <= page ^ page_end;
               end
 
               if (run_carry && page_end) begin
                 page <= !page;
-                block <= block + 16'd1;
                 page_done <= 1'b1;
-                page_done_info <= {block, page_damaged || fifo_reset_seen};
                 page_damaged <= sample_damaged;
               end else begin
                 page_damaged <= page_damaged || fifo_reset_seen || (sample_valid && sample_damaged);
@@ -232,6 +222,97 @@ module acq_control (
           end
         endcase
       end
+    end
+  end
+
+  // settings of an accepted ramp
+  logic settings_clk;
+
+  clock_gate u_gate_settings (
+    .clk       (clk),
+    .enable    (accept),
+    .test_mode (test_mode),
+    .gated_clk (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_start <= '0;
+      win_len <= '0;
+      harmonic <= 4'd1;
+      turns <= 16'd16;
+    end else begin
+      win_start <= cfg_win_start;
+      win_len <= cfg_win_len;
+      harmonic <= harmonic_legal;
+      turns <= turns_legal;
+    end
+  end
+
+  // bucket and turn
+  logic position_enable;
+  logic position_clk;
+
+  assign position_enable = accept || carry_first || carry_run;
+
+  clock_gate u_gate_position (
+    .clk       (clk),
+    .enable    (position_enable),
+    .test_mode (test_mode),
+    .gated_clk (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bucket <= '0;
+      turn <= '0;
+    end else if (carry_run) begin
+      bucket <= bucket_next;
+      turn <= turn_next;
+    end else begin
+      bucket <= '0;
+      turn <= '0;
+    end
+  end
+
+  // block count
+  logic block_enable;
+  logic block_clk;
+
+  assign block_enable = accept || page_turn;
+
+  clock_gate u_gate_block (
+    .clk       (clk),
+    .enable    (block_enable),
+    .test_mode (test_mode),
+    .gated_clk (block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block <= '0;
+    end else if (page_turn) begin
+      block <= block + 16'd1;
+    end else begin
+      block <= '0;
+    end
+  end
+
+  // finished page
+  logic page_info_clk;
+
+  clock_gate u_gate_page_info (
+    .clk       (clk),
+    .enable    (page_turn),
+    .test_mode (test_mode),
+    .gated_clk (page_info_clk)
+  );
+
+  always_ff @(posedge page_info_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_done_info <= '0;
+    end else begin
+      page_done_info <= {block, page_damaged || fifo_reset_seen};
     end
   end
 

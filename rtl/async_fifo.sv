@@ -123,13 +123,26 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk or negedge write_fifo_rst_n) begin
-    if (!write_fifo_rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
+  // one gated clock per entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = write_accept & (write_binary[ADDR_WIDTH-1:0] == ADDR_WIDTH'(i));
+
+    clock_gate u_gate_entry (
+      .clk       (write_clk),
+      .enable    (entry_enable),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge write_fifo_rst_n) begin
+      if (!write_fifo_rst_n) begin
         memory[i] <= '0;
+      end else begin
+        memory[i] <= write_data;
       end
-    end else if (write_accept) begin
-      memory[write_binary[ADDR_WIDTH-1:0]] <= write_data;
     end
   end
 
@@ -154,12 +167,27 @@ module async_fifo #(
   always_ff @(posedge read_clk or negedge read_fifo_rst_n) begin
     if (!read_fifo_rst_n) begin
       read_valid <= 1'b0;
-      read_data <= '0;
     end else if (read_load) begin
       read_valid <= 1'b1;
-      read_data <= memory[read_binary[ADDR_WIDTH-1:0]];
     end else if (read_pop) begin
       read_valid <= 1'b0;
+    end
+  end
+
+  logic read_data_clk;
+
+  clock_gate u_gate_read_data (
+    .clk       (read_clk),
+    .enable    (read_load),
+    .test_mode (test_mode),
+    .gated_clk (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge read_fifo_rst_n) begin
+    if (!read_fifo_rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= memory[read_binary[ADDR_WIDTH-1:0]];
     end
   end
 

@@ -1,6 +1,7 @@
 module baseline_update (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        ramp_restart,
   input  logic        lane0_valid,
   input  logic [39:0] lane0_x,
@@ -24,25 +25,53 @@ module baseline_update (
   logic [1:0]         index;
 
   // hand-over from the lanes
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic               lane0_clk;
+  logic               lane1_clk;
+  logic signed [39:0] residual_a;
+  logic signed [39:0] residual_b;
+  logic signed [39:0] residual_c;
+  logic signed [39:0] residual_d;
+
+  clock_gate u_gate_lane0 (
+    .clk       (clk),
+    .enable    (lane0_valid),
+    .test_mode (test_mode),
+    .gated_clk (lane0_clk)
+  );
+
+  clock_gate u_gate_lane1 (
+    .clk       (clk),
+    .enable    (lane1_valid),
+    .test_mode (test_mode),
+    .gated_clk (lane1_clk)
+  );
+
+  always_ff @(posedge lane0_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
-        residual[i] <= '0;
-      end
+      residual_a <= '0;
+      residual_b <= '0;
       count <= '0;
     end else begin
-      if (lane0_valid) begin
-        residual[0] <= lane0_x;
-        residual[1] <= lane0_y;
-        count <= lane0_count;
-      end
-
-      if (lane1_valid) begin
-        residual[2] <= lane1_x;
-        residual[3] <= lane1_y;
-      end
+      residual_a <= lane0_x;
+      residual_b <= lane0_y;
+      count <= lane0_count;
     end
   end
+
+  always_ff @(posedge lane1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      residual_c <= '0;
+      residual_d <= '0;
+    end else begin
+      residual_c <= lane1_x;
+      residual_d <= lane1_y;
+    end
+  end
+
+  assign residual[0] = residual_a;
+  assign residual[1] = residual_b;
+  assign residual[2] = residual_c;
+  assign residual[3] = residual_d;
 
   // divide |residual| by the count, 18 quotient bits and an overflow flag
   logic [39:0] magnitude;
@@ -68,6 +97,7 @@ module baseline_update (
   ) u_divider (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .start         (start),
     .dividend_high (33'(magnitude[39:18])),
     .dividend_low  (magnitude[17:0]),
@@ -97,6 +127,12 @@ module baseline_update (
   end
 
   // sequence the four buttons once both lanes have handed over
+  logic keep_previous;
+  logic take_quotient;
+
+  assign keep_previous = running && !waiting && (count == 32'd0);
+  assign take_quotient = running && waiting && done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane0_done <= 1'b0;
@@ -104,37 +140,19 @@ module baseline_update (
       running <= 1'b0;
       waiting <= 1'b0;
       index <= '0;
-      for (int i = 0; i < 4; i++) begin
-        previous[i] <= '0;
-        baseline_next[i] <= '0;
-        baseline_used[i] <= '0;
-      end
     end else if (ramp_restart) begin
       lane0_done <= 1'b0;
       lane1_done <= 1'b0;
       running <= 1'b0;
       waiting <= 1'b0;
       index <= '0;
-      for (int i = 0; i < 4; i++) begin
-        previous[i] <= '0;
-        baseline_next[i] <= '0;
-        baseline_used[i] <= '0;
-      end
     end else begin
       if (lane0_valid) begin
         lane0_done <= 1'b1;
-        previous[0] <= baseline_used[0];
-        previous[1] <= baseline_used[1];
-        baseline_used[0] <= baseline_next[0];
-        baseline_used[1] <= baseline_next[1];
       end
 
       if (lane1_valid) begin
         lane1_done <= 1'b1;
-        previous[2] <= baseline_used[2];
-        previous[3] <= baseline_used[3];
-        baseline_used[2] <= baseline_next[2];
-        baseline_used[3] <= baseline_next[3];
       end
 
       if (!running && lane0_done && lane1_done) begin
@@ -143,19 +161,125 @@ module baseline_update (
         index <= '0;
         lane0_done <= 1'b0;
         lane1_done <= 1'b0;
-      end else if (running && !waiting && (count == 32'd0)) begin
-        baseline_next[index] <= previous[index];
+      end else if (keep_previous) begin
         index <= index + 1'b1;
         running <= index != 2'd3;
       end else if (start) begin
         waiting <= 1'b1;
-      end else if (running && done) begin
-        baseline_next[index] <= clamped;
+      end else if (take_quotient) begin
         waiting <= 1'b0;
         index <= index + 1'b1;
         running <= index != 2'd3;
       end
     end
+  end
+
+  // baselines in use move on at each hand-over, cleared on ramp restart
+  logic               lane0_baseline_enable;
+  logic               lane1_baseline_enable;
+  logic               lane0_baseline_clk;
+  logic               lane1_baseline_clk;
+  logic signed [15:0] previous_a;
+  logic signed [15:0] previous_b;
+  logic signed [15:0] previous_c;
+  logic signed [15:0] previous_d;
+  logic        [15:0] used_a;
+  logic        [15:0] used_b;
+  logic        [15:0] used_c;
+  logic        [15:0] used_d;
+
+  assign lane0_baseline_enable = ramp_restart || lane0_valid;
+  assign lane1_baseline_enable = ramp_restart || lane1_valid;
+
+  clock_gate u_gate_lane0_baseline (
+    .clk       (clk),
+    .enable    (lane0_baseline_enable),
+    .test_mode (test_mode),
+    .gated_clk (lane0_baseline_clk)
+  );
+
+  clock_gate u_gate_lane1_baseline (
+    .clk       (clk),
+    .enable    (lane1_baseline_enable),
+    .test_mode (test_mode),
+    .gated_clk (lane1_baseline_clk)
+  );
+
+  always_ff @(posedge lane0_baseline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_a <= '0;
+      previous_b <= '0;
+      used_a <= '0;
+      used_b <= '0;
+    end else if (ramp_restart) begin
+      previous_a <= '0;
+      previous_b <= '0;
+      used_a <= '0;
+      used_b <= '0;
+    end else begin
+      previous_a <= used_a;
+      previous_b <= used_b;
+      used_a <= baseline_next[0];
+      used_b <= baseline_next[1];
+    end
+  end
+
+  always_ff @(posedge lane1_baseline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_c <= '0;
+      previous_d <= '0;
+      used_c <= '0;
+      used_d <= '0;
+    end else if (ramp_restart) begin
+      previous_c <= '0;
+      previous_d <= '0;
+      used_c <= '0;
+      used_d <= '0;
+    end else begin
+      previous_c <= used_c;
+      previous_d <= used_d;
+      used_c <= baseline_next[2];
+      used_d <= baseline_next[3];
+    end
+  end
+
+  assign previous[0] = previous_a;
+  assign previous[1] = previous_b;
+  assign previous[2] = previous_c;
+  assign previous[3] = previous_d;
+  assign baseline_used[0] = used_a;
+  assign baseline_used[1] = used_b;
+  assign baseline_used[2] = used_c;
+  assign baseline_used[3] = used_d;
+
+  // next baselines, one gate per button
+  for (genvar i = 0; i < 4; i++) begin : buttons
+    logic        next_enable;
+    logic        next_clk;
+    logic [15:0] next_value;
+
+    assign next_enable = ramp_restart || ((index == 2'(i)) && (keep_previous || take_quotient));
+
+    clock_gate u_gate_next (
+      .clk       (clk),
+      .enable    (next_enable),
+      .test_mode (test_mode),
+      .gated_clk (next_clk)
+    );
+
+    always_ff @(posedge next_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        next_value <= '0;
+      end else if (ramp_restart) begin
+        next_value <= '0;
+      end else if (waiting) begin
+        next_value <= clamped;
+      end else begin
+        next_value <= previous[i];
+      end
+    end
+
+    assign baseline_next[i] = next_value;
   end
 
 endmodule

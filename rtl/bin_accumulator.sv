@@ -1,4 +1,6 @@
 module bin_accumulator (
+  input  logic        test_mode,
+
   input  logic        clk,
   input  logic        rst_n,
   input  logic        sweep_req,
@@ -14,19 +16,28 @@ module bin_accumulator (
   // clear sweep, one word per cycle through port b
   logic       sweep_active;
   logic [8:0] sweep_address;
+  logic       sweep_enable;
+  logic       sweep_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign sweep_enable = sweep_req || sweep_active;
+
+  clock_gate u_gate_sweep (
+    .clk       (clk),
+    .enable    (sweep_enable),
+    .test_mode (test_mode),
+    .gated_clk (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_active <= 1'b0;
       sweep_address <= '0;
     end else if (sweep_req) begin
       sweep_active <= 1'b1;
       sweep_address <= '0;
-    end else if (sweep_active) begin
+    end else begin
+      sweep_active <= sweep_address != 9'd511;
       sweep_address <= sweep_address + 1'b1;
-      if (sweep_address == 9'd511) begin
-        sweep_active <= 1'b0;
-      end
     end
   end
 

@@ -281,6 +281,7 @@ module bpm_core #(
 
   phase_tracker u_tracker (
     .clk                (clk_core),
+    .test_mode          (test_mode),
     .rst_n              (proc_rst_n),
     .ref_valid          (ref_valid),
     .ref_data           (ref_data),
@@ -330,17 +331,18 @@ module bpm_core #(
   logic        queue_pop1;
 
   phase_queue u_queue (
-    .clk    (clk_core),
-    .rst_n  (proc_rst_n),
-    .push   (q_push),
-    .entry  (q_entry),
-    .space  (q_space),
-    .valid0 (queue_valid0),
-    .entry0 (queue_entry0),
-    .pop0   (queue_pop0),
-    .valid1 (queue_valid1),
-    .entry1 (queue_entry1),
-    .pop1   (queue_pop1)
+    .clk       (clk_core),
+    .test_mode (test_mode),
+    .rst_n     (proc_rst_n),
+    .push      (q_push),
+    .entry     (q_entry),
+    .space     (q_space),
+    .valid0    (queue_valid0),
+    .entry0    (queue_entry0),
+    .pop0      (queue_pop0),
+    .valid1    (queue_valid1),
+    .entry1    (queue_entry1),
+    .pop1      (queue_pop1)
   );
 
   // resampler lanes
@@ -368,6 +370,7 @@ module bpm_core #(
 
   resampler_lane #(.TAPS(TAPS)) u_lane0 (
     .clk             (clk_core),
+    .test_mode       (test_mode),
     .rst_n           (proc_rst_n),
     .pair_valid      (pair0_valid),
     .pair_data       (pair0_data),
@@ -400,6 +403,7 @@ module bpm_core #(
 
   resampler_lane #(.TAPS(TAPS)) u_lane1 (
     .clk             (clk_core),
+    .test_mode       (test_mode),
     .rst_n           (proc_rst_n),
     .pair_valid      (pair1_valid),
     .pair_data       (pair1_data),
@@ -448,6 +452,7 @@ module bpm_core #(
 
   bin_accumulator u_acc_a (
     .clk           (clk_core),
+    .test_mode     (test_mode),
     .rst_n         (proc_rst_n),
     .sweep_req     (sweep_req),
     .sweep_busy    (sweep_busy_a),
@@ -461,6 +466,7 @@ module bpm_core #(
 
   bin_accumulator u_acc_b (
     .clk           (clk_core),
+    .test_mode     (test_mode),
     .rst_n         (proc_rst_n),
     .sweep_req     (sweep_req),
     .sweep_busy    (sweep_busy_b),
@@ -474,6 +480,7 @@ module bpm_core #(
 
   bin_accumulator u_acc_c (
     .clk           (clk_core),
+    .test_mode     (test_mode),
     .rst_n         (proc_rst_n),
     .sweep_req     (sweep_req),
     .sweep_busy    (sweep_busy_c),
@@ -487,6 +494,7 @@ module bpm_core #(
 
   bin_accumulator u_acc_d (
     .clk           (clk_core),
+    .test_mode     (test_mode),
     .rst_n         (proc_rst_n),
     .sweep_req     (sweep_req),
     .sweep_busy    (sweep_busy_d),
@@ -509,6 +517,7 @@ module bpm_core #(
 
   position_unit u_position (
     .clk             (clk_core),
+    .test_mode       (test_mode),
     .rst_n           (proc_rst_n),
     .ramp_restart    (ramp_restart),
     .harmonic        (harmonic),

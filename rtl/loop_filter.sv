@@ -1,4 +1,6 @@
 module loop_filter (
+  input  logic               test_mode,
+
   input  logic               clk,
   input  logic               rst_n,
   input  logic               loop_enable,
@@ -55,18 +57,30 @@ module loop_filter (
   // err * KP fits in 32 bits, so after the shift by 8 the clamp to +-(2^24 - 1) never acts
   logic signed [31:0] integral_step;
   logic               integral_valid;
+  logic               terms_clk;
+
+  clock_gate u_gate_terms (
+    .clk       (clk),
+    .enable    (product_valid),
+    .test_mode (test_mode),
+    .gated_clk (terms_clk)
+  );
+
+  always_ff @(posedge terms_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction <= '0;
+      integral_step <= '0;
+    end else begin
+      correction <= proportional_product;
+      integral_step <= integral_product;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      correction <= '0;
       correction_valid <= 1'b0;
-      integral_step <= '0;
       integral_valid <= 1'b0;
     end else begin
-      if (product_valid) begin
-        correction <= proportional_product;
-        integral_step <= integral_product;
-      end
       correction_valid <= product_valid && loop_enable;
       integral_valid <= product_valid && loop_enable;
     end
@@ -86,12 +100,26 @@ module loop_filter (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // an open loop clears the integral on every cycle, but the gate opens for the
+  // clear only while the integral is not yet zero, so it stays shut in open loop
+  logic integral_enable;
+  logic integral_clk;
+
+  assign integral_enable = integral_valid || (!loop_enable && integral != '0);
+
+  clock_gate u_gate_integral (
+    .clk       (clk),
+    .enable    (integral_enable),
+    .test_mode (test_mode),
+    .gated_clk (integral_clk)
+  );
+
+  always_ff @(posedge integral_clk or negedge rst_n) begin
     if (!rst_n) begin
       integral <= '0;
     end else if (!loop_enable) begin
       integral <= '0;
-    end else if (integral_valid) begin
+    end else begin
       integral <= integral_saturated;
     end
   end

@@ -1,4 +1,6 @@
 module mixer_low_pass (
+  input  logic               test_mode,
+
   input  logic               clk,
   input  logic               rst_n,
   input  logic               sample_valid,
@@ -79,18 +81,31 @@ module mixer_low_pass (
 
   // the difference stage reads the filter state that this stage writes, so samples
   // must arrive at least two cycles apart
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic state_clk;
+
+  clock_gate u_gate_state (
+    .clk       (clk),
+    .enable    (difference_valid),
+    .test_mode (test_mode),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_phase <= '0;
       quadrature <= '0;
       quadrature_scaled <= '0;
+    end else begin
+      in_phase <= in_phase_next;
+      quadrature <= quadrature_next;
+      quadrature_scaled <= quadrature_saturated;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       result_valid <= 1'b0;
     end else begin
-      if (difference_valid) begin
-        in_phase <= in_phase_next;
-        quadrature <= quadrature_next;
-        quadrature_scaled <= quadrature_saturated;
-      end
       result_valid <= difference_valid;
     end
   end

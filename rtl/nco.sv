@@ -1,4 +1,6 @@
 module nco (
+  input  logic               test_mode,
+
   input  logic               clk,
   input  logic               rst_n,
   input  logic               step_valid,
@@ -56,15 +58,35 @@ module nco (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // with neither a step nor a correction the sum is the old phase and pending_next
+  // is pending, so the gate only skips edges that would change nothing
+  logic phase_enable;
+  logic phase_clk;
+
+  assign phase_enable = step_valid || correction_valid;
+
+  clock_gate u_gate_phase (
+    .clk       (clk),
+    .enable    (phase_enable),
+    .test_mode (test_mode),
+    .gated_clk (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 32'd0;
       pending <= 2'sd0;
-      carry <= 1'b0;
-      step_done <= 1'b0;
     end else begin
       phase <= sum[31:0];
       pending <= pending_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry <= 1'b0;
+      step_done <= 1'b0;
+    end else begin
       carry <= carry_next;
       step_done <= step_valid;
     end

@@ -57,6 +57,24 @@ module output_link (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_busy <= 1'b0;
+    end else if (start) begin
+      link_busy <= 1'b1;
+    end else if (finish || abandon) begin
+      link_busy <= 1'b0;
+    end
+  end
+
+  logic frame_clk;
+
+  clock_gate u_gate_frame (
+    .clk       (clk),
+    .enable    (start),
+    .test_mode (test_mode),
+    .gated_clk (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
       page <= 1'b0;
       block <= '0;
       harmonic <= 4'd1;
@@ -64,8 +82,7 @@ module output_link (
       flags <= '0;
       dropped_byte <= '0;
       crc_index <= '0;
-    end else if (start) begin
-      link_busy <= 1'b1;
+    end else begin
       page <= info_page;
       block <= info_block;
       turns <= info_turns;
@@ -81,25 +98,49 @@ module output_link (
         harmonic <= info_harmonic;
         crc_index <= {info_harmonic, 7'd6};
       end
-    end else if (finish || abandon) begin
-      link_busy <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // frame counters, saturating
+  logic sent_enable;
+  logic sent_clk;
+  logic dropped_enable;
+  logic dropped_clk;
+
+  assign sent_enable = ramp_start_pulse | (finish & (frames_sent != 16'hffff));
+  assign dropped_enable = ramp_start_pulse | (frame_ready & ~start & (frames_dropped != 16'hffff));
+
+  clock_gate u_gate_sent (
+    .clk       (clk),
+    .enable    (sent_enable),
+    .test_mode (test_mode),
+    .gated_clk (sent_clk)
+  );
+
+  clock_gate u_gate_dropped (
+    .clk       (clk),
+    .enable    (dropped_enable),
+    .test_mode (test_mode),
+    .gated_clk (dropped_clk)
+  );
+
+  always_ff @(posedge sent_clk or negedge rst_n) begin
     if (!rst_n) begin
       frames_sent <= '0;
-      frames_dropped <= '0;
     end else if (ramp_start_pulse) begin
       frames_sent <= '0;
+    end else begin
+      frames_sent <= frames_sent + 1'b1;
+    end
+  end
+
+  always_ff @(posedge dropped_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_dropped <= '0;
+    end else if (ramp_start_pulse) begin
       frames_dropped <= '0;
     end else begin
-      if (finish && frames_sent != 16'hffff) begin
-        frames_sent <= frames_sent + 1'b1;
-      end
-      if (frame_ready && !start && frames_dropped != 16'hffff) begin
-        frames_dropped <= frames_dropped + 1'b1;
-      end
+      frames_dropped <= frames_dropped + 1'b1;
     end
   end
 
@@ -127,45 +168,99 @@ module output_link (
     if (!rst_n) begin
       request_pending <= 1'b0;
       request_current <= 1'b0;
-      fetch_count <= '0;
     end else if (start || abandon) begin
       request_current <= 1'b0;
-      fetch_count <= '0;
       if (rd_valid) begin
         request_pending <= 1'b0;
       end
     end else if (rd_req) begin
       request_pending <= 1'b1;
       request_current <= 1'b1;
-      fetch_count <= fetch_count + 1'b1;
     end else if (rd_valid) begin
       request_pending <= 1'b0;
       request_current <= 1'b0;
     end
   end
 
+  logic fetch_enable;
+  logic fetch_clk;
+
+  assign fetch_enable = start | abandon | rd_req;
+
+  clock_gate u_gate_fetch (
+    .clk       (clk),
+    .enable    (fetch_enable),
+    .test_mode (test_mode),
+    .gated_clk (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_count <= '0;
+    end else if (start || abandon) begin
+      fetch_count <= '0;
+    end else begin
+      fetch_count <= fetch_count + 1'b1;
+    end
+  end
+
+  logic next_load;
+  logic current_load;
+
+  assign next_load = ~start & ~abandon & rd_valid & request_current;
+  assign current_load = ~start & ~abandon & next_valid & (~current_valid | current_done);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
-      next_data <= '0;
       current_valid <= 1'b0;
-      current_data <= '0;
     end else if (start || abandon) begin
       next_valid <= 1'b0;
       current_valid <= 1'b0;
     end else begin
       if (rd_valid && request_current) begin
         next_valid <= 1'b1;
-        next_data <= rd_data;
       end else if (next_valid && (!current_valid || current_done)) begin
         next_valid <= 1'b0;
       end
       if (next_valid && (!current_valid || current_done)) begin
         current_valid <= 1'b1;
-        current_data <= next_data;
       end else if (current_done) begin
         current_valid <= 1'b0;
       end
+    end
+  end
+
+  logic next_clk;
+  logic current_clk;
+
+  clock_gate u_gate_next (
+    .clk       (clk),
+    .enable    (next_load),
+    .test_mode (test_mode),
+    .gated_clk (next_clk)
+  );
+
+  clock_gate u_gate_current (
+    .clk       (clk),
+    .enable    (current_load),
+    .test_mode (test_mode),
+    .gated_clk (current_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_data <= '0;
+    end else begin
+      next_data <= rd_data;
+    end
+  end
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_data <= '0;
+    end else begin
+      current_data <= next_data;
     end
   end
 
@@ -210,18 +305,46 @@ module output_link (
     .crc_next (crc_next)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the sync words stay out of the crc
+  logic word_enable;
+  logic word_clk;
+  logic crc_enable;
+  logic crc_clk;
+
+  assign word_enable = start | write_accept;
+  assign crc_enable = start | (write_accept & (word_index >= 11'd2));
+
+  clock_gate u_gate_word (
+    .clk       (clk),
+    .enable    (word_enable),
+    .test_mode (test_mode),
+    .gated_clk (word_clk)
+  );
+
+  clock_gate u_gate_crc (
+    .clk       (clk),
+    .enable    (crc_enable),
+    .test_mode (test_mode),
+    .gated_clk (crc_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_index <= '0;
-      crc <= 16'hffff;
     end else if (start) begin
       word_index <= '0;
-      crc <= 16'hffff;
-    end else if (write_accept) begin
+    end else begin
       word_index <= word_index + 1'b1;
-      if (word_index >= 11'd2) begin
-        crc <= crc_next;
-      end
+    end
+  end
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc <= 16'hffff;
+    end else if (start) begin
+      crc <= 16'hffff;
+    end else begin
+      crc <= crc_next;
     end
   end
 

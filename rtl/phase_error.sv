@@ -1,4 +1,6 @@
 module phase_error (
+  input  logic               test_mode,
+
   input  logic               clk,
   input  logic               rst_n,
   input  logic               quadrature_valid,
@@ -47,14 +49,27 @@ module phase_error (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic error_clk;
+
+  clock_gate u_gate_error (
+    .clk       (clk),
+    .enable    (product_valid),
+    .test_mode (test_mode),
+    .gated_clk (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       error <= '0;
+    end else begin
+      error <= saturated;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       error_valid <= 1'b0;
     end else begin
-      if (product_valid) begin
-        error <= saturated;
-      end
       error_valid <= product_valid;
     end
   end

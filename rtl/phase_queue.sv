@@ -1,6 +1,8 @@
 module phase_queue #(
   parameter int RESERVE = 3
 ) (
+  input  logic        test_mode,
+
   input  logic        clk,
   input  logic        rst_n,
   input  logic        push,
@@ -39,50 +41,97 @@ module phase_queue #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      for (int i = 0; i < 16; i++) begin
-        slots[i] <= '0;
-      end
     end else if (write) begin
-      slots[write_pointer[3:0]] <= entry;
       write_pointer <= write_pointer + 1'b1;
+    end
+  end
+
+  // one gated clock per slot
+  for (genvar i = 0; i < 16; i++) begin : g_slot
+    logic slot_enable;
+    logic slot_clk;
+
+    assign slot_enable = write & (write_pointer[3:0] == 4'(i));
+
+    clock_gate u_gate_slot (
+      .clk       (clk),
+      .enable    (slot_enable),
+      .test_mode (test_mode),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slots[i] <= '0;
+      end else begin
+        slots[i] <= entry;
+      end
     end
   end
 
   // reader 0 output register
   logic load0;
+  logic read0_clk;
 
   assign load0 = (used0 != 5'd0) && (!valid0 || pop0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer0 <= '0;
-      entry0 <= '0;
       valid0 <= 1'b0;
     end else if (load0) begin
-      entry0 <= slots[read_pointer0[3:0]];
-      read_pointer0 <= read_pointer0 + 1'b1;
       valid0 <= 1'b1;
     end else if (pop0) begin
       valid0 <= 1'b0;
     end
   end
 
+  clock_gate u_gate_read0 (
+    .clk       (clk),
+    .enable    (load0),
+    .test_mode (test_mode),
+    .gated_clk (read0_clk)
+  );
+
+  always_ff @(posedge read0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer0 <= '0;
+      entry0 <= '0;
+    end else begin
+      entry0 <= slots[read_pointer0[3:0]];
+      read_pointer0 <= read_pointer0 + 1'b1;
+    end
+  end
+
   // reader 1 output register
   logic load1;
+  logic read1_clk;
 
   assign load1 = (used1 != 5'd0) && (!valid1 || pop1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer1 <= '0;
-      entry1 <= '0;
       valid1 <= 1'b0;
     end else if (load1) begin
-      entry1 <= slots[read_pointer1[3:0]];
-      read_pointer1 <= read_pointer1 + 1'b1;
       valid1 <= 1'b1;
     end else if (pop1) begin
       valid1 <= 1'b0;
+    end
+  end
+
+  clock_gate u_gate_read1 (
+    .clk       (clk),
+    .enable    (load1),
+    .test_mode (test_mode),
+    .gated_clk (read1_clk)
+  );
+
+  always_ff @(posedge read1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer1 <= '0;
+      entry1 <= '0;
+    end else begin
+      entry1 <= slots[read_pointer1[3:0]];
+      read_pointer1 <= read_pointer1 + 1'b1;
     end
   end
 

@@ -1,4 +1,6 @@
 module phase_tracker (
+  input  logic        test_mode,
+
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ref_valid,
@@ -90,17 +92,30 @@ module phase_tracker (
     if (!rst_n) begin
       step_multiple <= '0;
       valid1 <= 1'b0;
+    end else begin
+      step_multiple <= step_eight_or_one + step_two + step_four;
+      valid1 <= ref_pop;
+    end
+  end
+
+  logic stage1_clk;
+
+  clock_gate u_gate_stage1 (
+    .clk       (clk),
+    .enable    (ref_pop),
+    .test_mode (test_mode),
+    .gated_clk (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sample1 <= '0;
       damaged1 <= 1'b0;
       saturated1 <= 1'b0;
     end else begin
-      step_multiple <= step_eight_or_one + step_two + step_four;
-      valid1 <= ref_pop;
-      if (ref_pop) begin
-        sample1 <= ref_data;
-        damaged1 <= (ref_drops != 3'd0) || reset_seen_held || fifo_reset_seen;
-        saturated1 <= ref_drops == 3'd7;
-      end
+      sample1 <= ref_data;
+      damaged1 <= (ref_drops != 3'd0) || reset_seen_held || fifo_reset_seen;
+      saturated1 <= ref_drops == 3'd7;
     end
   end
 
@@ -112,6 +127,7 @@ module phase_tracker (
   logic               valid2;
 
   nco u_nco (
+    .test_mode        (test_mode),
     .clk              (clk),
     .rst_n            (rst_n),
     .step_valid       (valid1),
@@ -128,13 +144,21 @@ module phase_tracker (
   logic signed [13:0] sample2;
   logic               damaged2;
   logic               saturated2;
+  logic               stage2_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_stage2 (
+    .clk       (clk),
+    .enable    (valid1),
+    .test_mode (test_mode),
+    .gated_clk (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample2 <= '0;
       damaged2 <= 1'b0;
       saturated2 <= 1'b0;
-    end else if (valid1) begin
+    end else begin
       sample2 <= sample1;
       damaged2 <= damaged1;
       saturated2 <= saturated1;
@@ -148,6 +172,7 @@ module phase_tracker (
   logic        entry_carry;
 
   acq_control u_acq (
+    .test_mode          (test_mode),
     .clk                (clk),
     .rst_n              (rst_n),
     .cfg_enable         (cfg_enable),
@@ -221,9 +246,6 @@ module phase_tracker (
     if (!rst_n) begin
       valid3 <= 1'b0;
       mixer_valid3 <= 1'b0;
-      sample3 <= '0;
-      damaged3 <= 1'b0;
-      bin3 <= '0;
       port_read3 <= 1'b0;
       refused_read3 <= 1'b0;
     end else begin
@@ -231,11 +253,27 @@ module phase_tracker (
       mixer_valid3 <= table_read;
       port_read3 <= port_access && tbl_re;
       refused_read3 <= cfg_enable && tbl_re;
-      if (valid2) begin
-        sample3 <= sample2;
-        damaged3 <= damaged2;
-        bin3 <= phase[31:27];
-      end
+    end
+  end
+
+  logic stage3_clk;
+
+  clock_gate u_gate_stage3 (
+    .clk       (clk),
+    .enable    (valid2),
+    .test_mode (test_mode),
+    .gated_clk (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample3 <= '0;
+      damaged3 <= 1'b0;
+      bin3 <= '0;
+    end else begin
+      sample3 <= sample2;
+      damaged3 <= damaged2;
+      bin3 <= phase[31:27];
     end
   end
 
@@ -257,11 +295,12 @@ module phase_tracker (
     .QUOTIENT_WIDTH (17),
     .RESET_QUOTIENT (17'h1_0000)
   ) u_step_divider (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .dividend (41'h100_0000_0000),
-    .divisor  (step_floor),
-    .quotient (step_reciprocal)
+    .test_mode (test_mode),
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .dividend  (41'h100_0000_0000),
+    .divisor   (step_floor),
+    .quotient  (step_reciprocal)
   );
 
   // coefficient address, the delay back to the bin edge in 1/32 sample periods
@@ -288,12 +327,25 @@ module phase_tracker (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       q_push <= 1'b0;
-      q_entry <= '0;
     end else begin
       q_push <= valid3;
-      if (valid3) begin
-        q_entry <= {entry_acq, entry_page, entry_bucket, entry_carry, bin3, coefficient_address, damaged3};
-      end
+    end
+  end
+
+  logic entry_clk;
+
+  clock_gate u_gate_entry (
+    .clk       (clk),
+    .enable    (valid3),
+    .test_mode (test_mode),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q_entry <= '0;
+    end else begin
+      q_entry <= {entry_acq, entry_page, entry_bucket, entry_carry, bin3, coefficient_address, damaged3};
     end
   end
 
@@ -344,6 +396,7 @@ module phase_tracker (
   end
 
   mixer_low_pass u_mixer (
+    .test_mode         (test_mode),
     .clk               (clk),
     .rst_n             (rst_n),
     .sample_valid      (mixer_valid4),
@@ -376,11 +429,12 @@ module phase_tracker (
     .QUOTIENT_WIDTH (25),
     .RESET_QUOTIENT (25'h100_0000)
   ) u_amplitude_divider (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .dividend (31'h4000_0000),
-    .divisor  (amplitude),
-    .quotient (amplitude_reciprocal)
+    .test_mode (test_mode),
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .dividend  (31'h4000_0000),
+    .divisor   (amplitude),
+    .quotient  (amplitude_reciprocal)
   );
 
   // stages 8 and 9: normalized phase error
@@ -388,6 +442,7 @@ module phase_tracker (
   logic               error_valid;
 
   phase_error u_error (
+    .test_mode         (test_mode),
     .clk               (clk),
     .rst_n             (rst_n),
     .quadrature_valid  (quadrature_valid),
@@ -399,6 +454,7 @@ module phase_tracker (
 
   // stages 10 and 11: PI filter, correction into the phase update of stage 12
   loop_filter u_loop (
+    .test_mode        (test_mode),
     .clk              (clk),
     .rst_n            (rst_n),
     .loop_enable      (cfg_loop_enable),

@@ -1,6 +1,7 @@
 module position_engine (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               start,
   input  logic signed [32:0] sum,
   input  logic signed [32:0] difference_x,
@@ -25,7 +26,16 @@ module position_engine (
   assign magnitude_x = difference_x[32] ? 33'(-difference_x) : 33'(difference_x);
   assign magnitude_y = difference_y[32] ? 33'(-difference_y) : 33'(difference_y);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic operands_clk;
+
+  clock_gate u_gate_operands (
+    .clk       (clk),
+    .enable    (start),
+    .test_mode (test_mode),
+    .gated_clk (operands_clk)
+  );
+
+  always_ff @(posedge operands_clk or negedge rst_n) begin
     if (!rst_n) begin
       divisor <= '0;
       half_sum <= '0;
@@ -33,7 +43,7 @@ module position_engine (
       negative_x <= 1'b0;
       negative_y <= 1'b0;
       result_address <= '0;
-    end else if (start) begin
+    end else begin
       divisor <= sum[31:0];
       half_sum <= sum[32:1];
       invalid <= !hit || sum[32] || (sum == 33'sd0);
@@ -56,6 +66,7 @@ module position_engine (
   ) u_divider_x (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .start         (start),
     .dividend_high (magnitude_x),
     .dividend_low  (15'd0),
@@ -70,6 +81,7 @@ module position_engine (
   ) u_divider_y (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .start         (start),
     .dividend_high (magnitude_y),
     .dividend_low  (15'd0),

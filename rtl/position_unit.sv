@@ -1,6 +1,7 @@
 module position_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        ramp_restart,
   input  logic [3:0]  harmonic,
   input  logic [15:0] turns,
@@ -86,6 +87,7 @@ module position_unit (
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
+      .test_mode (test_mode),
       .flush     (flush),
       .push      (service_valid[i]),
       .push_data (service_word[i]),
@@ -114,48 +116,107 @@ module position_unit (
   logic        info_invalid [2];
   logic        residual_page;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pending_clk;
+
+  clock_gate u_gate_pending (
+    .clk       (clk),
+    .enable    (page_done),
+    .test_mode (test_mode),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_info <= '0;
-    end else if (page_done) begin
+    end else begin
       pending_info <= page_done_info;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn <= 1'b0;
       take_page <= 1'b0;
-      take_word <= '0;
       pages_started <= '0;
-      for (int i = 0; i < 2; i++) begin
-        info_block[i] <= '0;
-        info_damaged[i] <= 1'b0;
-        info_initial[i] <= 1'b0;
-      end
     end else if (ramp_restart) begin
-      turn <= 1'b0;
       take_page <= 1'b0;
-      take_word <= '0;
       pages_started <= '0;
     end else if (take) begin
+      if (take_word == last_word) begin
+        take_page <= !take_page;
+      end
+
+      if ((take_word == 8'd0) && (pages_started != 2'd2)) begin
+        pages_started <= pages_started + 1'b1;
+      end
+    end
+  end
+
+  // bin sequence
+  logic take_enable;
+  logic take_clk;
+
+  assign take_enable = ramp_restart || take;
+
+  clock_gate u_gate_take (
+    .clk       (clk),
+    .enable    (take_enable),
+    .test_mode (test_mode),
+    .gated_clk (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn <= 1'b0;
+      take_word <= '0;
+    end else if (ramp_restart) begin
+      turn <= 1'b0;
+      take_word <= '0;
+    end else begin
       turn <= !turn;
       if (take_word == last_word) begin
         take_word <= '0;
-        take_page <= !take_page;
       end else begin
         take_word <= take_word + 1'b1;
       end
+    end
+  end
 
-      if (take_word == 8'd0) begin
-        info_block[take_page] <= pending_info[16:1];
-        info_damaged[take_page] <= pending_info[0];
-        info_initial[take_page] <= pages_started != 2'd2;
-        if (pages_started != 2'd2) begin
-          pages_started <= pages_started + 1'b1;
-        end
+  // page information, one gate per page
+  logic take_first;
+
+  assign take_first = !ramp_restart && take && (take_word == 8'd0);
+
+  for (genvar k = 0; k < 2; k++) begin : pages
+    logic        info_enable;
+    logic        info_clk;
+    logic [15:0] block;
+    logic        damaged;
+    logic        initial_page;
+
+    assign info_enable = take_first && (take_page == 1'(k));
+
+    clock_gate u_gate_info (
+      .clk       (clk),
+      .enable    (info_enable),
+      .test_mode (test_mode),
+      .gated_clk (info_clk)
+    );
+
+    always_ff @(posedge info_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        block <= '0;
+        damaged <= 1'b0;
+        initial_page <= 1'b0;
+      end else begin
+        block <= pending_info[16:1];
+        damaged <= pending_info[0];
+        initial_page <= pages_started != 2'd2;
       end
     end
+
+    assign info_block[k] = block;
+    assign info_damaged[k] = damaged;
+    assign info_initial[k] = initial_page;
   end
 
   // a page without outside samples keeps its baseline and is flagged
@@ -181,10 +242,25 @@ module position_unit (
   logic signed [31:0] sum_ab;
   logic signed [31:0] sum_cd;
   logic               sums_turn;
+  logic               sums_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sums_valid <= 1'b0;
+    end else begin
+      sums_valid <= take;
+    end
+  end
+
+  clock_gate u_gate_sums (
+    .clk       (clk),
+    .enable    (take),
+    .test_mode (test_mode),
+    .gated_clk (sums_clk)
+  );
+
+  always_ff @(posedge sums_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sums_address <= '0;
       sums_hit <= 1'b0;
       sum_ad <= '0;
@@ -193,16 +269,13 @@ module position_unit (
       sum_cd <= '0;
       sums_turn <= 1'b0;
     end else begin
-      sums_valid <= take;
-      if (take) begin
-        sums_address <= {take_page, take_word};
-        sums_hit <= queue_head[0][31] || queue_head[1][31] || queue_head[2][31] || queue_head[3][31];
-        sum_ad <= 32'(signed'(queue_head[0][30:0])) + 32'(signed'(queue_head[3][30:0]));
-        sum_bc <= 32'(signed'(queue_head[1][30:0])) + 32'(signed'(queue_head[2][30:0]));
-        sum_ab <= 32'(signed'(queue_head[0][30:0])) + 32'(signed'(queue_head[1][30:0]));
-        sum_cd <= 32'(signed'(queue_head[2][30:0])) + 32'(signed'(queue_head[3][30:0]));
-        sums_turn <= turn;
-      end
+      sums_address <= {take_page, take_word};
+      sums_hit <= queue_head[0][31] || queue_head[1][31] || queue_head[2][31] || queue_head[3][31];
+      sum_ad <= 32'(signed'(queue_head[0][30:0])) + 32'(signed'(queue_head[3][30:0]));
+      sum_bc <= 32'(signed'(queue_head[1][30:0])) + 32'(signed'(queue_head[2][30:0]));
+      sum_ab <= 32'(signed'(queue_head[0][30:0])) + 32'(signed'(queue_head[1][30:0]));
+      sum_cd <= 32'(signed'(queue_head[2][30:0])) + 32'(signed'(queue_head[3][30:0]));
+      sums_turn <= turn;
     end
   end
 
@@ -214,10 +287,25 @@ module position_unit (
   logic signed [32:0] difference_x;
   logic signed [32:0] difference_y;
   logic               totals_turn;
+  logic               totals_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       totals_valid <= 1'b0;
+    end else begin
+      totals_valid <= sums_valid && !flush;
+    end
+  end
+
+  clock_gate u_gate_totals (
+    .clk       (clk),
+    .enable    (sums_valid),
+    .test_mode (test_mode),
+    .gated_clk (totals_clk)
+  );
+
+  always_ff @(posedge totals_clk or negedge rst_n) begin
+    if (!rst_n) begin
       totals_address <= '0;
       totals_hit <= 1'b0;
       total <= '0;
@@ -225,15 +313,12 @@ module position_unit (
       difference_y <= '0;
       totals_turn <= 1'b0;
     end else begin
-      totals_valid <= sums_valid && !flush;
-      if (sums_valid) begin
-        totals_address <= sums_address;
-        totals_hit <= sums_hit;
-        total <= 33'(sum_ad) + 33'(sum_bc);
-        difference_x <= 33'(sum_ad) - 33'(sum_bc);
-        difference_y <= 33'(sum_ab) - 33'(sum_cd);
-        totals_turn <= sums_turn;
-      end
+      totals_address <= sums_address;
+      totals_hit <= sums_hit;
+      total <= 33'(sum_ad) + 33'(sum_bc);
+      difference_x <= 33'(sum_ad) - 33'(sum_bc);
+      difference_y <= 33'(sum_ab) - 33'(sum_cd);
+      totals_turn <= sums_turn;
     end
   end
 
@@ -259,6 +344,7 @@ module position_unit (
     position_engine u_engine (
       .clk            (clk),
       .rst_n          (rst_n),
+      .test_mode      (test_mode),
       .start          (engine_start[k]),
       .sum            (total),
       .difference_x   (difference_x),
@@ -292,6 +378,7 @@ module position_unit (
   ) u_requests (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .flush     (1'b0),
     .push      (rd_req),
     .push_data (rd_addr),
@@ -305,23 +392,40 @@ module position_unit (
       port_write <= 1'b0;
       port_read <= 1'b0;
       port_address <= '0;
-      port_data <= '0;
       port_last <= 1'b0;
     end else begin
       port_write <= write_now && !flush;
       port_read <= request_take;
       if (engine_valid[0]) begin
         port_address <= engine_address[0];
-        port_data <= engine_word[0];
         port_last <= engine_address[0][7:0] == last_word;
       end else if (engine_valid[1]) begin
         port_address <= engine_address[1];
-        port_data <= engine_word[1];
         port_last <= engine_address[1][7:0] == last_word;
       end else begin
         port_address <= request_address;
         port_last <= 1'b0;
       end
+    end
+  end
+
+  // result word, loaded only when an engine finishes
+  logic result_clk;
+
+  clock_gate u_gate_result (
+    .clk       (clk),
+    .enable    (write_now),
+    .test_mode (test_mode),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_data <= '0;
+    end else if (engine_valid[0]) begin
+      port_data <= engine_word[0];
+    end else begin
+      port_data <= engine_word[1];
     end
   end
 
@@ -355,19 +459,33 @@ module position_unit (
 
   // frame ready once the last word of a page is written
   logic frame_page;
+  logic frame_done;
+  logic frame_clk;
 
   assign frame_page = port_address[8];
+  assign frame_done = port_write && port_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_ready <= 1'b0;
+    end else begin
+      frame_ready <= frame_done;
+    end
+  end
+
+  clock_gate u_gate_frame (
+    .clk       (clk),
+    .enable    (frame_done),
+    .test_mode (test_mode),
+    .gated_clk (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame_info <= '0;
     end else begin
-      frame_ready <= port_write && port_last;
-      if (port_write && port_last) begin
-        frame_info <= {frame_page, info_block[frame_page], harmonic_used, turns_used,
-                       5'd0, info_invalid[frame_page], info_initial[frame_page], info_damaged[frame_page]};
-      end
+      frame_info <= {frame_page, info_block[frame_page], harmonic_used, turns_used,
+                     5'd0, info_invalid[frame_page], info_initial[frame_page], info_damaged[frame_page]};
     end
   end
 
@@ -378,6 +496,7 @@ module position_unit (
   baseline_update u_baseline (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .ramp_restart  (ramp_restart),
     .lane0_valid   (resid0_valid),
     .lane0_x       (resid0_x),

@@ -4,6 +4,7 @@ module register_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             flush,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -32,9 +33,6 @@ module register_fifo #(
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        slots[i] <= '0;
-      end
     end else begin
       if (flush) begin
         write_pointer <= '0;
@@ -42,7 +40,6 @@ module register_fifo #(
       end
 
       if (write) begin
-        slots[write_pointer[POINTER_WIDTH-1:0]] <= push_data;
         write_pointer <= write_pointer + 1'b1;
       end
 
@@ -50,6 +47,32 @@ module register_fifo #(
         read_pointer <= read_pointer + 1'b1;
       end
     end
+  end
+
+  // one clock gate per entry, open only for its write
+  for (genvar i = 0; i < DEPTH; i++) begin : entries
+    logic             slot_write;
+    logic             slot_clk;
+    logic [WIDTH-1:0] slot;
+
+    assign slot_write = write && (write_pointer[POINTER_WIDTH-1:0] == POINTER_WIDTH'(i));
+
+    clock_gate u_gate_slot (
+      .clk       (clk),
+      .enable    (slot_write),
+      .test_mode (test_mode),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot <= '0;
+      end else begin
+        slot <= push_data;
+      end
+    end
+
+    assign slots[i] = slot;
   end
 
 endmodule

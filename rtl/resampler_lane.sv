@@ -1,6 +1,8 @@
 module resampler_lane #(
   parameter int TAPS = 3
 ) (
+  input  logic        test_mode,
+
   input  logic        clk,
   input  logic        rst_n,
   input  logic        pair_valid,
@@ -106,27 +108,59 @@ module resampler_lane #(
     end
   end
 
-  // page and service word count
-  always_ff @(posedge clk or negedge rst_n) begin
+  // page and baseline
+  logic page_enable;
+  logic page_clk;
+
+  assign page_enable = ramp_restart || (pop && toggle);
+
+  clock_gate u_gate_page (
+    .clk       (clk),
+    .enable    (page_enable),
+    .test_mode (test_mode),
+    .gated_clk (page_clk)
+  );
+
+  always_ff @(posedge page_clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_page <= 1'b0;
       finished <= 1'b0;
-      next_word <= '0;
       baseline_x <= '0;
       baseline_y <= '0;
     end else if (ramp_restart) begin
       stream_page <= 1'b0;
       finished <= 1'b0;
-      next_word <= '0;
       baseline_x <= '0;
       baseline_y <= '0;
-    end else if (pop && toggle) begin
+    end else begin
       stream_page <= page_in;
       finished <= 1'b1;
-      next_word <= 9'd2;
       baseline_x <= baseline_next_x;
       baseline_y <= baseline_next_y;
-    end else if (pop && bubbles_in && !next_word[8]) begin
+    end
+  end
+
+  // service word count
+  logic word_enable;
+  logic word_clk;
+
+  assign word_enable = ramp_restart || (pop && toggle) || (pop && bubbles_in && !next_word[8]);
+
+  clock_gate u_gate_word (
+    .clk       (clk),
+    .enable    (word_enable),
+    .test_mode (test_mode),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_word <= '0;
+    end else if (ramp_restart) begin
+      next_word <= '0;
+    end else if (toggle) begin
+      next_word <= 9'd2;
+    end else begin
       next_word <= next_word + 9'd2;
     end
   end
@@ -162,14 +196,23 @@ module resampler_lane #(
     end
   end
 
-  // sample history
-  always_ff @(posedge clk or negedge rst_n) begin
+  // sample and entry history, shifted on a pop
+  logic pop_clk;
+
+  clock_gate u_gate_pop (
+    .clk       (clk),
+    .enable    (pop),
+    .test_mode (test_mode),
+    .gated_clk (pop_clk)
+  );
+
+  always_ff @(posedge pop_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < TAPS; i++) begin
         history_x[i] <= '0;
         history_y[i] <= '0;
       end
-    end else if (pop) begin
+    end else begin
       history_x[0] <= corrected_x;
       history_y[0] <= corrected_y;
       for (int i = 1; i < TAPS; i++) begin
@@ -179,8 +222,7 @@ module resampler_lane #(
     end
   end
 
-  // entry history
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pop_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < HISTORY; i++) begin
         entry_page[i] <= 1'b0;
@@ -191,7 +233,7 @@ module resampler_lane #(
         entry_toggle[i] <= 1'b0;
         entry_word[i] <= '0;
       end
-    end else if (pop) begin
+    end else begin
       entry_page[0] <= page_in;
       entry_bucket[0] <= q_entry[15:13];
       entry_bin[0] <= bin_in;
@@ -362,10 +404,22 @@ module resampler_lane #(
   assign coef_men = coef_wen || coef_ren;
   assign coef_addr = table_access ? tbl_addr[6:1] : entry_coef[LEAD-1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic low_half_enable;
+  logic low_half_clk;
+
+  assign low_half_enable = tbl_we && !tbl_addr[0];
+
+  clock_gate u_gate_low_half (
+    .clk       (clk),
+    .enable    (low_half_enable),
+    .test_mode (test_mode),
+    .gated_clk (low_half_clk)
+  );
+
+  always_ff @(posedge low_half_clk or negedge rst_n) begin
     if (!rst_n) begin
       low_half <= '0;
-    end else if (tbl_we && !tbl_addr[0]) begin
+    end else begin
       low_half <= tbl_wdata;
     end
   end
@@ -437,26 +491,61 @@ module resampler_lane #(
   assign contribution = outside_out ? 40'(result) : 40'sd0;
   assign resid_valid = slot_mark[STAGES-1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // x residual and count, loaded by every x sample
+  logic sample_x;
+  logic sample_y;
+  logic residual_x_enable;
+  logic residual_x_clk;
+
+  assign sample_x = sample_out && !slot_button[STAGES-1];
+  assign sample_y = sample_out && slot_button[STAGES-1];
+  assign residual_x_enable = ramp_restart || sample_x;
+
+  clock_gate u_gate_residual_x (
+    .clk       (clk),
+    .enable    (residual_x_enable),
+    .test_mode (test_mode),
+    .gated_clk (residual_x_clk)
+  );
+
+  always_ff @(posedge residual_x_clk or negedge rst_n) begin
     if (!rst_n) begin
       resid_x <= '0;
-      resid_y <= '0;
       resid_count <= '0;
     end else if (ramp_restart) begin
       resid_x <= '0;
-      resid_y <= '0;
       resid_count <= '0;
-    end else if (sample_out && !slot_button[STAGES-1]) begin
-      if (slot_mark[STAGES-1]) begin
-        resid_x <= contribution;
-        resid_y <= '0;
-        resid_count <= 32'(outside_out);
-      end else begin
-        resid_x <= resid_x + contribution;
-        resid_count <= resid_count + 32'(outside_out);
-      end
-    end else if (sample_out) begin
+    end else if (slot_mark[STAGES-1]) begin
+      resid_x <= contribution;
+      resid_count <= 32'(outside_out);
+    end else begin
+      resid_x <= resid_x + contribution;
+      resid_count <= resid_count + 32'(outside_out);
+    end
+  end
+
+  // y residual, loaded by every y sample and cleared by the marked x sample
+  logic residual_y_enable;
+  logic residual_y_clk;
+
+  assign residual_y_enable = ramp_restart || sample_y || (sample_x && slot_mark[STAGES-1]);
+
+  clock_gate u_gate_residual_y (
+    .clk       (clk),
+    .enable    (residual_y_enable),
+    .test_mode (test_mode),
+    .gated_clk (residual_y_clk)
+  );
+
+  always_ff @(posedge residual_y_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resid_y <= '0;
+    end else if (ramp_restart) begin
+      resid_y <= '0;
+    end else if (sample_y) begin
       resid_y <= resid_y + contribution;
+    end else begin
+      resid_y <= '0;
     end
   end
 

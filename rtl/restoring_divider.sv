@@ -3,6 +3,7 @@ module restoring_divider #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
   input  logic                      start,
   input  logic [32:0]               dividend_high,
   input  logic [QUOTIENT_WIDTH-1:0] dividend_low,
@@ -32,27 +33,45 @@ module restoring_divider #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      remainder <= '0;
-      shift <= '0;
-      step <= '0;
       busy <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
       if (start) begin
-        remainder <= dividend_high[32:1];
-        shift <= {dividend_high[0], dividend_low};
-        step <= 5'(STEPS - 1);
         busy <= 1'b1;
-      end else if (busy) begin
-        remainder <= fits ? difference : candidate[31:0];
-        shift <= {shift[QUOTIENT_WIDTH-1:0], fits};
-        step <= step - 1'b1;
-        if (step == 5'd0) begin
-          busy <= 1'b0;
-          done <= 1'b1;
-        end
+      end else if (busy && (step == 5'd0)) begin
+        busy <= 1'b0;
+        done <= 1'b1;
       end
+    end
+  end
+
+  // division state, clocked only from start until the last step
+  logic division_enable;
+  logic division_clk;
+
+  assign division_enable = start || busy;
+
+  clock_gate u_gate_division (
+    .clk       (clk),
+    .enable    (division_enable),
+    .test_mode (test_mode),
+    .gated_clk (division_clk)
+  );
+
+  always_ff @(posedge division_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder <= '0;
+      shift <= '0;
+      step <= '0;
+    end else if (start) begin
+      remainder <= dividend_high[32:1];
+      shift <= {dividend_high[0], dividend_low};
+      step <= 5'(STEPS - 1);
+    end else begin
+      remainder <= fits ? difference : candidate[31:0];
+      shift <= {shift[QUOTIENT_WIDTH-1:0], fits};
+      step <= step - 1'b1;
     end
   end
 

@@ -4,6 +4,8 @@ module seq_divider #(
   parameter int QUOTIENT_WIDTH = 25,
   parameter logic [QUOTIENT_WIDTH-1:0] RESET_QUOTIENT = '0
 ) (
+  input  logic                      test_mode,
+
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic [DIVIDEND_WIDTH-1:0] dividend,
@@ -29,27 +31,64 @@ module seq_divider #(
   assign difference = {1'b0, shifted} - {2'b00, divisor_held};
   assign fits = !difference[DIVISOR_WIDTH+1];
 
+  // divisor taken at the first step, quotient at the last
+  logic start;
+  logic last;
+
+  assign start = count == '0;
+  assign last = count == LAST;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       work <= '0;
-      divisor_held <= '0;
       remainder <= '0;
       count <= '0;
-      quotient <= RESET_QUOTIENT;
-    end else if (count == '0) begin
+    end else if (start) begin
       work <= dividend;
-      divisor_held <= divisor;
       remainder <= '0;
       count <= count + 1'b1;
     end else begin
       work <= {work[DIVIDEND_WIDTH-2:0], fits};
       remainder <= fits ? difference[DIVISOR_WIDTH-1:0] : shifted[DIVISOR_WIDTH-1:0];
-      if (count == LAST) begin
+      if (last) begin
         count <= '0;
-        quotient <= {work[QUOTIENT_WIDTH-2:0], fits};
       end else begin
         count <= count + 1'b1;
       end
+    end
+  end
+
+  logic divisor_clk;
+
+  clock_gate u_gate_divisor (
+    .clk       (clk),
+    .enable    (start),
+    .test_mode (test_mode),
+    .gated_clk (divisor_clk)
+  );
+
+  always_ff @(posedge divisor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divisor_held <= '0;
+    end else begin
+      divisor_held <= divisor;
+    end
+  end
+
+  logic quotient_clk;
+
+  clock_gate u_gate_quotient (
+    .clk       (clk),
+    .enable    (last),
+    .test_mode (test_mode),
+    .gated_clk (quotient_clk)
+  );
+
+  always_ff @(posedge quotient_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quotient <= RESET_QUOTIENT;
+    end else begin
+      quotient <= {work[QUOTIENT_WIDTH-2:0], fits};
     end
   end
 

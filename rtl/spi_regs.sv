@@ -143,41 +143,110 @@ module spi_regs (
   logic [3:0]  sticky;
   logic [15:0] drops;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // gated clocks, the three 4-bit registers share one
+  logic settings_enable;
+  logic settings_clk;
+  logic freq_enable;
+  logic freq_clk;
+  logic turns_enable;
+  logic turns_clk;
+  logic window_enable;
+  logic window_clk;
+  logic gains_enable;
+  logic gains_clk;
+
+  assign settings_enable = register_write(15'h0001) | register_write(15'h0004) | register_write(15'h0008);
+  assign freq_enable = register_write(15'h0003);
+  assign turns_enable = register_write(15'h0005);
+  assign window_enable = register_write(15'h0006);
+  assign gains_enable = register_write(15'h0007);
+
+  clock_gate u_gate_settings (
+    .clk       (clk),
+    .enable    (settings_enable),
+    .test_mode (test_mode),
+    .gated_clk (settings_clk)
+  );
+
+  clock_gate u_gate_freq (
+    .clk       (clk),
+    .enable    (freq_enable),
+    .test_mode (test_mode),
+    .gated_clk (freq_clk)
+  );
+
+  clock_gate u_gate_turns (
+    .clk       (clk),
+    .enable    (turns_enable),
+    .test_mode (test_mode),
+    .gated_clk (turns_clk)
+  );
+
+  clock_gate u_gate_window (
+    .clk       (clk),
+    .enable    (window_enable),
+    .test_mode (test_mode),
+    .gated_clk (window_clk)
+  );
+
+  clock_gate u_gate_gains (
+    .clk       (clk),
+    .enable    (gains_enable),
+    .test_mode (test_mode),
+    .gated_clk (gains_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       control <= '0;
-      cfg_freq_word <= '0;
       harmonic <= 4'd1;
-      turns <= 16'd16;
-      win_start <= '0;
-      win_len <= '0;
-      cfg_kp <= '0;
-      cfg_ki <= '0;
       lpf_shift <= 4'd4;
     end else begin
-      if (register_write(15'h0001)) begin
+      if (held_addr == 15'h0001) begin
         control <= held_data[3:0];
       end
-      if (register_write(15'h0003)) begin
-        cfg_freq_word <= held_data;
-      end
-      if (register_write(15'h0004)) begin
+      if (held_addr == 15'h0004) begin
         harmonic <= held_data[3:0];
       end
-      if (register_write(15'h0005)) begin
-        turns <= held_data[15:0];
-      end
-      if (register_write(15'h0006)) begin
-        win_start <= held_data[4:0];
-        win_len <= held_data[13:8];
-      end
-      if (register_write(15'h0007)) begin
-        cfg_kp <= held_data[15:0];
-        cfg_ki <= held_data[31:16];
-      end
-      if (register_write(15'h0008)) begin
+      if (held_addr == 15'h0008) begin
         lpf_shift <= held_data[3:0];
       end
+    end
+  end
+
+  always_ff @(posedge freq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_freq_word <= '0;
+    end else begin
+      cfg_freq_word <= held_data;
+    end
+  end
+
+  always_ff @(posedge turns_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turns <= 16'd16;
+    end else begin
+      turns <= held_data[15:0];
+    end
+  end
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_start <= '0;
+      win_len <= '0;
+    end else begin
+      win_start <= held_data[4:0];
+      win_len <= held_data[13:8];
+    end
+  end
+
+  always_ff @(posedge gains_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_kp <= '0;
+      cfg_ki <= '0;
+    end else begin
+      cfg_kp <= held_data[15:0];
+      cfg_ki <= held_data[31:16];
     end
   end
 
@@ -224,12 +293,24 @@ module spi_regs (
 
   assign drops_sum = {1'b0, drops} + {14'd0, drop_amount};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic drops_enable;
+  logic drops_clk;
+
+  assign drops_enable = ramp_start_pulse | drop_seen;
+
+  clock_gate u_gate_drops (
+    .clk       (clk),
+    .enable    (drops_enable),
+    .test_mode (test_mode),
+    .gated_clk (drops_clk)
+  );
+
+  always_ff @(posedge drops_clk or negedge rst_n) begin
     if (!rst_n) begin
       drops <= '0;
     end else if (ramp_start_pulse) begin
       drops <= '0;
-    end else if (drop_seen) begin
+    end else begin
       drops <= drops_sum[16] ? 16'hffff : drops_sum[15:0];
     end
   end
@@ -276,12 +357,6 @@ module spi_regs (
       coef0_re <= 1'b0;
       coef1_we <= 1'b0;
       coef1_re <= 1'b0;
-      sine_addr <= '0;
-      sine_wdata <= '0;
-      coef0_addr <= '0;
-      coef0_wdata <= '0;
-      coef1_addr <= '0;
-      coef1_wdata <= '0;
     end else begin
       sine_we <= table_access & sine_hit & held_write;
       sine_re <= table_access & sine_hit & ~held_write;
@@ -289,18 +364,68 @@ module spi_regs (
       coef0_re <= table_access & coef0_hit & ~held_write;
       coef1_we <= table_access & coef1_hit & held_write;
       coef1_re <= table_access & coef1_hit & ~held_write;
-      if (table_access && sine_hit) begin
-        sine_addr <= held_addr[7:0];
-        sine_wdata <= held_data;
-      end
-      if (table_access && coef0_hit) begin
-        coef0_addr <= held_addr[6:0];
-        coef0_wdata <= held_data;
-      end
-      if (table_access && coef1_hit) begin
-        coef1_addr <= held_addr[6:0];
-        coef1_wdata <= held_data;
-      end
+    end
+  end
+
+  logic sine_enable;
+  logic sine_clk;
+  logic coef0_enable;
+  logic coef0_clk;
+  logic coef1_enable;
+  logic coef1_clk;
+
+  assign sine_enable = table_access & sine_hit;
+  assign coef0_enable = table_access & coef0_hit;
+  assign coef1_enable = table_access & coef1_hit;
+
+  clock_gate u_gate_sine (
+    .clk       (clk),
+    .enable    (sine_enable),
+    .test_mode (test_mode),
+    .gated_clk (sine_clk)
+  );
+
+  clock_gate u_gate_coef0 (
+    .clk       (clk),
+    .enable    (coef0_enable),
+    .test_mode (test_mode),
+    .gated_clk (coef0_clk)
+  );
+
+  clock_gate u_gate_coef1 (
+    .clk       (clk),
+    .enable    (coef1_enable),
+    .test_mode (test_mode),
+    .gated_clk (coef1_clk)
+  );
+
+  always_ff @(posedge sine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sine_addr <= '0;
+      sine_wdata <= '0;
+    end else begin
+      sine_addr <= held_addr[7:0];
+      sine_wdata <= held_data;
+    end
+  end
+
+  always_ff @(posedge coef0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef0_addr <= '0;
+      coef0_wdata <= '0;
+    end else begin
+      coef0_addr <= held_addr[6:0];
+      coef0_wdata <= held_data;
+    end
+  end
+
+  always_ff @(posedge coef1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef1_addr <= '0;
+      coef1_wdata <= '0;
+    end else begin
+      coef1_addr <= held_addr[6:0];
+      coef1_wdata <= held_data;
     end
   end
 
@@ -310,23 +435,43 @@ module spi_regs (
     if (!rst_n) begin
       table_wait <= 1'b0;
       return_pulse <= 1'b0;
-      return_data <= '0;
     end else begin
       return_pulse <= 1'b0;
       if (read && !table_access) begin
         return_pulse <= 1'b1;
-        return_data <= table_hit ? 32'd0 : read_value;
       end else if (read) begin
         table_wait <= 1'b1;
       end else if (table_wait && table_rvalid) begin
         table_wait <= 1'b0;
         return_pulse <= 1'b1;
-        return_data <= table_rdata;
       end else if (table_wait && core_in_reset) begin
         table_wait <= 1'b0;
         return_pulse <= 1'b1;
-        return_data <= 32'd0;
       end
+    end
+  end
+
+  logic return_enable;
+  logic return_clk;
+
+  assign return_enable = (read & ~table_access) | (~read & table_wait & (table_rvalid | core_in_reset));
+
+  clock_gate u_gate_return (
+    .clk       (clk),
+    .enable    (return_enable),
+    .test_mode (test_mode),
+    .gated_clk (return_clk)
+  );
+
+  always_ff @(posedge return_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_data <= '0;
+    end else if (read) begin
+      return_data <= table_hit ? 32'd0 : read_value;
+    end else if (table_rvalid) begin
+      return_data <= table_rdata;
+    end else begin
+      return_data <= 32'd0;
     end
   end
 

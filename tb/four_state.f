@@ -6,6 +6,7 @@ rtl/async_fifo.sv
 rtl/baseline_update.sv
 rtl/bin_accumulator.sv
 rtl/clock_forward.sv
+rtl/clock_gate.sv
 rtl/ddr_in.sv
 rtl/ddr_out.sv
 rtl/filter_datapath.sv
@@ -34,5 +35,4 @@ rtl/sram_2p_512x32.sv
 rtl/sync_2ff.sv
 rtl/tap_multiplier.sv
 rtl/toggle_sync.sv
-tb/latency_checks.sv
 tb/abeokuta_bpm_tb.sv
