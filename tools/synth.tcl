@@ -23,7 +23,9 @@ read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # pad cells only where the chip top places them, and the cells the platform bars
-set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# but the scan clock gate, which rtl/clock_gate.sv instantiates for each gated
+# register group; synthesis infers no gate of its own (no --clock-gating)
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # registers keep their rtl names, so the equivalence and rtl checks can pair them
@@ -39,6 +41,9 @@ set_dont_touch [get_cells u_pad_*]
 
 # reset bypass muxes stay cells, so the raw reset never folds into a synchronized one
 set_dont_touch [get_cells -hierarchical *u_bypass]
+
+# the clock gates stay as instantiated, also one whose enable is constant
+set_dont_touch [get_cells -hierarchical *u_gate_*]
 
 # the forwarded clock keeps its own driver, so out_clk is not loaded onto the adc_clk pad
 set_dont_touch [get_cells -hierarchical *u_clock_forward*]
