@@ -230,6 +230,7 @@ module acq_control (
 
   clock_gate u_gate_settings (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (accept),
     .test_mode (test_mode),
     .gated_clk (settings_clk)
@@ -257,6 +258,7 @@ module acq_control (
 
   clock_gate u_gate_position (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (position_enable),
     .test_mode (test_mode),
     .gated_clk (position_clk)
@@ -283,6 +285,7 @@ module acq_control (
 
   clock_gate u_gate_block (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (block_enable),
     .test_mode (test_mode),
     .gated_clk (block_clk)
@@ -303,6 +306,7 @@ module acq_control (
 
   clock_gate u_gate_page_info (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (page_turn),
     .test_mode (test_mode),
     .gated_clk (page_info_clk)

@@ -132,6 +132,7 @@ module async_fifo #(
 
     clock_gate u_gate_entry (
       .clk       (write_clk),
+      .rst_n     (write_fifo_rst_n),
       .enable    (entry_enable),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
@@ -178,6 +179,7 @@ module async_fifo #(
 
   clock_gate u_gate_read_data (
     .clk       (read_clk),
+    .rst_n     (read_fifo_rst_n),
     .enable    (read_load),
     .test_mode (test_mode),
     .gated_clk (read_data_clk)

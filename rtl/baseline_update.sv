@@ -34,6 +34,7 @@ module baseline_update (
 
   clock_gate u_gate_lane0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (lane0_valid),
     .test_mode (test_mode),
     .gated_clk (lane0_clk)
@@ -41,6 +42,7 @@ module baseline_update (
 
   clock_gate u_gate_lane1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (lane1_valid),
     .test_mode (test_mode),
     .gated_clk (lane1_clk)
@@ -193,6 +195,7 @@ module baseline_update (
 
   clock_gate u_gate_lane0_baseline (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (lane0_baseline_enable),
     .test_mode (test_mode),
     .gated_clk (lane0_baseline_clk)
@@ -200,6 +203,7 @@ module baseline_update (
 
   clock_gate u_gate_lane1_baseline (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (lane1_baseline_enable),
     .test_mode (test_mode),
     .gated_clk (lane1_baseline_clk)
@@ -262,6 +266,7 @@ module baseline_update (
 
     clock_gate u_gate_next (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (next_enable),
       .test_mode (test_mode),
       .gated_clk (next_clk)

@@ -23,6 +23,7 @@ module bin_accumulator (
 
   clock_gate u_gate_sweep (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (sweep_enable),
     .test_mode (test_mode),
     .gated_clk (sweep_clk)

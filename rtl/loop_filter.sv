@@ -61,6 +61,7 @@ module loop_filter (
 
   clock_gate u_gate_terms (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (product_valid),
     .test_mode (test_mode),
     .gated_clk (terms_clk)
@@ -109,6 +110,7 @@ module loop_filter (
 
   clock_gate u_gate_integral (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (integral_enable),
     .test_mode (test_mode),
     .gated_clk (integral_clk)

@@ -85,6 +85,7 @@ module mixer_low_pass (
 
   clock_gate u_gate_state (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (difference_valid),
     .test_mode (test_mode),
     .gated_clk (state_clk)

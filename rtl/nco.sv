@@ -67,6 +67,7 @@ module nco (
 
   clock_gate u_gate_phase (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (phase_enable),
     .test_mode (test_mode),
     .gated_clk (phase_clk)

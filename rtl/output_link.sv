@@ -68,6 +68,7 @@ module output_link (
 
   clock_gate u_gate_frame (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (start),
     .test_mode (test_mode),
     .gated_clk (frame_clk)
@@ -112,6 +113,7 @@ module output_link (
 
   clock_gate u_gate_sent (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (sent_enable),
     .test_mode (test_mode),
     .gated_clk (sent_clk)
@@ -119,6 +121,7 @@ module output_link (
 
   clock_gate u_gate_dropped (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (dropped_enable),
     .test_mode (test_mode),
     .gated_clk (dropped_clk)
@@ -189,6 +192,7 @@ module output_link (
 
   clock_gate u_gate_fetch (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (fetch_enable),
     .test_mode (test_mode),
     .gated_clk (fetch_clk)
@@ -236,6 +240,7 @@ module output_link (
 
   clock_gate u_gate_next (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (next_load),
     .test_mode (test_mode),
     .gated_clk (next_clk)
@@ -243,6 +248,7 @@ module output_link (
 
   clock_gate u_gate_current (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (current_load),
     .test_mode (test_mode),
     .gated_clk (current_clk)
@@ -316,6 +322,7 @@ module output_link (
 
   clock_gate u_gate_word (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (word_enable),
     .test_mode (test_mode),
     .gated_clk (word_clk)
@@ -323,6 +330,7 @@ module output_link (
 
   clock_gate u_gate_crc (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (crc_enable),
     .test_mode (test_mode),
     .gated_clk (crc_clk)

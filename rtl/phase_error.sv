@@ -53,6 +53,7 @@ module phase_error (
 
   clock_gate u_gate_error (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (product_valid),
     .test_mode (test_mode),
     .gated_clk (error_clk)

@@ -55,6 +55,7 @@ module phase_queue #(
 
     clock_gate u_gate_slot (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (slot_enable),
       .test_mode (test_mode),
       .gated_clk (slot_clk)
@@ -87,6 +88,7 @@ module phase_queue #(
 
   clock_gate u_gate_read0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (load0),
     .test_mode (test_mode),
     .gated_clk (read0_clk)
@@ -120,6 +122,7 @@ module phase_queue #(
 
   clock_gate u_gate_read1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (load1),
     .test_mode (test_mode),
     .gated_clk (read1_clk)

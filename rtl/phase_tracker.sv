@@ -102,6 +102,7 @@ module phase_tracker (
 
   clock_gate u_gate_stage1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (ref_pop),
     .test_mode (test_mode),
     .gated_clk (stage1_clk)
@@ -148,6 +149,7 @@ module phase_tracker (
 
   clock_gate u_gate_stage2 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (valid1),
     .test_mode (test_mode),
     .gated_clk (stage2_clk)
@@ -260,6 +262,7 @@ module phase_tracker (
 
   clock_gate u_gate_stage3 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (valid2),
     .test_mode (test_mode),
     .gated_clk (stage3_clk)
@@ -336,6 +339,7 @@ module phase_tracker (
 
   clock_gate u_gate_entry (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (valid3),
     .test_mode (test_mode),
     .gated_clk (entry_clk)

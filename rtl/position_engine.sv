@@ -30,6 +30,7 @@ module position_engine (
 
   clock_gate u_gate_operands (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (start),
     .test_mode (test_mode),
     .gated_clk (operands_clk)

@@ -120,6 +120,7 @@ module position_unit (
 
   clock_gate u_gate_pending (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (page_done),
     .test_mode (test_mode),
     .gated_clk (pending_clk)
@@ -159,6 +160,7 @@ module position_unit (
 
   clock_gate u_gate_take (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (take_enable),
     .test_mode (test_mode),
     .gated_clk (take_clk)
@@ -197,6 +199,7 @@ module position_unit (
 
     clock_gate u_gate_info (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (info_enable),
       .test_mode (test_mode),
       .gated_clk (info_clk)
@@ -254,6 +257,7 @@ module position_unit (
 
   clock_gate u_gate_sums (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (take),
     .test_mode (test_mode),
     .gated_clk (sums_clk)
@@ -299,6 +303,7 @@ module position_unit (
 
   clock_gate u_gate_totals (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (sums_valid),
     .test_mode (test_mode),
     .gated_clk (totals_clk)
@@ -414,6 +419,7 @@ module position_unit (
 
   clock_gate u_gate_result (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (write_now),
     .test_mode (test_mode),
     .gated_clk (result_clk)
@@ -475,6 +481,7 @@ module position_unit (
 
   clock_gate u_gate_frame (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (frame_done),
     .test_mode (test_mode),
     .gated_clk (frame_clk)

@@ -59,6 +59,7 @@ module register_fifo #(
 
     clock_gate u_gate_slot (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (slot_write),
       .test_mode (test_mode),
       .gated_clk (slot_clk)

@@ -116,6 +116,7 @@ module resampler_lane #(
 
   clock_gate u_gate_page (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (page_enable),
     .test_mode (test_mode),
     .gated_clk (page_clk)
@@ -148,6 +149,7 @@ module resampler_lane #(
 
   clock_gate u_gate_word (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (word_enable),
     .test_mode (test_mode),
     .gated_clk (word_clk)
@@ -201,6 +203,7 @@ module resampler_lane #(
 
   clock_gate u_gate_pop (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (pop),
     .test_mode (test_mode),
     .gated_clk (pop_clk)
@@ -411,6 +414,7 @@ module resampler_lane #(
 
   clock_gate u_gate_low_half (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (low_half_enable),
     .test_mode (test_mode),
     .gated_clk (low_half_clk)
@@ -503,6 +507,7 @@ module resampler_lane #(
 
   clock_gate u_gate_residual_x (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (residual_x_enable),
     .test_mode (test_mode),
     .gated_clk (residual_x_clk)
@@ -532,6 +537,7 @@ module resampler_lane #(
 
   clock_gate u_gate_residual_y (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (residual_y_enable),
     .test_mode (test_mode),
     .gated_clk (residual_y_clk)

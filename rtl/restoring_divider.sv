@@ -54,6 +54,7 @@ module restoring_divider #(
 
   clock_gate u_gate_division (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (division_enable),
     .test_mode (test_mode),
     .gated_clk (division_clk)

@@ -62,6 +62,7 @@ module seq_divider #(
 
   clock_gate u_gate_divisor (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (start),
     .test_mode (test_mode),
     .gated_clk (divisor_clk)
@@ -79,6 +80,7 @@ module seq_divider #(
 
   clock_gate u_gate_quotient (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (last),
     .test_mode (test_mode),
     .gated_clk (quotient_clk)

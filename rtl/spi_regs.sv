@@ -163,6 +163,7 @@ module spi_regs (
 
   clock_gate u_gate_settings (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (settings_enable),
     .test_mode (test_mode),
     .gated_clk (settings_clk)
@@ -170,6 +171,7 @@ module spi_regs (
 
   clock_gate u_gate_freq (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (freq_enable),
     .test_mode (test_mode),
     .gated_clk (freq_clk)
@@ -177,6 +179,7 @@ module spi_regs (
 
   clock_gate u_gate_turns (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (turns_enable),
     .test_mode (test_mode),
     .gated_clk (turns_clk)
@@ -184,6 +187,7 @@ module spi_regs (
 
   clock_gate u_gate_window (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (window_enable),
     .test_mode (test_mode),
     .gated_clk (window_clk)
@@ -191,6 +195,7 @@ module spi_regs (
 
   clock_gate u_gate_gains (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (gains_enable),
     .test_mode (test_mode),
     .gated_clk (gains_clk)
@@ -300,6 +305,7 @@ module spi_regs (
 
   clock_gate u_gate_drops (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (drops_enable),
     .test_mode (test_mode),
     .gated_clk (drops_clk)
@@ -380,6 +386,7 @@ module spi_regs (
 
   clock_gate u_gate_sine (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (sine_enable),
     .test_mode (test_mode),
     .gated_clk (sine_clk)
@@ -387,6 +394,7 @@ module spi_regs (
 
   clock_gate u_gate_coef0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (coef0_enable),
     .test_mode (test_mode),
     .gated_clk (coef0_clk)
@@ -394,6 +402,7 @@ module spi_regs (
 
   clock_gate u_gate_coef1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (coef1_enable),
     .test_mode (test_mode),
     .gated_clk (coef1_clk)
@@ -458,6 +467,7 @@ module spi_regs (
 
   clock_gate u_gate_return (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (return_enable),
     .test_mode (test_mode),
     .gated_clk (return_clk)
