@@ -93,3 +93,103 @@ set ::env(CTS_ARGS) [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_sk
 if { [env_var_exists_and_non_empty CTS_BUF_DISTANCE] } {
   lappend ::env(CTS_ARGS) -distance_between_buffers $::env(CTS_BUF_DISTANCE)
 }
+
+# clock gates
+# The tree builder leaves every net behind a gate as it is, and a gate has
+# the kit's fanout limit of eight. Each gate therefore moves to the centre of
+# the clock pins behind it and gets levels of buffers of its own, one buffer
+# for at most eight pins within 150 um, split in halves along the longer side.
+# The tree builder's single call then balances the roots' trees against
+# these branches.
+proc span { pins } {
+  set xs [lmap pin $pins { lindex $pin 1 }]
+  set ys [lmap pin $pins { lindex $pin 2 }]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# clusters of at most eight pins, and at the registers no wider than
+# max_span (dbu, half perimeter), since some groups lie across the core
+proc pin_clusters { pins max_span } {
+  set count [llength $pins]
+  lassign [span $pins] width height
+  if { $count <= 8 && ($count == 1 || $width + $height <= $max_span) } {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $pins]
+  if { $count <= 16 } {
+    set half [expr {($count + 1) / 2}]
+  } else {
+    set half [expr {8 * ((($count + 7) / 8 + 1) / 2)}]
+  }
+  return [concat [pin_clusters [lrange $sorted 0 [expr {$half - 1}]] $max_span] \
+    [pin_clusters [lrange $sorted $half end] $max_span]]
+}
+
+proc centre { pins } {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set x [expr {$x + [lindex $pin 1]}]
+    set y [expr {$y + [lindex $pin 2]}]
+  }
+  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
+proc load_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] - x y
+      lappend pins [list $iterm $x $y]
+    }
+  }
+  return $pins
+}
+
+set gates 0
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" } {
+    continue
+  }
+  incr gates
+  set net [[$inst findITerm GCLK] getNet]
+  set pins [load_pins $net]
+  if { [llength $pins] == 0 } {
+    utl::error FLW 205 "clock gate [$inst getName] drives nothing"
+  }
+  lassign [centre $pins] x y
+  $inst setLocation $x $y
+  set level 0
+  while { [llength $pins] > 8 || ($level == 0 && [tcl::mathop::+ {*}[span $pins]] > 150000) } {
+    incr level
+    set next {}
+    foreach cluster [pin_clusters $pins [expr {$level == 1 ? 150000 : 1e12}]] {
+      set cell [expr {$level == 1 && [tcl::mathop::+ {*}[span $cluster]] <= 60000 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+      set master [[ord::get_db] findMaster $cell]
+      set name "clock_gate_buffer_$gate_buffers"
+      incr gate_buffers
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      $branch setSigType CLOCK
+      foreach pin $cluster {
+        set iterm [lindex $pin 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm X] connect $branch
+      [$buffer findITerm A] connect $net
+      lassign [centre $cluster] bx by
+      $buffer setLocation $bx $by
+      $buffer setPlacementStatus PLACED
+      lassign [[$buffer findITerm A] getAvgXY] - ax ay
+      lappend next [list [$buffer findITerm A] $ax $ay]
+    }
+    set pins $next
+  }
+}
+global_connect
+detailed_placement
+utl::info FLW 206 "clock gates: $gates, with $gate_buffers buffers below them"

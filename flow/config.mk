@@ -29,7 +29,7 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 # lie on the site and row grid, 374.2 to 375.1 um inside the die; the core
 # height gives 56% utilization with the first full netlist
 export DIE_AREA = 0 0 2900 2284
-export CORE_AREA = 374.88 374.22 2525.28 1908.90
+export CORE_AREA = 374.88 374.22 2441.76 1908.90
 export FOOTPRINT_TCL = $(FLOW_DIR)pad_ring.tcl
 export IO_LENGTH = 180
 export IO_WIDTH = 80

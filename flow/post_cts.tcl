@@ -25,6 +25,84 @@ proc mean_arrival { pins } {
   return [expr {$sum / [llength $pins]}]
 }
 
+# gated branches
+# The branch below each clock gate is built before the tree, and the tree
+# builder leaves it as it is, so a shallow branch can leave its registers
+# early. Buffers in front of such a gate's clock pin bring its registers'
+# mean arrival to within 0.1 ns of the ungated clk_core registers' at the
+# slow corner.
+proc clock_gate_of { iterm } {
+  set net [$iterm getNet]
+  for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { $master eq "sg13g2_slgcp_1" } {
+      return $inst
+    }
+    if { ![string match sg13g2_buf_* $master] } {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set gated_pins {}
+set ungated_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if { ![get_property $pin is_register_clock] || "clk_core" ni [lmap c [get_property $pin clocks] {get_name $c}] } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if { [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" } {
+    continue
+  }
+  set gate [clock_gate_of $iterm]
+  if { $gate eq "" } {
+    lappend ungated_pins $pin
+  } else {
+    dict lappend gated_pins [$gate getName] $pin
+  }
+}
+set gate_master [[ord::get_db] findMaster sg13g2_buf_2]
+set gate_delays 0
+for {set step 0} {$step < 8} {incr step} {
+  set target [mean_arrival $ungated_pins]
+  set early {}
+  dict for {name pins} $gated_pins {
+    if { [mean_arrival $pins] < $target - 0.1 } {
+      lappend early $name
+    }
+  }
+  utl::info FLW 305 [format "gated branches: %d of %d early against %.3f ns" \
+    [llength $early] [dict size $gated_pins] $target]
+  if { [llength $early] == 0 } {
+    break
+  }
+  foreach name $early {
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $gate_master "clock_gate_delay_$gate_delays"]
+    set delayed [odb::dbNet_create $block "clock_gate_delay_${gate_delays}_net"]
+    incr gate_delays
+    $delayed setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $delayed
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+}
+global_connect
+
 # sram clock advance
 # Every sram must be clocked 0.8 to 1.0 ns ahead of the registers around it,
 # which covers the macros' input hold (up to 1.03 ns at the slow corner) and
