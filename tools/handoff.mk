@@ -92,18 +92,24 @@ $(H)/%/check/func_ports.sdc: constraints/func.sdc $(H)/%/layout.txt
 	test $$(grep -c '^set_driving_cell' $<) -eq 1
 	grep -v '^set_driving_cell' $< > $@
 
-# Wires are extracted once at nominal. The slow and fast corners take their
-# capacitance 12% up and down, as the sign-off corners with maximum and
-# minimum RC do, and every resistance as extracted.
+# Wires are extracted once at nominal, by OpenROAD from the routed DEF as
+# sign-off extracts them (the place-and-route tool's own extraction gave each
+# unrouted pad net 1.6 pF). The slow and fast corners take their capacitance
+# 12% up and down, as the sign-off corners with maximum and minimum RC do,
+# and every resistance as extracted.
 HANDOFF_CAP_SCALE_slow_1p08V_125C := 1.12
 HANDOFF_CAP_SCALE_typ_1p20V_25C := 1.0
 HANDOFF_CAP_SCALE_fast_1p32V_m40C := 0.88
 
-$(H)/%/check/nominal.spef: $(H)/%/layout.txt flow/extract_views.tcl
-	VIEW_ODB=$(HANDOFF_RESULTS_$*)/6_final.odb VIEW_RULES=$(PLATFORM_SG13G2)/rcx_patterns.rules \
-	  PLATFORM_DIR=$(PLATFORM_SG13G2) VIEW_SPEF=$@ \
-	  $(LAYOUT_EXE) -no_init -threads 4 -exit flow/extract_views.tcl \
+$(H)/%/check/nominal.spef: $(H)/%/layout.txt scripts/corner_parasitics.tcl
+	mkdir -p $(H)/$*/check/parasitics
+	TECH_LEF=$(word 1,$(HANDOFF_LEFS)) SC_LEF=$(word 2,$(HANDOFF_LEFS)) \
+	  ADDITIONAL_LEFS="$(wordlist 3,$(words $(HANDOFF_LEFS)),$(HANDOFF_LEFS))" \
+	  RCX_RULES=$(PLATFORM_SG13G2)/rcx_patterns.rules PARASITICS_DEF=$(HANDOFF_RESULTS_$*)/6_final.def \
+	  PARASITICS_DIR=$(H)/$*/check/parasitics \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/corner_parasitics.tcl \
 	  > $(H)/$*/logs/extract.log 2>&1 || { tail -20 $(H)/$*/logs/extract.log; exit 1; }
+	cp $(H)/$*/check/parasitics/nominal.spef $@
 
 # per corner, each in a run of its own: parasitics and timing model,
 # two flat dumps at different port transitions, and their comparison
