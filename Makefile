@@ -90,6 +90,23 @@ clock-power-bad:
 	cat build/clock_power_bad/error.txt
 	grep -q "annotated instances are not in instances.tsv" build/clock_power_bad/error.txt
 
+# enable duty of every clock gate in each revision's workload on the RTL,
+# with the flops behind each gate in the synthesized netlist
+GATE_DUTY := build/gate_duty
+
+.PHONY: gate-duty
+gate-duty: $(SYNTH_NETLIST)
+	tools/workload_vcd.sh $(GATE_DUTY)/a 8.695
+	python3 scripts/gate_duty.py $(GATE_DUTY)/a/workload.vcd $(GATE_DUTY)/a/workload.log \
+	  --netlist $(SYNTH_NETLIST) > $(GATE_DUTY)/a/duty.txt || { cat $(GATE_DUTY)/a/duty.txt; false; }
+	tools/workload_vcd.sh $(GATE_DUTY)/b 8.333 +case=workload5
+	python3 scripts/gate_duty.py $(GATE_DUTY)/b/workload.vcd $(GATE_DUTY)/b/workload.log \
+	  --netlist $(SYNTH_NETLIST) > $(GATE_DUTY)/b/duty.txt || { cat $(GATE_DUTY)/b/duty.txt; false; }
+	tail -n +3 $(GATE_DUTY)/a/duty.txt | awk '{n++; f += $$4; e += $$4 * $$3} \
+	  END {printf "revision A: %d gates, %d flops, flop-weighted duty %.3f\n", n, f, e / f}'
+	tail -n +3 $(GATE_DUTY)/b/duty.txt | awk '{n++; f += $$4; e += $$4 * $$3} \
+	  END {printf "revision B: %d gates, %d flops, flop-weighted duty %.3f\n", n, f, e / f}'
+
 # small copies of the pictures for the repository
 runs/img/routed.png: $(FLOW_WORK)/routed.png
 	mkdir -p $(dir $@)

@@ -263,7 +263,7 @@ that shows each row, or says what has not been run.
        against about 18 mW).
      - minor
      - The specification takes the tree figure from the leaf buffers and
-       expects 18.3 mW.
+       expects 18.5 mW.
      - power check of the whole runs, ``make clock-power``
      - open
    * - G3

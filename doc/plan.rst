@@ -463,6 +463,16 @@ core is 3.297 / 2.1504 = 1.533 mm high, which rounds up to 406 rows of 3.78 um
 71% full. Utilization is 56.1% at placement (run 001) and 56.4% routed
 (run 002).
 
+Release 1.1's clock gating removed the hold multiplexers of 4,515 flops, and
+its standard cells take 0.873 mm2 at placement against 0.949 mm2 before. In
+the release 1.0 core that is 53.8% at placement. The core's east edge
+therefore moves 83.52 um west, to a width of 2066.88 um (4,306 sites), which
+gives (0.873 + 0.903) / (2.06688 x 1.53468) = 56.0%. The die, the pads, every
+SRAM position and the grid's layers, widths and pitches stay as they are, and
+the core ring follows the core's edge. The east channel narrows to about
+100 um beside banks b and d and 188 um beside the result buffer, where the
+position unit lost most of its multiplexers.
+
 The pad ring takes 320 um on each side: 70 um of seal-ring offset, 70 um of
 bond pad and 180 um of pad. A further 55 um holds the core supply ring (two
 10 um rings, 2 um apart, 4.5 um from the core). The core edges lie on the site
@@ -734,9 +744,13 @@ latch-based integrated clock gate with a test input (sg13g2_slgcp_1). The
 latch is open while the clock is low, so the enable is taken just before the
 rising edge and the gated clock has no glitch. test_mode drives the test input
 and opens every gate in test mode, so scan shift clocks every flop whatever
-the enables hold. The registers of a gated group are clocked by the gate's
-output, keep their asynchronous reset and lose their recirculating
-multiplexer. A group is a set of registers that load under exactly the same
+the enables hold. The gate is also open while its group's reset is asserted.
+A simulator applies an asynchronous reset that is low from the start only at
+a clock edge, so a closed gate would leave the group at its power-up value in
+the testbench's Verilator runs (the spi run read HARMONIC as 0 before this
+was added). In silicon the registers are held in reset either way. The
+registers of a gated group are clocked by the gate's output, keep their
+asynchronous reset and lose their recirculating multiplexer. A group is a set of registers that load under exactly the same
 condition. Where a register loads under several conditions, the enable is
 their OR and the D input selects among them. Synchronous clears are part of
 the enable. One gate serves three small registers of the register port
@@ -1165,13 +1179,13 @@ tests/gating/release_1_0.enables).
      - 330
    * - resampler lanes
      - residual
-     - resid_x, resid_count
-     - outside-window sample or ramp restart
-     - 2
-     - 112
+     - resid_x, resid_count; resid_y
+     - sample of that button outside the window, or ramp restart
+     - 4
+     - 192
      - clk_core
      - 0.434
-     - 327
+     - 554
    * - bin accumulators
      - sweep
      - sweep_active, sweep_address
@@ -1183,8 +1197,8 @@ tests/gating/release_1_0.enables).
      - 176
 
 
-The 146 gates cover 4,435 of the 7,754 flops, and the expected saving is
-18.3 mW at 115 MHz, 23% of the workload power. Revision B's workload
+The 148 gates cover 4,515 of the 7,754 flops, and the expected saving is
+18.5 mW at 115 MHz, 24% of the workload power. Revision B's workload
 (5 MHz RF at 120 MHz) gives nearly the same duties, so its saving is
 expected to take about the same share.
 
@@ -1202,8 +1216,8 @@ Groups that stay on the free-running clock:
        dividers' work, remainder and count registers in the tracker
      - about 2,400
      - load on every cycle
-   * - operands and resid_y of each lane, slot stage 0 of each lane
-     - 202
+   * - operands of each lane, slot stage 0 of each lane
+     - 112
      - enable high on 87 to 98% of edges, which leaves less than the gate's cost
    * - FIFO pointers, Gray pointers, synchronizer stages, reset synchronizers
      - about 170
@@ -1263,8 +1277,8 @@ Cases
 -----
 
 * Resets. Every gated flop keeps its asynchronous reset, which acts whatever
-  the gate holds. The gates themselves have no reset, and each latch follows
-  its enable in every low phase of a running clock. Every gated register
+  the gate holds. Every gate is open while its group's reset is asserted, and
+  each latch follows its enable in every low phase of a running clock. Every gated register
   loads on exactly the edges on which it loaded in release 1.0, also around
   each reset (the tracker's divider operands load at count 0, on the first
   edge after release, as before).
@@ -1378,17 +1392,20 @@ most 1,500 instances, reported per round. The workload of revision B runs at
 
 The rounds are eco/revision_b.tcl, run by ``make revision-b``. Each round
 reads revision A's routed database with the functional constraints at
-8.333 ns, extracts parasitics and stops if setup at the slow corner and hold
-at the fast corner are met. Otherwise it removes the fill cells, repairs
-setup and hold, legalizes the new and resized cells around fixed neighbours,
-reroutes only the nets whose pins changed and puts the fill back, and
-reports the instances added, resized, moved and removed. Because revision A
-was repaired with the margin of revision B's period (the timing plan), the
-first round on the final revision A layout found setup at +0.664 ns and hold
-at +0.122 ns at 8.333 ns and changed no instance; revision B's database and
-GDS are then revision A's. The repair branch was exercised once on an early
-layout, where the router found no access to the pins of some new hold cells
-(DRT-0073); it has not been run to completion.
+8.333 ns and extracts parasitics as sign-off does, once at nominal with the
+kit's rules, with the capacitance scaled by 1.12 for the slow corner and by
+0.88 for the fast one, each corner read with its own file. It stops if setup
+at the slow corner and hold at both the slow and the fast corner are met.
+Otherwise it removes the fill cells and the metal fill, repairs setup and
+hold, legalizes the new and resized cells around fixed neighbours, reroutes
+only the nets whose pins changed, repairs antennas, and puts the fill back,
+and it reports the instances added, resized, moved and removed with the
+worst slacks after each round. Because revision A is repaired with the margin
+of revision B's period (the timing plan), the first round on a final
+revision A layout normally finds every check met and changes no instance;
+revision B's database and GDS are then revision A's. ``make eco-exercise``
+runs the rounds at 7.5 ns with 0.2 ns of clk_core hold uncertainty on a copy
+of revision A's database, where they have to repair.
 
 
 RTL freeze
@@ -1400,3 +1417,8 @@ The RTL is frozen at this revision of the specification. The outline that
 (374.88, 374.22). From here on an RTL change needs a reason from a report,
 a review or a failing test, and revision B takes none: it is revision A's
 RTL, closed at 8.333 ns on revision A's routed database.
+
+Release 1.1 changes the RTL for the clock gating (later-review row L1 and
+run 011's power report, which put 55% of the workload power in the clocks).
+Its core is 2066.88 um x 1534.68 um at the same lower left corner (section
+"Size"); the die, pads, SRAM positions and grid stay as frozen.
