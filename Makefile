@@ -230,7 +230,7 @@ define eco_rounds
 	ECO_OUT=$(abspath $(1)) ECO_REPORT=$(abspath $(1))/eco.rpt ECO_ROUNDS=$(ECO_ROUNDS) \
 	  ECO_SDC=$(abspath constraints/func.sdc) $(2) \
 	  $(ORFS) run WORK_HOME=$(abspath $(ECO_EXERCISE)) NUM_CORES=4 \
-	  RUN_SCRIPT=$(CURDIR)/eco/revision_b.tcl RUN_LOG_NAME_STEM=$(3) >/dev/null
+	  RUN_SCRIPT=$(CURDIR)/eco/timing_rounds.tcl RUN_LOG_NAME_STEM=$(3) >/dev/null
 	cat $(1)/eco.rpt
 endef
 

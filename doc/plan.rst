@@ -1390,7 +1390,7 @@ and clock tree stay as they are. All rounds together add, resize or move at
 most 1,500 instances, reported per round. The workload of revision B runs at
 5 MHz.
 
-The rounds are eco/revision_b.tcl, run by ``make revision-b``. Each round
+The rounds are eco/timing_rounds.tcl, run by ``make revision-b``. Each round
 reads revision A's routed database with the functional constraints at
 8.333 ns and extracts parasitics as sign-off does, once at nominal with the
 kit's rules, with the capacitance scaled by 1.12 for the slow corner and by
@@ -1403,7 +1403,15 @@ and it reports the instances added, resized, moved and removed with the
 worst slacks after each round. Because revision A is repaired with the margin
 of revision B's period (the timing plan), the first round on a final
 revision A layout normally finds every check met and changes no instance;
-revision B's database and GDS are then revision A's. ``make eco-exercise``
+revision B's database and GDS are then revision A's.
+
+The same rounds close revision A at 8.695 ns, after the flow's finish step
+and before its GDS is written, with no limit on instances. The flow times
+the layout on the place-and-route tool's own extraction, which gives long
+wires far less resistance than sign-off's, and release 1.1's first routed
+layout missed sign-off's setup by 0.024 ns on one bounded crossing (SPI
+held_addr to the register port's return_data, under its 8.0 ns maximum
+delay) where the flow's report showed room. ``make eco-exercise``
 runs the rounds at 7.5 ns with 0.2 ns of clk_core hold uncertainty on a copy
 of revision A's database, where they have to repair.
 

@@ -5,14 +5,19 @@ set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) w]
 set checks [open $::env(ECO_OUT)/eco_checks.rpt w]
 set rounds $::env(ECO_ROUNDS)
-set limit 1500
 
-# revision B constraints on the built trees
-# ECO_PERIOD and ECO_HOLD_UNCERTAINTY (clk_core only) are set for trial rounds
-# on a layout that has to fail; revision B leaves both unset.
+# constraints on the built trees
+# Revision B takes 8.333 ns and its limit of 1,500 instances. ECO_PERIOD sets
+# revision A's period for its closing rounds, where ECO_LIMIT is none, and
+# ECO_PERIOD with ECO_HOLD_UNCERTAINTY (clk_core only) set trial rounds on a
+# layout that has to fail.
 set period 8.333
 if { [info exists ::env(ECO_PERIOD)] } {
   set period $::env(ECO_PERIOD)
+}
+set limit 1500
+if { [info exists ::env(ECO_LIMIT)] } {
+  set limit $::env(ECO_LIMIT)
 }
 set ::env(CORE_PERIOD) $period
 set ::clock_tree_built 1
@@ -190,7 +195,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 lassign [changes $start [snapshot]] added resized moved removed
-puts $report "all rounds: added $added, resized $resized, moved $moved, removed $removed\
-  ([expr {$added + $resized + $moved + $removed}] of at most $limit)"
+set changed [expr {$added + $resized + $moved + $removed}]
+if { $limit eq "none" } {
+  puts $report "all rounds: added $added, resized $resized, moved $moved, removed $removed ($changed)"
+} else {
+  puts $report "all rounds: added $added, resized $resized, moved $moved, removed $removed\
+    ($changed of at most $limit)"
+}
 close $report
 close $checks
