@@ -56,8 +56,25 @@ $(FLOW_WORK)/sealring.gds: flow/config.mk tools/layout.mk
 
 # Activ, GatPoly and Metal1 to Metal4 fill in the streamed top cell, which the
 # platform's metal fill leaves out or leaves short
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/sealring.gds flow/gds_fill.py
-	$(ORFS) do-finish do-gds SEAL_GDS=$(abspath $(FLOW_WORK))/sealring.gds
+#
+# Before the GDS, revision A's own timing rounds at 8.695 ns close what the
+# flow's parasitics did not show: they time the finished layout on
+# OpenROAD's extraction at both corners, as sign-off does, repair it on the
+# routed database and leave the closed layout in place of the finished one.
+CLOSURE_RESULTS := $(FLOW_RESULTS)/closure
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/sealring.gds flow/gds_fill.py \
+    eco/timing_rounds.tcl scripts/corner_parasitics.tcl constraints/func.sdc
+	$(ORFS) do-finish
+	rm -rf $(CLOSURE_RESULTS)
+	mkdir -p $(CLOSURE_RESULTS)
+	ECO_OUT=$(abspath $(CLOSURE_RESULTS)) ECO_REPORT=$(abspath $(CLOSURE_RESULTS))/eco.rpt ECO_ROUNDS=$(ECO_ROUNDS) \
+	  ECO_SDC=$(abspath constraints/func.sdc) ECO_PERIOD=8.695 ECO_LIMIT=none \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/timing_rounds.tcl RUN_LOG_NAME_STEM=6_closure
+	cat $(CLOSURE_RESULTS)/eco.rpt
+	cp $(addprefix $(CLOSURE_RESULTS)/,6_final.odb 6_final.def 6_final.v) $(FLOW_RESULTS)/
+	cp $(CLOSURE_RESULTS)/parasitics/nominal.spef $(FLOW_RESULTS)/6_final.spef
+	$(ORFS) do-gds SEAL_GDS=$(abspath $(FLOW_WORK))/sealring.gds
 	klayout -b -r flow/gds_fill.py -rd gds=$(abspath $@) -rd top=abeokuta_bpm
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
@@ -121,13 +138,13 @@ clean-place:
 REVB_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/abeokuta_bpm/revb
 ECO_ROUNDS ?= 3
 
-$(REVB_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.gds eco/revision_b.tcl scripts/corner_parasitics.tcl constraints/func.sdc
+$(REVB_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.gds eco/timing_rounds.tcl scripts/corner_parasitics.tcl constraints/func.sdc
 	rm -rf $(REVB_RESULTS)
 	mkdir -p $(REVB_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.sdc $(REVB_RESULTS)/
 	ECO_OUT=$(abspath $(REVB_RESULTS)) ECO_REPORT=$(abspath $(REVB_RESULTS))/eco.rpt ECO_ROUNDS=$(ECO_ROUNDS) \
 	  ECO_SDC=$(abspath constraints/func.sdc) \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision_b.tcl RUN_LOG_NAME_STEM=eco_revision_b
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/timing_rounds.tcl RUN_LOG_NAME_STEM=eco_revision_b
 	cat $(REVB_RESULTS)/eco.rpt
 
 # a round that changed no instance leaves revision A's layout, and its GDS
@@ -135,6 +152,7 @@ $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.odb $(FLOW_WORK)/sealring.g
 	if grep -q "^all rounds: added 0, resized 0, moved 0, removed 0" $(REVB_RESULTS)/eco.rpt; then \
 	  cp $(FLOW_RESULTS)/6_final.gds $@; \
 	else \
+	  mkdir -p $(subst /base,/revb,$(FLOW_LOGS)) && \
 	  $(ORFS) FLOW_VARIANT=revb do-gds SEAL_GDS=$(abspath $(FLOW_WORK))/sealring.gds && \
 	  klayout -b -r flow/gds_fill.py -rd gds=$(abspath $@) -rd top=abeokuta_bpm; \
 	fi
