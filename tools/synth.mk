@@ -47,3 +47,33 @@ equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
 	done
 	cp tools/eqcheck.yaml $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml
+
+# release 1.0's RTL against this netlist, with each clock gate taken as the
+# enable of its flops, so that no gate changes when or what a register loads.
+# The reference takes the names that gating gave some registers from a table,
+# so the checker pairs them. The stage netlists start from the new RTL, so
+# they guide nothing here and the job has no hints.
+# The gates are open in reset, so a gated register would load at an edge that
+# also ends its clear. Every clear is released by its synchronizer just after
+# an edge, with removal timed at sign-off, so the job takes the clear to win
+# at that edge (race: hold).
+GATING_GOLDEN ?= 694b42d
+GATING_NETLIST ?= $(SYNTH_NETLIST)
+GATING_NAMES := tests/gating/release_1_0.registers
+GATING_DIR ?= build/gating_equivalence
+
+.PHONY: gating-equivalence
+gating-equivalence: $(GATING_NETLIST) $(GATING_NAMES)
+	rm -rf $(GATING_DIR)
+	mkdir -p $(GATING_DIR)/golden $(GATING_DIR)/in/lib
+	git archive $(GATING_GOLDEN) rtl | tar -x -C $(GATING_DIR)/golden
+	cp $(SYNTH_LIBS) $(GATING_DIR)/in/lib/
+	gatesyn ref --top $(TOP) --all-boxes $(addprefix --lib ,$(SYNTH_LIBS)) -o $(GATING_DIR)/rtl_ref.v \
+	  $(GATING_DIR)/golden/rtl/*.sv > $(GATING_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(GATING_DIR)/ref.log; exit 1; }
+	cp $(GATING_DIR)/rtl_ref.v.boxes $(GATING_DIR)/in/ref.v.boxes
+	python3 scripts/rename_registers.py $(GATING_NAMES) $(GATING_DIR)/rtl_ref.v $(GATING_DIR)/rtl_renamed.v
+	python3 scripts/equivalence_netlist.py $(GATING_DIR)/rtl_renamed.v $(GATING_DIR)/in/ref.v
+	python3 scripts/equivalence_netlist.py $(GATING_NETLIST) $(GATING_DIR)/in/netlist.v
+	sed -e 's/^clock: .*/&\nclock_gates: as_enables\nrace: hold/' -e '/^hints:/d' tools/eqcheck.yaml > $(GATING_DIR)/job.yaml
+	cd $$(realpath $(GATING_DIR)) && eqcheck --config job.yaml
