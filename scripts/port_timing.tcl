@@ -25,8 +25,9 @@ proc names { objects } {
 
 # parasitics
 # A driver without parasitics is accepted only where its net has no load,
-# such as the unused read data of the second SRAM port, or where it is a
-# supply port, whose net is not extracted. The chip has no other inout port.
+# such as the unused read data of the second SRAM port, or where it is a port
+# or a pad's outer pin. The nets between those have no wires, and the
+# extraction leaves them out, as sign-off's does.
 set annotation [file rootname $::env(HANDOFF_REPORT)]_annotation.rpt
 report_parasitic_annotation -report_unannotated > $annotation
 set file [open $annotation]
@@ -37,10 +38,14 @@ foreach line [split [read $file] "\n"] {
     continue
   }
   set port [get_ports -quiet $name]
-  if { $port ne {} && [get_property $port direction] in {inout bidirect} } {
+  if { $port ne {} } {
     continue
   }
   set pin [get_pins -quiet $name]
+  if { $pin ne {} && [get_property $pin lib_pin_name] eq "pad"
+       && [string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]] } {
+    continue
+  }
   set net [get_nets -quiet -of_objects $pin]
   if { $pin eq {} || ($net ne {} && [llength [get_pins -quiet -of_objects $net]] > 1) } {
     puts "unannotated driver with loads: $name"
