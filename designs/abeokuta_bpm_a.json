@@ -83,7 +83,8 @@
       "+test=reset_csn",
       "+test=overflow",
       "+test=window",
-      "+test=ramp"
+      "+test=ramp",
+      "+test=workload +case=drift3mhz"
     ]
   },
   "spec": "doc/interface.rst",

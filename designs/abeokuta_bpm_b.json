@@ -83,7 +83,8 @@
       "+test=reset_csn",
       "+test=overflow",
       "+test=window +window_case=window5mhz +rational_case=rational5",
-      "+test=ramp"
+      "+test=ramp",
+      "+test=window +window_case=window3mhz +rational_case=drift3mhz"
     ]
   },
   "spec": "doc/interface.rst",

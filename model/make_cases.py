@@ -62,6 +62,9 @@ CASES = [
          note="3.125 MHz, 16 phases recur, 50 LSB offset on button a removed from page 2"),
     Case("workload5", 5000, 8, 4, 12, 8, seed=10,
          note="revision B workload at 5 MHz, needs the 120 MHz core clock"),
+    Case("drift3mhz", 3124, 2, 10, 14, 31, offsets=(40, -25, 10, -30), amplitude=8000.0, x=-0.30, seed=11,
+         note="3.124 MHz, 16 phases drifting, so bin 13 alone outside the window is hit on some pages only; "
+              "x = -0.30 at 8000 LSB"),
 ]
 
 
