@@ -207,12 +207,12 @@ that shows each row, or says what has not been run.
        default, not a design reason, and the requirements allow clock gates
        behind wrappers.
      - minor
-     - The specification and README state that no register group is clock
-       gated in this release and give the share of the workload power that
-       the clock trees and the flops' clock pins take. Gating is later work.
-     - power check of the whole runs (run 011), ``make clock-power``
-     - documented: the clocks take 55.2% of revision A's workload power
-       (run 011); no gating
+     - Release 1.0 stated that no register group is clock gated and gave the
+       clocks' share of the workload power. Release 1.1 gates the idle groups
+       behind the wrapper clock_gate (specification, section "Clock gating").
+     - power check of the whole runs (runs 011, 012), ``make clock-power``
+     - fixed in release 1.1 (run 012): the clocks take 41.9% of revision A's
+       workload power (55.2% in run 011), which fell from 78.1 to 60.3 mW
    * - L3
      - The pending list was emptied while power and IR drop had passed only in
        runs of those two checks, so it claimed more than any whole run had
@@ -254,7 +254,8 @@ that shows each row, or says what has not been run.
        branches. In the test this gave 9 ps between gated and ungated
        registers, 99 ps of slew and the gate 0.76 ns ahead.
      - clock report after the tree; sign-off clocks and electrical checks
-     - open
+     - passes (run 012): 752 branch buffers below 148 gates; sign-off's
+       clocks and electrical checks pass
    * - G2
      - The expected saving spread the whole clock tree power over the flops,
        1.85 uW each, but a closed gate stops only its own branch. The
@@ -265,7 +266,8 @@ that shows each row, or says what has not been run.
      - The specification takes the tree figure from the leaf buffers and
        expects 18.5 mW.
      - power check of the whole runs, ``make clock-power``
-     - open
+     - measured (run 012): 60.3 mW against 78.1 mW for revision A,
+       17.8 mW less, and 61.5 against 80.7 mW for revision B
    * - G3
      - The gates' test input takes test_mode, so they are also open in the
        capture cycle of a scan test. No scan pattern observes a gate's latch
@@ -290,7 +292,7 @@ that shows each row, or says what has not been run.
      - The enables use the one-cycle request pulse, and the specification
        says so.
      - bench run spi; crossings check
-     - open
+     - passes (run 012): bench run spi, crossings check
    * - G5
      - Nothing checked that no gate changes when or what a register loads.
        The selection table shortened some conditions (the result words do
@@ -298,10 +300,11 @@ that shows each row, or says what has not been run.
        ramp restart), and a term missed in the RTL would change a register
        only in a corner case that the bench may never reach.
      - minor
-     - The table names the full conditions. Every register of release 1.1
-       is compared with release 1.0 in each bench run, and release 1.1's
-       synthesized netlist is compared with release 1.0's with the clock
-       gates taken as enables.
-     - register comparison over the bench runs; equivalence of the two
-       netlists
-     - open
+     - The table names the full conditions, and ``make gating-equivalence``
+       proves release 1.0's RTL equal to release 1.1's synthesized netlist
+       with every clock gate taken as its flops' enable.
+     - equivalence of release 1.0 with release 1.1
+     - passes (run 012): ``make gating-equivalence`` EQUIVALENT, with the
+       renamed registers paired by a table and the clear taken to win at its
+       release edge
+

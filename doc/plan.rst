@@ -582,18 +582,17 @@ Placement by unit
 
    Standard cells at global placement coloured by unit, with the SRAMs
    outlined and the pad groups named. Grey marks inserted buffers, the scan
-   enable tree and scan glue, and the reset synchronizers. Lane 0 lies mostly
-   around the gap between the coefficient pair and the result buffer rather
-   than in the north band, and the phase queue sits in the north band below
-   bank a.
+   enable tree and scan glue, and the reset synchronizers. Lane 0 lies in
+   the north band between the coefficient pair and bank b, and the phase
+   queue sits in the north band above the result buffer.
 
 Synthesis keeps hierarchical names only on registers and macros. Every other
 cell is given the unit that most of its neighbours on signal nets already
 have, one ring of neighbours at a time outward from the registers, and clock,
 reset and scan pins and nets of more than 40 pins are not followed. The
 picture and the table below are made by ``make unit-picture`` from the placed
-DEF. The area share is of the standard cell area (949,350 um2), macros
-excluded.
+DEF of release 1.1 (run 012). The area share is of the standard cell area
+(873,136 um2), macros excluded.
 
 .. list-table::
    :header-rows: 1
@@ -607,59 +606,53 @@ excluded.
    * - input unit
      - u_adc
      - 877
-     - 3,126
-     - 7.9%
+     - 1,845
+     - 7.5%
    * - phase tracker
      - u_tracker
      - 1,195
-     - 12,850
-     - 19.7%
+     - 11,481
+     - 20.2%
    * - phase queue
      - u_queue
      - 323
-     - 1,565
-     - 3.3%
+     - 958
+     - 3.1%
    * - resampler lane 0
      - u_lane0
      - 809
-     - 6,878
-     - 11.5%
+     - 6,490
+     - 12.1%
    * - resampler lane 1
      - u_lane1
      - 777
-     - 6,741
-     - 11.2%
+     - 6,269
+     - 11.7%
    * - bin accumulators
      - u_acc_a to u_acc_d
      - 960
-     - 4,461
-     - 9.6%
+     - 4,032
+     - 10.2%
    * - position unit
      - u_position
-     - 1,914
-     - 10,523
-     - 20.8%
+     - 1,919
+     - 7,008
+     - 19.6%
    * - output link
      - u_link
-     - 480
-     - 1,887
-     - 4.5%
+     - 487
+     - 1,184
+     - 4.3%
    * - register port
      - u_spi
      - 423
-     - 2,009
-     - 4.3%
-   * - grey
-     - inserted buffers, scan glue, reset synchronizers
+     - 1,999
+     - 4.8%
+   * - buffers, scan glue, reset synchronizers
+     - 
      - 20
-     - 8,136
-     - 7.0%
-   * - total
-     -
-     - 7,778
-     - 58,176
-     - 100%
-
+     - 6,773
+     - 6.5%
 
 Power grid
 ==========
