@@ -126,3 +126,14 @@ slash. Hold is at the fast corner.
      - 0
      - 0 (kit deck, main rules); LVS clean
      - 980,779 (57.1%); 0 ECO instances; SIGNOFF PASS
+   * - 012 release 1.1, A and B
+     - 148 clock gates over 4,515 flops, 41,640 cells at synthesis
+     - placement on a core 83.52 um narrower, gated branches, closing rounds,
+       whole sign-off with release bars of both revisions
+     - +0.087 / +0.087 (all paths; the SPI crossing under 8.0 ns)
+     - 0 / 0
+     - func +0.088, shift +0.088
+     - 0
+     - 0 (kit deck, main rules); LVS clean
+     - 918,271 (57.4%); 166 instances in A's closing rounds, 0 in B; power
+       60.3 / 61.5 mW

@@ -15,75 +15,90 @@ Revision A signs off at 115 MHz core clock. Revision B is the same RTL, closed a
 
 ## Targets and results
 
-Figures are from the release runs of both revisions (run 011 in `runs/`):
-`make signoff SIGNOFF_ARGS=--release` in a clean checkout of commit `694b42d`,
-tagged `v1.0`, which built both layouts from the committed files and signed
-them off side by side.
+Release 1.1 gates the clocks of the idle register groups. Figures are from
+the runs of release 1.1 (run 012 in `runs/`), at commit `64d329c`; release 1.0
+(commit `694b42d`, run 011) is given for comparison.
 
-| target | limit | revision A | revision B |
-|---|---|---|---|
-| core clock | 8.695 ns (A), 8.333 ns (B) | setup +0.818 ns, slow corner, extracted | setup +0.456 ns at 8.333 ns |
-| hold, every mode and corner | >= 0 | +0.070 ns (shift, fast) | +0.070 ns |
-| throughput at the top RF | 200.0 MSPS at 3,750 kHz (A), 5,000 kHz (B) | 200.0 MSPS at 3,750 kHz | 200.0 MSPS at 5,000 kHz |
-| ECO instances | at most 1,500 | | 0 added, resized, moved or removed |
-| die area | at most 6,623,600 um2 | 2900 x 2284 um = 6,623,600 um2 | same layout |
-| utilization at placement | 56% | 56.1% placed, 57.1% routed | same layout |
-| hold buffers | < 8% of cell area | 1.04% (733 cells) | same layout |
-| workload power, typical | | 78.1 mW, 55% of it in the clocks | 80.7 mW, 57% in the clocks |
-| static IR drop | 3% per rail | 0.39% (VSS), 0.34% (VDD) | 0.41% (VSS), 0.36% (VDD) |
-| placed cells | about 32,000 | 60,627 routed (TAPS 3) | same layout |
-| coverage, mutants | 90%, 26 of 30 | 97.0% lines, 94.3% branches; 27 of 30 | same |
-| DRC, LVS | clean | both pass (kit decks, main rules) | both pass |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (release) | SIGNOFF PASS (release) |
+| target | limit | revision A | revision B | release 1.0, A / B |
+|---|---|---|---|---|
+| core clock | 8.695 ns (A), 8.333 ns (B) | setup +0.087 ns, slow corner, extracted | setup +0.087 ns at 8.333 ns | +0.818 / +0.456 ns |
+| hold, every mode and corner | >= 0 | +0.088 ns (func and shift, fast) | +0.088 ns | +0.070 / +0.070 ns |
+| workload power, typical | A at most 66.4 mW, B at most 68.6 mW (15% below 1.0) | 60.3 mW, 42% of it in the clocks | 61.5 mW, 43% in the clocks | 78.10 / 80.66 mW, 55% / 57% in the clocks |
+| clock gating | groups idle in the workload | 148 gates over 4,515 of 7,754 flops, enable duty 0.130 | same gates, duty 0.136 | none |
+| throughput at the top RF | 200.0 MSPS at 3,750 kHz (A), 5,000 kHz (B) | 200.0 MSPS at 3,750 kHz | 200.0 MSPS at 5,000 kHz | same |
+| ECO instances | at most 1,500 (B) | 166 in A's closing rounds | 0 added, resized, moved or removed | 0 |
+| die area | at most 6,623,600 um2 | 2900 x 2284 um = 6,623,600 um2 | same layout | same |
+| utilization at placement | 56% | 56.0% placed, 57.4% routed | same layout | 56.1% / 57.1% |
+| hold buffers | < 8% of cell area | 1.98% (1,531 cells) | same layout | 1.04% (733 cells) |
+| static IR drop | 3% per rail | 0.27% (worst rail) | 0.29% | 0.39% / 0.41% |
+| placed cells | about 32,000 | 51,124 routed (TAPS 3) | same layout | 60,627 |
+| coverage, mutants | 90%, 26 of 30, 14 of 20 | 97.2% lines, 94.6% branches; 26 of 30, 17 of 20 | 26 of 30, 18 of 20 | 27 of 30, 16 of 20 |
+| DRC, LVS | clean | both pass (kit decks, main rules) | both pass | pass |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (release) | SIGNOFF PASS (release) | SIGNOFF PASS (release) |
 
 ## State
 
-Signed off. Both revisions end in SIGNOFF PASS with the release bars in run
-011, every check passing, and the project's own checks pass on both final
-netlists under `make signoff`. The pending list is empty.
+Release 1.1 is signed off. Both revisions end in SIGNOFF PASS with the
+release bars in run 012, every check passing, and the project's own checks
+pass on both final netlists under `make signoff`. The pending list is empty.
 
-Closed: specification, reference model, RTL (frozen, see doc/plan.rst),
-testbench, constraints for the func and shift modes, floorplan with pad ring
-and macro rows, power grid, scan chains, clock trees, routing, seal ring, fill
-and GDS of revision A, revision B by ECO rounds that changed no instance, the
-ECO rounds' repair branch on a layout that fails (run 010), hand-off views of
-both revisions (`make handoff`), and the integration notes
-(doc/integration.rst).
+Closed: specification with the clock gating plan and its review
+(doc/plan.rst, doc/design_review.rst rows G1 to G5), reference model, RTL
+with 148 clock gates behind one wrapper, testbench with twelve runs,
+constraints for the func and shift modes, floorplan with pad ring and macro
+rows, power grid, scan chains, clock trees with a branch below each gate,
+routing, closing timing rounds, seal ring, fill and GDS of revision A,
+revision B by ECO rounds that changed no instance, the ECO rounds' repair
+branch on a layout that fails (runs 010 and 012), hand-off views of both
+revisions (`make handoff`), and the integration notes (doc/integration.rst).
 
-No register group is clock gated in this release: every flop is clocked on
-every cycle, and the clock trees with the flops' clock pins take 55% of
-revision A's workload power (run 011). Gating the idle groups is later work.
+The worst setup path of both revisions is the SPI crossing from held_addr to
+return_data under its 8.0 ns maximum delay, which does not depend on the
+period. The clk_core paths have more room at both periods (run 012).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `694b42d`, tagged `v1.0`. A clean checkout of it,
-with an empty build folder, rebuilds and signs off both revisions with
+Release 1.1 is commit `64d329c`, tagged `v1.1`. It gates the clocks of the
+register groups that are idle in the workload, and the workload power fell
+23% in both revisions. A clean checkout of it, with an empty build folder,
+rebuilds and signs off both revisions with
 
     make signoff SIGNOFF_ARGS=--release
 
-in 1 h 20 min on 15 cores (run 011), and reproduces the figures above.
-`make handoff` then writes the hand-off views of both revisions (GDS with
-fill and seal ring, LEF abstract, Liberty and SPEF at the slow, typical and
-fast corners, logical and LVS netlists, SDC of each mode) into
+(run 012). In run 012 four whole runs shared the machine and revision B's
+was stopped for lack of memory; it passed when run again alone in the same
+clean checkout. `make handoff` then writes the hand-off views of both revisions
+(GDS with fill and seal ring, LEF abstract, Liberty and SPEF at the slow,
+typical and fast corners, logical and LVS netlists, SDC of each mode) into
 `build/handoff/a` and `build/handoff/b`, reads each back and compares the
 timing models with flat timing (doc/integration.rst). Revision B is the same
 GDS as revision A, signed off at 120 MHz.
 
+The previous release, 1.0, is commit `694b42d`, tagged `v1.0` (run 011). It
+has no clock gating, a core 83.52 um wider, and its own figures in the last
+column of the table above.
+
 ## Known weaknesses
 
-- Size: 60,627 routed cells against the first estimate of about 32,000. The
+- Size: 51,124 routed cells against the first estimate of about 32,000. The
   tracker's multiplies and dividers, the position unit's dividers and the
   lanes' filters cost more than the plan's estimate (run 001), and the tap
   count changes little.
-- Three mutants of 30 survive the bench because their effect cannot reach a
-  port, and four of 20 in control logic (runs 005, 011).
-- No clock gating (doc/design_review.rst, L1).
+- Four mutants of 30 survive the bench on both revisions, and three (A) or
+  two (B) of 20 in control logic. The mixer's quadrature saturation, a loop
+  integral of exactly 2^29 and two reset and SPI timing cases are out of
+  reach of the bench, which is locked in this release (run 012).
+- Scan tests cannot observe the clock gates: test_mode holds every gate open
+  in shift and in capture (doc/design_review.rst, G3).
+- Some gated groups with an enable duty near 0.43 save little or nothing:
+  the tracker's sample pipeline costs 0.02 mW more gated than ungated, and
+  the mixer state and NCO phase gates save under 0.02 mW each (run 012).
+- The flow times the layout on the place-and-route tool's own extraction,
+  which gives long wires far less resistance than sign-off's; revision A's
+  closing rounds repair on sign-off's parasitics, and a trial at 7.5 ns
+  needed 3,740 instances, over revision B's limit.
 - The kit's extra DRC rules are not run on the full chip; sign-off runs the
   main rules with density, as at every release of this size.
-- The ECO rounds judge hold at the fast corner only, and their own timing reads
-  -0.062 ns of slow-corner hold on an adc_a capture register where sign-off
-  reads it met (run 010). A trial that needed repair changed 1,843 instances,
-  so a hold miss of that size would not fit revision B's limit.
 - The hand-off models leave out the setup arcs of rst_n and ramp_start, which
   the constraints bound by a maximum delay, and no shift-mode model is
   written. The netlist for LVS is read back but not run through LVS on its
@@ -109,8 +124,9 @@ Other targets:
 | `make signoff` | own checks of both revisions, then both whole sign-off runs side by side (`SIGNOFF_ARGS=--release` for a release) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists and SDC of both revisions, each read back, and the models against flat timing |
 | `make utilization`, `make scan-shift`, `make four-state` | utilization and hold-buffer share, scan shift through every chain, outputs known after reset |
-| `make eco-exercise` | the ECO rounds on a copy of revision A at a period that it fails |
+| `make eco-exercise` | the timing rounds on a copy of revision A at a period that it fails |
 | `make equivalence` | the placed netlist against the RTL |
+| `make gate-duty`, `make gating-equivalence` | enable duty of every clock gate in both workloads; release 1.0's RTL against release 1.1's netlist with the gates as enables |
 | `make timing-report`, `make clock-report`, `make unit-picture`, `make clock-power` | routed timing at both periods, clock figures, placement by unit, clock share of the power |
 
 Each own check has a target that feeds it a bad input and must fail
@@ -126,10 +142,11 @@ Each own check has a target that feeds it a bad input and must fail
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | chip testbench, scan shift and four-state benches |
 | model/ | bit-exact reference model and the case generator |
-| tests/cases/ | generated test vectors and the floorplan check's bad input |
+| tests/cases/ | generated test vectors and the own checks' bad inputs |
+| tests/gating/ | release 1.0's enables and register names for the gating checks |
 | constraints/ | func.sdc, shift.sdc |
 | flow/ | flow settings and hook scripts |
-| eco/ | revision B's ECO round script |
+| eco/ | timing rounds on a routed database: revision A's closing rounds and revision B |
 | scripts/ | project checks and reports |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | designs/ | design files for revisions A and B |
