@@ -455,33 +455,176 @@ cost about as many partial products as four of 16. The tracker is large
 because each of its multiplies, its two dividers and the delay multiply of the
 coefficient address is a full array.
 
-With 0.943 mm2 of cells and 0.903 mm2 of macros at 56% utilization the core
-needs (0.943 + 0.903) / 0.56 = 3.297 mm2. The north macro row with its gaps
-and the east channel sets the core width at 2150.4 um (4,480 sites), so the
-core is 3.297 / 2.1504 = 1.533 mm high, which rounds up to 406 rows of 3.78 um
-(1534.68 um). The first floorplan's core of 2.15 mm x 1.21 mm would have been
-71% full. Utilization is 56.1% at placement (run 001) and 56.4% routed
-(run 002).
+Releases 1.0 and 1.1 sized the core for the specification's starting
+utilization of 56%: a die of 2900 um x 2284 um (6,623,600 um2) around a core
+of 2066.88 um x 1534.68 um in release 1.1, where the standard cells took
+0.873 mm2 and the eight SRAMs 0.903 mm2. The standard cells then filled about
+38% of the rows outside the macros.
 
-Release 1.1's clock gating removed the hold multiplexers of 4,515 flops, and
-its standard cells take 0.873 mm2 at placement against 0.949 mm2 before. In
-the release 1.0 core that is 53.8% at placement. The core's east edge
-therefore moves 83.52 um west, to a width of 2066.88 um (4,306 sites), which
-gives (0.873 + 0.903) / (2.06688 x 1.53468) = 56.0%. The die, the pads, every
-SRAM position and the grid's layers, widths and pitches stay as they are, and
-the core ring follows the core's edge. The east channel narrows to about
-100 um beside banks b and d and 188 um beside the result buffer, where the
-position unit lost most of its multiplexers.
+Release 1.2 takes the die down to what the pads, the macro rows and routing
+allow, since die cost sets the part's price. The target is at most
+5,630,000 um2, 15% below release 1.1.
+
+Ring
+~~~~
 
 The pad ring takes 320 um on each side: 70 um of seal-ring offset, 70 um of
 bond pad and 180 um of pad. A further 55 um holds the core supply ring (two
-10 um rings, 2 um apart, 4.5 um from the core). The core edges lie on the site
-and row grid, 374.2 to 375.1 um inside the die edge, which makes the die
-2900 um x 2284 um. The pad row lies 140 um inside the die edge between 180 um
-corner cells, so with 80 um pad cells the north and south edges have 28 sites
-(2,260 um) and the west and east edges 20 (1,644 um), 96 sites in all for 72
-pads. Signals route on Metal2 to Metal5, and Metal1 holds the cell pins and
-rails.
+10 um rings, 2 um apart, 4.5 um from the core) and the straps from the ring to
+the supply pads. The core edges lie on the site and row grid, 374.2 to
+375.0 um inside the die edge, so the die is the core plus about 750 um in each
+direction. The ring's share falls as the die shrinks, but it never falls below
+these widths, which the kit's pad and bond pad sizes set.
+
+The pad row lies 140 um inside the die edge between 180 um corner cells, so a
+side of length L holds (L - 640) / 80 pad sites of 80 um. The 72 pads need 72
+sites plus a 10 um I/O filler on each side of every supply pad. The fullest
+side is the north, with 21 pads and six fillers in 1,750 um, so the pad ring
+alone allows a die of 2,390 um x about 1,960 um (west: 16 pads and 4 fillers,
+1,320 um). Neither figure binds the release 1.2 outline below.
+
+Macro rows and width
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs block Metal1 to Metal4, so a macro in the middle of the core stops
+north-south wiring below Metal5, and Metal5 over a macro is partly taken by its
+supply straps. Three rows of macros across the core set the width:
+
+* The north and south edge rows each hold two banks (2 x 685.49 um with a
+  39.5 um channel) flush with the core's east edge less 30 um. West of them
+  lie the input unit's capture registers and the tracker, near the converter
+  pads, and about 260 um is the least that holds them.
+* The centre row holds only the coefficient pair (784.48 um), 130 um off the
+  west edge, since the west converter pads' wires enter the core at
+  mid-height. The rest of the row is the channel for north-south wires.
+* The north band between the centre row and the north row holds the sine
+  table (416.64 um) above lane 0's table and the result buffer (784.48 um) at
+  the east edge, with a channel of about 340 um between them.
+
+Each gives about 1,700 um, and the core is 1700.16 um wide (3,542 sites).
+
+Height and trials
+~~~~~~~~~~~~~~~~~
+
+With the width fixed, the height sets the standard cell density outside the
+macros, and global routing judges it. Seven outlines were placed and globally
+routed with release 1.1's netlist, in the flow of the release with only the
+outline and macro positions changed. Overflow is the global router's total
+after its repair passes, and worst slack is the flow's setup slack at 8.695 ns
+after global routing (run 013).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 12 32 10 10 10
+
+   * - trial
+     - die (um)
+     - area (mm2)
+     - macros
+     - overflow
+     - worst slack (ns)
+     - wire (m)
+   * - release 1.1
+     - 2900 x 2284
+     - 6.624
+     - sine and banks a, b north; coefficient pair and result buffer centre
+     - 19
+     - 
+     - 3.534
+   * - F1
+     - 2670 x 2080
+     - 5.554
+     - as release 1.1, centre row 30 um from both core edges
+     - 1,018
+     - +0.94
+     - 3.471
+   * - F1b
+     - 2670 x 2080
+     - 5.554
+     - as F1, centre row 100 um and 70 um from the edges
+     - 326
+     - +1.03
+     - 3.641
+   * - F2
+     - 2450 x 2185
+     - 5.353
+     - sine above lane 0's table; coefficient pair and result buffer in the
+       centre row, 30 um from the edges
+     - 6,396
+     - -0.88
+     - 3.741
+   * - F3
+     - 2450 x 2049
+     - 5.020
+     - as F2
+     - 3,893
+     - +0.89
+     - 3.487
+   * - F4
+     - 2450 x 2185
+     - 5.353
+     - sine above lane 0's table, result buffer in the north band at the east
+       edge, coefficient pair alone in the centre row
+     - 34
+     - +1.09
+     - 3.531
+   * - F5
+     - 2450 x 2079
+     - 5.094
+     - as F4
+     - 765
+     - +1.39
+     - 3.527
+   * - F6
+     - 2450 x 1996
+     - 4.890
+     - as F4
+     - 576
+     - +0.92
+     - 3.463
+
+F1 keeps release 1.1's rows and shrinks both edges. Its overflow lies in the
+30 um strips between the centre row and the core's west and east edges, where
+the converter pads and the output pads bring their wires in at mid-height.
+F1b moves the centre row off the edges and leaves its overflow in the 181 um
+channel between the coefficient pair and the result buffer. Every outline
+with both centre macros in one row is short of north-south tracks (F2, F3),
+so release 1.2 moves the result buffer into the north band (F4). F5 and F6
+squeeze the north band to 85 um and 65 um above and below the result buffer
+and overflow at its west end, where lane 0 and banks a and b reach the
+position unit. F4 is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - outline
+     - release 1.1
+     - release 1.2 (F4)
+   * - die (um)
+     - 2900 x 2284
+     - 2450 x 2185
+   * - die area (um2)
+     - 6,623,600
+     - 5,353,250
+   * - core (um)
+     - 2066.88 x 1534.68
+     - 1700.16 x 1436.40
+   * - core area (um2)
+     - 3,172,000
+     - 2,442,110
+   * - utilization at placement
+     - 56.0%
+     - 72.8%
+   * - standard cells over the rows outside the macros
+     - 38%
+     - 56.8%
+
+The release 1.2 utilization of 72.8% at placement (0.874 mm2 of cells and
+0.903 mm2 of macros in 2.442 mm2) is the plan's figure for the floorplan and
+utilization checks, within 2 points, in place of the starting 56% of releases
+1.0 and 1.1. A further shrink is limited by the north band's height (F5, F6)
+and by the width of the edge rows.
 
 Pads
 ----
@@ -491,7 +634,9 @@ sg13g2_IOPadIn and every output sg13g2_IOPadOut16mA. The supply pads are one
 VDD and VSS pair on each side, and five IOVDD and IOVSS pairs (north-west,
 south-west, south, and two on the east beside the DDR drivers). Every supply
 pad is separated from its neighbours by an I/O filler. Pad instances are named
-u_pad_<port>[_<bit>].
+u_pad_<port>[_<bit>]. The pad ring places the pads in before the macros, so it
+works out the gap between banks a and b from the core's east edge and the
+banks' width, as the macro script places them.
 
 .. list-table::
    :header-rows: 1
@@ -501,41 +646,49 @@ u_pad_<port>[_<bit>].
      - pads
      - pads / sites
    * - west
-     - adc_clk at the centre, adc_ref[6:0] around it, adc_b[1:0] at the north
-       end, adc_d[1:0] at the south end, VDD, VSS
-     - 14 / 20
+     - adc_clk near the centre, adc_ref[6:0] around it, adc_b[3:0] at the
+       north end, adc_d[1:0] at the south end, VDD, VSS
+     - 16 / 19
    * - north, west end
-     - adc_a[6:0], adc_b[6:2], IOVDD, IOVSS
-     - 14 / 28
+     - adc_a[6:0], adc_b[6:4], IOVDD, IOVSS
+     - 12 / 22
    * - north, rest
-     - clk_core above the gap between banks a and b, rst_n, ramp_start,
-       spi_sck, spi_cs_n, spi_mosi, spi_miso, VDD, VSS
-     - 9 / 28
+     - clk_core at the mouth of the channel between banks a and b, rst_n,
+       ramp_start, spi_sck, spi_cs_n, spi_mosi, spi_miso, VDD, VSS
+     - 9 / 22
    * - south, west end
      - adc_c[6:0], adc_d[6:2], IOVDD, IOVSS
-     - 14 / 28
+     - 14 / 22
    * - south, rest
      - test_mode, scan_en, VDD, VSS, IOVDD, IOVSS
-     - 6 / 28
+     - 6 / 22
    * - east
      - out_clk at the centre, out_data[7:0] around it, two IOVDD and IOVSS
        pairs, VDD, VSS
-     - 15 / 20
+     - 15 / 19
 
-Lane 0's converter pads (buttons a and b) face its band in the north, lane 1's
-(c and d) face the south band, and the reference comes in at the west beside
-the tracker.
+The 2,450 um north edge holds 1,750 um of pads and fillers in 1,810 um, so
+adc_b[3:2] moved to the west end of the west edge, next to adc_b[1:0], and
+the control group starts 10 um after the converter pads. The west row is
+held 18 um south of centring adc_clk, since it would otherwise run past the
+corner. Lane 0's converter pads (buttons a and b) face its band
+in the north, lane 1's (c and d) face the south band, and the reference comes
+in at the west beside the tracker.
+
+The core supply pads stay at one VDD and VSS pair a side. Release 1.1 dropped
+0.25% (VDD) and 0.27% (VSS) at 60.3 mW through the same four pairs over a
+longer ring, so the drop is expected far below the 3% limit. Fewer pairs
+would still meet it, but four keep every side's current short and leave the
+same pad map for the board.
 
 Macro rows
 ----------
 
 The SRAMs have every signal pin on their bottom edge and block Metal1 to
 Metal4, and Metal5 runs east-west, so no signal can cross a macro from north
-to south. The macros therefore form three rows with their pins facing logic,
-and they are never rotated (R0 and MX only). The rows follow the core height:
-the edge rows lie 30 um inside the core edge and the centre row on the core's
-centre line (y 767). Positions are in core coordinates (um), after snapping
-to the site and row grid.
+to south. The macros are never rotated (R0 and MX only) and their pins face
+logic. Positions are in core coordinates (um) after snapping to the site and
+row grid, as placed in trial F4.
 
 .. list-table::
    :header-rows: 1
@@ -544,35 +697,83 @@ to the site and row grid.
    * - row
      - macros, west to east
      - orientation
-   * - north edge, y 1285 to 1505
-     - u_sine at x 100 (y 1387 to 1506), bank a at x 557, bank b at x 1282
+   * - north edge, y 1187 to 1407
+     - bank a at x 260, bank b at x 984
      - R0, pins facing south
-   * - centre, y 673 to 864
-     - coefficient pair at x 130 (lane 1 y 703 to 767, lane 0 above it to
-       832, back to back), result buffer at x 1094 (y 673 to 864)
-     - lane 0 MX, pins facing north; lane 1 R0, pins facing south; result
-       buffer R0
+   * - north band
+     - sine table at x 130 (y 896 to 1015), result buffer at x 886 (y 888 to
+       1080)
+     - R0, pins facing south
+   * - centre, y 654 to 785
+     - coefficient pair at x 130 (lane 1 y 654 to 718, lane 0 above it from
+       720, back to back)
+     - lane 0 MX, pins facing north; lane 1 R0, pins facing south
    * - south edge, y 30 to 250
-     - bank c at x 557, bank d at x 1282
+     - bank c at x 260, bank d at x 984
      - MX, pins facing north
 
-Lane 0 sits in the north band (from y 832 or 864 to y 1285, 420 to 450 um
-high) between its coefficient table and banks a and b. Lane 1 sits in the
-south band (from y 250 to y 673 or 703) with banks c and d. The input unit
-and the phase tracker sit at the west, where the west channel (at least
-100 um) joins both bands. The position unit and the output link sit at the
-east, where the east channel (272 um beside the result buffer, 183 um beside
-banks b and d) gathers all four banks and the result buffer, next to the east
-pads. The gaps between the macros of the north and south rows are about 40 um
-wide, and the gap between the coefficient pair and the result buffer is
-179 um. The 30 um strips between the edge rows and the core edge hold the DDR
-capture registers of the converter pads above and below them and carry their
-wires west.
+The sine table's pins face lane 0's table across a 110 um channel, which both
+tables' address logic shares. The result buffer lies halfway between lane 0's
+table and bank b (about 104 um above and 107 um below it). The west region of
+260 um beside the edge rows and the 130 um strip beside the centre row hold
+the input unit's capture registers and the tracker, next to the converter
+pads. The position unit and the output link sit at the east, below the result
+buffer, between banks b and d and next to the east pads. The gaps between the
+banks of each edge row are 39.5 um wide and carry soft placement blockages.
+The 30 um strips between the edge rows and the core edge hold the DDR capture
+registers of the converter pads above and below them and carry their wires
+west.
 
-The macros are placed by a script that finds them by instance name, with soft
-placement blockages in the gaps between the edge-row macros. The floorplan
-check holds the placed design to these positions, the pad sides, the
-utilization and the scan chains.
+The distances below are Manhattan distances at global placement of trial F4,
+from the centroid of the 32 NCO phase registers and of the position unit's
+1,914 registers to the nearest point of each macro's pin edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - macro
+     - from NCO phase (um)
+     - from position unit (um)
+     - release 1.1 (NCO / position)
+   * - coefficient table, lane 0
+     - 587
+     - 635
+     - 234 / 693
+   * - coefficient table, lane 1
+     - 457
+     - 505
+     - 103 / 563
+   * - bank a
+     - 1,094
+     - 1,007
+     - 1,066 / 817
+   * - bank b
+     - 1,818
+     - 626
+     - 1,791 / 661
+   * - bank c
+     - 157
+     - 691
+     - 731 / 531
+   * - bank d
+     - 881
+     - 311
+     - 1,456 / 375
+   * - result buffer
+     - 1,421
+     - 328
+     - 990 / 48
+   * - sine table
+     - 699
+     - 1,114
+     - 787 / 1,645
+
+The NCO phase registers went to the south-west corner beside bank c in trial
+F4, because the tracker spreads along the west edge from the north-west to
+the south-west corner. The worst setup slack after global routing is still
++1.09 ns at 8.695 ns over all paths, and the NCO update, a register to itself
+through the loop correction's adder, stays inside the tracker.
 
 Placement by unit
 -----------------
@@ -668,15 +869,15 @@ its own. Static IR drop must stay at or below 3% of the supply on each rail
 (36 mV at 1.2 V) at the workload's power, fed from the pads alone. The chip is
 signed off flat as one level, so the whole 3% belongs to it. Pad and I/O
 supplies (IOVDD, IOVSS) are connected in the flow by global connection and
-are left open in the RTL. Power and IR drop have not been analysed yet.
+are left open in the RTL. The run records give the measured drop.
 
 
 Clock structure
 ===============
 
-The clk_core pad drives an entry buffer in the channel between banks a and b
-below the pad, which drives two roots in the gap between the coefficient pair
-and the result buffer, on the core's centre line. One root takes every
+The clk_core pad drives an entry buffer at the mouth of the channel between
+banks a and b, which drives two roots on the core's centre line, 40 um east
+of the coefficient pair and about 100 um east of the core's centre. One root takes every
 register, the other, 8 um above it, only the 12 SRAM clock pins. Both trees
 are built in one call with a skew bound of 0.15 ns and clusters of eight, and
 neither waits for the other. Buffers are then added at the root of the later
