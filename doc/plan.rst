@@ -479,9 +479,9 @@ these widths, which the kit's pad and bond pad sizes set.
 The pad row lies 140 um inside the die edge between 180 um corner cells, so a
 side of length L holds (L - 640) / 80 pad sites of 80 um. The 72 pads need 72
 sites plus a 10 um I/O filler on each side of every supply pad. The fullest
-side is the north, with 21 pads and six fillers in 1,750 um, so the pad ring
-alone allows a die of 2,390 um x about 1,960 um (west: 16 pads and 4 fillers,
-1,320 um). Neither figure binds the release 1.2 outline below.
+side is the north, with 20 pads and six fillers in 1,660 um, so the pad ring
+alone allows a die of 2,300 um x 2,030 um (west: 17 pads and 3 fillers,
+1,390 um). Neither figure binds the release 1.2 outline below.
 
 Macro rows and width
 ~~~~~~~~~~~~~~~~~~~~
@@ -646,12 +646,12 @@ banks' width, as the macro script places them.
      - pads
      - pads / sites
    * - west
-     - adc_clk near the centre, adc_ref[6:0] around it, adc_b[3:0] at the
-       north end, adc_d[1:0] at the south end, VDD, VSS
-     - 16 / 19
+     - adc_clk at the centre, adc_ref[6:0] around it, adc_b[4:0] at the
+       north end, adc_d[1:0], VSS and VDD at the south end
+     - 17 / 19
    * - north, west end
-     - adc_a[6:0], adc_b[6:4], IOVDD, IOVSS
-     - 12 / 22
+     - adc_a[6:0], adc_b[6:5], IOVDD, IOVSS
+     - 11 / 22
    * - north, rest
      - clk_core at the mouth of the channel between banks a and b, rst_n,
        ramp_start, spi_sck, spi_cs_n, spi_mosi, spi_miso, VDD, VSS
@@ -667,11 +667,12 @@ banks' width, as the macro script places them.
        pairs, VDD, VSS
      - 15 / 19
 
-The 2,450 um north edge holds 1,750 um of pads and fillers in 1,810 um, so
-adc_b[3:2] moved to the west end of the west edge, next to adc_b[1:0], and
-the control group starts 10 um after the converter pads. The west row is
-held 18 um south of centring adc_clk, since it would otherwise run past the
-corner. Lane 0's converter pads (buttons a and b) face its band
+Three converter pads, adc_b[4:2], moved from the north edge to the north end
+of the west edge, next to adc_b[1:0], so that the control group fits on the
+2,450 um north edge with clk_core at the mouth of the channel between banks a
+and b. The north edge then holds 1,660 um of pads and fillers in 1,810 um,
+and the west edge 1,390 um in 1,545 um, with VDD and VSS moved south of
+adc_clk so that adc_clk stays at the centre. Lane 0's converter pads (buttons a and b) face its band
 in the north, lane 1's (c and d) face the south band, and the reference comes
 in at the west beside the tracker.
 

@@ -31,19 +31,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clk_core entry, in the channel between banks a and b below its pad
-set pad [find_inst u_pad_clk_core]
-set pad_x [ord::dbu_to_microns [expr {([[$pad getBBox] xMin] + [[$pad getBBox] xMax]) / 2}]]
+# clk_core entry, at the mouth of the channel between banks a and b, which
+# the pad lies beside
+set bank_a [find_inst *u_acc_a?u_bank?u_macro]
+set bank_b [find_inst *u_acc_b?u_bank?u_macro]
+set entry_x [ord::dbu_to_microns [expr {([[$bank_a getBBox] xMax] + [[$bank_b getBBox] xMin]) / 2}]]
 set entry_y [expr {[ord::dbu_to_microns [$core yMax]] - 12}]
 set entry [insert_buffer -net [[pad_net u_pad_clk_core] getName] -buffer_cell sg13g2_buf_16 \
-  -location [list $pad_x $entry_y] -buffer_name clk_core_entry -net_name clk_core_pad]
+  -location [list $entry_x $entry_y] -buffer_name clk_core_entry -net_name clk_core_pad]
 
-# clk_core root, in the gap between the coefficient pair and the result
-# buffer at the centre of the core; the new buffer takes over the loads, so
-# the root drives the pad's old net
+# clk_core root, on the core's centre line 40 um east of the coefficient
+# pair, about 100 um east of the core's centre; the new buffer takes over
+# the loads, so the root drives the pad's old net
 set coef [find_inst *u_lane0?u_coef?u_macro]
-set results [find_inst *u_position?u_results?u_macro]
-set root_x [ord::dbu_to_microns [expr {([[$coef getBBox] xMax] + [[$results getBBox] xMin]) / 2}]]
+set root_x [expr {[ord::dbu_to_microns [[$coef getBBox] xMax]] + 40}]
 set root_y [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
 set trunk [[$entry findITerm X] getNet]
 set root [insert_buffer -net [$trunk getName] -buffer_cell sg13g2_buf_16 \

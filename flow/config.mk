@@ -25,11 +25,12 @@ export CORNERS = slow fast
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # floorplan
-# die 2900 x 2284 um and core 2150.4 x 1534.68 um (406 rows), whose edges
-# lie on the site and row grid, 374.2 to 375.1 um inside the die; the core
-# height gives 56% utilization with the first full netlist
-export DIE_AREA = 0 0 2900 2284
-export CORE_AREA = 374.88 374.22 2441.76 1908.90
+# die 2450 x 2185 um and core 1700.16 x 1436.4 um (380 rows), whose edges
+# lie on the site and row grid, 374.2 to 375.0 um inside the die; the width
+# holds the two banks of an edge row and the centre row's channels, the
+# height gives the standard cells about 57% of the free rows
+export DIE_AREA = 0 0 2450 2185
+export CORE_AREA = 374.88 374.22 2075.04 1810.62
 export FOOTPRINT_TCL = $(FLOW_DIR)pad_ring.tcl
 export IO_LENGTH = 180
 export IO_WIDTH = 80
@@ -49,9 +50,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
-# a local limit above the cells' share of the free rows, which is 0.45 at
-# the planned 56% utilization and 0.59 with the first full netlist
-export PLACE_DENSITY = 0.65
+# a local limit above the cells' share of the free rows, which is 0.57 in
+# release 1.2's core
+export PLACE_DENSITY = 0.68
 export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -9,10 +9,11 @@ import re
 import sys
 from collections import defaultdict
 
-# Cells and macros over the core area at global placement, in percent. The
-# tolerance of 5 points covers the spread of cell area between synthesis runs
-# and a change of TAPS by one; a wider miss means the core must be resized.
-UTILIZATION_TARGET = 56.0
+# Cells and macros over the core area at global placement, in percent, as
+# planned for release 1.2's outline. The tolerance of 5 points covers the
+# spread of cell area between synthesis runs and a change of TAPS by one; a
+# wider miss means the core must be resized.
+UTILIZATION_TARGET = 72.8
 UTILIZATION_TOLERANCE = 5.0
 
 CHAINS = 8
@@ -26,24 +27,24 @@ SYNCHRONIZER_FIRST_STAGE = re.compile(r"[./]stage(\[\d+\])?(\$|$)")
 # core's north edge to the macro's north edge, the south edge's offset from
 # the core's centre line, or the south edge's height; and the orientation
 MACROS = {
-    "u_tracker.u_sine": (100, ("top", 30), "N"),
-    "u_acc_a.u_bank": (557, ("top", 30), "N"),
-    "u_acc_b.u_bank": (1282, ("top", 30), "N"),
-    "u_lane1.u_coef": (130, ("centre", -64.4), "N"),
-    "u_lane0.u_coef": (130, ("centre", 0.0), "FS"),
-    "u_position.u_results": (1094, ("centre", -95.65), "N"),
-    "u_acc_c.u_bank": (557, ("bottom", 30), "FS"),
-    "u_acc_d.u_bank": (1282, ("bottom", 30), "FS"),
+    "u_acc_a.u_bank": (259.68, ("top", 30), "N"),
+    "u_acc_b.u_bank": (984.48, ("top", 30), "N"),
+    "u_tracker.u_sine": (130.08, ("centre", 177.66), "N"),
+    "u_position.u_results": (885.6, ("centre", 170.1), "N"),
+    "u_lane1.u_coef": (130.08, ("centre", -64.4), "N"),
+    "u_lane0.u_coef": (130.08, ("centre", 0.0), "FS"),
+    "u_acc_c.u_bank": (259.68, ("bottom", 30), "FS"),
+    "u_acc_d.u_bank": (984.48, ("bottom", 30), "FS"),
 }
 MACRO_TOLERANCE = 5.0
 
 # pads on each side: named pads, then counts of converter data and supply pads
 ADC_DATA = re.compile(r"u_pad_adc_(a|b|c|d|ref)_\d$")
 SIDES = {
-    "west": ({"u_pad_adc_clk"}, {"adc": 11, "vdd": 1, "vss": 1, "iovdd": 0, "iovss": 0}),
+    "west": ({"u_pad_adc_clk"}, {"adc": 14, "vdd": 1, "vss": 1, "iovdd": 0, "iovss": 0}),
     "north": ({"u_pad_clk_core", "u_pad_rst_n", "u_pad_ramp_start", "u_pad_spi_sck",
                "u_pad_spi_cs_n", "u_pad_spi_mosi", "u_pad_spi_miso"},
-              {"adc": 12, "vdd": 1, "vss": 1, "iovdd": 1, "iovss": 1}),
+              {"adc": 9, "vdd": 1, "vss": 1, "iovdd": 1, "iovss": 1}),
     "south": ({"u_pad_test_mode", "u_pad_scan_en"},
               {"adc": 12, "vdd": 1, "vss": 1, "iovdd": 2, "iovss": 2}),
     "east": ({"u_pad_out_clk"} | {f"u_pad_out_data_{k}" for k in range(8)},
@@ -246,7 +247,7 @@ def check(design, settings, sizes):
                 findings.append(f"macros {a} and {b} overlap")
 
     # soft blockages over the channels between edge-row macros
-    channels = [("u_tracker.u_sine", "u_acc_a.u_bank"), ("u_acc_a.u_bank", "u_acc_b.u_bank"),
+    channels = [("u_acc_a.u_bank", "u_acc_b.u_bank"),
                 ("u_acc_c.u_bank", "u_acc_d.u_bank")]
     soft = [b["box"] for b in design["blockages"] if b["soft"]]
     figures["soft_blockages"] = len(soft)

@@ -8,9 +8,9 @@ import re
 import sys
 
 # hold buffers must stay under this share of the standard cell area, and the
-# placed design must fill the core as the floorplan planned
+# placed design must fill release 1.2's core as the floorplan planned
 HOLD_LIMIT_PCT = 8.0
-PLACED_TARGET_PCT = 56.0
+PLACED_TARGET_PCT = 72.8
 PLACED_TOLERANCE_PCT = 1.0
 PHYSICAL_ONLY = re.compile(r"^sg13g2_(fill|decap|antenna)")
 HOLD_NAME = re.compile(r"^hold\d+$")

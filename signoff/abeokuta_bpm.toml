@@ -12,6 +12,12 @@ flow = "build/flow"
 [decks]
 extra_rules = false
 
+# release 1.2's outline, 15% below release 1.1's die of 6,623,600 um2,
+# beside the locked outline goal
+[[goal]]
+figure = "die_area_um2"
+max = 5630000
+
 # the flow's views: the kit's cells with its pads and bond pads
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
