@@ -1397,6 +1397,22 @@ The 148 gates cover 4,515 of the 7,754 flops, and the expected saving is
 (5 MHz RF at 120 MHz) gives nearly the same duties, so its saving is
 expected to take about the same share.
 
+Release 1.2 keeps every gate. Run 012's per-group power table put the
+tracker's sample pipeline at 0.383 mW gated against 0.361 mW before, and the
+mixer state and NCO phase gates at a saving under 0.02 mW each. Its before
+column counts the flops alone, while its after column counts the flops with
+their gates and branch buffers, so the leaf buffers that clocked the same
+flops in release 1.0 are missing from before. scripts/gate_leaf_share.py
+gives each release 1.0 flop its share of the buffer that drove its clock pin,
+from release 1.0's and release 1.1's power runs, and then the three groups
+save 0.067, 0.067 and 0.125 mW, about 1.3 uW of leaf buffer a flop as the
+estimate above assumes. Taking their six gates out was built and checked
+(every bench run, 26 of 30 mutants and both equivalence proofs passed), but
+it would cost about 0.26 mW and 1% more synthesized cell area for the hold
+multiplexers, so it was not taken. The link FIFO's and the phase queue's read
+registers, which also save under 0.02 mW in that table, save 0.018 and
+0.075 mW with their leaf buffers counted.
+
 Groups that stay on the free-running clock:
 
 .. list-table::
