@@ -7,7 +7,8 @@ working concrete cases through it. Findings R1 to R16 come from the first
 review and S1 to S4 from a second one. L1, L3 and L4 come from a later review
 of the finished design and its sign-off scripts, and G1 to G5 from a review
 of the clock gating plan of release 1.1 (specification, section "Clock
-gating"). Each row gives the failing case, its
+gating"). P1 to P5 come from a review of release 1.2's smaller outline
+(specification, sections "Size", "Pads" and "Macro rows"). Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none), and the
 test or run that covers it. Bench tests are runs of tb/abeokuta_bpm_tb.sv
 selected by ``+test=NAME``.
@@ -307,4 +308,60 @@ that shows each row, or says what has not been run.
      - passes (run 012): ``make gating-equivalence`` EQUIVALENT, with the
        renamed registers paired by a table and the clear taken to win at its
        release edge
-
+   * - P1
+     - The outline and utilization changed, but the specification's "RTL
+       freeze" section still gave the 2900 x 2284 um die, and the
+       integration notes the old die, pad counts and bond pad map with
+       adc_b[3:2] on the north edge. A floorplan or utilization check that
+       still held 56% fails on the first release 1.2 placement.
+     - moderate
+     - "RTL freeze" gives release 1.2's die, core and 72.8% with the reason.
+       The floorplan and utilization checks take 72.8%, and the integration
+       notes' pad table and map are made again from the routed layout. The
+       locked outline goal (at most 6,623,600 um2) still holds, and the
+       project's own configuration adds the goal of at most 5,630,000 um2.
+     - floorplan check and utilization check on the release 1.2 placement;
+       sign-off goals
+     - not run yet
+   * - P2
+     - The plan said the trials changed only the outline and macro
+       positions, but release 1.1's 23 north pads (1,900 um with fillers)
+       cannot fit the 1,810 um north pad row of a 2450 um die, so the trials
+       must have used another pad map.
+     - minor
+     - The plan names the trials' pad map (adc_b[3:2] on the west edge) and
+       gives F7, the kept outline with the release's pad map (adc_b[4:2] on
+       the west edge), placed and routed globally.
+     - global route overflow of the release layout; floorplan check (pin
+       sides)
+     - F7: overflow 40, worst slack +1.23 ns (run 013)
+   * - P3
+     - The "Placement by unit" picture and table were release 1.1's, with
+       lane 0 between the coefficient pair and bank b and the phase queue
+       above the result buffer, which release 1.2 moves into the north band.
+     - minor
+     - The picture and table are made again from release 1.2's placement.
+     - ``make unit-picture`` on the release 1.2 placement
+     - not run yet
+   * - P4
+     - Four sentences were wrong: Metal5 was implied to carry north-south
+       wires over a macro, though it runs east-west; two moved converter
+       pads were put at the "west end" of the west edge; the pad map was
+       said to stay the same for the board; and the west row's shift was
+       not derived.
+     - minor
+     - Corrected. North-south wires pass a macro row only through its
+       channels; the moved pads are at the north end; every bond pad moves;
+       the west row now holds adc_clk at the centre with VDD and VSS south
+       of it.
+     - floorplan check (pin sides and counts)
+     - not run yet
+   * - P5
+     - The rewrite dropped what the floorplan check holds and gave no macro
+       keep-outs, which the requirements make a floorplan target.
+     - minor
+     - The plan gives the 10 um halo of every macro, none between the
+       back-to-back coefficient tables, the soft blockages in the bank
+       channels, and the list of what the floorplan check holds.
+     - floorplan check on the release 1.2 placement
+     - not run yet

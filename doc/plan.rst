@@ -486,9 +486,10 @@ alone allows a die of 2,300 um x 2,030 um (west: 17 pads and 3 fillers,
 Macro rows and width
 ~~~~~~~~~~~~~~~~~~~~
 
-The SRAMs block Metal1 to Metal4, so a macro in the middle of the core stops
-north-south wiring below Metal5, and Metal5 over a macro is partly taken by its
-supply straps. Three rows of macros across the core set the width:
+The SRAMs block Metal1 to Metal4, and Metal5 runs east-west and is partly
+taken over a macro by its supply straps, so north-south wires pass a macro
+only through the channels beside it. Three rows of macros across the core set
+the width:
 
 * The north and south edge rows each hold two banks (2 x 685.49 um with a
   39.5 um channel) flush with the core's east edge less 30 um. West of them
@@ -502,6 +503,12 @@ supply straps. Three rows of macros across the core set the width:
   the east edge, with a channel of about 340 um between them.
 
 Each gives about 1,700 um, and the core is 1700.16 um wide (3,542 sites).
+Every macro keeps a 10 um halo free of standard cell rows, except between
+the two coefficient tables, which stand back to back 2 um apart, and the bank
+channels carry soft placement blockages. The floorplan check holds the placed
+design to the macro positions and orientations, the halos, the soft
+blockages, the pad sides and counts, the utilization, the routing layers and
+the scan chains.
 
 Height and trials
 ~~~~~~~~~~~~~~~~~
@@ -509,7 +516,9 @@ Height and trials
 With the width fixed, the height sets the standard cell density outside the
 macros, and global routing judges it. Seven outlines were placed and globally
 routed with release 1.1's netlist, in the flow of the release with only the
-outline and macro positions changed. Overflow is the global router's total
+outline, the macro positions and the pad map changed (the trials took the
+pad map of section "Pads" with adc_b[3:2] on the west edge, and the release
+layout adc_b[4:2]). Overflow is the global router's total
 after its repair passes, and worst slack is the flow's setup slack at 8.695 ns
 after global routing (run 013).
 
@@ -592,7 +601,10 @@ with both centre macros in one row is short of north-south tracks (F2, F3),
 so release 1.2 moves the result buffer into the north band (F4). F5 and F6
 squeeze the north band to 85 um and 65 um above and below the result buffer
 and overflow at its west end, where lane 0 and banks a and b reach the
-position unit. F4 is kept.
+position unit. F4 is kept. With the release's pad map (adc_b[4] also on the
+west edge, clk_core over the bank channel) and the clock root east of the
+coefficient pair, F4 placed and routed globally with an overflow of 40 and
++1.23 ns of worst slack (F7).
 
 .. list-table::
    :header-rows: 1
@@ -621,9 +633,9 @@ position unit. F4 is kept.
      - 56.8%
 
 The release 1.2 utilization of 72.8% at placement (0.874 mm2 of cells and
-0.903 mm2 of macros in 2.442 mm2) is the plan's figure for the floorplan and
-utilization checks, within 2 points, in place of the starting 56% of releases
-1.0 and 1.1. A further shrink is limited by the north band's height (F5, F6)
+0.903 mm2 of macros in 2.442 mm2) replaces the starting 56% of releases 1.0
+and 1.1 in the floorplan check, which allows 5 points for the spread between
+synthesis runs, and in the utilization check, which allows 1 point. A further shrink is limited by the north band's height (F5, F6)
 and by the width of the edge rows.
 
 Pads
@@ -679,8 +691,9 @@ in at the west beside the tracker.
 The core supply pads stay at one VDD and VSS pair a side. Release 1.1 dropped
 0.25% (VDD) and 0.27% (VSS) at 60.3 mW through the same four pairs over a
 longer ring, so the drop is expected far below the 3% limit. Fewer pairs
-would still meet it, but four keep every side's current short and leave the
-same pad map for the board.
+would still meet it, but four keep every side's current short. The bond pad
+coordinates all change with the die, and adc_b[4:2] change sides, so the
+board takes release 1.2's pad map (integration notes).
 
 Macro rows
 ----------
@@ -1641,3 +1654,10 @@ Release 1.1 changes the RTL for the clock gating (later-review row L1 and
 run 011's power report, which put 55% of the workload power in the clocks).
 Its core is 2066.88 um x 1534.68 um at the same lower left corner (section
 "Size"); the die, pads, SRAM positions and grid stay as frozen.
+
+Release 1.2 keeps the RTL of release 1.1 and changes the outline for die
+cost: a die of 2450 um x 2185 um and a core of 1700.16 um x 1436.40 um
+(380 rows, 3,542 sites) at the same lower left corner, 72.8% full at
+placement, with new macro positions and pad sides (section "Size"). The
+specification's starting utilization of 56% remains the figure of releases
+1.0 and 1.1.
