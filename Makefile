@@ -292,6 +292,84 @@ eco-report: $(REVB_RESULTS)/6_final.odb
 eco-report-bad:
 	python3 scripts/eco_report.py tests/cases/eco_report_bad/eco.rpt --period 8.333; test $$? -eq 1
 
+# setup slack of the 100 worst endpoints at the slow corner on sign-off's
+# parasitics of a routed layout, against the same endpoints on the flow's
+# global routes with the platform's layer values (before) and the project's
+# own (after)
+RC_DIR ?= build/rc
+RC_FLOW_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
+RC_SIGNOFF_DEF ?= $(FLOW_RESULTS)/6_final.def
+RC_PERIOD ?= 8.695
+RC_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+RC_LIBS = $(PLATFORM_SG13G2)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(wordlist 2,$(words $(HANDOFF_LIBS_slow_1p08V_125C)),$(HANDOFF_LIBS_slow_1p08V_125C))
+RC_ENV = RC_LEFS="$(HANDOFF_LEFS)" RC_LIBS="$(RC_LIBS)" RC_SDC=constraints/func.sdc CORE_PERIOD=$(RC_PERIOD)
+RC_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(name)=$(shell sed -n 's/^export $(name) = //p' flow/config.mk))
+
+# The flow's estimate comes from the layout tool on the flow's own database.
+# RC_FLOW_OPEN=1 runs the open tool instead, which reads neither that
+# database nor its global routes and so routes the placed DEF again; on run
+# 012 its slacks were up to 1.15 ns from the layout tool's own estimate.
+ifeq ($(RC_FLOW_OPEN),1)
+RC_FLOW_REPORT = $(RC_DIR)/flow_open.txt
+RC_FLOW_INPUT = $(RC_DIR)/flow.def
+RC_FLOW_RUN = $(RC_LAYERS) RC_DEF=$(RC_DIR)/flow.def RC_FASTROUTE=flow/fastroute.tcl $(RC_OPENROAD)
+else
+RC_FLOW_REPORT = $(RC_DIR)/flow.txt
+RC_FLOW_INPUT = $(RC_FLOW_ODB)
+RC_FLOW_RUN = RC_ODB=$(RC_FLOW_ODB) $(LAYOUT_EXE) -no_init -threads 4 -exit
+endif
+
+.PHONY: rc-correlation rc-correlation-bad layer-rc
+
+$(RC_DIR)/flow.def: $(RC_FLOW_ODB)
+	mkdir -p $(RC_DIR)
+	ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) \
+	  $(LAYOUT_EXE) -no_init -threads 4 -exit $(FLOW_HOME)/scripts/write_def.tcl > $(RC_DIR)/flow_def.log 2>&1
+
+$(RC_DIR)/parasitics/slow.spef $(RC_DIR)/parasitics/nominal.spef &: $(RC_SIGNOFF_DEF) scripts/corner_parasitics.tcl
+	mkdir -p $(RC_DIR)/parasitics
+	TECH_LEF=$(word 1,$(HANDOFF_LEFS)) SC_LEF=$(word 2,$(HANDOFF_LEFS)) \
+	  ADDITIONAL_LEFS="$(wordlist 3,$(words $(HANDOFF_LEFS)),$(HANDOFF_LEFS))" \
+	  RCX_RULES=$(PLATFORM_SG13G2)/rcx_patterns.rules PARASITICS_DEF=$(RC_SIGNOFF_DEF) \
+	  PARASITICS_DIR=$(RC_DIR)/parasitics $(RC_OPENROAD) scripts/corner_parasitics.tcl \
+	  > $(RC_DIR)/extract.log 2>&1 || { tail -20 $(RC_DIR)/extract.log; exit 1; }
+
+$(RC_DIR)/signoff.txt: $(RC_DIR)/parasitics/slow.spef scripts/rc_correlation.tcl constraints/func.sdc
+	$(RC_ENV) RC_DEF=$(RC_SIGNOFF_DEF) RC_SPEF_DIR=$(RC_DIR)/parasitics RC_COUNT=100 RC_REPORT=$@ \
+	  $(RC_OPENROAD) scripts/rc_correlation.tcl > $(RC_DIR)/signoff.log 2>&1 || { tail -20 $(RC_DIR)/signoff.log; exit 1; }
+
+$(RC_FLOW_REPORT): $(RC_FLOW_INPUT) $(RC_DIR)/signoff.txt flow/layer_rc.tcl flow/fastroute.tcl scripts/rc_correlation.tcl
+	$(RC_ENV) RC_ENDPOINTS=$(RC_DIR)/signoff.txt \
+	  RC_PARASITICS="before $(PLATFORM_SG13G2)/setRC.tcl after flow/layer_rc.tcl" RC_REPORT=$@ \
+	  $(RC_FLOW_RUN) scripts/rc_correlation.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+
+rc-correlation: $(RC_DIR)/signoff.txt $(RC_FLOW_REPORT)
+	cat $^ > $(RC_DIR)/correlation.txt
+	python3 scripts/rc_correlation.py $(RC_DIR)/correlation.txt > $(RC_DIR)/summary.txt || { cat $(RC_DIR)/summary.txt; exit 1; }
+	cat $(RC_DIR)/summary.txt
+
+# must fail: the report cut off inside the after section
+rc-correlation-bad: $(RC_DIR)/signoff.txt $(RC_FLOW_REPORT)
+	mkdir -p $(RC_DIR)/bad
+	cat $^ | head -n 250 > $(RC_DIR)/bad/correlation.txt
+	python3 scripts/rc_correlation.py $(RC_DIR)/bad/correlation.txt 2> $(RC_DIR)/bad/error.txt; test $$? -eq 1
+	cat $(RC_DIR)/bad/error.txt
+	grep -q "section after is cut off" $(RC_DIR)/bad/error.txt
+
+# per-layer values of flow/layer_rc.tcl from a routed layout and its nominal
+# extraction
+RC_FIT_DEF ?= $(RC_SIGNOFF_DEF)
+RC_FIT_SPEF ?= $(RC_DIR)/parasitics/nominal.spef
+RC_FIT_SOURCE ?= run 012
+
+layer-rc: $(RC_FIT_SPEF)
+	mkdir -p $(RC_DIR)
+	python3 scripts/fit_layer_rc.py --def $(RC_FIT_DEF) --spef $(RC_FIT_SPEF) \
+	  --lef $(PLATFORM_SG13G2)/lef/sg13g2_tech.lef --rules $(PLATFORM_SG13G2)/rcx_patterns.rules \
+	  --platform $(PLATFORM_SG13G2)/setRC.tcl --source "$(RC_FIT_SOURCE)" \
+	  --out flow/layer_rc.tcl --report $(RC_DIR)/fit.txt
+
 # whole sign-off of both revisions after the own checks; revision B runs even
 # where revision A fails, and the target fails if anything failed
 # (SIGNOFF_ARGS=--record or --release passes through)

@@ -48,6 +48,8 @@ export POST_PDN_TCL = $(FLOW_DIR)pad_straps.tcl
 # routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# wire parasitics fitted to the sign-off extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)layer_rc.tcl
 
 # placement
 # a local limit above the cells' share of the free rows, which is 0.57 in
