@@ -26,7 +26,7 @@ if { [info exists ::env(ECO_HOLD_UNCERTAINTY)] } {
   set_clock_uncertainty -hold $::env(ECO_HOLD_UNCERTAINTY) [get_clocks clk_core]
 }
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # parasitics of the written DEF, one file per corner
 # The layout tool's own extraction gives the unrouted pad nets 1.6 pF, and
