@@ -30,7 +30,8 @@ $(FLOW_RESULTS)/1_synth.odb: $(NETLIST) $(SDC) flow/config.mk
 	$(ORFS) do-1_synth
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/pad_ring.tcl flow/macro_place.tcl \
-    flow/scan_replace.tcl flow/pdn.tcl flow/pad_straps.tcl flow/tapcell.tcl flow/make_tracks.tcl flow/fastroute.tcl
+    flow/scan_replace.tcl flow/pdn.tcl flow/pad_straps.tcl flow/tapcell.tcl flow/make_tracks.tcl flow/fastroute.tcl \
+    flow/layer_rc.tcl
 	$(ORFS) do-floorplan
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
