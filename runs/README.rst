@@ -137,3 +137,12 @@ slash. Hold is at the fast corner.
      - 0 (kit deck, main rules); LVS clean
      - 918,271 (57.4%); 166 instances in A's closing rounds, 0 in B; power
        60.3 / 61.5 mW
+   * - 013 release 1.2 outline trials
+     - release 1.1's netlist
+     - seven outlines placed and globally routed; F4 kept (2450 x 2185 um)
+     - F4 +1.09 (flow, 8.695)
+     - 
+     - 
+     - F4 34 (F1 1,018, F2 6,396, F5 765)
+     - 
+     - 874,318 (72.8%) in F4
