@@ -130,6 +130,18 @@ foreach pad [$block getInsts] {
       }
     }
   }
+
+  # A stripe of the same net that ends beside the strap, closer than the
+  # spacing, would leave a notch, so the strap keeps clear of it too.
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if { ![$wire isVia] && [$wire getTechLayer] eq $layer && [$wire getWireShapeType] ne "RING"
+           && [overlap $reach [wire_box $wire]] ne {} && [overlap $strap [wire_box $wire]] eq {} } {
+        lappend edges [expr {[lindex [wire_box $wire] $axis] - $spacing}] \
+          [expr {[lindex [wire_box $wire] [expr {$axis + 2}]] + $spacing}]
+      }
+    }
+  }
   set best {}
   set low [lindex $edges 0]
   set high [lindex $edges 1]
