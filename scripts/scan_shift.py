@@ -177,23 +177,26 @@ class Netlist:
                     muxes.append((name, inverted))
         return found if found else muxes
 
-    def buffered(self, net):
-        nets = {net}
-        pending = [net]
+    # nets that carry a net's value, through buffers and pairs of inverters
+    def same_polarity(self, net):
+        reached = {(net, 0)}
+        pending = [(net, 0)]
         while pending:
-            current = pending.pop()
-            targets = list(self.aliases.get(current, []))
+            current, inverted = pending.pop()
+            targets = [(alias, inverted) for alias in self.aliases.get(current, [])]
             for name, pin in self.loads.get(current, []):
                 if pin == "A" and self.cell(name).startswith(("sg13g2_buf_", "sg13g2_dlygate")):
-                    targets.append(self.net(name, "X"))
-            for out in targets:
-                if out not in nets:
-                    nets.add(out)
-                    pending.append(out)
-        return nets
+                    targets.append((self.net(name, "X"), inverted))
+                elif pin == "A" and self.cell(name).startswith("sg13g2_inv_"):
+                    targets.append((self.net(name, "Y"), inverted ^ 1))
+            for target in targets:
+                if target not in reached:
+                    reached.add(target)
+                    pending.append(target)
+        return {name for name, inverted in reached if not inverted}
 
     def pad_behind(self, net):
-        for current in self.buffered(net):
+        for current in self.same_polarity(net):
             for name, pin in self.loads.get(current, []):
                 if pin == "c2p":
                     return name
@@ -201,7 +204,7 @@ class Netlist:
 
 
 def trace(netlist):
-    test_mode_nets = netlist.buffered(netlist.net("u_pad_test_mode", "p2c"))
+    test_mode_nets = netlist.same_polarity(netlist.net("u_pad_test_mode", "p2c"))
     chains = []
     for k, pad in enumerate(SCAN_INPUTS):
         elements = []
