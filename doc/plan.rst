@@ -798,16 +798,17 @@ Placement by unit
    Standard cells at global placement coloured by unit, with the SRAMs
    outlined and the pad groups named. Grey marks inserted buffers, the scan
    enable tree and scan glue, and the reset synchronizers. Lane 0 lies in
-   the north band between the coefficient pair and bank b, and the phase
-   queue sits in the north band above the result buffer.
+   the north band around the sine table, lane 1 and the phase queue in the
+   south band, and the position unit and output link at the east below the
+   result buffer. The tracker runs along the west edge.
 
 Synthesis keeps hierarchical names only on registers and macros. Every other
 cell is given the unit that most of its neighbours on signal nets already
 have, one ring of neighbours at a time outward from the registers, and clock,
 reset and scan pins and nets of more than 40 pins are not followed. The
 picture and the table below are made by ``make unit-picture`` from the placed
-DEF of release 1.1 (run 012). The area share is of the standard cell area
-(873,136 um2), macros excluded.
+DEF of release 1.2 (run 014). The area share is of the standard cell area
+(873,759 um2), macros excluded.
 
 .. list-table::
    :header-rows: 1
@@ -821,53 +822,53 @@ DEF of release 1.1 (run 012). The area share is of the standard cell area
    * - input unit
      - u_adc
      - 877
-     - 1,845
+     - 1,847
      - 7.5%
    * - phase tracker
      - u_tracker
      - 1,195
-     - 11,481
-     - 20.2%
+     - 11,656
+     - 20.4%
    * - phase queue
      - u_queue
      - 323
-     - 958
+     - 959
      - 3.1%
    * - resampler lane 0
      - u_lane0
      - 809
-     - 6,490
+     - 6,444
      - 12.1%
    * - resampler lane 1
      - u_lane1
      - 777
-     - 6,269
-     - 11.7%
+     - 6,324
+     - 11.8%
    * - bin accumulators
      - u_acc_a to u_acc_d
      - 960
-     - 4,032
+     - 4,034
      - 10.2%
    * - position unit
      - u_position
      - 1,919
-     - 7,008
-     - 19.6%
+     - 6,995
+     - 19.5%
    * - output link
      - u_link
      - 487
-     - 1,184
+     - 1,188
      - 4.3%
    * - register port
      - u_spi
      - 423
-     - 1,999
-     - 4.8%
+     - 1,798
+     - 4.6%
    * - buffers, scan glue, reset synchronizers
      - 
      - 20
-     - 6,773
-     - 6.5%
+     - 6,912
+     - 6.7%
 
 Power grid
 ==========

@@ -3,34 +3,34 @@ abeokuta_bpm-a,bench_rf_khz,3750
 abeokuta_bpm-a,bench_steady_end_ns,3.20123e+06
 abeokuta_bpm-a,bench_steady_start_ns,3.00943e+06
 abeokuta_bpm-a,bench_throughput_msps,200
-abeokuta_bpm-a,cell_area_um2,918271
-abeokuta_bpm-a,core_area_um2,3.172e+06
-abeokuta_bpm-a,die_area_um2,6.6236e+06
+abeokuta_bpm-a,cell_area_um2,923842
+abeokuta_bpm-a,core_area_um2,2.44211e+06
+abeokuta_bpm-a,die_area_um2,5.35325e+06
 abeokuta_bpm-a,excepted_endpoints,1246
 abeokuta_bpm-a,exceptions,16
-abeokuta_bpm-a,hold_slack_ns,0.087833
+abeokuta_bpm-a,hold_slack_ns,0.084509
 abeokuta_bpm-a,max_delays_ns,8
 abeokuta_bpm-a,period_ns,8.695
-abeokuta_bpm-a,power_mw,60.3319
-abeokuta_bpm-a,setup_slack_ns,0.086954
+abeokuta_bpm-a,power_mw,60.31
+abeokuta_bpm-a,setup_slack_ns,1.186
 abeokuta_bpm-a,synth_cells,41640
 abeokuta_bpm-a,timed_endpoints,39986
-abeokuta_bpm-a,wire_length_um,2.61204e+06
+abeokuta_bpm-a,wire_length_um,2.62522e+06
 abeokuta_bpm-b,bench_rf_khz,5000
 abeokuta_bpm-b,bench_steady_end_ns,3.15798e+06
 abeokuta_bpm-b,bench_steady_start_ns,3.00888e+06
 abeokuta_bpm-b,bench_throughput_msps,200
-abeokuta_bpm-b,cell_area_um2,918271
-abeokuta_bpm-b,core_area_um2,3.172e+06
-abeokuta_bpm-b,die_area_um2,6.6236e+06
+abeokuta_bpm-b,cell_area_um2,923842
+abeokuta_bpm-b,core_area_um2,2.44211e+06
+abeokuta_bpm-b,die_area_um2,5.35325e+06
 abeokuta_bpm-b,eco_instances,0
 abeokuta_bpm-b,excepted_endpoints,1246
 abeokuta_bpm-b,exceptions,16
-abeokuta_bpm-b,hold_slack_ns,0.087833
+abeokuta_bpm-b,hold_slack_ns,0.084509
 abeokuta_bpm-b,max_delays_ns,8
 abeokuta_bpm-b,period_ns,8.333
-abeokuta_bpm-b,power_mw,61.4841
-abeokuta_bpm-b,setup_slack_ns,0.086954
+abeokuta_bpm-b,power_mw,61.4973
+abeokuta_bpm-b,setup_slack_ns,0.824001
 abeokuta_bpm-b,synth_cells,41640
 abeokuta_bpm-b,timed_endpoints,39986
-abeokuta_bpm-b,wire_length_um,2.61204e+06
+abeokuta_bpm-b,wire_length_um,2.62522e+06
