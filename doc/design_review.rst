@@ -322,7 +322,8 @@ that shows each row, or says what has not been run.
        project's own configuration adds the goal of at most 5,630,000 um2.
      - floorplan check and utilization check on the release 1.2 placement;
        sign-off goals
-     - not run yet
+     - passes (run 014): floorplan check and utilization check at 72.8%, goals
+       die_area_um2 5,353,250 within both bounds
    * - P2
      - The plan said the trials changed only the outline and macro
        positions, but release 1.1's 23 north pads (1,900 um with fillers)
@@ -342,7 +343,7 @@ that shows each row, or says what has not been run.
      - minor
      - The picture and table are made again from release 1.2's placement.
      - ``make unit-picture`` on the release 1.2 placement
-     - not run yet
+     - done (run 014): ``make unit-picture`` on the release 1.2 placement
    * - P4
      - Four sentences were wrong: Metal5 was implied to carry north-south
        wires over a macro, though it runs east-west; two moved converter
@@ -355,7 +356,7 @@ that shows each row, or says what has not been run.
        the west row now holds adc_clk at the centre with VDD and VSS south
        of it.
      - floorplan check (pin sides and counts)
-     - not run yet
+     - passes (run 014): floorplan check, pads 17 / 20 / 20 / 15 per side
    * - P5
      - The rewrite dropped what the floorplan check holds and gave no macro
        keep-outs, which the requirements make a floorplan target.
@@ -364,4 +365,4 @@ that shows each row, or says what has not been run.
        back-to-back coefficient tables, the soft blockages in the bank
        channels, and the list of what the floorplan check holds.
      - floorplan check on the release 1.2 placement
-     - not run yet
+     - passes (run 014): floorplan check, halos and soft blockages

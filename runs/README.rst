@@ -146,3 +146,14 @@ slash. Hold is at the fast corner.
      - F4 34 (F1 1,018, F2 6,396, F5 765)
      - 
      - 874,318 (72.8%) in F4
+   * - 014 release 1.2, A and B
+     - release 1.1's netlist, 148 clock gates
+     - die 2450 x 2185 um, fitted wire parasitics, routed, closing rounds,
+       ECO rounds at 8.333 ns
+     - +1.186 / +0.824 (all paths)
+     - 0 / 0
+     - func +0.085, shift +0.085
+     - 15
+     - router 0, sign-off routing 0
+     - 923,842 (74.8%); 0 instances in A's closing rounds and in B; power
+       60.3 / 61.5 mW
