@@ -740,7 +740,8 @@ west.
 
 The distances below are Manhattan distances at global placement of trial F4,
 from the centroid of the 32 NCO phase registers and of the position unit's
-1,914 registers to the nearest point of each macro's pin edge.
+1,914 flops to the nearest point of each macro's pin edge. On the release
+layout's placement (run 014) every distance is within 4 um of these.
 
 .. list-table::
    :header-rows: 1

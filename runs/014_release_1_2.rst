@@ -222,4 +222,5 @@ Not checked
 
 The kit's extra DRC rules are not run, as at every release of this size.
 The distances in the specification's macro table are from trial F4's
-placement, not from the release layout.
+placement; on the release layout's placement each is within 4 um of them.
+The tags v1.0 and v1.1 were not rebuilt in this release.
