@@ -164,10 +164,10 @@ Sign-off figures come from the runs that recorded runs/signoff.csv
      - +1.186 / +0.824 ns (ramp_restart to lane 0)
    * - worst setup, func, typical / fast
      - +3.055 / +3.733 ns
-     - +2.884 / +3.589 ns (adc_ref[6] input)
+     - +2.662 / +3.287 ns (link register to out_data[5])
    * - worst setup, shift, slow / typical / fast
      - +6.078 / +7.109 / +7.691 ns
-     - +6.839 / +7.584 / +8.004 ns
+     - +2.807 / +5.302 / +6.507 ns (scan clock to out_clk)
    * - worst hold, func, slow / typical / fast
      - +0.261 / +0.159 / +0.088 ns
      - +0.268 / +0.178 / +0.085 ns
@@ -193,6 +193,11 @@ Sign-off figures come from the runs that recorded runs/signoff.csv
      - 0
      - 0
 
+Release 1.2's setup at the typical and fast corners and in shift mode is
+read from the timing reports of its release runs, as the worst over all
+paths, ports included. Release 1.1's column in those three rows is run
+012's and was not read again for this table.
+
 The die is smaller but the clock tree is slower: clk_core's mean latency
 rose by 0.49 ns and its skew by 0.14 ns at the slow corner. The tree builder
 now sees the vias' resistance, which the platform's values left out, and
@@ -215,7 +220,107 @@ fewer wires; the pad ring alone would allow 2300 um x 2030 um.
 Release runs
 ------------
 
-Not run yet.
+The release commit is ee199be (tag v1.2), whose build inputs are those of
+the runs that recorded runs/signoff.csv. In the working tree at that commit,
+``make signoff SIGNOFF_ARGS=--release`` rebuilt synthesis and both layouts,
+passed the own checks of both revisions and ran both whole runs side by side
+(7 cores each, 28.8 GB of memory at most, 55 minutes in all). Both end in
+SIGNOFF PASS::
+
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 2034 s
+  PASS  lvs          26 of 26 items passed, 2414 s
+  PASS  drc          3 of 3 items passed, 2686 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS abeokuta_bpm-a: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  PASS  mutants      2 of 2 items passed, 2099 s
+  PASS  lvs          26 of 26 items passed, 2099 s
+  PASS  drc          3 of 3 items passed, 2693 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS abeokuta_bpm-b: 31 passed; not applicable: rebuilt, levels, faults
+
+The goals include the project's die area goal of at most 5,630,000 um2
+(5,353,250 um2). Then, with no other run on the machine, a clean clone of
+ee199be, with no build folder and an empty home folder, ran the same single
+command. It rebuilt synthesis and both layouts (the final DEF is
+byte-identical to the working tree's), passed the own checks::
+
+  floorplan check passed
+  utilization: placed within 1.0 point of 72.8%, hold buffers under 8.0% of the cell area
+  scan shift: all 8 chains passed
+  four_state: outputs passed on the RTL (0 s)
+  four_state: outputs passed on build/scan_shift/6_final.v (2 s)
+  four_state: outputs passed on build/scan_shift/revb/6_final.v (1 s)
+  eco report: timing met at 8.333 ns with 0 instances changed
+
+and both whole runs side by side ended in SIGNOFF PASS, in 65 minutes in
+all and 28.9 GB at most::
+
+  PASS  mutants      2 of 2 items passed, 2482 s
+  PASS  drc          3 of 3 items passed, 3260 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS abeokuta_bpm-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+  PASS  lvs          26 of 26 items passed, 2635 s
+  PASS  drc          3 of 3 items passed, 3369 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS abeokuta_bpm-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The clone has no locked copy of the limits beside it, so its lock check has
+nothing to compare; the working tree's runs compared it and passed. Every
+figure of the clean clone's runs equals the working tree's (97 figures of
+A, 103 of B), the simulators' run times aside, and the record check found
+each recorded figure within its tolerance of runs/signoff.csv. The figures
+in the README are these runs':
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - A
+     - B
+   * - setup, func, slow / typical / fast (ns)
+     - +1.186 / +2.662 / +3.287
+     - +0.824 / +2.662 / +3.287
+   * - setup, shift, slow / typical / fast (ns)
+     - +2.807 / +5.302 / +6.507
+     - same
+   * - hold, func and shift, slow / typical / fast (ns)
+     - +0.268 / +0.178 / +0.085
+     - same
+   * - workload power (mW): internal, switching, leakage
+     - 60.31: 42.90, 17.40, 0.014
+     - 61.50: 44.84, 16.64, 0.014
+   * - static IR drop, worst rail
+     - 0.29% (3.48 mV)
+     - 0.30% (3.65 mV)
+   * - coverage, lines / branches
+     - 97.2% / 94.6%
+     - 97.0% / 94.4%
+   * - mutants, all / control
+     - 26 of 30 / 17 of 20
+     - 26 of 30 / 18 of 20
+   * - DRC (kit deck, main rules with density), LVS
+     - 0, clean
+     - 0, clean
+
+The DRC check left out 831 markers inside the black boxes, where the kit's
+bond pad meets its I/O cell (Pad.fR on Metal2 to TopMetal2), as at release
+1.1. The RTL comparison proves 24,873 of 25,337 compare points and rests on
+20,000 random cycles for the other 464, the lane multipliers' products among
+them.
+
+``make handoff`` then wrote the hand-off views of both revisions from the
+working tree's layouts at ee199be, and its checks passed for each: the GDS
+read back, and the timing models at the slow, typical and fast corners
+against flat timing (4 minutes).
+
+The test command of the earlier releases, ``.ci/run``, passed on clean
+checkouts of the tags v1.1 (8 minutes) and v1.0 (10 minutes) with an empty
+home folder on the same machine.
 
 Not checked
 -----------
@@ -223,4 +328,6 @@ Not checked
 The kit's extra DRC rules are not run, as at every release of this size.
 The distances in the specification's macro table are from trial F4's
 placement; on the release layout's placement each is within 4 um of them.
-The tags v1.0 and v1.1 were not rebuilt in this release.
+The tags v1.0 and v1.1 were built only as far as their own test command
+goes (checks of the RTL and bench, synthesis and placement), not through
+routing and sign-off.

@@ -149,11 +149,12 @@ slash. Hold is at the fast corner.
    * - 014 release 1.2, A and B
      - release 1.1's netlist, 148 clock gates
      - die 2450 x 2185 um, fitted wire parasitics, routed, closing rounds,
-       ECO rounds at 8.333 ns
+       ECO rounds at 8.333 ns, whole sign-off with release bars of both
+       revisions
      - +1.186 / +0.824 (all paths)
      - 0 / 0
      - func +0.085, shift +0.085
      - 15
-     - router 0, sign-off routing 0
+     - 0 (kit deck, main rules); LVS clean
      - 923,842 (74.8%); 0 instances in A's closing rounds and in B; power
        60.3 / 61.5 mW

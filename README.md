@@ -16,8 +16,8 @@ Revision A signs off at 115 MHz core clock. Revision B is the same RTL, closed a
 ## Targets and results
 
 Release 1.2 lays the same netlist out on a die 19% smaller. Figures are from
-the runs of release 1.2 (run 014 in `runs/`); release 1.1 (commit `64d329c`,
-run 012) is given for comparison.
+the release runs of release 1.2 at commit `ee199be` (run 014 in `runs/`);
+release 1.1 (commit `64d329c`, run 012) is given for comparison.
 
 | target | limit | revision A | revision B | release 1.1, A / B |
 |---|---|---|---|---|
@@ -31,14 +31,17 @@ run 012) is given for comparison.
 | hold buffers | < 8% of cell area | 2.43% (1,915 cells) | same layout | 1.98% |
 | static IR drop | 3% per rail | 0.29% (worst rail) | 0.30% | 0.27% / 0.29% |
 | placed cells | about 32,000 | 52,032 routed (TAPS 3) | same layout | 51,124 |
-| coverage, mutants | 90%, 26 of 30, 14 of 20 | 97.2% lines, 94.6% branches; 26 of 30, 17 of 20 (run 012, same RTL) | 26 of 30, 18 of 20 | same |
-| DRC, LVS | clean | see State | see State | pass |
-| sign-off | SIGNOFF PASS | see State | see State | SIGNOFF PASS (release) |
+| coverage, mutants | 90%, 26 of 30, 14 of 20 | 97.2% lines, 94.6% branches; 26 of 30, 17 of 20 | 97.0% lines, 94.4% branches; 26 of 30, 18 of 20 | same |
+| DRC, LVS | clean | 0 (kit main rules with density), LVS clean | same GDS: 0, LVS clean | pass |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (release) | SIGNOFF PASS (release) | SIGNOFF PASS (release) |
 
 ## State
 
-Release 1.2's layouts are built and recorded (run 014); its release runs
-are given in run 014 and in the release section below once they have run.
+Release 1.2 (commit `ee199be`, tagged `v1.2`) is signed off: both
+revisions end in SIGNOFF PASS with the release bars, in the working tree at
+that commit and from one `make signoff SIGNOFF_ARGS=--release` on a clean
+checkout with an empty build folder (run 014, section "Release runs").
+The die area goal of 5,630,000 um2 is met, and nothing is pending.
 
 Closed: specification with the release 1.2 floorplan plan and its review
 (doc/plan.rst, doc/design_review.rst rows P1 to P5), seven floorplan trials
@@ -53,8 +56,8 @@ the integration notes (doc/integration.rst).
 
 ## Releases
 
-Release 1.2 has a die of 2450 x 2185 um, 19% smaller than release 1.1's,
-with the same netlist. A clean checkout of it, with an empty build folder,
+Release 1.2, commit `ee199be`, tagged `v1.2` (runs 013 and 014), has a die
+of 2450 x 2185 um, 19% smaller than release 1.1's, with the same netlist. A clean checkout of it, with an empty build folder,
 rebuilds and signs off both revisions with
 
     make signoff SIGNOFF_ARGS=--release
@@ -68,7 +71,9 @@ GDS as revision A, signed off at 120 MHz.
 
 The previous releases are 1.1, commit `64d329c`, tagged `v1.1` (run 012),
 which has the same RTL on a die of 2900 x 2284 um, and 1.0, commit
-`694b42d`, tagged `v1.0` (run 011), without clock gating.
+`694b42d`, tagged `v1.0` (run 011), without clock gating. The test command
+(`.ci/run`) of each passed on a clean checkout of its tag with an empty home
+folder, on the machine that ran release 1.2 (run 014).
 
 ## Known weaknesses
 
@@ -91,6 +96,9 @@ which has the same RTL on a die of 2900 x 2284 um, and 1.0, commit
 - The flow's wire estimate still differs from sign-off's by up to 0.29 ns on
   single endpoints of the 100 worst (mean +0.017 ns, run 014); a trial at
   7.5 ns on release 1.1 needed 3,740 instances, over revision B's limit.
+- The RTL comparison of the sign-off rests on 20,000 random cycles for 464
+  of 25,337 compare points, the lane multipliers' products among them, and
+  proves the rest (release run of run 014).
 - The kit's extra DRC rules are not run on the full chip; sign-off runs the
   main rules with density, as at every release of this size.
 - The hand-off models leave out the setup arcs of rst_n and ramp_start, which
