@@ -8,7 +8,9 @@ review and S1 to S4 from a second one. L1, L3 and L4 come from a later review
 of the finished design and its sign-off scripts, and G1 to G5 from a review
 of the clock gating plan of release 1.1 (specification, section "Clock
 gating"). P1 to P5 come from a review of release 1.2's smaller outline
-(specification, sections "Size", "Pads" and "Macro rows"). Each row gives the failing case, its
+(specification, sections "Size", "Pads" and "Macro rows"). C1 to C13 come
+from a review of release 1.3's change of the gates' test input to scan_en
+(specification, section "Scan capture of the gate enables"). Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none), and the
 test or run that covers it. Bench tests are runs of tb/abeokuta_bpm_tb.sv
 selected by ``+test=NAME``.
@@ -275,14 +277,14 @@ that shows each row, or says what has not been run.
        or its enable decode, and a gate stuck closed would pass every scan
        test.
      - minor
-     - Not taken. Release 1.1 holds the gates open by scan mode, so that
-       shift clocks every flop whatever the enables hold, and capture is
-       clocked the same way. The enables are exercised by the testbench,
-       in which every gated group loads, and by the comparison of every
-       register with release 1.0. Driving the test input from scan_en
-       would let capture test them and is left to a later revision.
-     - scan shift through every chain on both final netlists
-     - documented
+     - Not taken in releases 1.1 and 1.2, which hold the gates open by scan
+       mode. Taken in release 1.3 by a metal-only ECO on release 1.2: the
+       test input takes scan_en, so each gate follows its enable in capture
+       (rows C1 to C13).
+     - scan shift through every chain on both final netlists; the count of
+       enable faults that scan capture detects (``make enable-faults``,
+       failing on release 1.2's netlist)
+     - not yet run
    * - G4
      - The specification named the level of the synchronized SPI request
        toggle as the qualifier of the register file's gates. That level
@@ -366,3 +368,141 @@ that shows each row, or says what has not been run.
        channels, and the list of what the floorplan check holds.
      - floorplan check on the release 1.2 placement
      - passes (run 014): floorplan check, halos and soft blockages
+   * - C1
+     - The register port's clk_core gates decode held_addr, which lives
+       in the spi_sck domain. With a capture edge on all three clock pads
+       at once, the decode changes after spi_sck's edge while the gate's
+       latch closes at clk_core's, so whether the 12 flops load depends
+       on the skew between the trees and between the tester's clock
+       channels. In release 1.2 test_mode on the test input hid the
+       decode.
+     - serious
+     - The tester gives the capture edge to one clock pad per pattern,
+       with the other two low, so no decode from another domain changes
+       at the capture edge. The protocol is in the specification.
+     - capture mode in sign-off; enable fault count with one capture
+       clock per pattern
+     - not yet run
+   * - C2
+     - Data paths between the domains in the capture cycle (a Gray
+       pointer bit into its first synchronizer stage, the SPI request
+       toggle, FIFO entries read in the edge that writes them) are hold
+       races when all three pads capture at once, and the plan set no
+       pass criterion for them.
+     - moderate
+     - One capture clock per pattern removes the race. The capture mode
+       times the scan clock on all three pads, so every path between the
+       trees is held to the same edge, which bounds the protocol from the
+       safe side, and sign-off fails it on any negative hold.
+     - capture mode in sign-off, hold at every corner
+     - not yet run
+   * - C3
+     - The capture timing ran only in the project's own script, on
+       OpenROAD's extraction and without the sign-off's OCV, though the
+       requirements ask for setup and hold in every mode at sign-off.
+     - moderate
+     - capture is a mode of release 1.3's sign-off configuration, with
+       the shift mode's clock limits. ``make capture-timing`` stays as
+       the check of the scan_en paths and of the trees' nets.
+     - sign-off timing of the capture mode
+     - not yet run
+   * - C4
+     - The plan said func and shift timing were unchanged, but the ECO
+       reroutes 55 nets and draws the metal fill again, which moves
+       coupling on neighbouring nets, clock nets included, and a metal-
+       only change cannot add a hold buffer.
+     - moderate
+     - Release 1.3 is signed off afresh in every mode and corner. The
+       router was held to the changed nets, so no other net's wiring
+       changed.
+     - whole sign-off of both revisions; per-net comparison of the routed
+       DEF with release 1.2's
+     - not yet run
+   * - C5
+     - The plan named no RTL patch and no sign-off configuration, and the
+       Gate section read as an edit of the RTL, which would stop make
+       from rebuilding release 1.2.
+     - moderate
+     - The specification names eco/gate_test_input.patch, applied to a
+       copy, the configuration signoff/gate_test.toml with its [frozen]
+       table and targets, and the checks that run on release 1.3.
+     - ``make gate-test-rtl``, equivalence of both netlists with the
+       patched RTL
+     - not yet run
+   * - C6
+     - No check exercised the one state in which releases 1.2 and 1.3
+       differ (test_mode 1, scan_en 0). An SCE moved to a net that is 0
+       in func and 1 in shift but is not scan_en would pass equivalence,
+       scan shift and timing.
+     - moderate
+     - The enable fault count simulates shift, capture and shift-out on
+       the routed netlist and compares with the fault-free netlist, with
+       faults also planted in copies of the netlist. The capture timing
+       counts the gates reached from scan_en.
+     - ``make enable-faults`` (and its failing case on release 1.2),
+       ``make capture-timing``
+     - not yet run
+   * - C7
+     - An undriven scan_en in the testbench would put X on every closed
+       gate in the four-state run once SCE follows scan_en.
+     - minor
+     - None needed. The locked testbench drives scan_en and test_mode low
+       from time 0, and the four-state bench ties both low.
+     - four-state check on the patched RTL and on both netlists
+     - not yet run
+   * - C8
+     - The plan gave every scan enable 30 ns in capture, but the 43
+       falling-edge flops of adc_clk capture at the falling edge 10 ns
+       after scan_en falls.
+     - minor
+     - The specification gives those flops 10 ns less the tree's delay.
+       The capture timing times each scan enable against the edge of its
+       flop.
+     - capture mode in sign-off, ``make capture-timing``
+     - not yet run
+   * - C9
+     - Revision B shares release 1.2's base masks only if its timing
+       rounds change no instance, which the plan stated as the normal
+       case only.
+     - minor
+     - The condition is stated, and the mask comparison runs on revision
+       B against release 1.2's revision A.
+     - ``make masks``, revision B's ECO report
+     - not yet run
+   * - C10
+     - The mask comparison fails only on layers other than metal and via
+       layers, while the plan says that TopMetal1, TopMetal2 and their
+       vias, and the Activ and GatPoly fill, stay as they are.
+     - minor
+     - The report names every layer that differs and every layer seen
+       equal, so the plan's statement is read from it. The bar stays on
+       the base layers, which are what a metal-only change must keep.
+     - ``make masks`` report
+     - not yet run
+   * - C11
+     - Antenna repair on the rerouted nets was not stated, and a diode
+       would be a new cell.
+     - minor
+     - The ECO inserts no diode, checks the antenna rules after routing
+       and stops on a violation.
+     - ECO report, sign-off antenna check
+     - not yet run
+   * - C12
+     - The modes and clocks tables listed no capture state, and the plan
+       said the test_mode tree keeps every repeater while 17 branch heads
+       move to scan_en.
+     - minor
+     - A capture row is in both tables, and the plan says that no
+       repeater is removed.
+     - none (specification)
+     - done
+   * - C13
+     - The plan did not say when the tester first strobes out_data after
+       capture, and a strobe after the first shift-out edge would lose
+       one bit per chain.
+     - minor
+     - The tester strobes 35 ns into each cycle, so the first strobe, at
+       75 ns, reads the captured bit before the first shift-out edge at
+       80 ns.
+     - enable fault count, which strobes the same way
+     - not yet run

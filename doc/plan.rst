@@ -294,7 +294,7 @@ Clocks
      - SPI bit counter, shift register, held request, read return and MISO,
        all on the rising edge
    * - scan_clk
-     - pads clk_core, adc_clk and spi_sck, shift mode only
+     - pads clk_core, adc_clk and spi_sck, shift and capture modes only
      - 40
      - every scan flop
 
@@ -368,7 +368,8 @@ one, which would let rst_n reach the flops unsynchronized in functional mode.
 Modes and scan
 ==============
 
-The chip has two modes.
+The chip has two sign-off modes, func and shift. Release 1.3 adds the scan
+capture cycle as a third timed mode.
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +388,11 @@ The chip has two modes.
      - 1
      - one 25 MHz clock on the clk_core, adc_clk and spi_sck pads; rst_n held
        high and ramp_start held low by the tester
+   * - capture
+     - 1
+     - 0 for one cycle
+     - as in shift, with one capture edge on one clock pad (release 1.3,
+       section "Scan capture of the gate enables")
 
 Every flop is on one of eight scan chains, and the SRAM contents are not. The
 flops become scan flops of the same name after floorplanning and are stitched
@@ -407,8 +413,9 @@ rising-edge flop of another clock tree. A change of edge already leaves half a
 period between launch and capture, and a latch there would only add a shift
 cycle and a hold race. No chain ends on the first stage of a synchronizer.
 
-Every clock gate is open in test mode (section "Clock gating"), so the
-chains shift through gated clocks as through the free-running ones.
+Every clock gate is open while scan_en is high (section "Scan capture of
+the gate enables"), so the chains shift through gated clocks as through the
+free-running ones, and in the capture cycle each gate follows its enable.
 
 The scan data pins (SCD) are timed in shift mode only. In func mode scan_en is
 held at 0, but the library times SCD whatever scan_en is, and a chain
@@ -952,9 +959,9 @@ Every gate is one instance of the wrapper clock_gate (rtl/clock_gate.sv),
 named u_gate_<group> in the unit that owns the group. It holds the kit's
 latch-based integrated clock gate with a test input (sg13g2_slgcp_1). The
 latch is open while the clock is low, so the enable is taken just before the
-rising edge and the gated clock has no glitch. test_mode drives the test input
-and opens every gate in test mode, so scan shift clocks every flop whatever
-the enables hold. The gate is also open while its group's reset is asserted.
+rising edge and the gated clock has no glitch. scan_en drives the test input
+and opens every gate while the chains shift, so scan shift clocks every flop
+whatever the enables hold (test_mode in releases 1.1 and 1.2). The gate is also open while its group's reset is asserted.
 A simulator applies an asynchronous reset that is low from the start only at
 a clock edge, so a closed gate would leave the group at its power-up value in
 the testbench's Verilator runs (the spi run read HARMONIC as 0 before this
@@ -1511,10 +1518,11 @@ Cases
 * Clear sweep. The accumulator sweep registers are gated by the sweep request
   or the sweep itself, and the banks' slot queues in the position unit stay
   closed while the sweep holds the service slots off.
-* Scan. test_mode opens every gate. In shift mode all three clock pads carry
-  the scan clock, and the gated flops take it through their open gates. The
-  scan capture in test mode also clocks every flop, so the enables themselves
-  are not exercised by a scan test.
+* Scan. scan_en opens every gate. In shift mode all three clock pads carry
+  the scan clock, and the gated flops take it through their open gates. In
+  the capture cycle scan_en is low, so each gate passes the capture edge only
+  where its enable is high, and a scan test observes the enables. In
+  releases 1.1 and 1.2 test_mode opened every gate in capture as well.
 * FIFOs across clocks. Each FIFO entry is gated by its own write, in the write
   clock. The read register is gated by read_load in the read clock. The Gray
   pointers and every synchronizer stage stay ungated, and each entry is read
@@ -1640,6 +1648,180 @@ held_addr to the register port's return_data, under its 8.0 ns maximum
 delay) where the flow's report showed room. ``make eco-exercise``
 runs the rounds at 7.5 ns with 0.2 ns of clk_core hold uncertainty on a copy
 of revision A's database, where they have to repair.
+
+
+Scan capture of the gate enables
+================================
+
+In releases 1.1 and 1.2 every clock gate takes test_mode on its test input
+(SCE). test_mode is high in shift and in capture, so every gate is open in
+the capture cycle of a scan test, no pattern observes a gate's enable decode
+or its latch, and an enable stuck at 0 or at 1 passes every scan test. Release
+1.3 takes scan_en on the test input instead. Every gate is then open while the
+chains shift and follows its own enable in the capture cycle, in which
+scan_en is low. Release 1.2's masks are taken as made, so the change is a
+metal-only ECO on its routed revision A: every cell, its place and
+orientation, the fill cells and every layer below Metal1 stay as they are,
+and only metal and via layers change. Release 1.2 has no spare cells, so the
+change rewires cells that are already there.
+
+Both sign-off modes see the same constant on every test input before and
+after the change (0 in func, where scan_en and test_mode are both 0, and 1 in
+shift, where both are 1). What changes is the wiring and the loads of the
+scan_en and test_mode trees, and the capture cycle, which no sign-off mode
+times.
+
+Rewiring
+--------
+
+Timing repair has given both pads a buffer tree. In release 1.2's routed
+revision A the test_mode tree has 101 nets, 24 of them at the inverted
+level of the inverter pairs that repair put on it, and 188 loads: the 148
+test inputs and 40 other cells. The scan_en tree has 1,358 nets, 82 of them
+inverted, with 7,754 scan enables of flops, and 783 of its nets (78 of them
+inverted) have room under the Liberty fanout limit of 8, while 575 drive
+eight loads.
+
+The ECO (eco/gate_test_input.tcl) finds both trees by tracing buffers and
+inverters from the pad outputs and moves pins at the highest point where a
+branch serves gates alone:
+
+* A repeater of the test_mode tree whose whole branch ends on gate test
+  inputs moves at its input, with the branch below it unchanged. There are
+  17 such branches, carrying 130 gates.
+* A gate test input on a test_mode net that also feeds other cells moves by
+  itself. There are 18.
+
+Each of the 35 pins goes to the scan_en net of the same inversion that has a
+free load and the nearest pin to it, in order of distance over all pins, so
+that no net ends above eight loads. Seven of the branches hang below an
+inverter of the test_mode tree and take an inverted scan_en net. Measured on
+release 1.2's database, the distance from a moved pin to the nearest pin of
+its new net is 1.7 to 68.1 um, under 35 um for 31 of the 35. The change
+touches 55 nets: 34 scan_en nets that gain a load and 21 test_mode nets
+that lose one or more. Every one of them is routed again, and no other net.
+
+The 40 loads that stay on test_mode are the 16 cells of the reset
+synchronizers' bypass and clear selection, the 8 gates at the chain inputs,
+the 8 chain output multiplexers and the 8 cells of the output link's
+selection. No test_mode repeater is left without a load, because a branch
+moves at its highest repeater: a repeater that drove only gates moves with
+its branch. No repeater is removed. The repeaters that remain on test_mode,
+now more than its 40 loads need, stay, because removing one would change the
+base layers.
+
+Loads
+-----
+
+A moved pin adds one input to its scan_en net: a gate's SCE (2.2 fF at the
+slow corner) or a repeater's input (2.1 to 5.3 fF), and its wire. No net
+exceeds eight loads. The test_mode nets only lose loads. Slew, capacitance
+and fanout of every net of both trees are reported by the capture check
+below, at the slow and the fast corner, against the Liberty limits and the
+shift mode's 2.507 ns transition limit.
+
+Capture protocol and timing
+---------------------------
+
+The tester holds test_mode and rst_n high through a whole test, and drives
+scan_en, the chain inputs and the three clock pads. It shifts a pattern in
+with scan_en high on the 25 MHz scan clock, which is high for the first half
+of each 40 ns period, on all three clock pads. scan_en falls 10 ns after the
+rising edge that shifts the last bit, while the clock is high and every
+gate's latch is closed. The latches open at the falling edge and take each
+gate's enable (GATE or SCE, with SCE now low). The next rising edge, 30 ns
+after scan_en fell, is the capture edge, and the tester gives it to one
+clock pad alone (clk_core, adc_clk or spi_sck, one per pattern) while the
+other two stay low. A gate whose enable is high passes it, a closed gate
+holds its flops, and the flops of the other two clocks hold their state.
+scan_en rises 10 ns after the capture edge, again while the latches are
+closed, so every gate is open for the first shift edge. The tester strobes
+out_data 35 ns into each cycle, so the first strobe, 75 ns after the last
+shift-in edge, reads the captured state of each chain's last flop before
+the first shift-out edge.
+
+One capture clock at a time keeps the result independent of the skew
+between the three trees and between the tester's clock channels. The
+register port's clk_core gates, for example, decode held_addr from the
+spi_sck domain, and a capture edge on both clocks at once would race the
+decode against the gate's latch.
+
+The 43 falling-edge flops of adc_clk capture at the falling edge 10 ns after
+scan_en falls, so their scan enables have 10 ns less the tree's delay, and
+every rising-edge flop and gate has 30 ns less that delay. A falling-edge
+flop captures one half period before the rising-edge flops of its clock.
+
+* In func mode scan_en is 0 by case analysis, as before, and the test input
+  has no timing. The enables keep their clock gating checks at both corners.
+* In shift mode scan_en is 1 by case analysis, as before, and every gate is
+  open. The chains' timing is unchanged.
+* The capture mode (constraints/capture.sdc) is the shift mode with scan_en
+  taken as an input of the scan clock, changing 10 ns after a rising edge,
+  in place of its constant. It times scan_en into every gate's SCE (the
+  cell's setup and hold arcs against its clock) and into every flop's scan
+  enable against the edge that clocks the flop, and every data path of the
+  capture cycle. The scan clock stands on all three pads, so paths between
+  the trees are timed as if all three captured at once, which bounds the
+  protocol's single capture edge from the safe side. Sign-off times the
+  capture mode with the other two, at every corner with 5% OCV, and
+  ``make capture-timing`` gives the scan_en paths and the slew,
+  capacitance and fanout of every net of both trees on OpenROAD's
+  extraction, and fails on release 1.2's layout.
+
+Masks
+-----
+
+The new wires use the routing layers Metal2 to Metal5 and the vias between
+them, with Via1 and Metal1 at the pins. The metal fill is taken out before
+routing and drawn again, in the database and in the GDS, so every fill
+layer from Metal1 to Metal5 can change near a new wire. TopMetal1, TopMetal2
+and their vias carry only the grid and stay as they are. Activ and GatPoly
+fill follow the cell outlines alone and come out as before. A per-layer
+comparison of the two GDS (``make masks``) lists the changed masks and fails
+when any layer other than a metal or via layer differs.
+
+Revision B of release 1.3 is made from release 1.3's revision A by the same
+timing rounds as before (section "Revision B"). Both revisions share release
+1.2's base masks only if those rounds change no instance, as they changed
+none in release 1.2, so the mask comparison is run on both revisions against
+release 1.2's revision A.
+
+The router inserts no diode here. The ECO checks the antenna rules after
+routing and stops on any violation, since a diode would be a new cell.
+
+Files and checks
+----------------
+
+Release 1.2's RTL and scripts stay as they are, so that make still rebuilds
+its database. The RTL change is eco/gate_test_input.patch, which make applies
+to a copy of rtl/: the gate wrapper takes scan_en on its test input, and
+every unit with a gate passes scan_en down from bpm_core. The copy is
+synthesized with release 1.2's script and settings and keeps every register
+name. The layout change is eco/gate_test_input.tcl on release 1.2's routed
+revision A, in a flow variant of its own, followed by the flow's final report
+and GDS steps. Release 1.3 has its own sign-off configuration
+(signoff/gate_test.toml) with the same limits, a [frozen] table that keeps
+base layers, ports, pins, pin order, outline and clock tree against release
+1.2's routed revision A, and its own targets: release 1.2's die, no
+instance changed in revision A, at most 1,500 in revision B, and workload
+power within 1% of release 1.2's. The locked testbench drives scan_en and
+test_mode low from time 0 and runs unchanged on the patched RTL and on both
+netlists, as do coverage, mutants, equivalence with the patched RTL (scan_en
+and test_mode held low), the scan shift through all eight chains, the
+four-state check, the capture timing, the mask comparison and the count of
+enable faults that scan capture detects.
+
+What a further metal-only change can do
+---------------------------------------
+
+Without spare cells a later metal-only change of release 1.2 can only
+connect pins that already exist in another way: move loads between
+branches of a tree, swap pins of like function, connect an input to a
+different existing net or to an existing tie cell, and reroute or widen
+wires. It cannot add a function or a register, change an enable's decode,
+resize or add a buffer for timing, add a lockup latch, an observation point or
+a diode, or remove a cell. The filler, tap and decap-free fill cells hold no
+usable logic, and the antenna diodes serve no function.
 
 
 RTL freeze
