@@ -15,13 +15,19 @@ SYNTH_DIR := build/synth
 SYNTH_PERIOD ?= 8.333
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
+SYNTH_INPUTS := constraints/func.sdc tools/synth.tcl tools/synth.mk
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/synth.mk
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
-	CORE_PERIOD=$(SYNTH_PERIOD) gatesyn tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) \
-	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	cp constraints/func.sdc $(SYNTH_SDC)
+# synthesis of the rtl files $(2) into folder $(1)
+define synthesize
+	rm -rf $(1)
+	mkdir -p $(1)
+	CORE_PERIOD=$(SYNTH_PERIOD) gatesyn tools/synth.tcl $(1) constraints/func.sdc $(2) \
+	  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	cp constraints/func.sdc $(1)/$(TOP).sdc
+endef
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_INPUTS)
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
 
 .PHONY: synth equivalence
 synth: $(SYNTH_NETLIST)
@@ -32,21 +38,27 @@ synth: $(SYNTH_NETLIST)
 EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_DIR := build/eqcheck
 
-equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
-	rm -rf $(EQCHECK_DIR)
-	mkdir -p $(EQCHECK_DIR)/in/lib
-	cp $(SYNTH_LIBS) $(EQCHECK_DIR)/in/lib/
-	gatesyn ref --top $(TOP) --all-boxes $(addprefix --lib ,$(SYNTH_LIBS)) -o $(EQCHECK_DIR)/rtl_ref.v $(RTL_FILES) \
-	  > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
-	cp $(EQCHECK_DIR)/rtl_ref.v.boxes $(EQCHECK_DIR)/in/ref.v.boxes
-	python3 scripts/equivalence_netlist.py $(EQCHECK_DIR)/rtl_ref.v $(EQCHECK_DIR)/in/ref.v
-	python3 scripts/equivalence_netlist.py $(EQUIVALENCE_NETLIST) $(EQCHECK_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
-	for stage in $(EQCHECK_DIR)/in/stages/*.v; do \
-	  python3 scripts/equivalence_netlist.py $(SYNTH_DIR)/stages/$$(basename $$stage) $$stage || exit 1; \
+# the rtl files $(2) against netlist $(3) in folder $(1), with the stages of
+# the synthesis in folder $(4) as hints
+define equivalence_check
+	rm -rf $(1)
+	mkdir -p $(1)/in/lib
+	cp $(SYNTH_LIBS) $(1)/in/lib/
+	gatesyn ref --top $(TOP) --all-boxes $(addprefix --lib ,$(SYNTH_LIBS)) -o $(1)/rtl_ref.v $(2) \
+	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	cp $(1)/rtl_ref.v.boxes $(1)/in/ref.v.boxes
+	python3 scripts/equivalence_netlist.py $(1)/rtl_ref.v $(1)/in/ref.v
+	python3 scripts/equivalence_netlist.py $(3) $(1)/in/netlist.v
+	cp -r $(4)/stages $(1)/in/stages
+	for stage in $(1)/in/stages/*.v; do \
+	  python3 scripts/equivalence_netlist.py $(4)/stages/$$(basename $$stage) $$stage || exit 1; \
 	done
-	cp tools/eqcheck.yaml $(EQCHECK_DIR)/job.yaml
-	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml
+	cp tools/eqcheck.yaml $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml
+endef
+
+equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
+	$(call equivalence_check,$(EQCHECK_DIR),$(RTL_FILES),$(EQUIVALENCE_NETLIST),$(SYNTH_DIR))
 
 # release 1.0's RTL against this netlist, with each clock gate taken as the
 # enable of its flops, so that no gate changes when or what a register loads.
