@@ -11,4 +11,5 @@ read_spef $::env(VIEW_SPEF)
 # timing model
 # the model counts latency from the clock ports, so source latency is zeroed
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name abeokuta_bpm_$::env(VIEW_CORNER) -cell_name abeokuta_bpm $::env(VIEW_LIB)
+write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] -cell_name abeokuta_bpm \
+  $::env(VIEW_LIB)

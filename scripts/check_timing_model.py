@@ -216,21 +216,17 @@ def model_arcs(library, problems):
 
 def read_flat(paths, problems):
     """Flat arcs per pass, {(port, role, data_edge, clock port, clock_edge):
-    [value, data_slew, clock_slew, load]} in ns and pF, and the ports that a
-    path delay exception bounds."""
+    [value, data_slew, clock_slew, load, delay]} in ns and pF, keyed by the
+    clock port that the clock path starts from."""
     passes = []
-    bounded = set()
     for path in paths:
         lines = []
-        clocks = {}
         slews = None
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 fields = tcl_list(line)
                 if fields[:1] == ['pass'] and len(fields) == 3:
                     slews = [float(fields[1]), float(fields[2])]
-                elif fields[:1] == ['clock'] and len(fields) == 3:
-                    clocks[fields[1]] = fields[2]
                 else:
                     lines.append((number, fields, line.rstrip()))
         if slews is None:
@@ -238,36 +234,40 @@ def read_flat(paths, problems):
             continue
         data_slew, clock_slew = slews
         arcs = {}
+        bounded = {}
         for number, fields, text in lines:
             try:
                 if fields[:1] == ['input'] and fields[4:5] == ['path_delay'] and len(fields) == 5:
-                    bounded.add(fields[1])
-                elif fields[:1] == ['input'] and fields[4:5] == ['check'] and len(fields) == 10:
-                    _, port, data_edge, kind, _, clock, clock_edge = fields[:7]
-                    data, latency, margin = (float(value) * NS for value in fields[7:])
+                    bounded.setdefault(fields[1], number)
+                elif fields[:1] == ['input'] and fields[4:5] == ['check'] and len(fields) == 11:
+                    _, port, data_edge, kind, _, _, clock_edge, source = fields[:8]
+                    data, latency, margin = (float(value) * NS for value in fields[8:])
                     if kind == 'max':
                         value = data - latency + margin
                     else:
                         value = latency - data + margin
                     role = 'setup' if kind == 'max' else 'hold'
-                    key = (port, role, data_edge, clocks[clock], clock_edge)
+                    key = (port, role, data_edge, source, clock_edge)
                     keep_worst(arcs, key, [value, data_slew, clock_slew, None, data + latency])
-                elif fields[:1] == ['output'] and len(fields) == 8:
-                    _, port, clock, clock_edge, data_edge, kind = fields[:6]
-                    key = (port, kind, data_edge, clocks[clock], clock_edge)
+                elif fields[:1] == ['output'] and len(fields) == 9:
+                    _, port, _, source, clock_edge, data_edge, kind = fields[:7]
+                    key = (port, kind, data_edge, source, clock_edge)
+                    delay = float(fields[7]) * NS
+                    keep_worst(arcs, key, [delay, None, clock_slew, float(fields[8]) * PF, delay])
+                elif fields[:1] == ['forward'] and len(fields) == 8:
+                    _, port, _, source, edge, kind = fields[:6]
+                    key = (port, kind, edge, source, edge)
                     delay = float(fields[6]) * NS
                     keep_worst(arcs, key, [delay, None, clock_slew, float(fields[7]) * PF, delay])
-                elif fields[:1] == ['forward'] and len(fields) == 7:
-                    _, port, clock, edge, kind = fields[:5]
-                    key = (port, kind, edge, clocks[clock], edge)
-                    delay = float(fields[5]) * NS
-                    keep_worst(arcs, key, [delay, None, clock_slew, float(fields[6]) * PF, delay])
                 else:
                     problems.append(f'{path}:{number}: unparsed line: {text}')
-            except (KeyError, ValueError):
+            except ValueError:
                 problems.append(f'{path}:{number}: unparsed line: {text}')
+        for port, number in bounded.items():
+            problems.append(f'{path}:{number}: a path delay bounds {port}, which leaves its arcs '
+                            f'without a clock check to compare')
         passes.append(arcs)
-    return passes, bounded
+    return passes
 
 
 def tcl_list(line):
@@ -309,6 +309,42 @@ def read_derates(path, problems):
 
 # comparison
 
+def compare(number, key, tables, entry, derates, args, failures):
+    """One report row: the model's arc at the point of a flat arc against its
+    value."""
+    port, role, data_edge, clock, clock_edge = key
+    value, data_slew, clock_slew, load, delay = entry
+    label = f'{port} {role} {data_edge} / {clock} {clock_edge}'
+    if role in ('setup', 'hold'):
+        point = {'related_pin_transition': clock_slew,
+                 'constrained_pin_transition': data_slew}
+    else:
+        point = {'input_net_transition': clock_slew,
+                 'total_output_net_capacitance': load}
+    results = []
+    for table in tables:
+        missing = [variable for variable in table.variables if point.get(variable) is None]
+        if missing:
+            failures.append(f'{label}: table on {", ".join(missing)} has no flat point')
+            continue
+        results.append(table.lookup(point))
+    if not results:
+        return (number, label, port, role, value, None, None, None, 'NO POINT')
+    model, error = max(results) if role != 'min' else min(results)
+    # delays in the model are nominal, and its user derates them as
+    # cell delays; checks in it already hold the mode's derates
+    if role == 'max':
+        model, error = model * derates['late'], error * derates['late']
+    elif role == 'min':
+        model, error = model * derates['early'], error * derates['early']
+    tolerance = args.absolute + args.relative * abs(delay) + error
+    status = 'ok' if abs(model - value) <= tolerance else 'FAIL'
+    if status == 'FAIL':
+        failures.append(f'{label}: model {model:.3f} ns, flat {value:.3f} ns, '
+                        f'tolerance {tolerance:.3f} ns (pass {number})')
+    return (number, label, port, role, value, model, model - value, tolerance, status)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--model', required=True, help='Liberty timing model')
@@ -318,6 +354,9 @@ def main():
                         help='tolerance in ns, besides the share and the interpolation')
     parser.add_argument('--relative', type=float, default=0.005,
                         help='tolerance as a share of the delays that an arc sums')
+    parser.add_argument('--require', nargs='+', default=[], metavar='PORT',
+                        help='ports that must have both a setup and a hold arc, or a late and '
+                             'an early output arc, compared in every pass')
     args = parser.parse_args()
 
     problems = []
@@ -328,77 +367,49 @@ def main():
         arcs, others = {}, {}
     else:
         arcs, others = model_arcs(libraries[0], problems)
-    passes, bounded = read_flat(args.flat, problems)
+    passes = read_flat(args.flat, problems)
     derates = read_derates(args.sdc, problems)
 
     rows = []
     failures = []
     compared = set()
     for number, flat in enumerate(passes):
-        for key, (value, data_slew, clock_slew, load, delay) in sorted(flat.items()):
+        for key, entry in sorted(flat.items()):
             port, role, data_edge, clock, clock_edge = key
-            tables = arcs.get(key)
-            label = f'{port} {role} {data_edge} / {clock} {clock_edge}'
-            if not tables:
+            if key not in arcs:
+                label = f'{port} {role} {data_edge} / {clock} {clock_edge}'
                 failures.append(f'missing arc in the model: {label}')
-                rows.append((number, label, value, None, None, None, 'MISSING'))
+                rows.append((number, label, port, role, entry[0], None, None, None, 'MISSING'))
                 continue
             compared.add(key)
-            if role in ('setup', 'hold'):
-                point = {'related_pin_transition': clock_slew,
-                         'constrained_pin_transition': data_slew}
-            else:
-                point = {'input_net_transition': clock_slew,
-                         'total_output_net_capacitance': load}
-            results = []
-            for table in tables:
-                missing = [variable for variable in table.variables if point.get(variable) is None]
-                if missing:
-                    failures.append(f'{label}: table on {", ".join(missing)} has no flat point')
-                    continue
-                results.append(table.lookup(point))
-            if not results:
-                rows.append((number, label, value, None, None, None, 'NO POINT'))
-                continue
-            model, error = max(results) if role != 'min' else min(results)
-            # delays in the model are nominal, and its user derates them as
-            # cell delays; checks in it already hold the mode's derates
-            if role == 'max':
-                model, error = model * derates['late'], error * derates['late']
-            elif role == 'min':
-                model, error = model * derates['early'], error * derates['early']
-            tolerance = args.absolute + args.relative * abs(delay) + error
-            status = 'ok' if abs(model - value) <= tolerance else 'FAIL'
-            if status == 'FAIL':
-                failures.append(f'{label}: model {model:.3f} ns, flat {value:.3f} ns, '
-                                f'tolerance {tolerance:.3f} ns (pass {number})')
-            rows.append((number, label, value, model, model - value, tolerance, status))
+            rows.append(compare(number, key, arcs[key], entry, derates, args, failures))
 
-    skipped = []
     for key in sorted(arcs):
-        if key in compared:
-            continue
-        port = key[0]
-        label = f'{key[0]} {key[1]} {key[2]} / {key[3]} {key[4]}'
-        if port in bounded:
-            skipped.append(f'{label}: set_max_delay bounds this port in the mode, no clock check')
-        else:
-            failures.append(f'model arc without a flat path: {label}')
+        if key not in compared:
+            failures.append(f'model arc without a flat path: {key[0]} {key[1]} {key[2]} / {key[3]} {key[4]}')
+
+    for port in args.require:
+        for number in range(len(passes)):
+            roles = {row[3] for row in rows if row[0] == number and row[2] == port and row[5] is not None}
+            if not ({'setup', 'hold'} <= roles or {'max', 'min'} <= roles):
+                failures.append(f'{port}: no setup and hold, or late and early, arcs compared in pass {number}')
 
     print(f'model {args.model}')
     print(f'{"pass":>4}  {"arc":<46} {"flat":>8} {"model":>8} {"diff":>7} {"tol":>6}  status')
-    for number, label, value, model, difference, tolerance, status in rows:
+    for number, label, _, _, value, model, difference, tolerance, status in rows:
         if model is None:
             print(f'{number:>4}  {label:<46} {value:8.3f} {"":>8} {"":>7} {"":>6}  {status}')
         else:
             print(f'{number:>4}  {label:<46} {value:8.3f} {model:8.3f} {difference:7.3f} '
                   f'{tolerance:6.3f}  {status}')
-    for line in skipped:
-        print(f'not compared: {line}')
     for label, names in sorted(others.items()):
         print(f'not compared: {label} arcs on {" ".join(sorted(set(names)))}')
-    worst = max((abs(row[4]) for row in rows if row[4] is not None), default=None)
-    print(f'compared {sum(1 for row in rows if row[3] is not None)} arcs over {len(passes)} passes, '
+    required = [abs(row[6]) for row in rows if row[2] in args.require and row[6] is not None]
+    if required:
+        print(f'compared {len(required)} arcs of the {len(args.require)} required ports, '
+              f'worst difference {max(required):.3f} ns')
+    worst = max((abs(row[6]) for row in rows if row[6] is not None), default=None)
+    print(f'compared {sum(1 for row in rows if row[5] is not None)} arcs over {len(passes)} passes, '
           f'worst difference {worst:.3f} ns' if worst is not None else 'compared no arc')
     for line in problems + failures:
         print(f'error: {line}')

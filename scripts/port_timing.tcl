@@ -85,7 +85,9 @@ set report [open $::env(HANDOFF_REPORT) w]
 puts $report "pass $data_slew $clock_slew"
 
 # input to register checks: the worst path to each endpoint, per edge of
-# the data; times in seconds
+# the data, and the clock port of its register; times in seconds
+# The data delay is taken from the path's own arrival, because a hold checked
+# at the opposite clock edge moves the data arrival by a period.
 foreach port [names $data_ports] {
   foreach data_edge {rise fall} {
     foreach kind {max min} {
@@ -96,9 +98,10 @@ foreach port [names $data_ports] {
           puts $report "input $port $data_edge $kind path_delay"
         } elseif { [$end is_check] } {
           set start [[$end path] start_path]
+          set source [get_full_name [[[$end target_clk_path] start_path] pin]]
           puts $report [list input $port $data_edge $kind check [get_name [$end target_clk]] \
-            [edge_name [[$end target_clk_edge] transition]] \
-            [expr {[$end data_arrival_time] - [$start arrival]}] [$end target_clk_delay] [$end margin]]
+            [edge_name [[$end target_clk_edge] transition]] $source \
+            [expr {[[$end path] arrival] - [$start arrival]}] [$end target_clk_delay] [$end margin]]
         } else {
           puts $report "input $port $data_edge $kind other [get_full_name [$end pin]]"
         }
@@ -108,7 +111,7 @@ foreach port [names $data_ports] {
 }
 
 # register to output paths, per launch clock and edge and output edge,
-# with the load on the port
+# with the clock port that the launch starts from and the load on the port
 # A clock forwarded with the data is timed as the capture clock of those
 # outputs, early behind a late data path and late behind an early one. Its
 # delay is taken from the clock that launches the data, since a generated
@@ -127,13 +130,19 @@ foreach port [names [get_ports -quiet -filter "direction == output" *]] {
               puts $report "output $port $kind other [get_full_name [$end pin]]"
               continue
             }
-            puts $report [list output $port [get_name $clock] $clock_edge $data_edge $kind \
-              [expr {[$end data_arrival_time] - $edge_time}] $load]
+            set source [get_full_name [lindex [[$end path] pins] end]]
+            if { [lsearch -exact [names [get_property $clock sources]] $source] < 0 } {
+              puts $report "output $port $kind other $source"
+              continue
+            }
+            puts $report [list output $port [get_name $clock] $source $clock_edge $data_edge $kind \
+              [expr {[[$end path] arrival] - $edge_time}] $load]
             set target [$end target_clk]
             if { [$target is_generated] } {
               set forwarded [lindex [names [get_property $target sources]] 0]
               set forwarded_load [[get_nets $forwarded] capacitance [sta::cmd_scene] max]
-              puts $report [list forward $forwarded [get_name $clock] [edge_name [[$end target_clk_edge] transition]] \
+              puts $report [list forward $forwarded [get_name $clock] $source \
+                [edge_name [[$end target_clk_edge] transition]] \
                 [expr {$kind eq "max" ? "min" : "max"}] [$end target_clk_delay] $forwarded_load]
             }
           }
@@ -143,7 +152,4 @@ foreach port [names [get_ports -quiet -filter "direction == output" *]] {
   }
 }
 
-foreach clock [all_clocks] {
-  puts $report [list clock [get_name $clock] [lindex [names [get_property $clock sources]] 0]]
-}
 close $report
