@@ -34,3 +34,39 @@ abeokuta_bpm-b,setup_slack_ns,0.824001
 abeokuta_bpm-b,synth_cells,41640
 abeokuta_bpm-b,timed_endpoints,39986
 abeokuta_bpm-b,wire_length_um,2.62522e+06
+abeokuta_bpm-gate-test-a,bench_rf_khz,3750
+abeokuta_bpm-gate-test-a,bench_steady_end_ns,3.20123e+06
+abeokuta_bpm-gate-test-a,bench_steady_start_ns,3.00943e+06
+abeokuta_bpm-gate-test-a,bench_throughput_msps,200
+abeokuta_bpm-gate-test-a,cell_area_um2,923842
+abeokuta_bpm-gate-test-a,core_area_um2,2.44211e+06
+abeokuta_bpm-gate-test-a,die_area_um2,5.35325e+06
+abeokuta_bpm-gate-test-a,eco_instances,0
+abeokuta_bpm-gate-test-a,excepted_endpoints,1246
+abeokuta_bpm-gate-test-a,exceptions,16
+abeokuta_bpm-gate-test-a,hold_slack_ns,0.08451
+abeokuta_bpm-gate-test-a,max_delays_ns,8
+abeokuta_bpm-gate-test-a,period_ns,8.695
+abeokuta_bpm-gate-test-a,power_mw,60.3105
+abeokuta_bpm-gate-test-a,setup_slack_ns,1.18447
+abeokuta_bpm-gate-test-a,synth_cells,41666
+abeokuta_bpm-gate-test-a,timed_endpoints,63998
+abeokuta_bpm-gate-test-a,wire_length_um,2.6252e+06
+abeokuta_bpm-gate-test-b,bench_rf_khz,5000
+abeokuta_bpm-gate-test-b,bench_steady_end_ns,3.15798e+06
+abeokuta_bpm-gate-test-b,bench_steady_start_ns,3.00888e+06
+abeokuta_bpm-gate-test-b,bench_throughput_msps,200
+abeokuta_bpm-gate-test-b,cell_area_um2,923842
+abeokuta_bpm-gate-test-b,core_area_um2,2.44211e+06
+abeokuta_bpm-gate-test-b,die_area_um2,5.35325e+06
+abeokuta_bpm-gate-test-b,eco_instances,0
+abeokuta_bpm-gate-test-b,excepted_endpoints,1246
+abeokuta_bpm-gate-test-b,exceptions,16
+abeokuta_bpm-gate-test-b,hold_slack_ns,0.08451
+abeokuta_bpm-gate-test-b,max_delays_ns,8
+abeokuta_bpm-gate-test-b,period_ns,8.333
+abeokuta_bpm-gate-test-b,power_mw,61.4979
+abeokuta_bpm-gate-test-b,setup_slack_ns,0.82247
+abeokuta_bpm-gate-test-b,synth_cells,41666
+abeokuta_bpm-gate-test-b,timed_endpoints,63998
+abeokuta_bpm-gate-test-b,wire_length_um,2.6252e+06

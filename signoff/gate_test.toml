@@ -37,7 +37,6 @@ uncertainty_ns = [0.05, 1.2]
 name = "scan_en"
 modes = ["capture"]
 input_ns = [10.0, 10.0]
-against = "pin"
 driver = "sg13g2_buf_8"
 
 # tester ports in capture, as in shift
@@ -46,7 +45,6 @@ name = "*"
 modes = ["capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
-against = "pin"
 driver = "sg13g2_buf_8"
 load_ff = 5000
 
