@@ -284,7 +284,8 @@ that shows each row, or says what has not been run.
      - scan shift through every chain on both final netlists; the count of
        enable faults that scan capture detects (``make enable-faults``,
        failing on release 1.2's netlist)
-     - not yet run
+     - passes (run 015): scan capture detects 295 of 296 enable faults, 1
+       is proven undetectable; 0 on release 1.2
    * - G4
      - The specification named the level of the synchronized SPI request
        toggle as the qualifier of the register file's gates. That level
@@ -382,7 +383,8 @@ that shows each row, or says what has not been run.
        at the capture edge. The protocol is in the specification.
      - capture mode in sign-off; enable fault count with one capture
        clock per pattern
-     - not yet run
+     - passes (run 015): capture mode at every corner; enable faults
+       counted with one capture clock per pattern
    * - C2
      - Data paths between the domains in the capture cycle (a Gray
        pointer bit into its first synchronizer stage, the SPI request
@@ -395,7 +397,8 @@ that shows each row, or says what has not been run.
        trees is held to the same edge, which bounds the protocol from the
        safe side, and sign-off fails it on any negative hold.
      - capture mode in sign-off, hold at every corner
-     - not yet run
+     - passes (run 015): capture hold +0.085 ns at the fast corner, setup
+       +2.806 ns at the slow one
    * - C3
      - The capture timing ran only in the project's own script, on
        OpenROAD's extraction and without the sign-off's OCV, though the
@@ -405,7 +408,8 @@ that shows each row, or says what has not been run.
        the shift mode's clock limits. ``make capture-timing`` stays as
        the check of the scan_en paths and of the trees' nets.
      - sign-off timing of the capture mode
-     - not yet run
+     - passes (run 015): capture mode in both revisions' whole sign-off
+       runs
    * - C4
      - The plan said func and shift timing were unchanged, but the ECO
        reroutes 55 nets and draws the metal fill again, which moves
@@ -417,7 +421,8 @@ that shows each row, or says what has not been run.
        changed.
      - whole sign-off of both revisions; per-net comparison of the routed
        DEF with release 1.2's
-     - not yet run
+     - passes (run 015): both revisions signed off in func, shift and
+       capture; 55 nets rerouted, no other wire changed
    * - C5
      - The plan named no RTL patch and no sign-off configuration, and the
        Gate section read as an edit of the RTL, which would stop make
@@ -428,7 +433,8 @@ that shows each row, or says what has not been run.
        table and targets, and the checks that run on release 1.3.
      - ``make gate-test-rtl``, equivalence of both netlists with the
        patched RTL
-     - not yet run
+     - passes (run 015): patch applies, equivalence of both netlists with
+       the patched RTL
    * - C6
      - No check exercised the one state in which releases 1.2 and 1.3
        differ (test_mode 1, scan_en 0). An SCE moved to a net that is 0
@@ -441,7 +447,8 @@ that shows each row, or says what has not been run.
        counts the gates reached from scan_en.
      - ``make enable-faults`` (and its failing case on release 1.2),
        ``make capture-timing``
-     - not yet run
+     - passes (run 015): 295 detected, 1 undetectable, 3 planted faults
+       as counted; fails on release 1.2
    * - C7
      - An undriven scan_en in the testbench would put X on every closed
        gate in the four-state run once SCE follows scan_en.
@@ -449,17 +456,20 @@ that shows each row, or says what has not been run.
      - None needed. The locked testbench drives scan_en and test_mode low
        from time 0, and the four-state bench ties both low.
      - four-state check on the patched RTL and on both netlists
-     - not yet run
+     - passes (run 015): four-state check on the patched RTL and both
+       netlists
    * - C8
      - The plan gave every scan enable 30 ns in capture, but the 43
        falling-edge flops of adc_clk capture at the falling edge 10 ns
        after scan_en falls.
      - minor
-     - The specification gives those flops 10 ns less the tree's delay.
-       The capture timing times each scan enable against the edge of its
-       flop.
+     - scan_en now changes only while the clocks are low, 5 ns after a
+       falling edge, so the falling-edge flops capture at the end
+       of the capture pulse (with adc_clk as capture clock) and have 35 ns,
+       and the gates and rising-edge flops 15 ns. The capture timing times
+       each scan enable against the edge of its flop.
      - capture mode in sign-off, ``make capture-timing``
-     - not yet run
+     - passes (run 015): ``make capture-timing`` at slow and fast
    * - C9
      - Revision B shares release 1.2's base masks only if its timing
        rounds change no instance, which the plan stated as the normal
@@ -468,7 +478,8 @@ that shows each row, or says what has not been run.
      - The condition is stated, and the mask comparison runs on revision
        B against release 1.2's revision A.
      - ``make masks``, revision B's ECO report
-     - not yet run
+     - passes (run 015): revision B changed no instance, its GDS has
+       release 1.2's base layers
    * - C10
      - The mask comparison fails only on layers other than metal and via
        layers, while the plan says that TopMetal1, TopMetal2 and their
@@ -478,7 +489,8 @@ that shows each row, or says what has not been run.
        equal, so the plan's statement is read from it. The bar stays on
        the base layers, which are what a metal-only change must keep.
      - ``make masks`` report
-     - not yet run
+     - passes (run 015): 12 metal and via masks changed, TopMetal and
+       front-end fill equal
    * - C11
      - Antenna repair on the rerouted nets was not stated, and a diode
        would be a new cell.
@@ -486,7 +498,7 @@ that shows each row, or says what has not been run.
      - The ECO inserts no diode, checks the antenna rules after routing
        and stops on a violation.
      - ECO report, sign-off antenna check
-     - not yet run
+     - passes (run 015): 0 antenna violations in the ECO and at sign-off
    * - C12
      - The modes and clocks tables listed no capture state, and the plan
        said the test_mode tree keeps every repeater while 17 branch heads
@@ -501,8 +513,9 @@ that shows each row, or says what has not been run.
        capture, and a strobe after the first shift-out edge would lose
        one bit per chain.
      - minor
-     - The tester strobes 35 ns into each cycle, so the first strobe, at
-       75 ns, reads the captured bit before the first shift-out edge at
-       80 ns.
+     - The tester strobes 35 ns into each cycle, so the first strobe, 35 ns
+       after the capture edge, reads the captured bit before the first
+       shift-out edge.
      - enable fault count, which strobes the same way
-     - not yet run
+     - passes (run 015): the count strobes each shift-out cycle before
+       its edge

@@ -1726,19 +1726,20 @@ Capture protocol and timing
 The tester holds test_mode and rst_n high through a whole test, and drives
 scan_en, the chain inputs and the three clock pads. It shifts a pattern in
 with scan_en high on the 25 MHz scan clock, which is high for the first half
-of each 40 ns period, on all three clock pads. scan_en falls 10 ns after the
-rising edge that shifts the last bit, while the clock is high and every
-gate's latch is closed. The latches open at the falling edge and take each
-gate's enable (GATE or SCE, with SCE now low). The next rising edge, 30 ns
-after scan_en fell, is the capture edge, and the tester gives it to one
-clock pad alone (clk_core, adc_clk or spi_sck, one per pattern) while the
-other two stay low. A gate whose enable is high passes it, a closed gate
-holds its flops, and the flops of the other two clocks hold their state.
-scan_en rises 10 ns after the capture edge, again while the latches are
-closed, so every gate is open for the first shift edge. The tester strobes
-out_data 35 ns into each cycle, so the first strobe, 75 ns after the last
-shift-in edge, reads the captured state of each chain's last flop before
-the first shift-out edge.
+of each 40 ns period, on all three clock pads. The tester changes scan_en
+only while the clocks are low, 5 ns after a falling edge, when every gate's
+latch is open and no gated clock can pulse. scan_en falls after the
+falling edge that follows the last shift-in edge, so the latches take each
+gate's enable (GATE or SCE, with SCE now low). The next rising edge is the
+capture edge, and the tester gives it to one clock pad alone (clk_core,
+adc_clk or spi_sck, one per pattern) while the other two stay low. A gate
+whose enable is high passes it, a closed gate holds its flops, and the flops
+of the other two clocks hold their state. When adc_clk is the capture clock,
+its 43 falling-edge flops capture at the falling edge that ends the capture
+pulse. scan_en rises after that falling edge, so every gate is open for the
+first shift-out edge. The tester strobes out_data 35 ns into each cycle, so
+the first strobe, 35 ns after the capture edge, reads the captured state of
+each chain's last flop before the first shift-out edge.
 
 One capture clock at a time keeps the result independent of the skew
 between the three trees and between the tester's clock channels. The
@@ -1746,17 +1747,18 @@ register port's clk_core gates, for example, decode held_addr from the
 spi_sck domain, and a capture edge on both clocks at once would race the
 decode against the gate's latch.
 
-The 43 falling-edge flops of adc_clk capture at the falling edge 10 ns after
-scan_en falls, so their scan enables have 10 ns less the tree's delay, and
-every rising-edge flop and gate has 30 ns less that delay. A falling-edge
-flop captures one half period before the rising-edge flops of its clock.
+scan_en has 15 ns less its tree's delay to reach every gate's SCE and every
+rising-edge flop's scan enable before the capture edge, and 35 ns to reach
+the falling-edge flops before theirs. It changes 25 ns after the last
+rising edge, while the latches are open, so the gates see no hold window,
+and 5 ns after the falling-edge flops' edge, which covers their hold.
 
 * In func mode scan_en is 0 by case analysis, as before, and the test input
   has no timing. The enables keep their clock gating checks at both corners.
 * In shift mode scan_en is 1 by case analysis, as before, and every gate is
   open. The chains' timing is unchanged.
 * The capture mode (constraints/capture.sdc) is the shift mode with scan_en
-  taken as an input of the scan clock, changing 10 ns after a rising edge,
+  taken as an input of the scan clock, changing 5 ns after a falling edge,
   in place of its constant. It times scan_en into every gate's SCE (the
   cell's setup and hold arcs against its clock) and into every flop's scan
   enable against the edge that clocks the flop, and every data path of the

@@ -31,12 +31,12 @@ modes = ["capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# the tester changes scan_en 10 ns after a rising scan clock edge, once
+# the tester changes scan_en 5 ns after a falling scan clock edge, once
 # before and once after the capture edge
 [[timing.port]]
 name = "scan_en"
 modes = ["capture"]
-input_ns = [10.0, 10.0]
+input_ns = [5.0, 5.0]
 driver = "sg13g2_buf_8"
 
 # tester ports in capture, as in shift
