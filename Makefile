@@ -6,7 +6,8 @@ include tools/layout.mk
 include tools/handoff.mk
 
 .PHONY: floorplan place picture check-place cts route gds floorplan-check floorplan-check-bad \
-  routed-picture clock-report timing-report utilization utilization-a utilization-b utilization-bad
+  routed-picture clock-report timing-report utilization utilization-a utilization-b utilization-bad \
+  utilization-gate-test
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 
@@ -44,6 +45,9 @@ utilization-a: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def $(FLOW
 utilization-b: $(FLOW_RESULTS)/3_3_place_gp.def $(REVB_RESULTS)/6_final.def
 	$(UTILIZATION) --placed $^
 
+utilization-gate-test: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def $(GATE_TEST_RESULTS)/6_final.def
+	$(UTILIZATION) --placed $^
+
 # must fail twice: a placement that lost every fourth cell, and a routed
 # layout in which every seventh cell is named as a hold buffer
 utilization-bad: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/6_final.def
@@ -57,6 +61,37 @@ utilization-bad: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/6_final.def
 	cat build/utilization_bad/report.txt
 	grep -q "^placed utilization" build/utilization_bad/report.txt
 	grep -q "^hold buffers take" build/utilization_bad/report.txt
+
+# masks of release 1.3's revisions against release 1.2's revision A, where a
+# metal-only change leaves every base layer as it was
+MASKS := build/masks
+MASKS_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/abeokuta_bpm
+MASKS_RELEASED ?= $(FLOW_RESULTS)/6_final.gds
+MASKS_REV_A ?= $(MASKS_RESULTS)/gate_test/6_final.gds
+MASKS_REV_B ?= $(MASKS_RESULTS)/gate_test_b/6_final.gds
+MASKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+COMPARE_MASKS = $(MASKS_PYTHON) scripts/compare_masks.py --top abeokuta_bpm --threads 4
+
+.PHONY: masks masks-bad
+masks:
+	mkdir -p $(MASKS)
+	status=0; \
+	$(COMPARE_MASKS) $(MASKS_RELEASED) $(MASKS_REV_A) --report $(MASKS)/rev_a.txt || status=1; \
+	$(COMPARE_MASKS) $(MASKS_RELEASED) $(MASKS_REV_B) --report $(MASKS)/rev_b.txt || status=1; \
+	exit $$status
+
+# must fail: the released GDS with one standard cell of the top cell moved
+# by one site (0.48 um) in x, which shows in Activ
+masks-bad:
+	mkdir -p $(MASKS)/bad
+	$(MASKS_PYTHON) -c 'import re, sys, klayout.db as db; \
+	  layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell("abeokuta_bpm"); \
+	  moved = next(i for i in top.each_inst() if re.match("sg13g2_(?!fill|decap|antenna)[a-z]", i.cell.name)); \
+	  print("moved", moved.cell.name, "at", moved.dtrans, "by 0.48 um in x"); \
+	  moved.transform(db.DTrans(0.48, 0)); layout.write(sys.argv[2])' $(MASKS_RELEASED) $(MASKS)/bad/moved.gds
+	$(COMPARE_MASKS) $(MASKS_RELEASED) $(MASKS)/bad/moved.gds --report $(MASKS)/bad/report.txt > /dev/null; test $$? -eq 1
+	cat $(MASKS)/bad/report.txt
+	grep -q "^verdict: FAIL, base layers differ (.*Activ.drawing 1/0" $(MASKS)/bad/report.txt
 
 # share of the workload power in the clock trees and the registers' clock
 # pins, from a sign-off run's typical-corner power analysis
@@ -179,6 +214,23 @@ scan-shift: $(SCAN_NETLIST)
 scan-shift-bad: $(SCAN_NETLIST)
 	python3 scripts/scan_shift.py $< --work build/scan_shift/bad --break 3; test $$? -eq 1
 
+# scan capture of the clock gates' enables: each GATE pin stuck at 0 and at 1
+# must be detected by a pattern or proven undetectable, on release 1.3's
+# routed netlist unless ENABLE_FAULTS_NETLIST names another
+.PHONY: enable-faults enable-faults-bad
+ENABLE_FAULTS_NETLIST ?= build/scan_shift/gate_test/6_final.v
+ENABLE_FAULTS_BAD_NETLIST ?= build/scan_shift/6_final.v
+ENABLE_FAULTS := python3 scripts/enable_faults.py --gates 148 --patterns 64 --seed 7 --jobs 4
+
+enable-faults: $(ENABLE_FAULTS_NETLIST)
+	$(ENABLE_FAULTS) $< --work build/enable_faults/gate_test
+
+# must fail: release 1.2, whose gates take test_mode on SCE and so stay open
+# in the capture cycle
+enable-faults-bad: $(ENABLE_FAULTS_BAD_NETLIST)
+	$(ENABLE_FAULTS) $< --work build/enable_faults/bad; test $$? -eq 1
+	grep -q "^totals: [0-9]* faults: 0 detected" build/enable_faults/bad/enable_faults.rpt
+
 # no unknown output after reset, in four states
 four-state:
 	tools/four_state.sh --outputs
@@ -191,9 +243,10 @@ four-state-bad:
 	tools/four_state.sh --outputs build/four_state/bad/ddr_out.sv; test $$? -eq 1
 	grep -q "with an unknown output" build/four_state/outputs_replaced.log
 
-# continuous integration: model, bench with coverage and mutants, the flow
-# through global placement with its checks, equivalence of the placed
-# netlist, and the early sign-off of the placed layout
+# continuous integration: model, bench with coverage and mutants on release
+# 1.2's RTL and on release 1.3's patched copy, the flow through global
+# placement with its checks, equivalence of the placed netlist, and the early
+# sign-off of the placed layout
 .PHONY: ci model-test
 CI_OUT := build/ci
 CI_CORES := 8
@@ -203,6 +256,8 @@ model-test:
 
 ci: model-test
 	signoff run signoff/abeokuta_bpm.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function
+	$(MAKE) gate-test-rtl gate-test-four-state
+	signoff run signoff/gate_test.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/gate_test
 	$(MAKE) place
 	$(MAKE) floorplan-check-bad
 	$(MAKE) eco-report-bad
@@ -244,6 +299,94 @@ eco-exercise: $(ECO_EXERCISE_INPUT)/6_final.odb
 	grep -q "^round 1: added" $(ECO_EXERCISE_TRIAL)/eco.rpt
 	$(call eco_rounds,$(ECO_EXERCISE_REVB),,eco_revb_check)
 	grep -q "^all rounds: added 0, resized 0, moved 0, removed 0" $(ECO_EXERCISE_REVB)/eco.rpt
+
+# release 1.3: every clock gate's test input on scan_en, as a patch on a copy
+# of the rtl, synthesized and checked as release 1.2
+GATE_TEST := build/gate_test
+GATE_TEST_PATCH := eco/gate_test_input.patch
+GATE_TEST_APPLIED := $(GATE_TEST)/rtl_patched
+GATE_TEST_RTL_FILES := $(patsubst rtl/%,$(GATE_TEST)/rtl/%,$(RTL_FILES))
+GATE_TEST_NETLIST := $(GATE_TEST)/synth/$(TOP).v
+
+# a netlist named on the command line is checked in place of the synthesized one
+ifeq ($(origin EQUIVALENCE_NETLIST),file)
+GATE_TEST_EQUIVALENCE_NETLIST := $(GATE_TEST_NETLIST)
+else
+GATE_TEST_EQUIVALENCE_NETLIST := $(EQUIVALENCE_NETLIST)
+endif
+
+# rtl folder $(2) copied to $(1)/rtl and patched with $(3). A hunk that lands
+# with an offset or fuzz fails like a rejected one, because it no longer
+# matches the rtl that the patch was made on.
+define patched_rtl
+	rm -rf $(1)/rtl && mkdir -p $(1) && cp -r $(2) $(1)/rtl && \
+	if ! patch -d $(1) -p1 --forward --no-backup-if-mismatch --batch --fuzz=0 < $(3) > $(1)/patch.log 2>&1 \
+	  || grep -q "offset\|fuzz" $(1)/patch.log; then \
+	  grep -v "^patching file" $(1)/patch.log; rm -rf $(1)/rtl; false; \
+	fi
+endef
+
+# flop instance names of netlist $(2) against those of netlist $(1), in folder $(3)
+define same_registers
+	mkdir -p $(3) && \
+	awk '$$1 ~ /^sg13g2_(s?df|dl)/ {print $$2}' $(1) | sort > $(3)/registers_reference.txt && \
+	awk '$$1 ~ /^sg13g2_(s?df|dl)/ {print $$2}' $(2) | sort > $(3)/registers.txt && \
+	test -s $(3)/registers.txt && \
+	if diff $(3)/registers_reference.txt $(3)/registers.txt > $(3)/registers.diff; then \
+	  echo "$$(wc -l < $(3)/registers.txt) registers, named as in $(1)"; \
+	else \
+	  echo "register names differ from $(1):"; head -20 $(3)/registers.diff; false; \
+	fi
+endef
+
+.PHONY: gate-test-rtl gate-test-rtl-bad gate-test-synth gate-test-synth-bad gate-test-equivalence \
+  gate-test-four-state
+
+gate-test-rtl: $(GATE_TEST_APPLIED)
+
+$(GATE_TEST_APPLIED): rtl $(RTL_FILES) $(GATE_TEST_PATCH)
+	rm -f $@
+	$(call patched_rtl,$(GATE_TEST),rtl,$(GATE_TEST_PATCH))
+	touch $@
+
+$(GATE_TEST_NETLIST): $(GATE_TEST_APPLIED) $(SYNTH_INPUTS)
+	$(call synthesize,$(GATE_TEST)/synth,$(GATE_TEST_RTL_FILES))
+
+gate-test-synth: $(GATE_TEST_NETLIST) $(SYNTH_NETLIST)
+	$(call same_registers,$(SYNTH_NETLIST),$(GATE_TEST_NETLIST),$(GATE_TEST)/registers)
+
+gate-test-equivalence: $(GATE_TEST_EQUIVALENCE_NETLIST) $(GATE_TEST_NETLIST)
+	$(call equivalence_check,$(GATE_TEST)/eqcheck,$(GATE_TEST_RTL_FILES),$(GATE_TEST_EQUIVALENCE_NETLIST),$(GATE_TEST)/synth)
+
+# the small bench after reset, with every rtl file taken from the patched copy
+gate-test-four-state: $(GATE_TEST_APPLIED)
+	tools/four_state.sh --outputs $(GATE_TEST_RTL_FILES)
+
+# must fail twice: the patch on a copy of the rtl with a line more at the top
+# of clock_gate.sv, and on one whose gate comment was reworded
+gate-test-rtl-bad:
+	rm -rf $(GATE_TEST)/bad_patch
+	mkdir -p $(GATE_TEST)/bad_patch/offset $(GATE_TEST)/bad_patch/changed
+	cp -r rtl $(GATE_TEST)/bad_patch/offset/source
+	{ echo; cat rtl/clock_gate.sv; } > $(GATE_TEST)/bad_patch/offset/source/clock_gate.sv
+	$(call patched_rtl,$(GATE_TEST)/bad_patch/offset,$(GATE_TEST)/bad_patch/offset/source,$(GATE_TEST_PATCH)); test $$? -eq 1
+	grep -q "offset 1 line" $(GATE_TEST)/bad_patch/offset/patch.log
+	cp -r rtl $(GATE_TEST)/bad_patch/changed/source
+	sed -i 's/test_mode opens the gate/test_mode holds the gate open/' $(GATE_TEST)/bad_patch/changed/source/clock_gate.sv
+	! cmp -s rtl/clock_gate.sv $(GATE_TEST)/bad_patch/changed/source/clock_gate.sv
+	$(call patched_rtl,$(GATE_TEST)/bad_patch/changed,$(GATE_TEST)/bad_patch/changed/source,$(GATE_TEST_PATCH)); test $$? -eq 1
+	grep -q "FAILED" $(GATE_TEST)/bad_patch/changed/patch.log
+	test ! -d $(GATE_TEST)/bad_patch/offset/rtl -a ! -d $(GATE_TEST)/bad_patch/changed/rtl
+
+# must fail: the patched netlist with one flop renamed
+gate-test-synth-bad: $(GATE_TEST_NETLIST) $(SYNTH_NETLIST)
+	mkdir -p $(GATE_TEST)/bad_synth
+	awk '!done && $$1 ~ /^sg13g2_df/ {$$2 = $$2 "_renamed"; done = 1} {print}' \
+	  $(GATE_TEST_NETLIST) > $(GATE_TEST)/bad_synth/$(TOP).v
+	! cmp -s $(GATE_TEST_NETLIST) $(GATE_TEST)/bad_synth/$(TOP).v
+	{ $(call same_registers,$(SYNTH_NETLIST),$(GATE_TEST)/bad_synth/$(TOP).v,$(GATE_TEST)/bad_synth); } \
+	  > $(GATE_TEST)/bad_synth/registers.log 2>&1; test $$? -eq 1
+	grep -q "register names differ" $(GATE_TEST)/bad_synth/registers.log
 
 # the project's own checks on each revision's final layout and netlist: the
 # planned utilization and the hold buffers' share, scan shift through every
@@ -291,6 +434,135 @@ eco-report: $(REVB_RESULTS)/6_final.odb
 # must fail: a report over the instance limit and short of setup after its last round
 eco-report-bad:
 	python3 scripts/eco_report.py tests/cases/eco_report_bad/eco.rpt --period 8.333; test $$? -eq 1
+
+# release 1.3 from release 1.2's routed revision A: revision A by the
+# metal-only rewiring of the gates' test inputs, revision B by the timing
+# rounds on it, and the project's own checks on both
+GATE_TEST_A_NETLIST := build/scan_shift/gate_test/6_final.v
+GATE_TEST_B_NETLIST := build/scan_shift/gate_test_b/6_final.v
+
+.PHONY: gate-test-layouts own-checks-gate-test-a own-checks-gate-test-b gate-test-scan-shift-a \
+  gate-test-scan-shift-b gate-test-four-state-a gate-test-four-state-b gate-test-eco-report
+gate-test-layouts: $(GATE_TEST_RESULTS)/6_final.gds $(GATE_TEST_B_RESULTS)/6_final.gds
+
+# the finish step writes these with the GDS's database
+$(GATE_TEST_RESULTS)/6_final.def $(GATE_TEST_RESULTS)/6_final.odb: $(GATE_TEST_RESULTS)/6_final.gds ;
+$(GATE_TEST_B_RESULTS)/6_final.def: $(GATE_TEST_B_RESULTS)/6_final.odb ;
+
+build/scan_shift/gate_test/%.v: $(GATE_TEST_RESULTS)/%.gds
+	mkdir -p $(dir $@) $(GATE_TEST_LOGS)
+	ODB_FILE=$(abspath $(GATE_TEST_RESULTS))/$*.odb VERILOG_FILE=$(abspath $@) \
+	  $(ORFS) FLOW_VARIANT=gate_test run NUM_CORES=4 RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl \
+	  RUN_LOG_NAME_STEM=gate_test_$*_netlist >/dev/null
+	test -f $@
+
+build/scan_shift/gate_test_b/%.v: $(GATE_TEST_B_RESULTS)/%.gds
+	mkdir -p $(dir $@) $(GATE_TEST_LOGS)
+	ODB_FILE=$(abspath $(GATE_TEST_B_RESULTS))/$*.odb VERILOG_FILE=$(abspath $@) \
+	  $(ORFS) FLOW_VARIANT=gate_test run NUM_CORES=4 RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl \
+	  RUN_LOG_NAME_STEM=gate_test_b_$*_netlist >/dev/null
+	test -f $@
+
+gate-test-scan-shift-a: $(GATE_TEST_A_NETLIST)
+	python3 scripts/scan_shift.py $< --work build/scan_shift/gate_test_a
+
+gate-test-scan-shift-b: $(GATE_TEST_B_NETLIST)
+	python3 scripts/scan_shift.py $< --work build/scan_shift/gate_test_b_check
+
+gate-test-four-state-a: $(GATE_TEST_A_NETLIST)
+	tools/four_state.sh --netlist $<
+
+gate-test-four-state-b: $(GATE_TEST_B_NETLIST)
+	tools/four_state.sh --netlist $<
+
+gate-test-eco-report: $(GATE_TEST_B_RESULTS)/6_final.gds
+	cat $(GATE_TEST_RESULTS)/eco.rpt
+	grep -q "added 0, resized 0, moved 0, removed 0; 0 router violations, 0 antenna violations, routed 1" \
+	  $(GATE_TEST_RESULTS)/eco.rpt
+	python3 scripts/eco_report.py $(GATE_TEST_B_RESULTS)/eco.rpt --period 8.333
+
+own-checks-gate-test-a: gate-test-layouts gate-test-four-state gate-test-scan-shift-a gate-test-four-state-a \
+  capture-timing enable-faults masks
+own-checks-gate-test-b: gate-test-layouts gate-test-scan-shift-b gate-test-four-state-b gate-test-eco-report
+
+# scan capture timing of a routed layout, setup at the slow and hold at the
+# fast corner, each in a run of its own on OpenROAD's extraction
+CAPTURE_DEF ?= $(GATE_TEST_RESULTS)/6_final.def
+CAPTURE_DIR ?= build/capture/gate_test
+CAPTURE_SDC ?= constraints/capture.sdc
+CAPTURE_RUN = CAPTURE_LEFS="$(HANDOFF_LEFS)" CAPTURE_DEF=$(CAPTURE_DEF) CAPTURE_SDC="$(CAPTURE_SDC)" \
+  openroad -no_init -no_splash -threads 4 -exit scripts/capture_timing.tcl
+
+.PHONY: capture-timing capture-timing-bad
+$(CAPTURE_DIR)/parasitics/nominal.spef: $(CAPTURE_DEF) scripts/corner_parasitics.tcl
+	mkdir -p $(CAPTURE_DIR)/parasitics
+	TECH_LEF=$(word 1,$(HANDOFF_LEFS)) SC_LEF=$(word 2,$(HANDOFF_LEFS)) \
+	  ADDITIONAL_LEFS="$(wordlist 3,$(words $(HANDOFF_LEFS)),$(HANDOFF_LEFS))" \
+	  RCX_RULES=$(PLATFORM_SG13G2)/rcx_patterns.rules PARASITICS_DEF=$(CAPTURE_DEF) \
+	  PARASITICS_DIR=$(CAPTURE_DIR)/parasitics $(RC_OPENROAD) scripts/corner_parasitics.tcl \
+	  > $(CAPTURE_DIR)/extract.log 2>&1 || { tail -20 $(CAPTURE_DIR)/extract.log; exit 1; }
+
+capture-timing: $(CAPTURE_DIR)/parasitics/nominal.spef scripts/capture_timing.tcl constraints/capture.sdc
+	status=0; \
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  case $$corner in slow*) libs="$(HANDOFF_LIBS_slow_1p08V_125C)"; spef=slow;; \
+	    *) libs="$(HANDOFF_LIBS_fast_1p32V_m40C)"; spef=fast;; esac; \
+	  CAPTURE_CORNER=$$corner CAPTURE_LIBS="$$libs" CAPTURE_SPEF=$(CAPTURE_DIR)/parasitics/$$spef.spef \
+	    CAPTURE_REPORT=$(CAPTURE_DIR)/$$corner.rpt $(CAPTURE_RUN) > $(CAPTURE_DIR)/$$corner.log 2>&1 || status=1; \
+	  test -s $(CAPTURE_DIR)/$$corner.rpt || { tail -20 $(CAPTURE_DIR)/$$corner.log; exit 2; }; \
+	  echo "$$corner:"; cat $(CAPTURE_DIR)/$$corner.rpt; \
+	done; exit $$status
+
+# must fail twice: release 1.2's layout, whose gates take test_mode, and
+# release 1.3's with a transition limit of 0.2 ns, which its trees exceed
+capture-timing-bad:
+	mkdir -p build/capture
+	$(MAKE) --no-print-directory capture-timing CAPTURE_DEF=$(FLOW_RESULTS)/6_final.def \
+	  CAPTURE_DIR=build/capture/release_1_2 > build/capture/release_1_2.log 2>&1; test $$? -ne 0
+	grep -q "^clock gate test inputs: 0 of 148 on scan_en" build/capture/release_1_2/slow_1p08V_125C.rpt
+	$(MAKE) --no-print-directory capture-timing CAPTURE_DIR=build/capture/tight_slew \
+	  CAPTURE_SDC="constraints/capture.sdc tests/cases/capture_bad/tight_slew.sdc" \
+	  > build/capture/tight_slew.log 2>&1; test $$? -ne 0
+	grep -q "^u_pad_scan_en tree: .*, [1-9][0-9]* nets over a slew" build/capture/tight_slew/slow_1p08V_125C.rpt
+
+# nets that a metal-only change rewired, between two routed layouts, with a
+# picture of the final routing of the changed nets
+REWIRED_START ?= $(FLOW_RESULTS)/6_final.def
+REWIRED_FINAL ?= $(GATE_TEST_RESULTS)/6_final.def
+REWIRED_DIR := build/rewired
+REWIRED_PYTHON ?= $(or $(PYTHON_EXE),python3)
+REWIRED_NETS = $(REWIRED_PYTHON) scripts/rewired_nets.py --lef $(HANDOFF_LEFS)
+
+.PHONY: rewired-nets rewired-nets-bad
+rewired-nets:
+	mkdir -p $(REWIRED_DIR)
+	$(REWIRED_NETS) --start $(REWIRED_START) --final $(REWIRED_FINAL) --report $(REWIRED_DIR)/report.txt \
+	  --picture $(REWIRED_DIR)/rewired.png
+	$(MAKE) --no-print-directory runs/img/gate_test_rewired.png
+
+runs/img/gate_test_rewired.png: $(REWIRED_DIR)/rewired.png
+	mkdir -p $(dir $@)
+	magick $< -colors 32 PNG8:$@
+
+# must fail twice: the final layout with one standard cell moved by one site
+# (0.48 um) in x, which the report must name, and the final layout cut off
+# inside its nets
+rewired-nets-bad:
+	mkdir -p $(REWIRED_DIR)/bad
+	awk '/^COMPONENTS /{inside = 1} /^END COMPONENTS/{inside = 0} \
+	  inside && !moved && $$1 == "-" && $$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_(fill|decap|antenna|Filler)/ && \
+	  $$5 == "PLACED" {$$7 += 480; moved = $$2; print moved > "$(REWIRED_DIR)/bad/moved_cell.txt"} {print}' \
+	  $(REWIRED_FINAL) > $(REWIRED_DIR)/bad/moved.def
+	$(REWIRED_NETS) --start $(REWIRED_START) --final $(REWIRED_DIR)/bad/moved.def \
+	  --report $(REWIRED_DIR)/bad/report.txt > /dev/null; test $$? -eq 1
+	grep "^component \|^verdict" $(REWIRED_DIR)/bad/report.txt
+	grep -q "^components changed: 1$$" $(REWIRED_DIR)/bad/report.txt
+	grep -qF "component $$(tr -d '\\' < $(REWIRED_DIR)/bad/moved_cell.txt): " $(REWIRED_DIR)/bad/report.txt
+	head -n -2000 $(REWIRED_FINAL) > $(REWIRED_DIR)/bad/cut.def
+	$(REWIRED_NETS) --start $(REWIRED_START) --final $(REWIRED_DIR)/bad/cut.def \
+	  > /dev/null 2> $(REWIRED_DIR)/bad/cut.log; test $$? -eq 2
+	cat $(REWIRED_DIR)/bad/cut.log
+	grep -q "no NETS section" $(REWIRED_DIR)/bad/cut.log
 
 # setup slack of the 100 worst endpoints at the slow corner on sign-off's
 # parasitics of a routed layout, against the same endpoints on the flow's
@@ -370,20 +642,32 @@ layer-rc: $(RC_FIT_SPEF)
 	  --platform $(PLATFORM_SG13G2)/setRC.tcl --source "$(RC_FIT_SOURCE)" \
 	  --out flow/layer_rc.tcl --report $(RC_DIR)/fit.txt
 
-# whole sign-off of both revisions after the own checks; revision B runs even
+# whole sign-off of both revisions of release 1.3 after the own checks, and
+# of release 1.2 (its start) with SIGNOFF_RELEASE=1.2; revision B runs even
 # where revision A fails, and the target fails if anything failed
 # (SIGNOFF_ARGS=--record or --release passes through)
 .PHONY: signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES := 7
+SIGNOFF_RELEASE ?= 1.3
 
-signoff: gds revision-b $(REVA_NETLIST) $(REVB_NETLIST) $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def
+ifeq ($(SIGNOFF_RELEASE),1.2)
+SIGNOFF_CONFIG := signoff/abeokuta_bpm.toml
+SIGNOFF_INPUTS := gds revision-b $(REVA_NETLIST) $(REVB_NETLIST)
+SIGNOFF_CHECKS := own-checks-a own-checks-b
+else
+SIGNOFF_CONFIG := signoff/gate_test.toml
+SIGNOFF_INPUTS := gate-test-layouts $(GATE_TEST_A_NETLIST) $(GATE_TEST_B_NETLIST) $(GATE_TEST_APPLIED) $(GATE_TEST_NETLIST)
+SIGNOFF_CHECKS := floorplan-check utilization-gate-test own-checks-gate-test-a own-checks-gate-test-b
+endif
+
+signoff: $(SIGNOFF_INPUTS) $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def
 	mkdir -p build/signoff
 	status=0; \
-	$(MAKE) -k own-checks-a own-checks-b || status=1; \
-	signoff run signoff/abeokuta_bpm.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/rev_a \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/rev_a \
 	  > build/signoff/rev_a.log 2>&1 & rev_a=$$!; \
-	signoff run signoff/abeokuta_bpm.toml -D rev=b $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/rev_b \
+	signoff run $(SIGNOFF_CONFIG) -D rev=b $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/rev_b \
 	  > build/signoff/rev_b.log 2>&1 & rev_b=$$!; \
 	wait $$rev_a || status=1; \
 	wait $$rev_b || status=1; \
