@@ -15,65 +15,71 @@ Revision A signs off at 115 MHz core clock. Revision B is the same RTL, closed a
 
 ## Targets and results
 
-Release 1.2 lays the same netlist out on a die 19% smaller. Figures are from
-the release runs of release 1.2 at commit `ee199be` (run 014 in `runs/`);
-release 1.1 (commit `64d329c`, run 012) is given for comparison.
+Release 1.3 drives the clock gates' test input from scan_en, so that scan
+capture tests the gate enables, by a metal-only ECO on release 1.2's routed
+layout: the same cells in the same places and the same base masks, with 12
+metal and via masks remade. Figures are from whole sign-off runs of release
+1.3's final layouts of both revisions (run 015 in `runs/`); release 1.2
+(commit `ee199be`, run 014) is given for comparison.
 
-| target | limit | revision A | revision B | release 1.1, A / B |
+| target | limit | revision A | revision B | release 1.2, A / B |
 |---|---|---|---|---|
-| die area | at most 5,630,000 um2 (15% below 1.1), locked bound 6,623,600 um2 | 2450 x 2185 um = 5,353,250 um2 | same layout | 6,623,600 um2 |
-| core clock | 8.695 ns (A), 8.333 ns (B) | setup +1.186 ns, slow corner, extracted | setup +0.824 ns at 8.333 ns | +0.087 / +0.087 ns |
-| hold, every mode and corner | >= 0 | +0.085 ns (func and shift, fast) | +0.085 ns | +0.088 / +0.088 ns |
-| workload power, typical | at most 2% above 1.1: A 61.5 mW, B 62.7 mW | 60.31 mW | 61.50 mW | 60.33 / 61.48 mW |
+| enable faults detected by scan capture | all 296 detected or shown undetectable | 295 detected, 1 undetectable (NCO phase gate stuck open changes no state) | same netlist | 0 of 296 detected |
+| base layers against release 1.2 | unchanged (metal-only change) | 20 base layers equal, 12 metal and via masks changed; 0 cells added, resized, moved or removed | same GDS | |
+| die area | 2450 x 2185 um (release 1.2), locked bound 6,623,600 um2 | 5,353,250 um2 | same layout | same |
+| core clock | 8.695 ns (A), 8.333 ns (B) | setup +1.184 ns, slow corner, extracted | setup +0.822 ns at 8.333 ns | +1.186 / +0.824 ns |
+| hold, every mode and corner | >= 0 | +0.085 ns (func, shift and capture, fast) | +0.085 ns | +0.085 / +0.085 ns |
+| workload power, typical | within 1% of release 1.2 | 60.31 mW | 61.50 mW | 60.31 / 61.50 mW |
 | throughput at the top RF | 200.0 MSPS at 3,750 kHz (A), 5,000 kHz (B) | 200.0 MSPS at 3,750 kHz | 200.0 MSPS at 5,000 kHz | same |
-| ECO instances | at most 1,500 (B) | 0 in A's closing rounds | 0 added, resized, moved or removed | 166 / 0 |
-| utilization at placement | 72.8% (planned for 1.2; 56% for 1.0 and 1.1) | 72.8% placed, 74.8% routed | same layout | 56.0% / 57.4% |
-| hold buffers | < 8% of cell area | 2.43% (1,915 cells) | same layout | 1.98% |
-| static IR drop | 3% per rail | 0.29% (worst rail) | 0.30% | 0.27% / 0.29% |
-| placed cells | about 32,000 | 52,032 routed (TAPS 3) | same layout | 51,124 |
+| ECO instances | 0 (A, metal-only), at most 1,500 (B) | 0; 35 pins moved, 55 nets routed again | 0 added, resized, moved or removed | 0 / 0 |
+| hold buffers | < 8% of cell area | 2.43% (1,915 cells) | same layout | same |
+| static IR drop | 3% per rail | 0.29% (worst rail) | 0.30% | same |
+| placed cells | about 32,000 | 52,032 routed (TAPS 3) | same layout | same |
 | coverage, mutants | 90%, 26 of 30, 14 of 20 | 97.2% lines, 94.6% branches; 26 of 30, 17 of 20 | 97.0% lines, 94.4% branches; 26 of 30, 18 of 20 | same |
-| DRC, LVS | clean | 0 (kit main rules with density), LVS clean | same GDS: 0, LVS clean | pass |
+| DRC, antennas, LVS | clean | 0 (kit main rules with density), 0, LVS clean | same GDS | same |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (release) | SIGNOFF PASS (release) | SIGNOFF PASS (release) |
 
 ## State
 
-Release 1.2 (commit `ee199be`, tagged `v1.2`) is signed off: both
-revisions end in SIGNOFF PASS with the release bars, in the working tree at
-that commit and from one `make signoff SIGNOFF_ARGS=--release` on a clean
-checkout with an empty build folder (run 014, section "Release runs").
-The die area goal of 5,630,000 um2 is met, and nothing is pending.
+Release 1.3 passes every check of its own sign-off configuration
+(signoff/gate_test.toml) on both revisions, in whole runs on its final
+layouts (run 015): the same limits as release 1.2, with release 1.2's base
+layers, ports, pins, pin order, outline and clock tree kept. Its release
+runs, with the release bars, are the next step. Nothing is pending.
 
-Closed: specification with the release 1.2 floorplan plan and its review
-(doc/plan.rst, doc/design_review.rst rows P1 to P5), seven floorplan trials
-(run 013), reference model, RTL with 148 clock gates behind one wrapper,
-testbench with twelve runs, constraints for the func and shift modes,
-floorplan with pad ring and macro rows, power grid, scan chains, clock trees
-with a branch below each gate, flow wire parasitics fitted to sign-off's
-extraction (`make layer-rc`, `make rc-correlation`), routing, closing timing
-rounds, seal ring, fill and GDS of revision A, revision B by ECO rounds that
-changed no instance, hand-off views of both revisions (`make handoff`), and
-the integration notes (doc/integration.rst).
+Closed: specification with the plan of the change and its review
+(doc/plan.rst, section "Scan capture of the gate enables";
+doc/design_review.rst rows C1 to C13 and G3), the RTL patch
+(eco/gate_test_input.patch, applied by make to a copy of rtl/), the
+metal-only ECO on release 1.2's routed revision A (eco/gate_test_input.tcl),
+a timed capture mode (constraints/capture.sdc), revision B by the ECO rounds
+on it, the mask comparison with release 1.2, the count of enable faults that
+scan capture detects, hand-off views of both revisions with the arcs of
+rst_n and ramp_start and a shift-mode model (`make handoff`), and the
+integration notes (doc/integration.rst). Release 1.2's RTL and scripts are
+unchanged, so make still rebuilds its database, on which release 1.3 starts.
 
 ## Releases
 
-Release 1.2, commit `ee199be`, tagged `v1.2` (runs 013 and 014), has a die
-of 2450 x 2185 um, 19% smaller than release 1.1's, with the same netlist. A clean checkout of it, with an empty build folder,
-rebuilds and signs off both revisions with
+Release 1.3 (run 015) changes only metal and via masks of release 1.2. A clean checkout of it, with an empty
+build folder, rebuilds release 1.2's revision A, applies the ECO, builds
+revision B and signs off both revisions with
 
     make signoff SIGNOFF_ARGS=--release
 
-`make handoff` then writes the hand-off views of both revisions (GDS with
-fill and seal ring, LEF abstract, Liberty and SPEF at the slow, typical and
-fast corners, logical and LVS netlists, SDC of each mode) into
+`make signoff SIGNOFF_RELEASE=1.2` signs off release 1.2's two revisions with
+their own configuration instead. `make handoff` then writes the hand-off
+views of both revisions of release 1.3 (GDS with fill and seal ring, LEF
+abstract, Liberty and SPEF at the slow, typical and fast corners with a
+func and a shift model, logical and LVS netlists, SDC of each mode) into
 `build/handoff/a` and `build/handoff/b`, reads each back and compares the
 timing models with flat timing (doc/integration.rst). Revision B is the same
 GDS as revision A, signed off at 120 MHz.
 
-The previous releases are 1.1, commit `64d329c`, tagged `v1.1` (run 012),
-which has the same RTL on a die of 2900 x 2284 um, and 1.0, commit
-`694b42d`, tagged `v1.0` (run 011), without clock gating. The test command
-(`.ci/run`) of each passed on a clean checkout of its tag with an empty home
-folder, on the machine that ran release 1.2 (run 014).
+The previous releases are 1.2, commit `ee199be`, tagged `v1.2` (runs 013 and
+014), which has the same cells on the same die, 1.1, commit `64d329c`,
+tagged `v1.1` (run 012), with the same RTL on a die of 2900 x 2284 um, and
+1.0, commit `694b42d`, tagged `v1.0` (run 011), without clock gating.
 
 ## Known weaknesses
 
@@ -85,8 +91,16 @@ folder, on the machine that ran release 1.2 (run 014).
   two (B) of 20 in control logic. The mixer's quadrature saturation, a loop
   integral of exactly 2^29 and two reset and SPI timing cases are out of
   reach of the bench, which is locked (run 012).
-- Scan tests cannot observe the clock gates: test_mode holds every gate open
-  in shift and in capture (doc/design_review.rst, G3).
+- Scan capture detects 295 of the 296 gate enable faults; the NCO phase
+  gate stuck open is undetectable, because its flops hold their value
+  whenever its enable is low. The count covers the gates' GATE pins, not the
+  logic behind each enable, and no full stuck-at count of the chip was run.
+- The tester must give the capture edge to one clock pad per pattern; the
+  capture mode times the scan clock on all three pads at once, which bounds
+  that protocol from the safe side, and the capture simulation runs without
+  cell delays (run 015).
+- The test_mode tree keeps the repeaters that now serve its 40 remaining
+  loads, more than they need, because a metal-only change removes no cell.
 - The tracker spreads along the west edge of release 1.2's core, and the NCO
   phase registers sit 457 um and 587 um from the coefficient tables' pins
   (release 1.1: 103 um and 234 um); timing holds with more than 1 ns of setup
@@ -97,21 +111,22 @@ folder, on the machine that ran release 1.2 (run 014).
   single endpoints of the 100 worst (mean +0.017 ns, run 014); a trial at
   7.5 ns on release 1.1 needed 3,740 instances, over revision B's limit.
 - The RTL comparison of the sign-off rests on 20,000 random cycles for 464
-  of 25,337 compare points, the lane multipliers' products among them, and
-  proves the rest (release run of run 014).
+  (A) and 569 (B) of 25,337 compare points, the lane multipliers' products
+  among them, and proves the rest (run 015).
 - The kit's extra DRC rules are not run on the full chip; sign-off runs the
   main rules with density, as at every release of this size.
-- The hand-off models leave out the setup arcs of rst_n and ramp_start, which
-  the constraints bound by a maximum delay, and no shift-mode model is
-  written. The netlist for LVS is read back but not run through LVS on its
-  own.
+- The shift-mode timing models hold only for one tester clock on all three
+  clock pads, and the netlist for LVS is read back but not run through LVS
+  on its own.
 
 ## Use
 
 The tools are the installed `signoff` command, the team's synthesis, place and
 route, simulation and equivalence tools (see `tools/README.rst`), OpenROAD-flow-
-scripts with the IHP SG13G2 platform, Verilator, Yosys and KLayout. `PDK_ROOT`
-and `FLOW_HOME` must be set.
+scripts with the IHP SG13G2 platform, Verilator, Yosys and KLayout, and the
+Python package python-sat (1.9.dev24 from PyPI, `python3 -m pip install
+python-sat`) for the enable fault count. `PDK_ROOT` and `FLOW_HOME` must be
+set.
 
 Test command (CI):
 
@@ -122,8 +137,11 @@ Other targets:
 | target | what it builds or checks |
 |---|---|
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | revision A, stage by stage |
-| `make revision-b` | revision B from revision A's routed database |
-| `make signoff` | own checks of both revisions, then both whole sign-off runs side by side (`SIGNOFF_ARGS=--release` for a release) |
+| `make revision-b` | release 1.2's revision B from its revision A's routed database |
+| `make gate-test-layouts` | release 1.3: the metal-only ECO on release 1.2's routed revision A, and revision B by the ECO rounds on it |
+| `make gate-test-rtl`, `make gate-test-synth`, `make gate-test-equivalence`, `make gate-test-four-state` | release 1.3's patched RTL, its synthesis, equivalence with a netlist, outputs known after reset |
+| `make capture-timing`, `make enable-faults`, `make masks`, `make rewired-nets` | scan_en paths and tree nets in capture; enable faults detected by scan capture; masks against release 1.2; the rewired nets and their picture |
+| `make signoff` | own checks of both revisions of release 1.3, then both whole sign-off runs side by side (`SIGNOFF_ARGS=--release` for a release, `SIGNOFF_RELEASE=1.2` for release 1.2) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists and SDC of both revisions, each read back, and the models against flat timing |
 | `make utilization`, `make scan-shift`, `make four-state` | utilization and hold-buffer share, scan shift through every chain, outputs known after reset |
 | `make eco-exercise` | the timing rounds on a copy of revision A at a period that it fails |
@@ -135,7 +153,9 @@ Other targets:
 Each own check has a target that feeds it a bad input and must fail
 (`floorplan-check-bad`, `utilization-bad`, `scan-shift-bad`, `four-state-bad`,
 `four-state-netlist-bad`, `eco-report-bad`, `handoff-check-bad`,
-`unit-picture-bad`, `clock-power-bad`, `rc-correlation-bad`).
+`unit-picture-bad`, `clock-power-bad`, `rc-correlation-bad`,
+`gate-test-rtl-bad`, `gate-test-synth-bad`, `capture-timing-bad`,
+`enable-faults-bad`, `masks-bad`, `rewired-nets-bad`).
 
 ## Layout of the repository
 
@@ -147,11 +167,11 @@ Each own check has a target that feeds it a bad input and must fail
 | model/ | bit-exact reference model and the case generator |
 | tests/cases/ | generated test vectors and the own checks' bad inputs |
 | tests/gating/ | release 1.0's enables and register names for the gating checks |
-| constraints/ | func.sdc, shift.sdc |
+| constraints/ | func.sdc, shift.sdc, capture.sdc |
 | flow/ | flow settings and hook scripts |
-| eco/ | timing rounds on a routed database: revision A's closing rounds and revision B |
+| eco/ | timing rounds on a routed database (revision A's closing rounds and revision B), release 1.3's RTL patch and its metal-only ECO |
 | scripts/ | project checks and reports |
 | signoff/ | sign-off configuration, locked limits, pending items |
-| designs/ | design files for revisions A and B |
+| designs/ | design files for revisions A and B of releases 1.2 and 1.3 |
 | runs/ | run table and run records |
 | tools/ | everything specific to the team's tools |
