@@ -274,6 +274,75 @@ in run 014) on the same path, from the tracker's ramp_restart register to
 lane 0. The changed nets are constant in func and shift, so their loads time
 nothing there, and no other wire moved.
 
+Release runs
+------------
+
+The release commit is 267a571 (tag v1.3). In the working tree at that
+commit both revisions ran ``signoff run signoff/gate_test.toml --release``
+side by side (7 cores each) and ended in SIGNOFF PASS, with the lock
+compared and passed::
+
+  PASS  lock         2 of 2 items passed, 1 s
+  PASS  frozen       6 of 6 items passed, 578 s
+  PASS  lvs          26 of 26 items passed, 3131 s
+  PASS  mutants      2 of 2 items passed, 3203 s
+  PASS  drc          3 of 3 items passed, 4004 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS abeokuta_bpm-gate-test-a: 31 passed; not applicable: rebuilt, levels, faults
+
+  PASS  frozen       6 of 6 items passed, 682 s
+  PASS  mutants      2 of 2 items passed, 3129 s
+  PASS  lvs          26 of 26 items passed, 3529 s
+  PASS  drc          3 of 3 items passed, 4035 s
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS abeokuta_bpm-gate-test-b: 31 passed; not applicable: rebuilt, levels, faults
+
+Then, with no other run on the machine, a clean clone of 267a571, with no
+build folder and an empty home folder, ran ``make signoff
+SIGNOFF_ARGS=--release``. It rebuilt release 1.2's synthesis and revision A
+(its final DEF is byte-identical to the working tree's), applied the ECO
+(the same moves and the same final DEF), built revision B, passed the own
+checks::
+
+  floorplan check passed
+  utilization: placed within 1.0 point of 72.8%, hold buffers under 8.0% of the cell area
+  four_state: outputs passed on the RTL (1 s)
+  scan shift: all 8 chains passed
+  four_state: outputs passed on build/scan_shift/gate_test/6_final.v (6 s)
+  capture timing met
+  enable faults PASS: 296 faults: 295 detected, 1 undetectable, 0 undetected
+  verdict: PASS, metal-only change (12 metal or via layers changed, 20 base layers equal)
+  eco report: timing met at 8.333 ns with 0 instances changed
+
+and both whole runs side by side ended in SIGNOFF PASS, 96 minutes after the
+command started::
+
+  PASS  frozen       6 of 6 items passed, 667 s
+  PASS  mutants      2 of 2 items passed, 2876 s
+  PASS  lvs          26 of 26 items passed, 3208 s
+  PASS  drc          3 of 3 items passed, 3600 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS abeokuta_bpm-gate-test-a: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+  PASS  frozen       6 of 6 items passed, 674 s
+  PASS  mutants      2 of 2 items passed, 2780 s
+  PASS  lvs          26 of 26 items passed, 3242 s
+  PASS  drc          3 of 3 items passed, 3605 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS abeokuta_bpm-gate-test-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The clone has no locked copy of the limits beside it, so its lock check has
+nothing to compare; the working tree's runs compared it and passed. Every
+figure of the clean clone's runs equals the working tree's (112 figures of
+each revision), the simulator's run time aside, and the README's figures
+are these runs'. The test command (``.ci/run``) passed on a clean checkout of
+267a571 and of the tag v1.2, each with an empty home folder, on the machine
+that ran these runs; ``make handoff`` wrote and read back the views of both
+revisions, with the models within 0.018 ns of flat timing in func and
+0.015 ns in shift, and the arcs of rst_n and ramp_start within 0.004 ns.
+
 Not checked
 -----------
 

@@ -158,3 +158,15 @@ slash. Hold is at the fast corner.
      - 0 (kit deck, main rules); LVS clean
      - 923,842 (74.8%); 0 instances in A's closing rounds and in B; power
        60.3 / 61.5 mW
+   * - 015 release 1.3, A and B
+     - release 1.2's routed netlist, gate test inputs on scan_en
+     - metal-only ECO on release 1.2's routed revision A (35 pins, 55 nets
+       routed again), ECO rounds at 8.333 ns, capture mode, whole sign-off
+       with release bars of both revisions
+     - +1.184 / +0.822 (all paths)
+     - 0 / 0
+     - func, shift and capture +0.085
+     - 
+     - 0 (kit deck, main rules); LVS clean; 20 base layers as release 1.2
+     - 923,842 (74.8%); 0 instances in A and in B; power 60.3 / 61.5 mW;
+       295 of 296 enable faults detected, 1 undetectable

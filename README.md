@@ -18,9 +18,9 @@ Revision A signs off at 115 MHz core clock. Revision B is the same RTL, closed a
 Release 1.3 drives the clock gates' test input from scan_en, so that scan
 capture tests the gate enables, by a metal-only ECO on release 1.2's routed
 layout: the same cells in the same places and the same base masks, with 12
-metal and via masks remade. Figures are from whole sign-off runs of release
-1.3's final layouts of both revisions (run 015 in `runs/`); release 1.2
-(commit `ee199be`, run 014) is given for comparison.
+metal and via masks remade. Figures are from the release runs of release
+1.3 at commit `267a571` (run 015 in `runs/`); release 1.2 (commit `ee199be`,
+run 014) is given for comparison.
 
 | target | limit | revision A | revision B | release 1.2, A / B |
 |---|---|---|---|---|
@@ -41,11 +41,13 @@ metal and via masks remade. Figures are from whole sign-off runs of release
 
 ## State
 
-Release 1.3 passes every check of its own sign-off configuration
-(signoff/gate_test.toml) on both revisions, in whole runs on its final
-layouts (run 015): the same limits as release 1.2, with release 1.2's base
-layers, ports, pins, pin order, outline and clock tree kept. Its release
-runs, with the release bars, are the next step. Nothing is pending.
+Release 1.3 (commit `267a571`, tagged `v1.3`) is signed off: both
+revisions end in SIGNOFF PASS with the release bars of their own sign-off
+configuration (signoff/gate_test.toml), which has release 1.2's limits and
+keeps release 1.2's base layers, ports, pins, pin order, outline and clock
+tree, in the working tree at that commit and from one `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout with an empty build folder
+(run 015, section "Release runs"). Nothing is pending.
 
 Closed: specification with the plan of the change and its review
 (doc/plan.rst, section "Scan capture of the gate enables";
@@ -61,7 +63,8 @@ unchanged, so make still rebuilds its database, on which release 1.3 starts.
 
 ## Releases
 
-Release 1.3 (run 015) changes only metal and via masks of release 1.2. A clean checkout of it, with an empty
+Release 1.3, commit `267a571`, tagged `v1.3` (run 015), changes only metal
+and via masks of release 1.2. A clean checkout of it, with an empty
 build folder, rebuilds release 1.2's revision A, applies the ECO, builds
 revision B and signs off both revisions with
 
@@ -80,6 +83,9 @@ The previous releases are 1.2, commit `ee199be`, tagged `v1.2` (runs 013 and
 014), which has the same cells on the same die, 1.1, commit `64d329c`,
 tagged `v1.1` (run 012), with the same RTL on a die of 2900 x 2284 um, and
 1.0, commit `694b42d`, tagged `v1.0` (run 011), without clock gating.
+The test command (`.ci/run`) passed on clean checkouts of `267a571` and of
+the tag `v1.2` with an empty home folder on the machine that ran release
+1.3, and on the tags `v1.0` and `v1.1` at release 1.2 (run 014).
 
 ## Known weaknesses
 
