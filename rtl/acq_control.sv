@@ -1,5 +1,5 @@
 module acq_control (
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        clk,
   input  logic        rst_n,
@@ -232,7 +232,7 @@ module acq_control (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (accept),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (settings_clk)
   );
 
@@ -260,7 +260,7 @@ module acq_control (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (position_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (position_clk)
   );
 
@@ -287,7 +287,7 @@ module acq_control (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (block_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (block_clk)
   );
 
@@ -308,7 +308,7 @@ module acq_control (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (page_turn),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (page_info_clk)
   );
 

@@ -1,6 +1,7 @@
 module adc_rx (
   input  logic        test_mode,
   input  logic        test_rst_n,
+  input  logic        scan_en,
 
   input  logic        adc_clk,
   input  logic        adc_rst_n,
@@ -122,6 +123,7 @@ module adc_rx (
   async_fifo #(.WIDTH(17)) u_ref_fifo (
     .test_mode   (test_mode),
     .test_rst_n  (test_rst_n),
+    .scan_en     (scan_en),
     .write_clk   (adc_clk),
     .write_rst_n (adc_rst_n),
     .write_en    (write),
@@ -142,6 +144,7 @@ module adc_rx (
   async_fifo #(.WIDTH(28)) u_pair0_fifo (
     .test_mode   (test_mode),
     .test_rst_n  (test_rst_n),
+    .scan_en     (scan_en),
     .write_clk   (adc_clk),
     .write_rst_n (adc_rst_n),
     .write_en    (write),
@@ -159,6 +162,7 @@ module adc_rx (
   async_fifo #(.WIDTH(28)) u_pair1_fifo (
     .test_mode   (test_mode),
     .test_rst_n  (test_rst_n),
+    .scan_en     (scan_en),
     .write_clk   (adc_clk),
     .write_rst_n (adc_rst_n),
     .write_en    (write),

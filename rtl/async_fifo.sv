@@ -4,6 +4,7 @@ module async_fifo #(
 ) (
   input  logic             test_mode,
   input  logic             test_rst_n,
+  input  logic             scan_en,
 
   input  logic             write_clk,
   input  logic             write_rst_n,
@@ -134,7 +135,7 @@ module async_fifo #(
       .clk       (write_clk),
       .rst_n     (write_fifo_rst_n),
       .enable    (entry_enable),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
@@ -181,7 +182,7 @@ module async_fifo #(
     .clk       (read_clk),
     .rst_n     (read_fifo_rst_n),
     .enable    (read_load),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (read_data_clk)
   );
 

@@ -1,7 +1,7 @@
 module baseline_update (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        ramp_restart,
   input  logic        lane0_valid,
   input  logic [39:0] lane0_x,
@@ -36,7 +36,7 @@ module baseline_update (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (lane0_valid),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (lane0_clk)
   );
 
@@ -44,7 +44,7 @@ module baseline_update (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (lane1_valid),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (lane1_clk)
   );
 
@@ -99,7 +99,7 @@ module baseline_update (
   ) u_divider (
     .clk           (clk),
     .rst_n         (rst_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .start         (start),
     .dividend_high (33'(magnitude[39:18])),
     .dividend_low  (magnitude[17:0]),
@@ -197,7 +197,7 @@ module baseline_update (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (lane0_baseline_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (lane0_baseline_clk)
   );
 
@@ -205,7 +205,7 @@ module baseline_update (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (lane1_baseline_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (lane1_baseline_clk)
   );
 
@@ -268,7 +268,7 @@ module baseline_update (
       .clk       (clk),
       .rst_n     (rst_n),
       .enable    (next_enable),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gated_clk (next_clk)
     );
 

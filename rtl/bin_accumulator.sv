@@ -1,5 +1,5 @@
 module bin_accumulator (
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        clk,
   input  logic        rst_n,
@@ -25,7 +25,7 @@ module bin_accumulator (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (sweep_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (sweep_clk)
   );
 

@@ -144,6 +144,7 @@ module bpm_core #(
   adc_rx u_adc (
     .test_mode       (test_mode),
     .test_rst_n      (rst_n),
+    .scan_en         (scan_en),
     .adc_clk         (adc_clk),
     .adc_rst_n       (adc_side_rst_n),
     .adc_a           (adc_a),
@@ -212,6 +213,7 @@ module bpm_core #(
   spi_regs u_spi (
     .test_mode          (test_mode),
     .test_rst_n         (rst_n),
+    .scan_en            (scan_en),
     .spi_sck            (spi_sck),
     .spi_cs_n           (spi_cs_n),
     .spi_mosi           (spi_mosi),
@@ -281,7 +283,7 @@ module bpm_core #(
 
   phase_tracker u_tracker (
     .clk                (clk_core),
-    .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .rst_n              (proc_rst_n),
     .ref_valid          (ref_valid),
     .ref_data           (ref_data),
@@ -332,7 +334,7 @@ module bpm_core #(
 
   phase_queue u_queue (
     .clk       (clk_core),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .rst_n     (proc_rst_n),
     .push      (q_push),
     .entry     (q_entry),
@@ -370,7 +372,7 @@ module bpm_core #(
 
   resampler_lane #(.TAPS(TAPS)) u_lane0 (
     .clk             (clk_core),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .rst_n           (proc_rst_n),
     .pair_valid      (pair0_valid),
     .pair_data       (pair0_data),
@@ -403,7 +405,7 @@ module bpm_core #(
 
   resampler_lane #(.TAPS(TAPS)) u_lane1 (
     .clk             (clk_core),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .rst_n           (proc_rst_n),
     .pair_valid      (pair1_valid),
     .pair_data       (pair1_data),
@@ -452,7 +454,7 @@ module bpm_core #(
 
   bin_accumulator u_acc_a (
     .clk           (clk_core),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .rst_n         (proc_rst_n),
     .sweep_req     (sweep_req),
     .sweep_busy    (sweep_busy_a),
@@ -466,7 +468,7 @@ module bpm_core #(
 
   bin_accumulator u_acc_b (
     .clk           (clk_core),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .rst_n         (proc_rst_n),
     .sweep_req     (sweep_req),
     .sweep_busy    (sweep_busy_b),
@@ -480,7 +482,7 @@ module bpm_core #(
 
   bin_accumulator u_acc_c (
     .clk           (clk_core),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .rst_n         (proc_rst_n),
     .sweep_req     (sweep_req),
     .sweep_busy    (sweep_busy_c),
@@ -494,7 +496,7 @@ module bpm_core #(
 
   bin_accumulator u_acc_d (
     .clk           (clk_core),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .rst_n         (proc_rst_n),
     .sweep_req     (sweep_req),
     .sweep_busy    (sweep_busy_d),
@@ -517,7 +519,7 @@ module bpm_core #(
 
   position_unit u_position (
     .clk             (clk_core),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .rst_n           (proc_rst_n),
     .ramp_restart    (ramp_restart),
     .harmonic        (harmonic),
@@ -559,6 +561,7 @@ module bpm_core #(
   output_link u_link (
     .test_mode        (test_mode),
     .test_rst_n       (rst_n),
+    .scan_en          (scan_en),
     .clk              (clk_core),
     .rst_n            (proc_rst_n),
     .ramp_start_pulse (ramp_start_pulse),

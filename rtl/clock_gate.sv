@@ -2,7 +2,7 @@ module clock_gate (
   input  logic clk,
   input  logic rst_n,
   input  logic enable,
-  input  logic test_mode,
+  input  logic scan_en,
   output logic gated_clk
 );
 
@@ -13,11 +13,12 @@ module clock_gate (
   assign open = enable | ~rst_n;
 
   // the kit's latch-based gate: the enable is latched while clk is low, and
-  // test_mode opens the gate so that every flop shifts in scan mode
+  // scan_en opens the gate while the chains shift, so that a capture cycle
+  // clocks the group only where its enable is set
   sg13g2_slgcp_1 u_cell (
     .CLK  (clk),
     .GATE (open),
-    .SCE  (test_mode),
+    .SCE  (scan_en),
     .GCLK (gated_clk)
   );
 

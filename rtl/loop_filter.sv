@@ -1,5 +1,5 @@
 module loop_filter (
-  input  logic               test_mode,
+  input  logic               scan_en,
 
   input  logic               clk,
   input  logic               rst_n,
@@ -63,7 +63,7 @@ module loop_filter (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (product_valid),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (terms_clk)
   );
 
@@ -112,7 +112,7 @@ module loop_filter (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (integral_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (integral_clk)
   );
 

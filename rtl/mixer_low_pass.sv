@@ -1,5 +1,5 @@
 module mixer_low_pass (
-  input  logic               test_mode,
+  input  logic               scan_en,
 
   input  logic               clk,
   input  logic               rst_n,
@@ -87,7 +87,7 @@ module mixer_low_pass (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (difference_valid),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (state_clk)
   );
 

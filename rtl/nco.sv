@@ -1,5 +1,5 @@
 module nco (
-  input  logic               test_mode,
+  input  logic               scan_en,
 
   input  logic               clk,
   input  logic               rst_n,
@@ -69,7 +69,7 @@ module nco (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (phase_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (phase_clk)
   );
 

@@ -1,6 +1,7 @@
 module output_link (
   input  logic        test_mode,
   input  logic        test_rst_n,
+  input  logic        scan_en,
 
   input  logic        clk,
   input  logic        rst_n,
@@ -70,7 +71,7 @@ module output_link (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (start),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (frame_clk)
   );
 
@@ -115,7 +116,7 @@ module output_link (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (sent_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (sent_clk)
   );
 
@@ -123,7 +124,7 @@ module output_link (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (dropped_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (dropped_clk)
   );
 
@@ -194,7 +195,7 @@ module output_link (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (fetch_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (fetch_clk)
   );
 
@@ -242,7 +243,7 @@ module output_link (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (next_load),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (next_clk)
   );
 
@@ -250,7 +251,7 @@ module output_link (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (current_load),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (current_clk)
   );
 
@@ -324,7 +325,7 @@ module output_link (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (word_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (word_clk)
   );
 
@@ -332,7 +333,7 @@ module output_link (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (crc_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (crc_clk)
   );
 
@@ -363,6 +364,7 @@ module output_link (
   async_fifo #(.WIDTH(16)) u_fifo (
     .test_mode   (test_mode),
     .test_rst_n  (test_rst_n),
+    .scan_en     (scan_en),
     .write_clk   (clk),
     .write_rst_n (rst_n),
     .write_en    (write_en),

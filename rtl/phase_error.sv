@@ -1,5 +1,5 @@
 module phase_error (
-  input  logic               test_mode,
+  input  logic               scan_en,
 
   input  logic               clk,
   input  logic               rst_n,
@@ -55,7 +55,7 @@ module phase_error (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (product_valid),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (error_clk)
   );
 

@@ -1,7 +1,7 @@
 module phase_queue #(
   parameter int RESERVE = 3
 ) (
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        clk,
   input  logic        rst_n,
@@ -57,7 +57,7 @@ module phase_queue #(
       .clk       (clk),
       .rst_n     (rst_n),
       .enable    (slot_enable),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );
 
@@ -90,7 +90,7 @@ module phase_queue #(
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (load0),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (read0_clk)
   );
 
@@ -124,7 +124,7 @@ module phase_queue #(
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (load1),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (read1_clk)
   );
 

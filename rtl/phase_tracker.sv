@@ -1,5 +1,5 @@
 module phase_tracker (
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        clk,
   input  logic        rst_n,
@@ -104,7 +104,7 @@ module phase_tracker (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (ref_pop),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (stage1_clk)
   );
 
@@ -128,7 +128,7 @@ module phase_tracker (
   logic               valid2;
 
   nco u_nco (
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .clk              (clk),
     .rst_n            (rst_n),
     .step_valid       (valid1),
@@ -151,7 +151,7 @@ module phase_tracker (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (valid1),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (stage2_clk)
   );
 
@@ -174,7 +174,7 @@ module phase_tracker (
   logic        entry_carry;
 
   acq_control u_acq (
-    .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .clk                (clk),
     .rst_n              (rst_n),
     .cfg_enable         (cfg_enable),
@@ -264,7 +264,7 @@ module phase_tracker (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (valid2),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (stage3_clk)
   );
 
@@ -298,7 +298,7 @@ module phase_tracker (
     .QUOTIENT_WIDTH (17),
     .RESET_QUOTIENT (17'h1_0000)
   ) u_step_divider (
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .clk       (clk),
     .rst_n     (rst_n),
     .dividend  (41'h100_0000_0000),
@@ -341,7 +341,7 @@ module phase_tracker (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (valid3),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (entry_clk)
   );
 
@@ -400,7 +400,7 @@ module phase_tracker (
   end
 
   mixer_low_pass u_mixer (
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .clk               (clk),
     .rst_n             (rst_n),
     .sample_valid      (mixer_valid4),
@@ -433,7 +433,7 @@ module phase_tracker (
     .QUOTIENT_WIDTH (25),
     .RESET_QUOTIENT (25'h100_0000)
   ) u_amplitude_divider (
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .clk       (clk),
     .rst_n     (rst_n),
     .dividend  (31'h4000_0000),
@@ -446,7 +446,7 @@ module phase_tracker (
   logic               error_valid;
 
   phase_error u_error (
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .clk               (clk),
     .rst_n             (rst_n),
     .quadrature_valid  (quadrature_valid),
@@ -458,7 +458,7 @@ module phase_tracker (
 
   // stages 10 and 11: PI filter, correction into the phase update of stage 12
   loop_filter u_loop (
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .clk              (clk),
     .rst_n            (rst_n),
     .loop_enable      (cfg_loop_enable),

@@ -1,7 +1,7 @@
 module position_engine (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               test_mode,
+  input  logic               scan_en,
   input  logic               start,
   input  logic signed [32:0] sum,
   input  logic signed [32:0] difference_x,
@@ -32,7 +32,7 @@ module position_engine (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (start),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (operands_clk)
   );
 
@@ -67,7 +67,7 @@ module position_engine (
   ) u_divider_x (
     .clk           (clk),
     .rst_n         (rst_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .start         (start),
     .dividend_high (magnitude_x),
     .dividend_low  (15'd0),
@@ -82,7 +82,7 @@ module position_engine (
   ) u_divider_y (
     .clk           (clk),
     .rst_n         (rst_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .start         (start),
     .dividend_high (magnitude_y),
     .dividend_low  (15'd0),

@@ -1,7 +1,7 @@
 module position_unit (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        ramp_restart,
   input  logic [3:0]  harmonic,
   input  logic [15:0] turns,
@@ -87,7 +87,7 @@ module position_unit (
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .flush     (flush),
       .push      (service_valid[i]),
       .push_data (service_word[i]),
@@ -122,7 +122,7 @@ module position_unit (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (page_done),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (pending_clk)
   );
 
@@ -162,7 +162,7 @@ module position_unit (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (take_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (take_clk)
   );
 
@@ -201,7 +201,7 @@ module position_unit (
       .clk       (clk),
       .rst_n     (rst_n),
       .enable    (info_enable),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gated_clk (info_clk)
     );
 
@@ -259,7 +259,7 @@ module position_unit (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (take),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (sums_clk)
   );
 
@@ -305,7 +305,7 @@ module position_unit (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (sums_valid),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (totals_clk)
   );
 
@@ -349,7 +349,7 @@ module position_unit (
     position_engine u_engine (
       .clk            (clk),
       .rst_n          (rst_n),
-      .test_mode      (test_mode),
+      .scan_en        (scan_en),
       .start          (engine_start[k]),
       .sum            (total),
       .difference_x   (difference_x),
@@ -383,7 +383,7 @@ module position_unit (
   ) u_requests (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .flush     (1'b0),
     .push      (rd_req),
     .push_data (rd_addr),
@@ -421,7 +421,7 @@ module position_unit (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (write_now),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (result_clk)
   );
 
@@ -483,7 +483,7 @@ module position_unit (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (frame_done),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (frame_clk)
   );
 
@@ -503,7 +503,7 @@ module position_unit (
   baseline_update u_baseline (
     .clk           (clk),
     .rst_n         (rst_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .ramp_restart  (ramp_restart),
     .lane0_valid   (resid0_valid),
     .lane0_x       (resid0_x),

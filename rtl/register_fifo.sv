@@ -4,7 +4,7 @@ module register_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             flush,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -61,7 +61,7 @@ module register_fifo #(
       .clk       (clk),
       .rst_n     (rst_n),
       .enable    (slot_write),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );
 

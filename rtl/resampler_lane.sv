@@ -1,7 +1,7 @@
 module resampler_lane #(
   parameter int TAPS = 3
 ) (
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        clk,
   input  logic        rst_n,
@@ -118,7 +118,7 @@ module resampler_lane #(
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (page_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (page_clk)
   );
 
@@ -151,7 +151,7 @@ module resampler_lane #(
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (word_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (word_clk)
   );
 
@@ -205,7 +205,7 @@ module resampler_lane #(
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (pop),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (pop_clk)
   );
 
@@ -416,7 +416,7 @@ module resampler_lane #(
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (low_half_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (low_half_clk)
   );
 
@@ -509,7 +509,7 @@ module resampler_lane #(
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (residual_x_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (residual_x_clk)
   );
 
@@ -539,7 +539,7 @@ module resampler_lane #(
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (residual_y_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (residual_y_clk)
   );
 

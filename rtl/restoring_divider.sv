@@ -3,7 +3,7 @@ module restoring_divider #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      test_mode,
+  input  logic                      scan_en,
   input  logic                      start,
   input  logic [32:0]               dividend_high,
   input  logic [QUOTIENT_WIDTH-1:0] dividend_low,
@@ -56,7 +56,7 @@ module restoring_divider #(
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (division_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (division_clk)
   );
 

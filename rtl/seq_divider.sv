@@ -4,7 +4,7 @@ module seq_divider #(
   parameter int QUOTIENT_WIDTH = 25,
   parameter logic [QUOTIENT_WIDTH-1:0] RESET_QUOTIENT = '0
 ) (
-  input  logic                      test_mode,
+  input  logic                      scan_en,
 
   input  logic                      clk,
   input  logic                      rst_n,
@@ -64,7 +64,7 @@ module seq_divider #(
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (start),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (divisor_clk)
   );
 
@@ -82,7 +82,7 @@ module seq_divider #(
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (last),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (quotient_clk)
   );
 

@@ -1,6 +1,7 @@
 module spi_regs (
   input  logic        test_mode,
   input  logic        test_rst_n,
+  input  logic        scan_en,
 
   input  logic        spi_sck,
   input  logic        spi_cs_n,
@@ -165,7 +166,7 @@ module spi_regs (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (settings_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (settings_clk)
   );
 
@@ -173,7 +174,7 @@ module spi_regs (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (freq_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (freq_clk)
   );
 
@@ -181,7 +182,7 @@ module spi_regs (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (turns_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (turns_clk)
   );
 
@@ -189,7 +190,7 @@ module spi_regs (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (window_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (window_clk)
   );
 
@@ -197,7 +198,7 @@ module spi_regs (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (gains_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (gains_clk)
   );
 
@@ -307,7 +308,7 @@ module spi_regs (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (drops_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (drops_clk)
   );
 
@@ -388,7 +389,7 @@ module spi_regs (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (sine_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (sine_clk)
   );
 
@@ -396,7 +397,7 @@ module spi_regs (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (coef0_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (coef0_clk)
   );
 
@@ -404,7 +405,7 @@ module spi_regs (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (coef1_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (coef1_clk)
   );
 
@@ -469,7 +470,7 @@ module spi_regs (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (return_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (return_clk)
   );
 
