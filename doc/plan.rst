@@ -1826,6 +1826,250 @@ a diode, or remove a cell. The filler, tap and decap-free fill cells hold no
 usable logic, and the antenna diodes serve no function.
 
 
+Spare cells
+===========
+
+Release 2.0 is a new base: release 1.3's function (every clock gate's test
+input on scan_en, now in rtl/) implemented again on release 1.2's die, pad
+ring, bond pad map, macro positions and supply grid, with groups of spare
+cells over the standard-cell area, so that a logic fix found after the masks
+are made costs metal and via masks only. Release 1.3 ships no spare cell, so
+a metal-only change of it can only move pins between existing nets (section
+"What a further metal-only change can do").
+
+Mix
+---
+
+A small change to the control logic adds one or two state bits and the
+decode and next-state logic round them: a sticky status bit takes a flop
+with reset, a set and a clear term and a term in the read multiplexer; an
+extra load condition takes an AND or OR term in an enable's decode. The mix
+therefore follows the cell kinds of the control units in the synthesized
+netlist. scripts/spare_mix.py gives every logic cell to the unit of the
+first register that its output reaches and counts the kinds by unit. On
+release 1.3's netlist the register port has 1,465 cells (419 flops) and the
+output link 1,221 (476 flops); their logic cells are mostly a22oi (359),
+inv (259), nand2 (152), o21ai (136), nor2 (94), a221oi (65), xnor2 (63),
+nand2b (55), a21oi (49), nand3 (49), nand4 (46), nor2b (45), nor3 (45),
+xor2 (43) and and2 (43), with a21o, or2, nor4 and buf_2 below. The tracker
+(12,724 cells) and the position unit (6,930) are mostly arithmetic, which a
+fix after the masks does not rebuild, and give the same order of kinds.
+
+One group holds 28 spare cells and the tie cells that hold their inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - cell
+     - count
+     - use
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - the design's flop: reset (RESET_B) and scan (SCD, SCE), Q only
+   * - sg13g2_a22oi_1, sg13g2_o21ai_1, sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - read multiplexer and next-state terms, the commonest kinds
+   * - sg13g2_inv_1
+     - 3
+     - inversions, including an inverted input of a decode
+   * - sg13g2_a21oi_1, sg13g2_a21o_1, sg13g2_a221oi_1
+     - 1 each
+     - set and clear terms, a multiplexer leg
+   * - sg13g2_nand2b_1, sg13g2_nor2b_1, sg13g2_and2_1, sg13g2_or2_1
+     - 1 each
+     - an enable with one inverted input, a plain AND or OR
+   * - sg13g2_nand3_1, sg13g2_nor3_1, sg13g2_nand4_1, sg13g2_nor4_1
+     - 1 each
+     - address and state decodes
+   * - sg13g2_xor2_1, sg13g2_xnor2_1
+     - 1 each
+     - a toggle or a compare bit
+   * - sg13g2_mux2_1
+     - 1
+     - a select that the AOI cells would take two cells for
+   * - sg13g2_buf_2
+     - 1
+     - a repeater where a spare connection runs long
+   * - sg13g2_tielo
+     - 10
+     - every input of the group, at most 8 on each
+
+The group's cells take 362.4 um2 and its ties 72.6 um2, 435 um2 in all.
+Drive strength 1 matches the control logic, in which 97% of the logic cells
+are of strength 1; the buf_2 is there for a long connection.
+
+Count, share and places
+-----------------------
+
+A spare connection runs from an existing driver to a group and from the
+group to an existing load. At the slow corner a strength-1 gate drives
+300 um of routed wire (48 fF on the fitted layer values of
+flow/layer_rc.tcl, with a pin: 51 fF) in about 0.34 ns, against about
+0.1 to 0.2 ns for a local load (sg13g2_nand2_1's rise table at 0.17 ns input
+slew). A change that reaches a group 300 um away and comes back thus costs
+about 0.5 ns of wire and, for two or three gate levels, about 0.6 ns of
+gates, which the register port's and the output link's paths have at
+8.333 ns (their worst setup slack is in run 016). The planned distance is
+therefore 300 um: no placed register may lie farther than 300 um
+(Manhattan) from the centre of a complete group.
+
+scripts/spare_plan.py places the groups on release 1.3's floorplan: two
+groups at the centres of the registers of each control unit (register port,
+output link, tracker, position unit; k-means over release 1.3's placement),
+then groups at the legal point nearest to the free point of the core that
+lies farthest from every group so far, until every free point is within
+250 um, which leaves 50 um for the group's own size and its move to a legal
+place. It gives 45 groups (8 at the control units, 37 for cover), which it
+writes to flow/spare_groups.tcl (generated, committed). With 45 groups of
+435 um2 the spares take 19,600 um2 of cells, 2.3% of release 1.3's cell area
+of about 880,000 um2 (est.): inside the bound of 1 to 3%, at the upper half
+because the macros split the standard-cell area into channels and strips,
+each of which needs its own group to keep the distance.
+
+The control units hold a quarter of the groups on about a tenth of the
+core, so the groups are about three times as dense there as elsewhere.
+
+flow/spare_cells.tcl builds the groups at the end of the floorplan, after
+the power grid and before any standard cell is placed, so that the placer
+works round them. Each group is a block of five rows, 28.32 um wide, at the
+free place nearest its target: inside the rows (so off the macros and their
+10 um halos, where the rows are cut), clear of the TopMetal1 straps by 2 um
+on each side (their via stacks down to the Metal1 rails would block Metal2
+to Metal5 over the group; VDD and VSS straps alternate every 37.8 um, which
+leaves 29.8 um between them and sets the block's width), and 10 um from
+another group. Block widths fit between two straps, so no group lies under
+a strap; groups do lie in the strips between a macro halo and the core's
+edge, which are five rows high.
+
+Tie-offs, keep, clock, reset and scan
+-------------------------------------
+
+- Every input of a spare cell is on a tie-low cell of its own group, at most
+  8 inputs on one tie (the kit's fanout limit). No output is connected.
+  Gate outputs are then constant, and the flops hold in reset.
+- Every spare cell, tie cell and tie net is dont_touch and fixed, so that
+  timing and design repair neither use, size, buffer nor remove them, and
+  the placer and the detailed placer do not move them.
+- The spare flops' CLK is tied low, not on a clk_core leaf. A clocked spare
+  flop costs its clock pin's power in every cycle (about 3 to 4 uW each at
+  115 MHz, 0.3 mW for 90 flops, half of the 1% power margin) and a sink for
+  the tree to balance. A later ECO connects CLK to the nearest clk_core leaf
+  net with fewer than 8 loads, at the cost of one pin on that leaf's
+  buffer; the sign-off's [frozen] clock_tree then names that flop as its
+  exception. RESET_B is tied low, so a spare flop holds Q = 0 and gives the
+  four-state check no unknown; an ECO connects RESET_B to the reset net of
+  the registers it joins.
+- Spare flops are in no scan chain. Their clock is tied, so a chain through
+  them would not shift; scan_stitch.tcl skips every flop named spare_*.
+  A flop that a later ECO takes into use stays outside the chains (a metal-
+  only change can restitch a chain, but that changes every chain's length
+  and the tester's patterns). The scan shift check, the floorplan check's
+  chain count and the capture timing leave spare flops out; the enable
+  fault count is of the 148 clock gates and is unchanged.
+
+Cost
+----
+
+Area: 19,600 um2 of cells (2.3%); placed utilization rises by about 1.4
+points. Leakage: 1,710 cells, all held (flops in reset, gates at constant
+inputs); at the typical corner of the power check their leakage is some
+microwatts, under 0.01% of the workload power. Workload power: none of them
+switches, so the workload power changes only with the new placement and
+tree. Figures measured on the layout are in run 016.
+
+Finding and connecting a spare
+------------------------------
+
+Spare cells are named spare_<group>_<kind>_<index> (for example
+spare_g21_nor4_1_0), their ties spare_<group>_tie_<index> on nets of the
+same name. A metal-only ECO finds them by a query on these names: a cell is
+free while every input is on its group's tie net and its output drives
+nothing. eco/spare_trial.tcl takes, for each cell kind it needs, the free
+one in the group nearest to the change, moves each input pin from its tie
+net to the new net, and connects the output. A tie net whose loads are all
+taken is left with its tie cell and no load. Over a group the ECO may use
+Metal2 to Metal5: no strap or via stack of the core grid lies over a group,
+TopMetal1 and TopMetal2 carry the grid and stay unchanged, and Metal1 is
+the cells' own layer. The router then routes only the changed nets (the
+method of release 1.3: every other net is held as it was).
+
+Floorplan
+---------
+
+Release 1.2's floorplan is kept: die 2450 x 2185 um, core, rows, pad ring
+and bond pad map, SRAM positions and halos, supply grid and pad straps, so
+the package and board are unchanged. The only change is the spare groups,
+placed after the grid. Placement density, timing margins and the clock tree
+settings are those of release 1.2.
+
+Checks
+------
+
+make spare-check reads the placed and the routed layout and fails unless
+every group of flow/spare_groups.tcl is there with the full mix, every
+spare input is on one tie of its own group with at most 8 loads, no spare
+output drives a load, every spare flop has its five inputs tied (so it is
+in no chain), and no register lies farther than 300 um from a complete
+group. make spare-check-bad runs it on copies of the layout with a group
+removed and with one spare input moved onto a logic net, where it must
+fail.
+
+
+Spare-cell ECO trial
+--------------------
+
+The trial shows that the spares can be used. It is a functional change that
+a user of the block could ask for, made by a metal-only ECO on release
+2.0's routed revision A with spare cells alone. It does not ship; make
+builds it under a target of its own (make spare-trial).
+
+The change: STATUS bit 8, ramp_seen, is set by every ramp_start edge that
+the core sees (the synchronized edge, whether the start is accepted or
+refused) and cleared by writing 1 to it, like bits 7 to 4; it is 0 after
+reset. The host can then tell that the machine's start pulse arrived even
+when a refused window left the acquisition idle. Its RTL is
+eco/spare_trial.patch on a copy of rtl/ (one register, its set and clear
+terms and one term of the read multiplexer in spi_regs.sv).
+
+In the netlist the change takes one spare flop and 15 spare gates, built
+only from register outputs, so that it does not depend on how synthesis
+named or shared a decode:
+
+- request (the SPI request pulse): xor2 of u_request's synchronized toggle
+  and its last value; write and read: and2 and nor2b with held_write;
+- ramp_start_pulse: nor2b of the ramp synchronizer's output and its last
+  value;
+- the decode of held_addr = 2: three nor4 over bits 14 to 3, nor2 over
+  bits 2 and 0, nand4 of the four, inv of bit 1 and nor2 of the two;
+- the clear (write, decode, held_data[8]): nand3; the next state
+  set | (ramp_seen & ~clear): a21o;
+- the read term: and2 of ramp_seen and read, and a21o of it with the decode
+  and the existing D of return_data[8], whose D pin moves to the a21o's
+  output. STATUS reads 0 on bit 8 today, and return_data loads only through
+  its clock gate, so the OR leaves every other read unchanged.
+
+The flop's CLK moves to the nearest clk_core leaf net without a gate that
+has fewer than 8 loads, and its RESET_B to the net on the RESET_B pins of
+the register port's sticky flops (or another leaf of the same reset tree
+with room). The cells come from the groups nearest to the register port
+(the register port's two groups first, then the next nearest for a kind
+that those lack).
+
+Checks of the trial: equivalence of its netlist with the patched RTL; a case
+of its own in tests/cases/spare_trial with a short bench that shows the new
+bit on the trial's netlist and on the patched RTL, and fails on release
+2.0's netlist; the locked bench on the patched RTL and the trial's netlist
+(the locked bench reads STATUS with all bits only once, right after reset,
+where bit 8 is 0, so no locked check changes); the ECO report naming the
+spares used with 0 instances added, resized, moved and removed; the mask
+comparison with release 2.0's revision A (every base layer equal); and a
+whole sign-off run of its own configuration, with [frozen] base layers,
+ports, pins, pin order, outline and clock tree against release 2.0's
+routed revision A. The clock tree's one change, the spare flop's CLK pin on
+a leaf, is listed there as the exception with its reason.
+
+
 RTL freeze
 ==========
 
