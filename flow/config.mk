@@ -43,7 +43,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macro_place.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(FLOW_DIR)tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)pad_straps.tcl
+export POST_PDN_TCL = $(FLOW_DIR)post_pdn.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = Metal2

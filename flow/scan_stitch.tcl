@@ -77,7 +77,8 @@ proc clock_domain { inst } {
 # scan flops by clock domain and edge
 set groups {}
 foreach inst [$block getInsts] {
-  if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+  # spare flops (flow/spare_cells.tcl) stay out of the chains
+  if { [string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
     dict lappend groups [clock_domain $inst] $inst
   }
 }

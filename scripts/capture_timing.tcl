@@ -46,7 +46,8 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { [string match sg13g2_slgcp_* $master] } {
     lappend gate_pins [get_pins [$inst getName]/SCE]
-  } elseif { [string match sg13g2_sdf* $master] } {
+  } elseif { [string match sg13g2_sdf* $master] && ![string match spare_* [$inst getName]] } {
+    # spare flops (flow/spare_cells.tcl) have their scan enable on a tie cell
     lappend flop_pins [get_pins [$inst getName]/SCE]
   }
 }

@@ -312,7 +312,9 @@ def check(design, settings, sizes):
     for net, pins in loads.items():
         for component, pin in pins:
             net_of[(component, pin)] = net
-    scan_flops = {n for n, c in components.items() if c["master"].startswith("sg13g2_sdf")}
+    # spare flops (flow/spare_cells.tcl) are in no chain
+    scan_flops = {n for n, c in components.items()
+                  if c["master"].startswith("sg13g2_sdf") and not n.startswith("spare_")}
     chained = set()
     lengths = []
     for index, (start, end) in enumerate(zip(SCAN_INPUTS, SCAN_OUTPUTS)):
