@@ -1,8 +1,8 @@
 # hand-off views of both revisions, written by laypnr from the routed
 # database and read back by OpenROAD and KLayout
 HANDOFF_DIR ?= build/handoff
-HANDOFF_RESULTS_a ?= $(GATE_TEST_RESULTS)
-HANDOFF_RESULTS_b ?= $(GATE_TEST_B_RESULTS)
+HANDOFF_RESULTS_a ?= $(FLOW_RESULTS)
+HANDOFF_RESULTS_b ?= $(REVB_RESULTS)
 HANDOFF_JOBS ?= 3
 READBACK_EXE := $(shell command -v openroad)
 

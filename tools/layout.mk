@@ -30,7 +30,8 @@ $(FLOW_RESULTS)/1_synth.odb: $(NETLIST) $(SDC) flow/config.mk
 	$(ORFS) do-1_synth
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/pad_ring.tcl flow/macro_place.tcl \
-    flow/scan_replace.tcl flow/pdn.tcl flow/pad_straps.tcl flow/tapcell.tcl flow/make_tracks.tcl flow/fastroute.tcl \
+    flow/scan_replace.tcl flow/pdn.tcl flow/pad_straps.tcl flow/post_pdn.tcl flow/spare_cells.tcl \
+    flow/spare_groups.tcl flow/tapcell.tcl flow/make_tracks.tcl flow/fastroute.tcl \
     flow/layer_rc.tcl
 	$(ORFS) do-floorplan
 
@@ -49,7 +50,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/fastroute.tcl flow/p
 # seal ring over the whole die, from the kit's own generator, whose width
 # runs along y: it is given the die's height as width and its width as height
 DIE_SIZE = $(shell sed -n 's/^export DIE_AREA = 0 0 //p' flow/config.mk)
-$(FLOW_WORK)/sealring.gds: flow/config.mk tools/layout.mk
+$(FLOW_WORK)/sealring.gds: flow/config.mk
 	mkdir -p $(dir $@)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
 	  klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
@@ -158,45 +159,22 @@ $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.odb $(FLOW_WORK)/sealring.g
 	  klayout -b -r flow/gds_fill.py -rd gds=$(abspath $@) -rd top=abeokuta_bpm; \
 	fi
 
-# release 1.3: the clock gates' test input moved to scan_en by rewiring
-# release 1.2's routed revision A, in a flow variant of its own; the final
-# report and the GDS steps follow as for revision A
-GATE_TEST_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/abeokuta_bpm/gate_test
-GATE_TEST_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/abeokuta_bpm/gate_test
+# the spare cell trial: a functional change made with spare cells alone, by
+# rewiring release 2.0's routed revision A in a flow variant of its own; the
+# final report and the GDS steps follow as for revision A
+SPARE_TRIAL_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/abeokuta_bpm/spare_trial
+SPARE_TRIAL_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/abeokuta_bpm/spare_trial
 
-$(GATE_TEST_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds eco/gate_test_input.tcl
-	rm -rf $(GATE_TEST_RESULTS) $(GATE_TEST_LOGS)
-	mkdir -p $(GATE_TEST_RESULTS) $(GATE_TEST_LOGS)
-	cp $(FLOW_RESULTS)/6_final.odb $(GATE_TEST_RESULTS)/6_start.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(GATE_TEST_RESULTS)/6_start.sdc
-	ECO_OUT=$(abspath $(GATE_TEST_RESULTS)) ECO_REPORT=$(abspath $(GATE_TEST_RESULTS))/eco.rpt \
-	  $(ORFS) FLOW_VARIANT=gate_test run RUN_SCRIPT=$(CURDIR)/eco/gate_test_input.tcl RUN_LOG_NAME_STEM=6_gate_test
-	cat $(GATE_TEST_RESULTS)/eco.rpt
+$(SPARE_TRIAL_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds eco/spare_trial.tcl
+	rm -rf $(SPARE_TRIAL_RESULTS) $(SPARE_TRIAL_LOGS)
+	mkdir -p $(SPARE_TRIAL_RESULTS) $(SPARE_TRIAL_LOGS)
+	cp $(FLOW_RESULTS)/6_final.odb $(SPARE_TRIAL_RESULTS)/6_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(SPARE_TRIAL_RESULTS)/6_start.sdc
+	ECO_OUT=$(abspath $(SPARE_TRIAL_RESULTS)) ECO_REPORT=$(abspath $(SPARE_TRIAL_RESULTS))/eco.rpt \
+	  $(ORFS) FLOW_VARIANT=spare_trial run RUN_SCRIPT=$(CURDIR)/eco/spare_trial.tcl RUN_LOG_NAME_STEM=6_spare_trial
+	cat $(SPARE_TRIAL_RESULTS)/eco.rpt
 
-$(GATE_TEST_RESULTS)/6_final.gds: $(GATE_TEST_RESULTS)/6_1_fill.odb $(FLOW_WORK)/sealring.gds flow/gds_fill.py
-	$(ORFS) FLOW_VARIANT=gate_test do-6_report
-	$(ORFS) FLOW_VARIANT=gate_test do-gds SEAL_GDS=$(abspath $(FLOW_WORK))/sealring.gds
+$(SPARE_TRIAL_RESULTS)/6_final.gds: $(SPARE_TRIAL_RESULTS)/6_1_fill.odb $(FLOW_WORK)/sealring.gds flow/gds_fill.py
+	$(ORFS) FLOW_VARIANT=spare_trial do-6_report
+	$(ORFS) FLOW_VARIANT=spare_trial do-gds SEAL_GDS=$(abspath $(FLOW_WORK))/sealring.gds
 	klayout -b -r flow/gds_fill.py -rd gds=$(abspath $@) -rd top=abeokuta_bpm
-
-# release 1.3's revision B: the timing ECO rounds on release 1.3's revision A
-GATE_TEST_B_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/abeokuta_bpm/gate_test_b
-
-$(GATE_TEST_B_RESULTS)/6_final.odb: $(GATE_TEST_RESULTS)/6_final.gds eco/timing_rounds.tcl scripts/corner_parasitics.tcl \
-    constraints/func.sdc
-	rm -rf $(GATE_TEST_B_RESULTS)
-	mkdir -p $(GATE_TEST_B_RESULTS) $(GATE_TEST_LOGS)
-	cp $(GATE_TEST_RESULTS)/6_final.sdc $(GATE_TEST_B_RESULTS)/
-	ECO_OUT=$(abspath $(GATE_TEST_B_RESULTS)) ECO_REPORT=$(abspath $(GATE_TEST_B_RESULTS))/eco.rpt ECO_ROUNDS=$(ECO_ROUNDS) \
-	  ECO_SDC=$(abspath constraints/func.sdc) \
-	  $(ORFS) FLOW_VARIANT=gate_test run RUN_SCRIPT=$(CURDIR)/eco/timing_rounds.tcl RUN_LOG_NAME_STEM=eco_revision_b
-	cat $(GATE_TEST_B_RESULTS)/eco.rpt
-
-# a round that changed no instance leaves revision A's layout, and its GDS
-$(GATE_TEST_B_RESULTS)/6_final.gds: $(GATE_TEST_B_RESULTS)/6_final.odb $(FLOW_WORK)/sealring.gds flow/gds_fill.py
-	if grep -q "^all rounds: added 0, resized 0, moved 0, removed 0" $(GATE_TEST_B_RESULTS)/eco.rpt; then \
-	  cp $(GATE_TEST_RESULTS)/6_final.gds $@; \
-	else \
-	  mkdir -p $(subst /base,/gate_test_b,$(FLOW_LOGS)) && \
-	  $(ORFS) FLOW_VARIANT=gate_test_b do-gds SEAL_GDS=$(abspath $(FLOW_WORK))/sealring.gds && \
-	  klayout -b -r flow/gds_fill.py -rd gds=$(abspath $@) -rd top=abeokuta_bpm; \
-	fi
