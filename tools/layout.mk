@@ -178,3 +178,15 @@ $(SPARE_TRIAL_RESULTS)/6_final.gds: $(SPARE_TRIAL_RESULTS)/6_1_fill.odb $(FLOW_W
 	$(ORFS) FLOW_VARIANT=spare_trial do-6_report
 	$(ORFS) FLOW_VARIANT=spare_trial do-gds SEAL_GDS=$(abspath $(FLOW_WORK))/sealring.gds
 	klayout -b -r flow/gds_fill.py -rd gds=$(abspath $@) -rd top=abeokuta_bpm
+
+# the trial's timing at the revision A and B periods, on its final report's
+# extraction
+SPARE_TRIAL_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/abeokuta_bpm/spare_trial
+
+$(SPARE_TRIAL_REPORTS)/6_final_timing.rpt: $(SPARE_TRIAL_RESULTS)/6_final.gds scripts/timing_report.tcl
+	mkdir -p $(SPARE_TRIAL_REPORTS)
+	ODB_FILE=$(abspath $(SPARE_TRIAL_RESULTS))/6_final.odb SDC_NAME=6_final.sdc \
+	  SPEF_FILE=$(abspath $(SPARE_TRIAL_RESULTS))/6_final.spef REPORT_FILE=$(abspath $@) \
+	  $(ORFS) FLOW_VARIANT=spare_trial run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl \
+	  RUN_LOG_NAME_STEM=6_final_timing >/dev/null
+	cat $@
