@@ -7,7 +7,7 @@ include tools/handoff.mk
 
 .PHONY: floorplan place picture check-place cts route gds floorplan-check floorplan-check-bad \
   routed-picture clock-report timing-report utilization utilization-a utilization-b utilization-bad \
-  utilization-gate-test
+  utilization-trial
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 
@@ -45,7 +45,7 @@ utilization-a: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def $(FLOW
 utilization-b: $(FLOW_RESULTS)/3_3_place_gp.def $(REVB_RESULTS)/6_final.def
 	$(UTILIZATION) --placed $^
 
-utilization-gate-test: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def $(GATE_TEST_RESULTS)/6_final.def
+utilization-trial: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def $(SPARE_TRIAL_RESULTS)/6_final.def
 	$(UTILIZATION) --placed $^
 
 # must fail twice: a placement that lost every fourth cell, and a routed
@@ -62,23 +62,19 @@ utilization-bad: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/6_final.def
 	grep -q "^placed utilization" build/utilization_bad/report.txt
 	grep -q "^hold buffers take" build/utilization_bad/report.txt
 
-# masks of release 1.3's revisions against release 1.2's revision A, where a
+# masks of the spare cell trial against release 2.0's revision A, where a
 # metal-only change leaves every base layer as it was
 MASKS := build/masks
 MASKS_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/abeokuta_bpm
 MASKS_RELEASED ?= $(FLOW_RESULTS)/6_final.gds
-MASKS_REV_A ?= $(MASKS_RESULTS)/gate_test/6_final.gds
-MASKS_REV_B ?= $(MASKS_RESULTS)/gate_test_b/6_final.gds
+MASKS_CHANGED ?= $(MASKS_RESULTS)/spare_trial/6_final.gds
 MASKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 COMPARE_MASKS = $(MASKS_PYTHON) scripts/compare_masks.py --top abeokuta_bpm --threads 4
 
 .PHONY: masks masks-bad
 masks:
 	mkdir -p $(MASKS)
-	status=0; \
-	$(COMPARE_MASKS) $(MASKS_RELEASED) $(MASKS_REV_A) --report $(MASKS)/rev_a.txt || status=1; \
-	$(COMPARE_MASKS) $(MASKS_RELEASED) $(MASKS_REV_B) --report $(MASKS)/rev_b.txt || status=1; \
-	exit $$status
+	$(COMPARE_MASKS) $(MASKS_RELEASED) $(MASKS_CHANGED) --report $(MASKS)/spare_trial.txt
 
 # must fail: the released GDS with one standard cell of the top cell moved
 # by one site (0.48 um) in x, which shows in Activ
@@ -215,20 +211,26 @@ scan-shift-bad: $(SCAN_NETLIST)
 	python3 scripts/scan_shift.py $< --work build/scan_shift/bad --break 3; test $$? -eq 1
 
 # scan capture of the clock gates' enables: each GATE pin stuck at 0 and at 1
-# must be detected by a pattern or proven undetectable, on release 1.3's
+# must be detected by a pattern or proven undetectable, on release 2.0's
 # routed netlist unless ENABLE_FAULTS_NETLIST names another
 .PHONY: enable-faults enable-faults-bad
-ENABLE_FAULTS_NETLIST ?= build/scan_shift/gate_test/6_final.v
-ENABLE_FAULTS_BAD_NETLIST ?= build/scan_shift/6_final.v
+ENABLE_FAULTS_NETLIST ?= build/scan_shift/6_final.v
 ENABLE_FAULTS := python3 scripts/enable_faults.py --gates 148 --patterns 64 --seed 7 --jobs 4
 
 enable-faults: $(ENABLE_FAULTS_NETLIST)
-	$(ENABLE_FAULTS) $< --work build/enable_faults/gate_test
+	$(ENABLE_FAULTS) $< --work build/enable_faults/release
 
-# must fail: release 1.2, whose gates take test_mode on SCE and so stay open
-# in the capture cycle
-enable-faults-bad: $(ENABLE_FAULTS_BAD_NETLIST)
-	$(ENABLE_FAULTS) $< --work build/enable_faults/bad; test $$? -eq 1
+# must fail: a copy of the netlist with every gate's test input on test_mode,
+# as in release 1.2, where every gate stays open in the capture cycle
+enable-faults-bad: $(ENABLE_FAULTS_NETLIST)
+	mkdir -p build/enable_faults/bad
+	awk 'NR == FNR {if ($$0 ~ /sg13g2_IOPadIn u_pad_test_mode /) pad = 1; if (pad && match($$0, /\.p2c\([^)]*\)/)) \
+	  {test_mode = substr($$0, RSTART + 5, RLENGTH - 6); pad = 0}; next} \
+	  /^ *sg13g2_slgcp_/ {gate = 1} gate && /\.SCE\(/ {sub(/\.SCE\([^)]*\)/, ".SCE(" test_mode ")")} \
+	  /;$$/ {gate = 0} {print}' $< $< > build/enable_faults/bad/test_mode.v
+	test $$(grep -c "\.SCE(" build/enable_faults/bad/test_mode.v) -gt 0
+	! cmp -s $< build/enable_faults/bad/test_mode.v
+	$(ENABLE_FAULTS) build/enable_faults/bad/test_mode.v --work build/enable_faults/bad; test $$? -eq 1
 	grep -q "^totals: [0-9]* faults: 0 detected" build/enable_faults/bad/enable_faults.rpt
 
 # no unknown output after reset, in four states
@@ -244,9 +246,9 @@ four-state-bad:
 	grep -q "with an unknown output" build/four_state/outputs_replaced.log
 
 # continuous integration: model, bench with coverage and mutants on release
-# 1.2's RTL and on release 1.3's patched copy, the flow through global
-# placement with its checks, equivalence of the placed netlist, and the early
-# sign-off of the placed layout
+# 2.0's RTL and on the spare cell trial's patched copy with its own case, the
+# flow through global placement with its checks, equivalence of the placed
+# netlist, and the early sign-off of the placed layout
 .PHONY: ci model-test
 CI_OUT := build/ci
 CI_CORES := 8
@@ -255,14 +257,14 @@ model-test:
 	python3 model/test_model.py
 
 ci: model-test
-	signoff run signoff/abeokuta_bpm.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function
-	$(MAKE) gate-test-rtl gate-test-four-state
-	signoff run signoff/gate_test.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/gate_test
-	$(MAKE) place
-	$(MAKE) floorplan-check-bad
+	signoff run signoff/release_2_0.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function
+	$(MAKE) spare-trial-rtl spare-trial-rtl-bad spare-trial-case spare-trial-case-bad
+	signoff run signoff/spare_trial.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/spare_trial
+	$(MAKE) place spare-check-placed
+	$(MAKE) floorplan-check-bad spare-check-bad
 	$(MAKE) eco-report-bad
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(SCAN_NETLIST)
-	signoff run signoff/abeokuta_bpm.toml --early $(FLOW_RESULTS)/3_3_place_gp.def -j $(CI_CORES) --out $(CI_OUT)/early
+	signoff run signoff/release_2_0.toml --early $(FLOW_RESULTS)/3_3_place_gp.def -j $(CI_CORES) --out $(CI_OUT)/early
 
 # revision B from revision A's routed database
 .PHONY: revision-b
@@ -300,20 +302,12 @@ eco-exercise: $(ECO_EXERCISE_INPUT)/6_final.odb
 	$(call eco_rounds,$(ECO_EXERCISE_REVB),,eco_revb_check)
 	grep -q "^all rounds: added 0, resized 0, moved 0, removed 0" $(ECO_EXERCISE_REVB)/eco.rpt
 
-# release 1.3: every clock gate's test input on scan_en, as a patch on a copy
-# of the rtl, synthesized and checked as release 1.2
-GATE_TEST := build/gate_test
-GATE_TEST_PATCH := eco/gate_test_input.patch
-GATE_TEST_APPLIED := $(GATE_TEST)/rtl_patched
-GATE_TEST_RTL_FILES := $(patsubst rtl/%,$(GATE_TEST)/rtl/%,$(RTL_FILES))
-GATE_TEST_NETLIST := $(GATE_TEST)/synth/$(TOP).v
-
-# a netlist named on the command line is checked in place of the synthesized one
-ifeq ($(origin EQUIVALENCE_NETLIST),file)
-GATE_TEST_EQUIVALENCE_NETLIST := $(GATE_TEST_NETLIST)
-else
-GATE_TEST_EQUIVALENCE_NETLIST := $(EQUIVALENCE_NETLIST)
-endif
+# the spare cell trial's RTL: a patch on a copy of rtl/
+SPARE_TRIAL := build/spare_trial
+SPARE_TRIAL_PATCH := eco/spare_trial.patch
+SPARE_TRIAL_APPLIED := $(SPARE_TRIAL)/rtl_patched
+SPARE_TRIAL_RTL_FILES := $(patsubst rtl/%,$(SPARE_TRIAL)/rtl/%,$(RTL_FILES))
+SPARE_TRIAL_NETLIST := $(SPARE_TRIAL)/synth/$(TOP).v
 
 # rtl folder $(2) copied to $(1)/rtl and patched with $(3). A hunk that lands
 # with an offset or fuzz fails like a rejected one, because it no longer
@@ -326,67 +320,40 @@ define patched_rtl
 	fi
 endef
 
-# flop instance names of netlist $(2) against those of netlist $(1), in folder $(3)
-define same_registers
-	mkdir -p $(3) && \
-	awk '$$1 ~ /^sg13g2_(s?df|dl)/ {print $$2}' $(1) | sort > $(3)/registers_reference.txt && \
-	awk '$$1 ~ /^sg13g2_(s?df|dl)/ {print $$2}' $(2) | sort > $(3)/registers.txt && \
-	test -s $(3)/registers.txt && \
-	if diff $(3)/registers_reference.txt $(3)/registers.txt > $(3)/registers.diff; then \
-	  echo "$$(wc -l < $(3)/registers.txt) registers, named as in $(1)"; \
-	else \
-	  echo "register names differ from $(1):"; head -20 $(3)/registers.diff; false; \
-	fi
-endef
+.PHONY: spare-trial-rtl spare-trial-rtl-bad spare-trial-synth spare-trial-equivalence
 
-.PHONY: gate-test-rtl gate-test-rtl-bad gate-test-synth gate-test-synth-bad gate-test-equivalence \
-  gate-test-four-state
+spare-trial-rtl: $(SPARE_TRIAL_APPLIED)
 
-gate-test-rtl: $(GATE_TEST_APPLIED)
-
-$(GATE_TEST_APPLIED): rtl $(RTL_FILES) $(GATE_TEST_PATCH)
+$(SPARE_TRIAL_APPLIED): rtl $(RTL_FILES) $(SPARE_TRIAL_PATCH)
 	rm -f $@
-	$(call patched_rtl,$(GATE_TEST),rtl,$(GATE_TEST_PATCH))
+	$(call patched_rtl,$(SPARE_TRIAL),rtl,$(SPARE_TRIAL_PATCH))
 	touch $@
 
-$(GATE_TEST_NETLIST): $(GATE_TEST_APPLIED) $(SYNTH_INPUTS)
-	$(call synthesize,$(GATE_TEST)/synth,$(GATE_TEST_RTL_FILES))
+$(SPARE_TRIAL_NETLIST): $(SPARE_TRIAL_APPLIED) $(SYNTH_INPUTS)
+	$(call synthesize,$(SPARE_TRIAL)/synth,$(SPARE_TRIAL_RTL_FILES))
 
-gate-test-synth: $(GATE_TEST_NETLIST) $(SYNTH_NETLIST)
-	$(call same_registers,$(SYNTH_NETLIST),$(GATE_TEST_NETLIST),$(GATE_TEST)/registers)
+spare-trial-synth: $(SPARE_TRIAL_NETLIST)
 
-gate-test-equivalence: $(GATE_TEST_EQUIVALENCE_NETLIST) $(GATE_TEST_NETLIST)
-	$(call equivalence_check,$(GATE_TEST)/eqcheck,$(GATE_TEST_RTL_FILES),$(GATE_TEST_EQUIVALENCE_NETLIST),$(GATE_TEST)/synth)
+# must fail: the patch on a copy of the rtl with a line more at the top of
+# spi_regs.sv
+spare-trial-rtl-bad:
+	rm -rf $(SPARE_TRIAL)/bad_patch
+	mkdir -p $(SPARE_TRIAL)/bad_patch
+	cp -r rtl $(SPARE_TRIAL)/bad_patch/source
+	{ echo; cat rtl/spi_regs.sv; } > $(SPARE_TRIAL)/bad_patch/source/spi_regs.sv
+	$(call patched_rtl,$(SPARE_TRIAL)/bad_patch,$(SPARE_TRIAL)/bad_patch/source,$(SPARE_TRIAL_PATCH)); test $$? -eq 1
+	grep -q "offset 1 line" $(SPARE_TRIAL)/bad_patch/patch.log
+	test ! -d $(SPARE_TRIAL)/bad_patch/rtl
 
-# the small bench after reset, with every rtl file taken from the patched copy
-gate-test-four-state: $(GATE_TEST_APPLIED)
-	tools/four_state.sh --outputs $(GATE_TEST_RTL_FILES)
+# the trial's case on the patched rtl, and on a netlist with SPARE_TRIAL_CASE_NETLIST
+SPARE_TRIAL_CASE_NETLIST ?=
 
-# must fail twice: the patch on a copy of the rtl with a line more at the top
-# of clock_gate.sv, and on one whose gate comment was reworded
-gate-test-rtl-bad:
-	rm -rf $(GATE_TEST)/bad_patch
-	mkdir -p $(GATE_TEST)/bad_patch/offset $(GATE_TEST)/bad_patch/changed
-	cp -r rtl $(GATE_TEST)/bad_patch/offset/source
-	{ echo; cat rtl/clock_gate.sv; } > $(GATE_TEST)/bad_patch/offset/source/clock_gate.sv
-	$(call patched_rtl,$(GATE_TEST)/bad_patch/offset,$(GATE_TEST)/bad_patch/offset/source,$(GATE_TEST_PATCH)); test $$? -eq 1
-	grep -q "offset 1 line" $(GATE_TEST)/bad_patch/offset/patch.log
-	cp -r rtl $(GATE_TEST)/bad_patch/changed/source
-	sed -i 's/test_mode opens the gate/test_mode holds the gate open/' $(GATE_TEST)/bad_patch/changed/source/clock_gate.sv
-	! cmp -s rtl/clock_gate.sv $(GATE_TEST)/bad_patch/changed/source/clock_gate.sv
-	$(call patched_rtl,$(GATE_TEST)/bad_patch/changed,$(GATE_TEST)/bad_patch/changed/source,$(GATE_TEST_PATCH)); test $$? -eq 1
-	grep -q "FAILED" $(GATE_TEST)/bad_patch/changed/patch.log
-	test ! -d $(GATE_TEST)/bad_patch/offset/rtl -a ! -d $(GATE_TEST)/bad_patch/changed/rtl
+spare-trial-case: $(SPARE_TRIAL_APPLIED) tests/cases/spare_trial/spare_trial_tb.sv
+	tools/spare_trial_case.sh $(if $(SPARE_TRIAL_CASE_NETLIST),--netlist $(SPARE_TRIAL_CASE_NETLIST),$(SPARE_TRIAL_RTL_FILES))
 
-# must fail: the patched netlist with one flop renamed
-gate-test-synth-bad: $(GATE_TEST_NETLIST) $(SYNTH_NETLIST)
-	mkdir -p $(GATE_TEST)/bad_synth
-	awk '!done && $$1 ~ /^sg13g2_df/ {$$2 = $$2 "_renamed"; done = 1} {print}' \
-	  $(GATE_TEST_NETLIST) > $(GATE_TEST)/bad_synth/$(TOP).v
-	! cmp -s $(GATE_TEST_NETLIST) $(GATE_TEST)/bad_synth/$(TOP).v
-	{ $(call same_registers,$(SYNTH_NETLIST),$(GATE_TEST)/bad_synth/$(TOP).v,$(GATE_TEST)/bad_synth); } \
-	  > $(GATE_TEST)/bad_synth/registers.log 2>&1; test $$? -eq 1
-	grep -q "register names differ" $(GATE_TEST)/bad_synth/registers.log
+# must fail: release 2.0's rtl, which has no STATUS bit 8
+spare-trial-case-bad: tests/cases/spare_trial/spare_trial_tb.sv
+	tools/spare_trial_case.sh $(RTL_FILES); test $$? -eq 1
 
 # the project's own checks on each revision's final layout and netlist: the
 # planned utilization and the hold buffers' share, scan shift through every
@@ -402,8 +369,9 @@ build/scan_shift/revb/%.v: $(REVB_RESULTS)/%.odb
 
 .PHONY: own-checks-a own-checks-b scan-shift-a scan-shift-b four-state-a four-state-b \
   four-state-netlist-bad eco-report eco-report-bad
-own-checks-a: floorplan-check utilization-a scan-shift-a four-state four-state-a
-own-checks-b: utilization-b scan-shift-b four-state-b eco-report
+own-checks-a: floorplan-check utilization-a scan-shift-a four-state four-state-a spare-check-a capture-timing \
+  enable-faults
+own-checks-b: utilization-b scan-shift-b four-state-b eco-report spare-check-b
 
 scan-shift-a: $(REVA_NETLIST)
 	python3 scripts/scan_shift.py $< --work build/scan_shift/final_a
@@ -435,60 +403,84 @@ eco-report: $(REVB_RESULTS)/6_final.odb
 eco-report-bad:
 	python3 scripts/eco_report.py tests/cases/eco_report_bad/eco.rpt --period 8.333; test $$? -eq 1
 
-# release 1.3 from release 1.2's routed revision A: revision A by the
-# metal-only rewiring of the gates' test inputs, revision B by the timing
-# rounds on it, and the project's own checks on both
-GATE_TEST_A_NETLIST := build/scan_shift/gate_test/6_final.v
-GATE_TEST_B_NETLIST := build/scan_shift/gate_test_b/6_final.v
+# spare cells of each revision and of the trial, against the plan
+SPARE_CHECK = python3 scripts/spare_plan.py check --lef $(PLATFORM_SG13G2)/lef/sg13g2_stdcell.lef --distance 300 \
+  --groups flow/spare_groups.tcl
+SPARE_TRIAL_USED = $$(sed -n 's/^spares used: [0-9]*: //p' $(SPARE_TRIAL_RESULTS)/eco.rpt)
 
-.PHONY: gate-test-layouts own-checks-gate-test-a own-checks-gate-test-b gate-test-scan-shift-a \
-  gate-test-scan-shift-b gate-test-four-state-a gate-test-four-state-b gate-test-eco-report
-gate-test-layouts: $(GATE_TEST_RESULTS)/6_final.gds $(GATE_TEST_B_RESULTS)/6_final.gds
+.PHONY: spare-check-placed spare-check-a spare-check-b spare-check-trial spare-check-bad
+spare-check-placed: $(FLOW_RESULTS)/3_3_place_gp.def
+	$(SPARE_CHECK) $<
+
+spare-check-a: $(FLOW_RESULTS)/6_final.def
+	$(SPARE_CHECK) $<
+
+spare-check-b: $(REVB_RESULTS)/6_final.def
+	$(SPARE_CHECK) $<
+
+spare-check-trial: $(SPARE_TRIAL_RESULTS)/6_final.def
+	$(SPARE_CHECK) $< --used $(SPARE_TRIAL_USED)
+
+# places of the spare groups for the integration notes
+.PHONY: spare-table
+spare-table: doc/spare_groups.rst
+
+doc/spare_groups.rst: $(FLOW_RESULTS)/6_final.def flow/spare_groups.tcl scripts/spare_plan.py
+	$(SPARE_CHECK) $< --table $@ --source "release 2.0's routed revision A"
+
+# must fail twice: the placed layout without group g21, and with one input
+# of a spare gate moved from its tie onto a logic net
+spare-check-bad: $(FLOW_RESULTS)/3_3_place_gp.def
+	mkdir -p build/spare_check_bad
+	awk '/^    - spare_g21_/ {skip = 1} !skip {print} /;$$/ {skip = 0}' $< > build/spare_check_bad/no_group.def
+	$(SPARE_CHECK) build/spare_check_bad/no_group.def > build/spare_check_bad/no_group.txt; test $$? -eq 1
+	grep -q "^group g21: planned, not in the layout" build/spare_check_bad/no_group.txt
+	awk '/^NETS /{nets = 1} nets && !done && /\( spare_g05_nand2_1_0 A \)/ {sub(/\( spare_g05_nand2_1_0 A \)/, ""); \
+	  cut = 1} nets && cut && !done && /^    - / && !/spare_/ {sub(/^    - [^ ]+/, "& ( spare_g05_nand2_1_0 A )"); done = 1} \
+	  {print}' $< > build/spare_check_bad/logic_input.def
+	! cmp -s $< build/spare_check_bad/logic_input.def
+	$(SPARE_CHECK) build/spare_check_bad/logic_input.def > build/spare_check_bad/logic_input.txt; test $$? -eq 1
+	grep -q "spare spare_g05_nand2_1_0: input A on" build/spare_check_bad/logic_input.txt
+
+# the spare cell trial: its layout, netlist and own checks
+SPARE_TRIAL_A_NETLIST := build/scan_shift/spare_trial/6_final.v
+
+.PHONY: spare-trial own-checks-trial spare-trial-scan-shift spare-trial-four-state spare-trial-eco-report \
+  spare-trial-timing
+spare-trial: $(SPARE_TRIAL_RESULTS)/6_final.gds $(SPARE_TRIAL_A_NETLIST)
 
 # the finish step writes these with the GDS's database
-$(GATE_TEST_RESULTS)/6_final.def $(GATE_TEST_RESULTS)/6_final.odb: $(GATE_TEST_RESULTS)/6_final.gds ;
-$(GATE_TEST_B_RESULTS)/6_final.def: $(GATE_TEST_B_RESULTS)/6_final.odb ;
+$(SPARE_TRIAL_RESULTS)/6_final.def $(SPARE_TRIAL_RESULTS)/6_final.odb: $(SPARE_TRIAL_RESULTS)/6_final.gds ;
 
-build/scan_shift/gate_test/%.v: $(GATE_TEST_RESULTS)/%.gds
-	mkdir -p $(dir $@) $(GATE_TEST_LOGS)
-	ODB_FILE=$(abspath $(GATE_TEST_RESULTS))/$*.odb VERILOG_FILE=$(abspath $@) \
-	  $(ORFS) FLOW_VARIANT=gate_test run NUM_CORES=4 RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl \
-	  RUN_LOG_NAME_STEM=gate_test_$*_netlist >/dev/null
+build/scan_shift/spare_trial/%.v: $(SPARE_TRIAL_RESULTS)/%.gds
+	mkdir -p $(dir $@) $(SPARE_TRIAL_LOGS)
+	ODB_FILE=$(abspath $(SPARE_TRIAL_RESULTS))/$*.odb VERILOG_FILE=$(abspath $@) \
+	  $(ORFS) FLOW_VARIANT=spare_trial run NUM_CORES=4 RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl \
+	  RUN_LOG_NAME_STEM=spare_trial_$*_netlist >/dev/null
 	test -f $@
 
-build/scan_shift/gate_test_b/%.v: $(GATE_TEST_B_RESULTS)/%.gds
-	mkdir -p $(dir $@) $(GATE_TEST_LOGS)
-	ODB_FILE=$(abspath $(GATE_TEST_B_RESULTS))/$*.odb VERILOG_FILE=$(abspath $@) \
-	  $(ORFS) FLOW_VARIANT=gate_test run NUM_CORES=4 RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl \
-	  RUN_LOG_NAME_STEM=gate_test_b_$*_netlist >/dev/null
-	test -f $@
+spare-trial-scan-shift: $(SPARE_TRIAL_A_NETLIST)
+	python3 scripts/scan_shift.py $< --work build/scan_shift/spare_trial_check
 
-gate-test-scan-shift-a: $(GATE_TEST_A_NETLIST)
-	python3 scripts/scan_shift.py $< --work build/scan_shift/gate_test_a
-
-gate-test-scan-shift-b: $(GATE_TEST_B_NETLIST)
-	python3 scripts/scan_shift.py $< --work build/scan_shift/gate_test_b_check
-
-gate-test-four-state-a: $(GATE_TEST_A_NETLIST)
+spare-trial-four-state: $(SPARE_TRIAL_A_NETLIST)
 	tools/four_state.sh --netlist $<
 
-gate-test-four-state-b: $(GATE_TEST_B_NETLIST)
-	tools/four_state.sh --netlist $<
-
-gate-test-eco-report: $(GATE_TEST_B_RESULTS)/6_final.gds
-	cat $(GATE_TEST_RESULTS)/eco.rpt
+spare-trial-eco-report: $(SPARE_TRIAL_RESULTS)/6_final.gds
+	cat $(SPARE_TRIAL_RESULTS)/eco.rpt
 	grep -q "added 0, resized 0, moved 0, removed 0; 0 router violations, 0 antenna violations, routed 1" \
-	  $(GATE_TEST_RESULTS)/eco.rpt
-	python3 scripts/eco_report.py $(GATE_TEST_B_RESULTS)/eco.rpt --period 8.333
+	  $(SPARE_TRIAL_RESULTS)/eco.rpt
+	grep -q "^spares used: 16: " $(SPARE_TRIAL_RESULTS)/eco.rpt
 
-own-checks-gate-test-a: gate-test-layouts gate-test-four-state gate-test-scan-shift-a gate-test-four-state-a \
-  capture-timing enable-faults masks
-own-checks-gate-test-b: gate-test-layouts gate-test-scan-shift-b gate-test-four-state-b gate-test-eco-report
+spare-trial-timing: $(SPARE_TRIAL_REPORTS)/6_final_timing.rpt
+
+own-checks-trial: spare-trial spare-trial-eco-report spare-check-trial spare-trial-scan-shift spare-trial-four-state \
+  spare-trial-equivalence spare-trial-timing masks rewired-nets
+	$(MAKE) --no-print-directory spare-trial-case SPARE_TRIAL_CASE_NETLIST=$(SPARE_TRIAL_A_NETLIST)
 
 # scan capture timing of a routed layout, setup at the slow and hold at the
 # fast corner, each in a run of its own on OpenROAD's extraction
-CAPTURE_DEF ?= $(GATE_TEST_RESULTS)/6_final.def
-CAPTURE_DIR ?= build/capture/gate_test
+CAPTURE_DEF ?= $(FLOW_RESULTS)/6_final.def
+CAPTURE_DIR ?= build/capture/release
 CAPTURE_SDC ?= constraints/capture.sdc
 CAPTURE_RUN = CAPTURE_LEFS="$(HANDOFF_LEFS)" CAPTURE_DEF=$(CAPTURE_DEF) CAPTURE_SDC="$(CAPTURE_SDC)" \
   openroad -no_init -no_splash -threads 4 -exit scripts/capture_timing.tcl
@@ -513,13 +505,10 @@ capture-timing: $(CAPTURE_DIR)/parasitics/nominal.spef scripts/capture_timing.tc
 	  echo "$$corner:"; cat $(CAPTURE_DIR)/$$corner.rpt; \
 	done; exit $$status
 
-# must fail twice: release 1.2's layout, whose gates take test_mode, and
-# release 1.3's with a transition limit of 0.2 ns, which its trees exceed
+# must fail: the layout with a transition limit of 0.2 ns, which its trees
+# exceed
 capture-timing-bad:
 	mkdir -p build/capture
-	$(MAKE) --no-print-directory capture-timing CAPTURE_DEF=$(FLOW_RESULTS)/6_final.def \
-	  CAPTURE_DIR=build/capture/release_1_2 > build/capture/release_1_2.log 2>&1; test $$? -ne 0
-	grep -q "^clock gate test inputs: 0 of 148 on scan_en" build/capture/release_1_2/slow_1p08V_125C.rpt
 	$(MAKE) --no-print-directory capture-timing CAPTURE_DIR=build/capture/tight_slew \
 	  CAPTURE_SDC="constraints/capture.sdc tests/cases/capture_bad/tight_slew.sdc" \
 	  > build/capture/tight_slew.log 2>&1; test $$? -ne 0
@@ -528,7 +517,7 @@ capture-timing-bad:
 # nets that a metal-only change rewired, between two routed layouts, with a
 # picture of the final routing of the changed nets
 REWIRED_START ?= $(FLOW_RESULTS)/6_final.def
-REWIRED_FINAL ?= $(GATE_TEST_RESULTS)/6_final.def
+REWIRED_FINAL ?= $(SPARE_TRIAL_RESULTS)/6_final.def
 REWIRED_DIR := build/rewired
 REWIRED_PYTHON ?= $(or $(PYTHON_EXE),python3)
 REWIRED_NETS = $(REWIRED_PYTHON) scripts/rewired_nets.py --lef $(HANDOFF_LEFS)
@@ -538,9 +527,9 @@ rewired-nets:
 	mkdir -p $(REWIRED_DIR)
 	$(REWIRED_NETS) --start $(REWIRED_START) --final $(REWIRED_FINAL) --report $(REWIRED_DIR)/report.txt \
 	  --picture $(REWIRED_DIR)/rewired.png
-	$(MAKE) --no-print-directory runs/img/gate_test_rewired.png
+	$(MAKE) --no-print-directory runs/img/spare_trial_rewired.png
 
-runs/img/gate_test_rewired.png: $(REWIRED_DIR)/rewired.png
+runs/img/spare_trial_rewired.png: $(REWIRED_DIR)/rewired.png
 	mkdir -p $(dir $@)
 	magick $< -colors 32 PNG8:$@
 
@@ -642,24 +631,16 @@ layer-rc: $(RC_FIT_SPEF)
 	  --platform $(PLATFORM_SG13G2)/setRC.tcl --source "$(RC_FIT_SOURCE)" \
 	  --out flow/layer_rc.tcl --report $(RC_DIR)/fit.txt
 
-# whole sign-off of both revisions of release 1.3 after the own checks, and
-# of release 1.2 (its start) with SIGNOFF_RELEASE=1.2; revision B runs even
-# where revision A fails, and the target fails if anything failed
-# (SIGNOFF_ARGS=--record or --release passes through)
-.PHONY: signoff
+# whole sign-off of both revisions of release 2.0 after the own checks;
+# revision B runs even where revision A fails, and the target fails if
+# anything failed (SIGNOFF_ARGS=--record or --release passes through).
+# signoff-trial signs off the spare cell trial after its own checks.
+.PHONY: signoff signoff-trial
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES := 7
-SIGNOFF_RELEASE ?= 1.3
-
-ifeq ($(SIGNOFF_RELEASE),1.2)
-SIGNOFF_CONFIG := signoff/abeokuta_bpm.toml
+SIGNOFF_CONFIG := signoff/release_2_0.toml
 SIGNOFF_INPUTS := gds revision-b $(REVA_NETLIST) $(REVB_NETLIST)
 SIGNOFF_CHECKS := own-checks-a own-checks-b
-else
-SIGNOFF_CONFIG := signoff/gate_test.toml
-SIGNOFF_INPUTS := gate-test-layouts $(GATE_TEST_A_NETLIST) $(GATE_TEST_B_NETLIST) $(GATE_TEST_APPLIED) $(GATE_TEST_NETLIST)
-SIGNOFF_CHECKS := floorplan-check utilization-gate-test own-checks-gate-test-a own-checks-gate-test-b
-endif
 
 signoff: $(SIGNOFF_INPUTS) $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def
 	mkdir -p build/signoff
@@ -673,4 +654,14 @@ signoff: $(SIGNOFF_INPUTS) $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_ct
 	wait $$rev_b || status=1; \
 	cat build/signoff/rev_a.log build/signoff/rev_b.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see above"; fi; \
+	exit $$status
+
+signoff-trial: spare-trial $(SPARE_TRIAL_NETLIST) $(SPARE_TRIAL_APPLIED)
+	mkdir -p build/signoff
+	status=0; \
+	$(MAKE) -k own-checks-trial || status=1; \
+	signoff run signoff/spare_trial.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/spare_trial \
+	  > build/signoff/spare_trial.log 2>&1 || status=1; \
+	cat build/signoff/spare_trial.log; \
+	if [ $$status -ne 0 ]; then echo "signoff-trial: not signed off, see above"; fi; \
 	exit $$status

@@ -23,6 +23,7 @@ UNITS = [
     ("position unit", ["u_core.u_position."], "#7b4fc0"),
     ("output link", ["u_core.u_link."], "#c7c21a"),
     ("register port", ["u_core.u_spi."], "#17becf"),
+    ("spare cells", ["spare_"], "#000000"),
 ]
 NEUTRAL = "#b4b4b4"
 NEUTRAL_LABEL = "buffers, scan, resets"

@@ -1,18 +1,12 @@
-include = ["signoff/abeokuta_bpm.limits.toml", "signoff/gate_test_$rev.toml"]
-name = "abeokuta_bpm-gate-test-$rev"
-design = "designs/abeokuta_bpm_gate_test_$rev.json"
-patience = 4
-
-[vars]
-rev = "a"
-flow = "build/flow"
+# the part of release 2.0's configuration that its revisions and the spare
+# cell trial share
 
 # the kit's extra rules are left out, as at a release of a design over
 # 10,000 cells; they ran for over an hour on this die
 [decks]
 extra_rules = false
 
-# release 1.2's outline, kept by the metal-only change
+# release 1.2's die and pad ring, kept so that package and board stay
 [[goal]]
 figure = "die_area_um2"
 max = 5353250

@@ -1,0 +1,8 @@
+include = ["signoff/abeokuta_bpm.limits.toml", "signoff/release_2_0.common.toml", "signoff/release_2_0_$rev.toml"]
+name = "abeokuta_bpm-release-2-0-$rev"
+design = "designs/abeokuta_bpm_release_2_0_$rev.json"
+patience = 4
+
+[vars]
+rev = "a"
+flow = "build/flow"
