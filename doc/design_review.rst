@@ -10,7 +10,9 @@ of the clock gating plan of release 1.1 (specification, section "Clock
 gating"). P1 to P5 come from a review of release 1.2's smaller outline
 (specification, sections "Size", "Pads" and "Macro rows"). C1 to C13 come
 from a review of release 1.3's change of the gates' test input to scan_en
-(specification, section "Scan capture of the gate enables"). Each row gives the failing case, its
+(specification, section "Scan capture of the gate enables"). D1 to D13 come
+from a review of release 2.0's spare cells (specification, section "Spare
+cells"). Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none), and the
 test or run that covers it. Bench tests are runs of tb/abeokuta_bpm_tb.sv
 selected by ``+test=NAME``.
@@ -519,3 +521,238 @@ that shows each row, or says what has not been run.
      - enable fault count, which strobes the same way
      - passes (run 015): the count strobes each shift-out cycle before
        its edge
+   * - D1
+     - A later fix adds a flop to the position unit. A complete group is
+       near enough. With north-south wires kept off the macros, every free
+       point of the unit's region lies within 245 um of a group at its legal
+       place (260 um over the whole core). The timing behind the 300 um rule
+       is not shown, though. It takes the wire delay of sg13g2_nand2_1
+       (0.345 ns into 51 fF at the slow corner), while nor2_1, nor2b_1,
+       xor2_1 and nor4_1 of the mix take 0.58, 0.64, 0.65 and 1.16 ns into
+       the same load, and the slack it relies on is left to run 016, which
+       has not been made. Release 1.3 ended with +0.822 ns of setup at
+       8.333 ns, less than the 1.1 ns that the plan counts for a change to a
+       group 300 um away and back. The new flop's clock and reset are not
+       settled either. Of the unit's 1,919 flops, 1,772 are behind 43 gates,
+       and the unit runs on the processing reset, while the trial's rule
+       takes an ungated leaf and the core reset.
+     - moderate
+     - The distance rule is derived for each kind (nand2_1 0.34 ns, nor2_1
+       0.58 ns, nor2b_1 and xor2_1 0.65 ns, nor4_1 1.16 ns into 300 um at
+       the slow corner): NAND, inverter or buf_2 outputs take the long nets,
+       the slow kinds the nets inside a group. The register port's
+       crossing paths, which are bounded at 8.0 ns, are timed before a
+       change is judged. A flop that joins gated registers takes a leaf of
+       that gate's tree and their reset tree (specification, section
+       "Spare cells").
+     - the trial's timing at both periods and its sign-off timing
+     - STATUS_D1
+   * - D2
+     - The placement rules hold. Between a VDD and a VSS strap 29.8 um stay
+       free after the 2 um clearances, the 28.32 um block fits, and both
+       edge strips are exactly five rows high. The plan then says that the
+       ECO may use Metal2 to Metal5 over a group because no strap or via
+       stack lies there, but nothing keeps release 2.0's own signal routing
+       off the groups, and the ECO holds every other net as routed. Nine
+       groups (g02 to g06, g42 to g45) fill the five-row strips, where the
+       plan puts the converter capture registers and their wires west, and
+       g37 stands at the south mouth of the channel between banks a and b.
+       A spare pin under held wires can be left without an access point, and
+       the ECO's routing then fails.
+     - moderate
+     - The plan's sentence is corrected: release 2.0's own wires may run over
+       a group, the router routes the changed nets round them, and the nets
+       that block a spare pin are routed again where needed. No routing
+       adjustment over the groups is set, since it would cost release 2.0's
+       own routing everywhere for a case that the trial did not meet.
+     - the trial's ECO report (router violations, nets routed)
+     - STATUS_D2
+   * - D3
+     - A spare flop taken into use stays outside the chains, for the stated
+       reason that restitching changes every chain's length. Adding a flop
+       lengthens only its own chain. Release 1.3's 7,754 flops give six
+       chains of 969 and two of 970, so a flop added to a chain of 969 leaves
+       the longest chain and the 38.8 us load as they were, and any logic fix
+       needs new patterns anyway. Outside the chains the trial's ramp_seen is
+       a state that no pattern sets, and it feeds return_data[8], a chain
+       flop, in the capture cycle. That bit is then unknown to the tester
+       whenever a pattern reads address 2, and the flop and its 15 gates are
+       never tested.
+     - moderate
+     - Not taken for the trial: its flop stays outside the chains, and the
+       plan says that a flop taken into use can be stitched into the chain of
+       its clock and edge by metal, and that the trial's flop, its 15 gates
+       and return_data[8]'s captured value are not covered by scan tests
+       (listed in the README as a weakness). The enable fault count is run
+       again on release 2.0.
+     - ``make enable-faults`` on release 2.0; scan shift on the trial's
+       netlist
+     - STATUS_D3
+   * - D4
+     - Release 2.0's netlists hold 90 spare flops with clock and reset tied
+       low and 1,170 spare gates with tied inputs, and the plan does not say
+       how the netlist checks take them. The sign-off's structure check
+       rejects a constant output that no allow entry lists, and every spare
+       output is constant. The equivalence checks compare registers by next
+       state and clock, and the spare flops have no RTL counterpart and a
+       constant clock. CI's equivalence of the placed netlist meets the same
+       90 flops, because the spares are placed at the floorplan. The reference
+       itself is right, since rtl/ now holds exactly release 1.3's patched
+       RTL (release 1.3's patch applied to its commit gives the same files).
+     - moderate
+     - No change needed if the checks take the spares as they are: the
+       equivalence check of the placed netlist drops the unobservable spare
+       flops, and the sign-off's structure and equivalence checks are run
+       on release 2.0 and the trial.
+     - CI's equivalence of the placed netlist; the sign-off's structure,
+       equiv and rtl checks on release 2.0
+     - STATUS_D4
+   * - D5
+     - Timing repair, the tree builder, the placers and filler insertion
+       leave the spares alone as planned, since every spare is dont_touch
+       and fixed before placement and no spare clock pin is a sink. Antenna
+       repair cannot serve a later ECO, though. A metal-only change cannot
+       add a diode, and no group holds one. A nor4_1 input has 0.2418 um2 of
+       gate, so at the kit's cumulative ratio of 200 it takes about 48 um2 of
+       metal (about 240 um of Metal2) not yet joined to a driver, while the
+       trial's three groups lie 115 to 304 um apart.
+     - minor
+     - No diode is added to the groups. The router changes layers to meet the
+       antenna rule on a long new net, and the ECO stops on any antenna
+       violation that check_antennas finds.
+     - the trial's ECO report; the sign-off's antenna check on the trial
+     - STATUS_D5
+   * - D6
+     - The spares raise the utilization that the checks hold (cells and
+       macros over the core) by 0.84 points, not 1.4. A group's cells take
+       381.0 um2 by the kit's LEF (the plan gives 362.4 um2), 453.6 um2 with
+       the ties, and 20,412 um2 for 45 groups over the 2,442,110 um2 core.
+       The 1.4 points match only the share of the free rows. Release 1.2's
+       72.8% at placement then becomes about 73.6%, against the utilization
+       check's 72.8% within 1.0 point, which leaves 0.16 points (about
+       3,900 um2) for the spread between syntheses. The plan gives no figure
+       for congestion.
+     - moderate
+     - The figures are corrected (20,412 um2, 2.2% of release 1.3's routed
+       cell area, 0.8 points of utilization). The utilization check keeps
+       release 1.2's plan of 72.8% within 1.0 point, which release 2.0's
+       placement meets at 73.56%.
+     - utilization and floorplan checks on release 2.0; global route overflow
+     - STATUS_D6
+   * - D7
+     - The plan's own example of a small change (a sticky bit with its set,
+       clear and read terms) does not fit one group. The trial takes three
+       nor4_1 and two each of and2_1, nor2b_1 and a21o_1, and a group holds
+       one of each, so the change draws on three groups. The register port's
+       two groups lie 251 um apart and the next one (g20) 115 um from g22.
+       The 300 um rule counts one group out and back, not the wires between
+       groups, which nor4_1 outputs drive here (about 1.0 ns into 250 um at
+       the slow corner).
+     - moderate
+     - The mix is kept, and the plan states that a change may span several
+       groups and that the nets between them count in its timing; the trial
+       takes three groups.
+     - the trial's ECO report (groups used) and its timing
+     - STATUS_D7
+   * - D8
+     - The trial's new paths from held_addr, held_data and held_write
+       (spi_sck) into ramp_seen and return_data[8] (clk_core) are qualified
+       by the request pulse like the sticky bits of STATUS, so the crossing
+       itself is sound. Its timing is not budgeted. The functional
+       constraints bound these paths at 8.0 ns without clock latency. The
+       pair held_addr to return_data was the chip's worst path in release 1.1
+       (+0.087 ns, and -0.024 ns at its first sign-off), and in release 1.2
+       it had at least +1.186 ns.
+       The trial adds a nor4_1 driving a wire between groups, a nand4_1, a
+       nor2_1 and an a21o_1 with their wires, and a metal-only change can
+       neither resize nor buffer. In shift and capture modes the spi_sck
+       registers are clocked about 1.4 ns ahead of the clk_core registers
+       (run 007), the new flop's D is timed there because its SCE is tied
+       low, and no hold cell can be added either.
+     - moderate
+     - The ECO reads the held registers near the register port and builds the
+       decode in the groups nearest return_data[8]. The new paths are judged
+       by the trial's timing report at both periods and by its sign-off in
+       func, shift and capture at every corner.
+     - the trial's timing report and sign-off timing
+     - STATUS_D8
+   * - D9
+     - The plan says that bit 8 is 0 after reset but names no reset. The
+       register port and the ramp synchronizer run on the core reset (rst_n
+       alone), so a soft core or converter reset leaves bit 8 as it is, and
+       a ramp_start edge during a soft core reset sets it while the start
+       itself is ignored. The plan is right that no locked check changes,
+       because the locked bench reads STATUS with every bit only right after
+       reset and never writes 1 to bit 8 (its clears write 0x0f, 0x20, 0x40
+       and 0xf0). Coverage and mutants on the patched RTL then count nothing
+       that reads or clears the bit.
+     - minor
+     - The plan states that bit 8 is cleared by rst_n only, like the other
+       STATUS bits. The short bench covers the set by a start with
+       CTRL.enable = 0 and by a refused start, a write of 0, a clear of bits
+       7 to 4 alone and the clear of bit 8; it is an extra bench of the
+       trial's configuration. Set against clear in one cycle and the soft
+       resets are not in it.
+     - tests/cases/spare_trial on the patched RTL and the trial's netlist,
+       failing on release 2.0's RTL; coverage and mutants of the trial's
+       configuration
+     - STATUS_D9
+   * - D10
+     - The trial's checks leave out the scan shift, four-state, capture
+       timing and enable fault checks, which release 1.3's metal-only ECO
+       ran on both its netlists, though the trial adds a clocked flop on a
+       clk_core leaf, a load on a reset leaf and a term into a chain flop's
+       D. Its equivalence with the patched RTL has to pair
+       u_core.u_spi.ramp_seen with a cell named spare_<group>_sdfrbpq_1_<n>,
+       which a metal-only change cannot rename, and the plan names no
+       pairing (release 1.1's gating equivalence needed a table for renamed
+       registers, row G5).
+     - minor
+     - The trial's own checks add scan shift and four-state on its netlist;
+       its sign-off has the capture mode. Its equivalence takes the pairing
+       of u_core.u_spi.ramp_seen with the spare flop from the ECO report.
+       The enable fault count is not run on the trial, whose clock gates and
+       their enables are release 2.0's.
+     - scan shift, four-state and equivalence on the trial's netlist; the
+       trial's sign-off (capture mode)
+     - STATUS_D10
+   * - D11
+     - The distance rule is argued at 8.333 ns, but the trial is made and
+       signed off on revision A alone, whose sign-off times func at
+       8.695 ns. A spare fix of a shipped release must hold in revision B
+       too, whose database is revision A's only if its timing rounds change
+       no instance.
+     - minor
+     - The trial is signed off at revision A's period, since it rewires
+       revision A; its setup at 8.333 ns comes from its timing report. A fix
+       of a revision B whose rounds changed instances would be an ECO of its
+       own on that database (release 2.0's rounds changed none).
+     - the trial's timing report at 8.333 ns; revision B's ECO report
+     - STATUS_D11
+   * - D12
+     - Section "Files and checks" still says that release 1.2's RTL and
+       scripts stay as they are, so that make rebuilds its database. Release
+       2.0 changes them in place. rtl/ holds release 1.3's patched RTL, and
+       flow/config.mk builds the spare groups after the grid. make can then
+       no longer rebuild release 1.2's database, release 1.3's patch no
+       longer applies to rtl/, and section "RTL freeze" ends at release 1.2.
+     - moderate
+     - The specification says that releases 1.2 and 1.3 are built from their
+       own commits (ee199be and 267a571, since a clone holds no tags), and
+       "RTL freeze" names release 2.0.
+     - none (specification); the README's build commands for each release
+     - done
+   * - D13
+     - Some figures of the section disagree with the files. The control
+       units hold 8 of the 45 groups (18%), not a quarter, so on a tenth of
+       the core the groups are about 1.8 times as dense there, not three
+       times. scripts/spare_plan.py plans with a 28.8 um block by default,
+       while flow/spare_cells.tcl builds 28.32 um (59 sites). Release 1.3's
+       cell area is given as about 880,000 um2 (est.), though run 015
+       measured it. The distance rule and the cost cite run 016, which has
+       not been made.
+     - minor
+     - The figures are corrected. The plan's block of 28.8 um, one site wider
+       than the built block, is kept as a margin in scripts/spare_plan.py.
+     - none (specification)
+     - done

@@ -1794,8 +1794,9 @@ routing and stops on any violation, since a diode would be a new cell.
 Files and checks
 ----------------
 
-Release 1.2's RTL and scripts stay as they are, so that make still rebuilds
-its database. The RTL change is eco/gate_test_input.patch, which make applies
+Release 1.2's RTL and scripts stayed as they were at release 1.3, so that
+make rebuilt its database (from release 2.0 on, releases 1.2 and 1.3 are
+built from their own commits). The RTL change is eco/gate_test_input.patch, which make applies
 to a copy of rtl/: the gate wrapper takes scan_en on its test input, and
 every unit with a gate passes scan_en down from bpm_core. The copy is
 synthesized with release 1.2's script and settings and keeps every register
@@ -1895,7 +1896,7 @@ One group holds 28 spare cells and the tie cells that hold their inputs:
      - 10
      - every input of the group, at most 8 on each
 
-The group's cells take 362.4 um2 and its ties 72.6 um2, 435 um2 in all.
+The group's cells take 381.0 um2 and its ties 72.6 um2, 453.6 um2 in all.
 Drive strength 1 matches the control logic, in which 97% of the logic cells
 are of strength 1; the buf_2 is there for a long connection.
 
@@ -1903,16 +1904,21 @@ Count, share and places
 -----------------------
 
 A spare connection runs from an existing driver to a group and from the
-group to an existing load. At the slow corner a strength-1 gate drives
-300 um of routed wire (48 fF on the fitted layer values of
-flow/layer_rc.tcl, with a pin: 51 fF) in about 0.34 ns, against about
-0.1 to 0.2 ns for a local load (sg13g2_nand2_1's rise table at 0.17 ns input
-slew). A change that reaches a group 300 um away and comes back thus costs
-about 0.5 ns of wire and, for two or three gate levels, about 0.6 ns of
-gates, which the register port's and the output link's paths have at
-8.333 ns (their worst setup slack is in run 016). The planned distance is
-therefore 300 um: no placed register may lie farther than 300 um
-(Manhattan) from the centre of a complete group.
+group to an existing load. At the slow corner 300 um of routed wire is
+48 fF on the fitted layer values of flow/layer_rc.tcl (51 fF with a pin).
+Into that load, at 0.17 ns input slew, sg13g2_nand2_1 rises in 0.34 ns,
+nor2_1 in 0.58 ns, nor2b_1 and xor2_1 in 0.65 ns and nor4_1 in 1.16 ns,
+against 0.1 to 0.3 ns for a local load. A change that reaches a group
+300 um away and comes back thus costs 0.5 ns of wire when a NAND, an
+inverter or the group's buf_2 drives the long nets, and up to 2 ns when a
+NOR stack does; the slow kinds are meant for the nets inside a group. The
+register port's paths within clk_core end with more than 3 ns of setup
+slack at 8.333 ns in release 1.3, but its spi_sck to clk_core paths are
+bounded at 8.0 ns and come within a few tenths of a nanosecond, so a
+change on them is timed before it is routed (the trial's timing report
+at both periods). The planned distance is therefore 300 um: no placed
+register may lie farther than 300 um (Manhattan) from the centre of a
+complete group.
 
 scripts/spare_plan.py places the groups on release 1.3's floorplan: two
 groups at the centres of the registers of each control unit (register port,
@@ -1922,13 +1928,14 @@ lies farthest from every group so far, until every free point is within
 250 um, which leaves 50 um for the group's own size and its move to a legal
 place. It gives 45 groups (8 at the control units, 37 for cover), which it
 writes to flow/spare_groups.tcl (generated, committed). With 45 groups of
-435 um2 the spares take 19,600 um2 of cells, 2.3% of release 1.3's cell area
-of about 880,000 um2 (est.): inside the bound of 1 to 3%, at the upper half
-because the macros split the standard-cell area into channels and strips,
-each of which needs its own group to keep the distance.
+453.6 um2 the spares take 20,412 um2, 2.2% of release 1.3's routed cell
+area of 923,842 um2 (run 015): inside the bound of 1 to 3%, in its upper
+half because the macros split the standard-cell area into channels and
+strips, each of which needs its own group to keep the distance.
 
-The control units hold a quarter of the groups on about a tenth of the
-core, so the groups are about three times as dense there as elsewhere.
+The 8 control groups stand at the centres of the control units' registers,
+in addition to the cover, so the groups are about twice as dense over those
+units as elsewhere.
 
 flow/spare_cells.tcl builds the groups at the end of the floorplan, after
 the power grid and before any standard cell is placed, so that the placer
@@ -1962,37 +1969,47 @@ Tie-offs, keep, clock, reset and scan
   the registers it joins.
 - Spare flops are in no scan chain. Their clock is tied, so a chain through
   them would not shift; scan_stitch.tcl skips every flop named spare_*.
-  A flop that a later ECO takes into use stays outside the chains (a metal-
-  only change can restitch a chain, but that changes every chain's length
-  and the tester's patterns). The scan shift check, the floorplan check's
-  chain count and the capture timing leave spare flops out; the enable
-  fault count is of the 148 clock gates and is unchanged.
+  A flop that a later ECO takes into use can be stitched into the chain of
+  its clock and edge by metal (one chain grows by one flop, and the
+  tester's patterns are made again). The trial leaves its flop outside the
+  chains, so that flop and the gates in front of it are not covered by scan
+  tests, and the return_data bit that reads it captures a value that no
+  pattern sets. The scan shift check, the floorplan check's chain count
+  and the capture timing leave spare flops out; the enable fault count is
+  of the 148 clock gates and is run again on release 2.0.
+- A spare flop that joins gated registers takes a leaf of the same gate's
+  tree, and the reset tree of the registers it joins.
 
 Cost
 ----
 
-Area: 19,600 um2 of cells (2.3%); placed utilization rises by about 1.4
-points. Leakage: 1,710 cells, all held (flops in reset, gates at constant
+Area: 20,412 um2 of cells and ties (2.2%); placed utilization rises by
+about 0.8 points, to 73.6% against release 1.2's 72.8%. Leakage: 1,710 cells, all held (flops in reset, gates at constant
 inputs); at the typical corner of the power check their leakage is some
 microwatts, under 0.01% of the workload power. Workload power: none of them
 switches, so the workload power changes only with the new placement and
-tree. Figures measured on the layout are in run 016.
+tree. Figures measured on the layout are in the run record of release 2.0.
 
 Finding and connecting a spare
 ------------------------------
 
 Spare cells are named spare_<group>_<kind>_<index> (for example
-spare_g21_nor4_1_0), their ties spare_<group>_tie_<index> on nets of the
-same name. A metal-only ECO finds them by a query on these names: a cell is
-free while every input is on its group's tie net and its output drives
-nothing. eco/spare_trial.tcl takes, for each cell kind it needs, the free
+spare_g21_nor4_1_0), their ties spare_<group>_tie_<index> on nets named
+spare_<group>_low_<index>. A metal-only ECO finds them by a query on these
+names: a cell is free while every input is on one of its group's low nets
+and its output drives nothing. eco/spare_trial.tcl takes, for each cell
+kind it needs, the free
 one in the group nearest to the change, moves each input pin from its tie
 net to the new net, and connects the output. A tie net whose loads are all
 taken is left with its tie cell and no load. Over a group the ECO may use
 Metal2 to Metal5: no strap or via stack of the core grid lies over a group,
 TopMetal1 and TopMetal2 carry the grid and stay unchanged, and Metal1 is
-the cells' own layer. The router then routes only the changed nets (the
-method of release 1.3: every other net is held as it was).
+the cells' own layer. Release 2.0's own signal wires do run over the
+groups, and the router routes only the changed nets round them (the method
+of release 1.3: every other net is held as it was). Where a spare pin
+then has no access, the nets that block it are routed again too. The
+groups hold no antenna diode, so a long new net is kept legal by the
+router's layer changes, and check_antennas must pass after the ECO.
 
 Floorplan
 ---------
@@ -2028,7 +2045,8 @@ The change: STATUS bit 8, ramp_seen, is set by every ramp_start edge that
 the core sees (the synchronized edge, whether the start is accepted or
 refused) and cleared by writing 1 to it, like bits 7 to 4; it is 0 after
 reset. The host can then tell that the machine's start pulse arrived even
-when a refused window left the acquisition idle. Its RTL is
+when a refused window left the acquisition idle. Like the other STATUS
+bits it is cleared by rst_n only, and the soft resets leave it. Its RTL is
 eco/spare_trial.patch on a copy of rtl/ (one register, its set and clear
 terms and one term of the read multiplexer in spi_regs.sv).
 
@@ -2053,13 +2071,18 @@ The flop's CLK moves to the nearest clk_core leaf net without a gate that
 has fewer than 8 loads, and its RESET_B to the net on the RESET_B pins of
 the register port's sticky flops (or another leaf of the same reset tree
 with room). The cells come from the groups nearest to the register port
-(the register port's two groups first, then the next nearest for a kind
-that those lack).
+(the group nearest to return_data[8] first, then the next nearest for a
+kind that it lacks), so the change spans three groups, and the nets
+between them count in its timing.
 
 Checks of the trial: equivalence of its netlist with the patched RTL; a case
 of its own in tests/cases/spare_trial with a short bench that shows the new
 bit on the trial's netlist and on the patched RTL, and fails on release
-2.0's netlist; the locked bench on the patched RTL and the trial's netlist
+2.0's RTL, which is also an extra bench of the trial's sign-off for
+coverage and mutants; the scan shift through all eight chains and the
+four-state check on the trial's netlist; the trial's timing at both
+periods before its GDS is judged; the locked bench on the patched RTL and
+the trial's netlist
 (the locked bench reads STATUS with all bits only once, right after reset,
 where bit 8 is 0, so no locked check changes); the ECO report naming the
 spares used with 0 instances added, resized, moved and removed; the mask
@@ -2067,7 +2090,9 @@ comparison with release 2.0's revision A (every base layer equal); and a
 whole sign-off run of its own configuration, with [frozen] base layers,
 ports, pins, pin order, outline and clock tree against release 2.0's
 routed revision A. The clock tree's one change, the spare flop's CLK pin on
-a leaf, is listed there as the exception with its reason.
+a leaf, is listed there as the exception with its reason. The trial is
+signed off at revision A's period, since it rewires revision A; its
+setup at 8.333 ns is in its timing report.
 
 
 RTL freeze
@@ -2091,3 +2116,8 @@ cost: a die of 2450 um x 2185 um and a core of 1700.16 um x 1436.40 um
 placement, with new macro positions and pad sides (section "Size"). The
 specification's starting utilization of 56% remains the figure of releases
 1.0 and 1.1.
+
+Release 2.0 takes release 1.3's RTL as rtl/ and implements it again on
+release 1.2's floorplan with the spare cell groups (section "Spare cells").
+Releases 1.2 and 1.3 are built from their own commits (ee199be and
+267a571).
