@@ -10,7 +10,7 @@
 # and no output is connected. The flops hold in reset (RESET_B low), with
 # clock, data, scan data and scan enable low, and are in no scan chain.
 # Names: spare_<group>_<cell kind>_<index>, and spare_<group>_tie_<index>
-# with net spare_<group>_tie_<index>.
+# on net spare_<group>_low_<index>.
 source [file join [file dirname [info script]] spare_groups.tcl]
 
 # cells of one group, in the order they are placed
@@ -214,7 +214,7 @@ foreach group $spare_groups {
     foreach pin [spare_inputs $master] {
       if { $loads >= $::spare_tie_loads } {
         set tie [odb::dbInst_create $block $tie_master spare_${name}_tie_$tie_index]
-        set tie_net [odb::dbNet_create $block spare_${name}_tie_$tie_index]
+        set tie_net [odb::dbNet_create $block spare_${name}_low_$tie_index]
         lappend tie_nets $tie_net
         [$tie findITerm L_LO] connect $tie_net
         lappend items $tie
