@@ -23,7 +23,7 @@ route: $(FLOW_RESULTS)/5_route.def
 
 gds: $(FLOW_RESULTS)/6_final.gds
 
-routed-picture: runs/img/routed.png
+routed-picture: runs/img/release_2_0_routed.png
 
 # clock figures after the tree and on the routed layout
 clock-report: $(FLOW_REPORTS)/4_cts_clock.rpt $(FLOW_REPORTS)/6_final_clock.rpt
@@ -140,6 +140,10 @@ gate-duty: $(SYNTH_NETLIST)
 
 # small copies of the pictures for the repository
 runs/img/routed.png: $(FLOW_WORK)/routed.png
+	mkdir -p $(dir $@)
+	magick $< -colors 32 PNG8:$@
+
+runs/img/release_2_0_routed.png: $(FLOW_WORK)/routed.png
 	mkdir -p $(dir $@)
 	magick $< -colors 32 PNG8:$@
 
@@ -420,6 +424,21 @@ spare-check-b: $(REVB_RESULTS)/6_final.def
 
 spare-check-trial: $(SPARE_TRIAL_RESULTS)/6_final.def
 	$(SPARE_CHECK) $< --used $(SPARE_TRIAL_USED)
+
+# distance of the NCO phase registers and the position unit to each macro's
+# pins at placement, and the test_mode tree's repeaters and loads; a release
+# built from another commit can be named for comparison
+MACRO_DISTANCE_DEFS ?= "release 2.0=$(FLOW_RESULTS)/3_3_place_gp.def"
+TREE_CELLS_NETLISTS ?= "release 2.0=$(REVA_NETLIST)"
+
+.PHONY: macro-distance tree-cells
+macro-distance: $(FLOW_RESULTS)/3_3_place_gp.def
+	python3 scripts/macro_distance.py --def $(MACRO_DISTANCE_DEFS) \
+	  --lef $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_*.lef \
+	  --group 'NCO phase=^u_core\.u_tracker\.u_nco\.phase\[' --group 'position unit=^u_core\.u_position\.'
+
+tree-cells: $(REVA_NETLIST)
+	python3 scripts/tree_cells.py $(TREE_CELLS_NETLISTS) --pad u_pad_test_mode
 
 # places of the spare groups for the integration notes
 .PHONY: spare-table

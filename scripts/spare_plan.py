@@ -16,8 +16,9 @@ of the plan is there with its full mix (flow/spare_cells.tcl), every input
 of a spare cell is on a tie cell of its own group with at most --tie-loads
 loads, no spare output drives a load, no spare flop is in a scan chain, and
 no register lies farther from a complete group than --distance um
-(Manhattan, to the group's centre). With --used NAME=..., those cells are
-allowed to be connected (a later ECO), and their groups are not complete.
+(Manhattan, to the group's centre). With --used NAME ..., those cells are
+allowed to be connected (a later ECO), their groups are not complete, and
+the distance is reported without a limit.
 
 Exit status 1 when a check fails, 2 when an input cannot be read.
 """
@@ -386,9 +387,15 @@ def check(args):
                           + (f" (used: {', '.join(used_here)})" if used_here else "") + "\n")
     print(f"spare groups: {len(groups)}, complete {len(complete)}; spare cells {cells_total}"
           + (f", {area_total:.0f} um2" if sizes else ""))
-    print(f"registers: {registers}; farthest from a complete group: {worst[0]:.1f} um ({worst[1]}), "
-          f"limit {args.distance:g} um")
-    if not complete or worst[0] > args.distance:
+    if used:
+        # after an ECO the groups it used are no longer complete; the
+        # distance is the base layout's rule and is reported only
+        print(f"registers: {registers}; farthest from a complete group: {worst[0]:.1f} um ({worst[1]}), "
+              f"not judged after an ECO ({len(used)} spares used)")
+    else:
+        print(f"registers: {registers}; farthest from a complete group: {worst[0]:.1f} um ({worst[1]}), "
+              f"limit {args.distance:g} um")
+    if not complete or (worst[0] > args.distance and not used):
         status = 1
     print("verdict:", "PASS" if status == 0 else "FAIL")
     return status
