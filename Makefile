@@ -488,7 +488,7 @@ spare-trial-eco-report: $(SPARE_TRIAL_RESULTS)/6_final.gds
 	cat $(SPARE_TRIAL_RESULTS)/eco.rpt
 	grep -q "added 0, resized 0, moved 0, removed 0; 0 router violations, 0 antenna violations, routed 1" \
 	  $(SPARE_TRIAL_RESULTS)/eco.rpt
-	grep -q "^spares used: 16: " $(SPARE_TRIAL_RESULTS)/eco.rpt
+	grep -q "^spares used: 18: " $(SPARE_TRIAL_RESULTS)/eco.rpt
 
 spare-trial-timing: $(SPARE_TRIAL_REPORTS)/6_final_timing.rpt
 

@@ -546,7 +546,8 @@ that shows each row, or says what has not been run.
        that gate's tree and their reset tree (specification, section
        "Spare cells").
      - the trial's timing at both periods and its sign-off timing
-     - STATUS_D1
+     - passes (run 017): the trial's setup +0.574 ns at 8.695 ns and +0.516 ns at
+       8.333 ns on its final extraction, from +1.273 and +0.973 ns before it
    * - D2
      - The placement rules hold. Between a VDD and a VSS strap 29.8 um stay
        free after the 2 um clearances, the 28.32 um block fits, and both
@@ -566,7 +567,8 @@ that shows each row, or says what has not been run.
        adjustment over the groups is set, since it would cost release 2.0's
        own routing everywhere for a case that the trial did not meet.
      - the trial's ECO report (router violations, nets routed)
-     - STATUS_D2
+     - passes (run 017): 57 nets routed, 0 router violations; the router also moved
+       the wires of 35 neighbouring nets
    * - D3
      - A spare flop taken into use stays outside the chains, for the stated
        reason that restitching changes every chain's length. Adding a flop
@@ -581,13 +583,15 @@ that shows each row, or says what has not been run.
      - moderate
      - Not taken for the trial: its flop stays outside the chains, and the
        plan says that a flop taken into use can be stitched into the chain of
-       its clock and edge by metal, and that the trial's flop, its 15 gates
+       its clock and edge by metal, and that the trial's flop, its 17 gates
        and return_data[8]'s captured value are not covered by scan tests
        (listed in the README as a weakness). The enable fault count is run
        again on release 2.0.
      - ``make enable-faults`` on release 2.0; scan shift on the trial's
        netlist
-     - STATUS_D3
+     - passes (run 016): 295 of 296 enable faults detected, 1 undetectable; the
+       trial's scan shift passes with its flop outside the chains. The flop
+       stays untested by scan (README)
    * - D4
      - Release 2.0's netlists hold 90 spare flops with clock and reset tied
        low and 1,170 spare gates with tied inputs, and the plan does not say
@@ -606,7 +610,8 @@ that shows each row, or says what has not been run.
        on release 2.0 and the trial.
      - CI's equivalence of the placed netlist; the sign-off's structure,
        equiv and rtl checks on release 2.0
-     - STATUS_D4
+     - passes: the equivalence check of release 2.0's placed netlist and the sign-
+       off's structure and equiv checks on both revisions (run 016)
    * - D5
      - Timing repair, the tree builder, the placers and filler insertion
        leave the spares alone as planned, since every spare is dont_touch
@@ -621,7 +626,8 @@ that shows each row, or says what has not been run.
        antenna rule on a long new net, and the ECO stops on any antenna
        violation that check_antennas finds.
      - the trial's ECO report; the sign-off's antenna check on the trial
-     - STATUS_D5
+     - passes (run 017): 0 antenna violations after the trial's routing, and the
+       sign-off's antenna check
    * - D6
      - The spares raise the utilization that the checks hold (cells and
        macros over the core) by 0.84 points, not 1.4. A group's cells take
@@ -638,7 +644,7 @@ that shows each row, or says what has not been run.
        release 1.2's plan of 72.8% within 1.0 point, which release 2.0's
        placement meets at 73.56%.
      - utilization and floorplan checks on release 2.0; global route overflow
-     - STATUS_D6
+     - passes (run 016): placed utilization 73.56%, hold buffers under 8%
    * - D7
      - The plan's own example of a small change (a sticky bit with its set,
        clear and read terms) does not fit one group. The trial takes three
@@ -653,7 +659,11 @@ that shows each row, or says what has not been run.
        groups and that the nets between them count in its timing; the trial
        takes three groups.
      - the trial's ECO report (groups used) and its timing
-     - STATUS_D7
+     - failed on a first try: the nor4_1 of group g21 drove the wire to the nand4_1
+       in g28 with 3.19 ns of slew at the slow corner (sign-off's electrical
+       check, limit 2.507 ns). Each nor4_1 away from the nand4_1's group now
+       drives its own group's buf_2; passes (run 017) with groups g21, g28
+       and g32
    * - D8
      - The trial's new paths from held_addr, held_data and held_write
        (spi_sck) into ramp_seen and return_data[8] (clk_core) are qualified
@@ -675,7 +685,8 @@ that shows each row, or says what has not been run.
        by the trial's timing report at both periods and by its sign-off in
        func, shift and capture at every corner.
      - the trial's timing report and sign-off timing
-     - STATUS_D8
+     - passes (run 017): worst setup of all paths +0.574 ns at 8.695 ns on the
+       trial's extraction; sign-off timing of the trial in run 017
    * - D9
      - The plan says that bit 8 is 0 after reset but names no reset. The
        register port and the ramp synchronizer run on the core reset (rst_n
@@ -696,7 +707,9 @@ that shows each row, or says what has not been run.
      - tests/cases/spare_trial on the patched RTL and the trial's netlist,
        failing on release 2.0's RTL; coverage and mutants of the trial's
        configuration
-     - STATUS_D9
+     - passes (run 017): the case on the patched RTL and the trial's netlist,
+       failing on release 2.0's RTL and netlist; mutants 26 of 30 and 17 of
+       20 with the case as an extra bench
    * - D10
      - The trial's checks leave out the scan shift, four-state, capture
        timing and enable fault checks, which release 1.3's metal-only ECO
@@ -715,7 +728,8 @@ that shows each row, or says what has not been run.
        their enables are release 2.0's.
      - scan shift, four-state and equivalence on the trial's netlist; the
        trial's sign-off (capture mode)
-     - STATUS_D10
+     - passes (run 017): scan shift through all eight chains, four-state,
+       equivalence with the patched RTL
    * - D11
      - The distance rule is argued at 8.333 ns, but the trial is made and
        signed off on revision A alone, whose sign-off times func at
@@ -728,7 +742,8 @@ that shows each row, or says what has not been run.
        of a revision B whose rounds changed instances would be an ECO of its
        own on that database (release 2.0's rounds changed none).
      - the trial's timing report at 8.333 ns; revision B's ECO report
-     - STATUS_D11
+     - passes (run 017): +0.520 ns at 8.333 ns; revision B's rounds changed no
+       instance (run 016)
    * - D12
      - Section "Files and checks" still says that release 1.2's RTL and
        scripts stay as they are, so that make rebuilds its database. Release

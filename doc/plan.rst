@@ -2050,16 +2050,20 @@ bits it is cleared by rst_n only, and the soft resets leave it. Its RTL is
 eco/spare_trial.patch on a copy of rtl/ (one register, its set and clear
 terms and one term of the read multiplexer in spi_regs.sv).
 
-In the netlist the change takes one spare flop and 15 spare gates, built
-only from register outputs, so that it does not depend on how synthesis
-named or shared a decode:
+In the netlist the change takes one spare flop and 17 spare gates (15 for
+the logic and two repeaters), built only from register outputs, so that it
+does not depend on how synthesis named or shared a decode:
 
 - request (the SPI request pulse): xor2 of u_request's synchronized toggle
   and its last value; write and read: and2 and nor2b with held_write;
 - ramp_start_pulse: nor2b of the ramp synchronizer's output and its last
   value;
 - the decode of held_addr = 2: three nor4 over bits 14 to 3, nor2 over
-  bits 2 and 0, nand4 of the four, inv of bit 1 and nor2 of the two;
+  bits 2 and 0, nand4 of the four, inv of bit 1 and nor2 of the two; a
+  group holds one nor4, so each nor4 in a group other than the nand4's
+  drives its own group's buf_2, which takes the wire between the groups
+  (a nor4_1 on that wire gave 3.19 ns of slew at the slow corner, against
+  the limit of 2.507 ns);
 - the clear (write, decode, held_data[8]): nand3; the next state
   set | (ramp_seen & ~clear): a21o;
 - the read term: and2 of ramp_seen and read, and a21o of it with the decode

@@ -142,8 +142,8 @@ proc groups_near { point } {
 }
 
 set taken [dict create]
-proc take_spare { kind } {
-  foreach group $::groups {
+proc take_spare { kind {only {}} } {
+  foreach group [expr {$only eq "" ? $::groups : [list $only]}] {
     foreach inst [$::block getInsts] {
       set name [$inst getName]
       if { ![string match spare_${group}_${kind}_* $name] } continue
@@ -228,25 +228,39 @@ connect_input $cell A $ramp_last
 connect_input $cell B_N $ramp_synced
 set ramp_pulse [output $cell Y ramp_pulse]
 
+proc group_of { inst } {
+  regexp {^spare_(g[0-9]+)_} [$inst getName] - group
+  return $group
+}
+
 # held_addr = 2
+# A group holds one nor4_1, whose output is too weak for a wire to another
+# group (3.19 ns of slew at the slow corner on a first try): a nor4_1 away
+# from the nand4_1 that takes it drives its own group's buf_2.
+set merge_zero [take_spare nand4_1]
 set index 0
 foreach bits {{14 13 12 11} {10 9 8 7} {6 5 4 3}} {
   set cell [take_spare nor4_1]
   foreach pin {A B C D} bit $bits {
     connect_input $cell $pin $address($bit)
   }
-  set zero($index) [output $cell Y address_zero_$index]
+  if { [group_of $cell] eq [group_of $merge_zero] } {
+    set zero($index) [output $cell Y address_zero_$index]
+  } else {
+    set repeater [take_spare buf_2 [group_of $cell]]
+    connect_input $repeater A [output $cell Y address_zero_${index}_local]
+    set zero($index) [output $repeater X address_zero_$index]
+  }
   incr index
 }
 set cell [take_spare nor2_1]
 connect_input $cell A $address(2)
 connect_input $cell B $address(0)
 set zero(3) [output $cell Y address_zero_3]
-set cell [take_spare nand4_1]
 foreach pin {A B C D} index {0 1 2 3} {
-  connect_input $cell $pin $zero($index)
+  connect_input $merge_zero $pin $zero($index)
 }
-set high_zero [output $cell Y address_high_nonzero]
+set high_zero [output $merge_zero Y address_high_nonzero]
 set cell [take_spare inv_1]
 connect_input $cell A $address(1)
 set bit1_low [output $cell Y address_bit1_low]
