@@ -170,3 +170,14 @@ slash. Hold is at the fast corner.
      - 0 (kit deck, main rules); LVS clean; 20 base layers as release 1.2
      - 923,842 (74.8%); 0 instances in A and in B; power 60.3 / 61.5 mW;
        295 of 296 enable faults detected, 1 undetectable
+   * - 016 release 2.0, A and B
+     - release 1.3's RTL as rtl/, 45 spare groups (1,710 cells)
+     - new implementation on release 1.2's floorplan with spare groups,
+       routed, ECO rounds at 8.333 ns, whole sign-off of both revisions
+     - +1.064 / +0.875 (all paths; reset recovery)
+     - 0 / 0
+     - func, shift and capture +0.080
+     - 32
+     - 0 (kit deck, main rules); LVS clean
+     - 946,066 (75.7%); 0 instances in A's closing rounds and in B; power
+       60.3 / 61.4 mW; 295 of 296 enable faults detected, 1 undetectable

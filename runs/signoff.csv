@@ -70,3 +70,38 @@ abeokuta_bpm-gate-test-b,setup_slack_ns,0.82247
 abeokuta_bpm-gate-test-b,synth_cells,41666
 abeokuta_bpm-gate-test-b,timed_endpoints,63998
 abeokuta_bpm-gate-test-b,wire_length_um,2.6252e+06
+abeokuta_bpm-release-2-0-a,bench_rf_khz,3750
+abeokuta_bpm-release-2-0-a,bench_steady_end_ns,3.20123e+06
+abeokuta_bpm-release-2-0-a,bench_steady_start_ns,3.00943e+06
+abeokuta_bpm-release-2-0-a,bench_throughput_msps,200
+abeokuta_bpm-release-2-0-a,cell_area_um2,946066
+abeokuta_bpm-release-2-0-a,core_area_um2,2.44211e+06
+abeokuta_bpm-release-2-0-a,die_area_um2,5.35325e+06
+abeokuta_bpm-release-2-0-a,excepted_endpoints,1246
+abeokuta_bpm-release-2-0-a,exceptions,16
+abeokuta_bpm-release-2-0-a,hold_slack_ns,0.079912
+abeokuta_bpm-release-2-0-a,max_delays_ns,8
+abeokuta_bpm-release-2-0-a,period_ns,8.695
+abeokuta_bpm-release-2-0-a,power_mw,60.2641
+abeokuta_bpm-release-2-0-a,setup_slack_ns,1.06389
+abeokuta_bpm-release-2-0-a,synth_cells,41666
+abeokuta_bpm-release-2-0-a,timed_endpoints,63998
+abeokuta_bpm-release-2-0-a,wire_length_um,2.65117e+06
+abeokuta_bpm-release-2-0-b,bench_rf_khz,5000
+abeokuta_bpm-release-2-0-b,bench_steady_end_ns,3.15798e+06
+abeokuta_bpm-release-2-0-b,bench_steady_start_ns,3.00888e+06
+abeokuta_bpm-release-2-0-b,bench_throughput_msps,200
+abeokuta_bpm-release-2-0-b,cell_area_um2,946066
+abeokuta_bpm-release-2-0-b,core_area_um2,2.44211e+06
+abeokuta_bpm-release-2-0-b,die_area_um2,5.35325e+06
+abeokuta_bpm-release-2-0-b,eco_instances,0
+abeokuta_bpm-release-2-0-b,excepted_endpoints,1246
+abeokuta_bpm-release-2-0-b,exceptions,16
+abeokuta_bpm-release-2-0-b,hold_slack_ns,0.079912
+abeokuta_bpm-release-2-0-b,max_delays_ns,8
+abeokuta_bpm-release-2-0-b,period_ns,8.333
+abeokuta_bpm-release-2-0-b,power_mw,61.4297
+abeokuta_bpm-release-2-0-b,setup_slack_ns,0.875333
+abeokuta_bpm-release-2-0-b,synth_cells,41666
+abeokuta_bpm-release-2-0-b,timed_endpoints,63998
+abeokuta_bpm-release-2-0-b,wire_length_um,2.65117e+06

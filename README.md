@@ -11,85 +11,97 @@ over an 8-bit DDR link. Registers and tables are reached over SPI.
 Revision A signs off at 115 MHz core clock. Revision B is the same RTL, closed at
 120 MHz by timing ECO rounds on revision A's routed database.
 
-![routed layout of revision A](runs/img/routed.png)
+![placed cells by unit, spare cell groups in black](doc/img/units.png)
 
 ## Targets and results
 
-Release 1.3 drives the clock gates' test input from scan_en, so that scan
-capture tests the gate enables, by a metal-only ECO on release 1.2's routed
-layout: the same cells in the same places and the same base masks, with 12
-metal and via masks remade. Figures are from the release runs of release
-1.3 at commit `267a571` (run 015 in `runs/`); release 1.2 (commit `ee199be`,
-run 014) is given for comparison.
+Release 2.0 is a new base for production: release 1.3's function (every
+clock gate's test input on scan_en, now in rtl/) implemented again on
+release 1.2's die, pad ring and floorplan, with 45 groups of spare cells
+over the standard-cell area, so that a logic fix after the masks costs
+metal and via masks only. A trial functional ECO (STATUS bit 8, made from
+spare cells alone) shows that they can be used; it does not ship. Figures
+are from the whole sign-off runs of release 2.0 (run 016; the trial in run
+017); release 1.3 (commit `267a571`, run 015) is given for comparison.
 
-| target | limit | revision A | revision B | release 1.2, A / B |
+| target | limit | revision A | revision B | release 1.3, A / B |
 |---|---|---|---|---|
-| enable faults detected by scan capture | all 296 detected or shown undetectable | 295 detected, 1 undetectable (NCO phase gate stuck open changes no state) | same netlist | 0 of 296 detected |
-| base layers against release 1.2 | unchanged (metal-only change) | 20 base layers equal, 12 metal and via masks changed; 0 cells added, resized, moved or removed | same GDS | |
+| spare cells | 1 to 3% of the cell area, every register within 300 um of a complete group | 45 groups, 1,710 cells, 20,412 um2 (2.2%); farthest register 252.8 um | same layout | none |
 | die area | 2450 x 2185 um (release 1.2), locked bound 6,623,600 um2 | 5,353,250 um2 | same layout | same |
-| core clock | 8.695 ns (A), 8.333 ns (B) | setup +1.184 ns, slow corner, extracted | setup +0.822 ns at 8.333 ns | +1.186 / +0.824 ns |
-| hold, every mode and corner | >= 0 | +0.085 ns (func, shift and capture, fast) | +0.085 ns | +0.085 / +0.085 ns |
-| workload power, typical | within 1% of release 1.2 | 60.31 mW | 61.50 mW | 60.31 / 61.50 mW |
+| core clock | 8.695 ns (A), 8.333 ns (B) | setup +1.064 ns, slow corner, extracted | setup +0.875 ns at 8.333 ns | +1.184 / +0.822 ns |
+| hold, every mode and corner | >= 0 | +0.080 ns (fast) | +0.080 ns | +0.085 / +0.085 ns |
+| workload power, typical | at most 1% above release 1.3 (60.91 / 62.12 mW) | 60.26 mW | 61.43 mW | 60.31 / 61.50 mW |
 | throughput at the top RF | 200.0 MSPS at 3,750 kHz (A), 5,000 kHz (B) | 200.0 MSPS at 3,750 kHz | 200.0 MSPS at 5,000 kHz | same |
-| ECO instances | 0 (A, metal-only), at most 1,500 (B) | 0; 35 pins moved, 55 nets routed again | 0 added, resized, moved or removed | 0 / 0 |
-| hold buffers | < 8% of cell area | 2.43% (1,915 cells) | same layout | same |
-| static IR drop | 3% per rail | 0.29% (worst rail) | 0.30% | same |
-| placed cells | about 32,000 | 52,032 routed (TAPS 3) | same layout | same |
-| coverage, mutants | 90%, 26 of 30, 14 of 20 | 97.2% lines, 94.6% branches; 26 of 30, 17 of 20 | 97.0% lines, 94.4% branches; 26 of 30, 18 of 20 | same |
+| enable faults detected by scan capture | all 296 detected or shown undetectable | 295 detected, 1 undetectable (NCO phase gate stuck open changes no state) | same netlist | 295, 1 undetectable |
+| ECO instances | at most 1,500 (B) | | 0 added, resized, moved or removed | 0 / 0 |
+| hold buffers | < 8% of cell area | 2.33% (1,791 cells) | same layout | 2.43% (1,915 cells) |
+| static IR drop | 3% per rail | 0.33% (worst rail) | 0.34% | 0.29% / 0.30% |
+| placed cells | about 32,000 | 53,790 routed (TAPS 3) | same layout | 52,032 |
+| coverage, mutants | 90%, 26 of 30, 14 of 20 | 97.2% lines, 94.6% branches; 26 of 30, 17 of 20 | 97.0% lines, 94.4% branches; 26 of 30, 18 of 20 | 97.2% / 94.6%; 26 of 30, 17 of 20 |
 | DRC, antennas, LVS | clean | 0 (kit main rules with density), 0, LVS clean | same GDS | same |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (release) | SIGNOFF PASS (release) | SIGNOFF PASS (release) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (release) |
+
+The spare cell trial on release 2.0's revision A (run 017):
+
+| target | limit | trial |
+|---|---|---|
+| spare cells used | spares only | 1 flop and 17 gates (two of them repeaters) from groups g21, g28 and g32 |
+| instances added, resized, moved, removed | 0 | 0; 57 nets routed again |
+| base layers against release 2.0's revision A | all equal | 20 base layers equal; 12 metal and via masks changed (Metal2 to Metal5 with fill, Via1 to Via4) |
+| equivalence with the patched RTL | proven | proven (run 017) |
+| own case (tests/cases/spare_trial) | passes on the trial's netlist, fails on release 2.0 | passes on the trial netlist and its RTL; fails on release 2.0's RTL and netlist |
+| setup at 8.695 / 8.333 ns, hold | >= 0 | +0.574 / +0.516 ns, hold +0.083 ns (final extraction, before sign-off) |
+| sign-off with [frozen] base layers, ports, pins, pin order, outline, clock tree | SIGNOFF PASS | whole run in run 017 |
 
 ## State
 
-Release 1.3 (commit `267a571`, tagged `v1.3`) is signed off: both
-revisions end in SIGNOFF PASS with the release bars of their own sign-off
-configuration (signoff/gate_test.toml), which has release 1.2's limits and
-keeps release 1.2's base layers, ports, pins, pin order, outline and clock
-tree, in the working tree at that commit and from one `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout with an empty build folder
-(run 015, section "Release runs"). Nothing is pending.
+Release 2.0 is built at this commit: both revisions end in SIGNOFF PASS
+in whole runs of their own configuration (signoff/release_2_0.toml with the
+locked limits), which recorded their figures in runs/signoff.csv (run 016).
+The release runs follow in run 016's section "Release runs". The spare
+cell trial's own checks pass, and its whole run of its own configuration
+(signoff/spare_trial.toml, with release 2.0's base layers, ports, pins, pin
+order, outline and clock tree kept) is in run 017. Nothing is pending.
 
-Closed: specification with the plan of the change and its review
-(doc/plan.rst, section "Scan capture of the gate enables";
-doc/design_review.rst rows C1 to C13 and G3), the RTL patch
-(eco/gate_test_input.patch, applied by make to a copy of rtl/), the
-metal-only ECO on release 1.2's routed revision A (eco/gate_test_input.tcl),
-a timed capture mode (constraints/capture.sdc), revision B by the ECO rounds
-on it, the mask comparison with release 1.2, the count of enable faults that
-scan capture detects, hand-off views of both revisions with the arcs of
-rst_n and ramp_start and a shift-mode model (`make handoff`), and the
-integration notes (doc/integration.rst). Release 1.2's RTL and scripts are
-unchanged, so make still rebuilds its database, on which release 1.3 starts.
+Closed: the spare cell plan and its review (doc/plan.rst, section "Spare
+cells"; doc/design_review.rst rows D1 to D13), release 1.3's patched RTL as
+rtl/, the spare groups in the floorplan (flow/spare_cells.tcl,
+flow/spare_groups.tcl), revision B by the ECO rounds, the spare check, the
+enable fault count and capture timing on release 2.0, the trial
+(eco/spare_trial.patch, eco/spare_trial.tcl, tests/cases/spare_trial) with
+its equivalence and mask comparison, and the integration notes with the
+spare groups' places (doc/integration.rst).
 
 ## Releases
 
-Release 1.3, commit `267a571`, tagged `v1.3` (run 015), changes only metal
-and via masks of release 1.2. A clean checkout of it, with an empty
-build folder, rebuilds release 1.2's revision A, applies the ECO, builds
-revision B and signs off both revisions with
+Release 2.0 (runs 016 and 017). A clean checkout with an empty build
+folder builds and signs off both revisions with
 
     make signoff SIGNOFF_ARGS=--release
 
-`make signoff SIGNOFF_RELEASE=1.2` signs off release 1.2's two revisions with
-their own configuration instead. `make handoff` then writes the hand-off
-views of both revisions of release 1.3 (GDS with fill and seal ring, LEF
-abstract, Liberty and SPEF at the slow, typical and fast corners with a
+and the spare cell trial with `make signoff-trial`. `make handoff` then
+writes the hand-off views of both revisions (GDS with fill and seal ring,
+LEF abstract, Liberty and SPEF at the slow, typical and fast corners with a
 func and a shift model, logical and LVS netlists, SDC of each mode) into
 `build/handoff/a` and `build/handoff/b`, reads each back and compares the
-timing models with flat timing (doc/integration.rst). Revision B is the same
-GDS as revision A, signed off at 120 MHz.
+timing models with flat timing (doc/integration.rst).
 
-The previous releases are 1.2, commit `ee199be`, tagged `v1.2` (runs 013 and
-014), which has the same cells on the same die, 1.1, commit `64d329c`,
-tagged `v1.1` (run 012), with the same RTL on a die of 2900 x 2284 um, and
-1.0, commit `694b42d`, tagged `v1.0` (run 011), without clock gating.
-The test command (`.ci/run`) passed on clean checkouts of `267a571` and of
-the tag `v1.2` with an empty home folder on the machine that ran release
-1.3, and on the tags `v1.0` and `v1.1` at release 1.2 (run 014).
+Earlier releases are built from their own commits; a clone holds no tags.
+In a checkout of the commit, with an empty build folder:
+
+| release | commit | what it is | build and sign-off |
+|---|---|---|---|
+| 1.3 | `267a571` (run 015) | release 1.2 with the gates' test input on scan_en, metal and via masks only | `make signoff SIGNOFF_ARGS=--release` (it rebuilds release 1.2 first) |
+| 1.2 | `ee199be` (runs 013, 014) | the same cells on a die of 2450 x 2185 um | `make signoff SIGNOFF_ARGS=--release` |
+| 1.1 | `64d329c` (run 012) | clock gating, die of 2900 x 2284 um | `make signoff SIGNOFF_ARGS=--release` |
+| 1.0 | `694b42d` (run 011) | without clock gating | `make signoff SIGNOFF_ARGS=--release` |
+
+At `267a571`, `make signoff SIGNOFF_RELEASE=1.2` signs off release 1.2's two
+revisions instead.
 
 ## Known weaknesses
 
-- Size: 52,032 routed cells against the first estimate of about 32,000. The
+- Size: 53,790 routed cells against the first estimate of about 32,000. The
   tracker's multiplies and dividers, the position unit's dividers and the
   lanes' filters cost more than the plan's estimate (run 001), and the tap
   count changes little.
@@ -105,20 +117,27 @@ the tag `v1.2` with an empty home folder on the machine that ran release
   capture mode times the scan clock on all three pads at once, which bounds
   that protocol from the safe side, and the capture simulation runs without
   cell delays (run 015).
-- The test_mode tree keeps the repeaters that now serve its 40 remaining
-  loads, more than they need, because a metal-only change removes no cell.
-- The tracker spreads along the west edge of release 1.2's core, and the NCO
-  phase registers sit 457 um and 587 um from the coefficient tables' pins
-  (release 1.1: 103 um and 234 um); timing holds with more than 1 ns of setup
-  slack.
-- clk_core's tree is 0.49 ns slower and its skew 0.14 ns wider than in
-  release 1.1, which took 384 more hold buffers (run 014).
+- Spare cells: the groups hold no antenna diode, so a later ECO relies on
+  the router's layer changes for a long new net; a spare flop's clock and
+  reset pins are tied, so a fix connects them to a leaf with a free load,
+  and the flop it uses is outside the scan chains unless the fix also
+  restitches a chain. The mix has one nor4_1 and one a21o_1 a group, so a
+  change like the trial's spans three groups, whose nets between groups
+  count in its timing.
+- The trial leaves its flop outside the chains, so the flop, its 17 gates
+  and the value that return_data[8] captures from it are not covered by
+  scan tests. Its own case covers the set by a start with CTRL.enable = 0
+  and by a refused start, writes of 0 and of bits 7 to 4, and the clear;
+  a set and a clear in one cycle and the soft resets are not in it.
+- The group targets come from release 1.3's placement; release 2.0's own
+  placement moved the units a little, and the distance rule was checked on
+  release 2.0's layouts (252.8 um at most).
 - The flow's wire estimate still differs from sign-off's by up to 0.29 ns on
   single endpoints of the 100 worst (mean +0.017 ns, run 014); a trial at
   7.5 ns on release 1.1 needed 3,740 instances, over revision B's limit.
-- The RTL comparison of the sign-off rests on 20,000 random cycles for 464
-  (A) and 569 (B) of 25,337 compare points, the lane multipliers' products
-  among them, and proves the rest (run 015).
+- The RTL comparison of the sign-off rests on random cycles for the points
+  it does not prove (run 016 gives the count), the lane multipliers'
+  products among them.
 - The kit's extra DRC rules are not run on the full chip; sign-off runs the
   main rules with density, as at every release of this size.
 - The shift-mode timing models hold only for one tester clock on all three
@@ -142,12 +161,13 @@ Other targets:
 
 | target | what it builds or checks |
 |---|---|
-| `make synth`, `make place`, `make cts`, `make route`, `make gds` | revision A, stage by stage |
-| `make revision-b` | release 1.2's revision B from its revision A's routed database |
-| `make gate-test-layouts` | release 1.3: the metal-only ECO on release 1.2's routed revision A, and revision B by the ECO rounds on it |
-| `make gate-test-rtl`, `make gate-test-synth`, `make gate-test-equivalence`, `make gate-test-four-state` | release 1.3's patched RTL, its synthesis, equivalence with a netlist, outputs known after reset |
-| `make capture-timing`, `make enable-faults`, `make masks`, `make rewired-nets` | scan_en paths and tree nets in capture; enable faults detected by scan capture; masks against release 1.2; the rewired nets and their picture |
-| `make signoff` | own checks of both revisions of release 1.3, then both whole sign-off runs side by side (`SIGNOFF_ARGS=--release` for a release, `SIGNOFF_RELEASE=1.2` for release 1.2) |
+| `make synth`, `make place`, `make cts`, `make route`, `make gds` | revision A, stage by stage, with the spare groups placed in the floorplan |
+| `make revision-b` | revision B from revision A's routed database |
+| `make spare-check-a`, `make spare-check-b`, `make spare-table` | the spare groups against the plan; their places for the integration notes |
+| `make spare-trial`, `make own-checks-trial`, `make signoff-trial` | the spare cell trial's layout, its own checks (ECO report, spare check, scan shift, four-state, equivalence with its patched RTL, timing at both periods, masks, rewired nets, its case on the netlist) and its whole sign-off |
+| `make spare-trial-rtl`, `make spare-trial-synth`, `make spare-trial-case` | the trial's patched RTL, its synthesis, its own case |
+| `make capture-timing`, `make enable-faults`, `make masks`, `make rewired-nets` | scan_en paths and tree nets in capture; enable faults detected by scan capture; masks of the trial against release 2.0; the rewired nets and their picture |
+| `make signoff` | own checks of both revisions, then both whole sign-off runs side by side (`SIGNOFF_ARGS=--release` for a release) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists and SDC of both revisions, each read back, and the models against flat timing |
 | `make utilization`, `make scan-shift`, `make four-state` | utilization and hold-buffer share, scan shift through every chain, outputs known after reset |
 | `make eco-exercise` | the timing rounds on a copy of revision A at a period that it fails |
@@ -160,24 +180,24 @@ Each own check has a target that feeds it a bad input and must fail
 (`floorplan-check-bad`, `utilization-bad`, `scan-shift-bad`, `four-state-bad`,
 `four-state-netlist-bad`, `eco-report-bad`, `handoff-check-bad`,
 `unit-picture-bad`, `clock-power-bad`, `rc-correlation-bad`,
-`gate-test-rtl-bad`, `gate-test-synth-bad`, `capture-timing-bad`,
-`enable-faults-bad`, `masks-bad`, `rewired-nets-bad`).
+`spare-check-bad`, `spare-trial-rtl-bad`, `spare-trial-case-bad`,
+`capture-timing-bad`, `enable-faults-bad`, `masks-bad`, `rewired-nets-bad`).
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| doc/ | specification (plan.rst), interface.rst, integration.rst, design_review.rst |
+| doc/ | specification (plan.rst), interface.rst, integration.rst with the spare groups' places (spare_groups.rst), design_review.rst |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | chip testbench, scan shift and four-state benches |
 | model/ | bit-exact reference model and the case generator |
-| tests/cases/ | generated test vectors and the own checks' bad inputs |
+| tests/cases/ | generated test vectors, the spare cell trial's case and the own checks' bad inputs |
 | tests/gating/ | release 1.0's enables and register names for the gating checks |
 | constraints/ | func.sdc, shift.sdc, capture.sdc |
-| flow/ | flow settings and hook scripts |
-| eco/ | timing rounds on a routed database (revision A's closing rounds and revision B), release 1.3's RTL patch and its metal-only ECO |
+| flow/ | flow settings and hook scripts, the spare groups' plan and placement |
+| eco/ | timing rounds on a routed database (revision A's closing rounds and revision B), the spare cell trial's RTL patch and its metal-only ECO |
 | scripts/ | project checks and reports |
-| signoff/ | sign-off configuration, locked limits, pending items |
-| designs/ | design files for revisions A and B of releases 1.2 and 1.3 |
+| signoff/ | sign-off configurations of release 2.0 and the trial, locked limits |
+| designs/ | design files for revisions A and B and the trial |
 | runs/ | run table and run records |
 | tools/ | everything specific to the team's tools |
