@@ -58,9 +58,11 @@ changed nothing, so both revisions share one layout and one GDS::
     start: setup slow 0.875 ns, hold slow 0.277 ns, hold fast 0.080 ns at 8.333 ns
     all rounds: added 0, resized 0, moved 0, removed 0 (0 of at most 1500)
 
-Sign-off's worst setup is a recovery check, from the processing reset's
-synchronizer to the tracker's step divider: +1.064 ns at 8.695 ns and
-+0.875 ns at 8.333 ns at the slow corner. Hold is +0.080 ns at the fast
+Sign-off's worst setup at 8.695 ns is the SPI crossing from held_addr into
+return_data[1], +1.064 ns under its 8.0 ns bound; within clk_core it is the
+tracker's phase error into the loop's proportional product, +1.237 ns at
+8.695 ns and +0.875 ns at 8.333 ns (revision B's worst), all at the slow
+corner. Hold is +0.080 ns at the fast
 corner in func, shift and capture. The flow's own report on its final
 extraction gave +1.273 and +0.973 ns (``make timing-report``).
 
@@ -91,7 +93,7 @@ Before and after
      - 2.651 m
    * - worst setup, func, slow, A at 8.695 / B at 8.333
      - +1.184 / +0.822 ns
-     - +1.064 / +0.875 ns (reset recovery into the tracker's step divider)
+     - +1.064 / +0.875 ns (A: SPI crossing into return_data[1]; B: phase error into the loop)
    * - worst setup, func, typical / fast
      - +2.662 / +3.287 ns
      - +2.625 / +3.304 ns

@@ -174,10 +174,21 @@ slash. Hold is at the fast corner.
      - release 1.3's RTL as rtl/, 45 spare groups (1,710 cells)
      - new implementation on release 1.2's floorplan with spare groups,
        routed, ECO rounds at 8.333 ns, whole sign-off of both revisions
-     - +1.064 / +0.875 (all paths; reset recovery)
+     - +1.064 / +0.875 (all paths; SPI crossing / phase error to loop)
      - 0 / 0
      - func, shift and capture +0.080
      - 32
      - 0 (kit deck, main rules); LVS clean
      - 946,066 (75.7%); 0 instances in A's closing rounds and in B; power
        60.3 / 61.4 mW; 295 of 296 enable faults detected, 1 undetectable
+   * - 017 spare cell trial
+     - release 2.0's routed netlist, STATUS bit 8 from spare cells
+     - metal-only ECO with 18 spares on release 2.0's routed revision A
+       (57 nets routed again), whole sign-off with release 2.0's base
+       layers kept
+     - +0.325 (all paths; SPI crossing into return_data[8])
+     - 0
+     - func, shift and capture +0.080
+     - 
+     - 0 (kit deck, main rules); LVS clean; 20 base layers as release 2.0
+     - 946,066; 0 instances added, resized, moved or removed; power 60.3 mW

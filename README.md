@@ -50,8 +50,8 @@ The spare cell trial on release 2.0's revision A (run 017):
 | base layers against release 2.0's revision A | all equal | 20 base layers equal; 12 metal and via masks changed (Metal2 to Metal5 with fill, Via1 to Via4) |
 | equivalence with the patched RTL | proven | proven (run 017) |
 | own case (tests/cases/spare_trial) | passes on the trial's netlist, fails on release 2.0 | passes on the trial netlist and its RTL; fails on release 2.0's RTL and netlist |
-| setup at 8.695 / 8.333 ns, hold | >= 0 | +0.574 / +0.516 ns, hold +0.083 ns (final extraction, before sign-off) |
-| sign-off with [frozen] base layers, ports, pins, pin order, outline, clock tree | SIGNOFF PASS | whole run in run 017 |
+| setup, every mode and corner; hold | >= 0 | +0.325 ns (SPI crossing into return_data[8]); hold +0.080 ns; +0.516 ns at 8.333 ns on the final extraction |
+| sign-off with [frozen] base layers, ports, pins, pin order, outline, clock tree | SIGNOFF PASS | SIGNOFF PASS (whole run); power 60.28 mW |
 
 ## State
 
@@ -59,9 +59,10 @@ Release 2.0 is built at this commit: both revisions end in SIGNOFF PASS
 in whole runs of their own configuration (signoff/release_2_0.toml with the
 locked limits), which recorded their figures in runs/signoff.csv (run 016).
 The release runs follow in run 016's section "Release runs". The spare
-cell trial's own checks pass, and its whole run of its own configuration
-(signoff/spare_trial.toml, with release 2.0's base layers, ports, pins, pin
-order, outline and clock tree kept) is in run 017. Nothing is pending.
+cell trial's own checks pass, and it ends in SIGNOFF PASS in a whole run of
+its own configuration (signoff/spare_trial.toml, with release 2.0's base
+layers, ports, pins, pin order, outline and clock tree kept; run 017).
+Nothing is pending.
 
 Closed: the spare cell plan and its review (doc/plan.rst, section "Spare
 cells"; doc/design_review.rst rows D1 to D13), release 1.3's patched RTL as
@@ -69,7 +70,9 @@ rtl/, the spare groups in the floorplan (flow/spare_cells.tcl,
 flow/spare_groups.tcl), revision B by the ECO rounds, the spare check, the
 enable fault count and capture timing on release 2.0, the trial
 (eco/spare_trial.patch, eco/spare_trial.tcl, tests/cases/spare_trial) with
-its equivalence and mask comparison, and the integration notes with the
+its equivalence, mask comparison and sign-off, hand-off views of both
+revisions (`make handoff`: every view read back and every timing model
+within its tolerance of flat timing) and the integration notes with the
 spare groups' places (doc/integration.rst).
 
 ## Releases
