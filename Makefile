@@ -444,8 +444,9 @@ tree-cells: $(REVA_NETLIST)
 .PHONY: spare-table
 spare-table: doc/spare_groups.rst
 
-doc/spare_groups.rst: $(FLOW_RESULTS)/6_final.def flow/spare_groups.tcl scripts/spare_plan.py
-	$(SPARE_CHECK) $< --table $@ --source "release 2.0's routed revision A"
+doc/spare_groups.rst doc/spare_instances.csv &: $(FLOW_RESULTS)/6_final.def flow/spare_groups.tcl scripts/spare_plan.py
+	$(SPARE_CHECK) $< --table doc/spare_groups.rst --instances doc/spare_instances.csv \
+	  --source "release 2.0's routed revision A"
 
 # must fail twice: the placed layout without group g21, and with one input
 # of a spare gate moved from its tie onto a logic net

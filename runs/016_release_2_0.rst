@@ -7,7 +7,10 @@ function again, from rtl/ (release 1.3's patched RTL, every clock gate's
 test input on scan_en), on release 1.2's die, pad ring, bond pad map, macro
 positions and supply grid, with 45 groups of spare cells placed in the
 floorplan (specification, section "Spare cells"; review rows D1 to D13).
-Revision B comes from revision A by the ECO rounds at 8.333 ns.
+Revision B comes from revision A by the ECO rounds at 8.333 ns. A file
+comparison of rtl/ with the copy that make patched for release 1.3 at
+267a571 (build/gate_test/rtl there) is empty, and both synthesize to the
+same netlist, byte for byte.
 
 .. figure:: ../doc/img/units.png
    :width: 60%
@@ -172,6 +175,34 @@ revision B with ``-D rev=b``) ended in SIGNOFF PASS::
     PASS  frozen       6 of 6 items passed, 777 s
     PASS  goals        8 of 8 items passed, 0 s
     SIGNOFF PASS abeokuta_bpm-release-2-0-b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release runs
+------------
+
+The release commit is 85e257b. In the working tree at that commit both
+revisions ran ``signoff run signoff/release_2_0.toml --release`` side by
+side (7 cores each, with the trial's whole run beside them) and ended in
+SIGNOFF PASS, with the lock compared and passed and every figure equal to
+the whole runs above, the simulator's run time aside (106 figures of A, 112
+of B)::
+
+    PASS  lock         2 of 2 items passed, 2 s
+    PASS  mutants      2 of 2 items passed, 3194 s
+    PASS  lvs          26 of 26 items passed, 3495 s
+    PASS  drc          3 of 3 items passed, 3852 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS abeokuta_bpm-release-2-0-a: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  frozen       6 of 6 items passed, 752 s
+    PASS  mutants      2 of 2 items passed, 3110 s
+    PASS  lvs          26 of 26 items passed, 3219 s
+    PASS  drc          3 of 3 items passed, 4455 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS abeokuta_bpm-release-2-0-b: 31 passed; not applicable: rebuilt, levels, faults
+
+{clean_clone}
 
 What was not run
 ----------------
