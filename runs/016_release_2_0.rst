@@ -202,7 +202,43 @@ of B)::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS abeokuta_bpm-release-2-0-b: 31 passed; not applicable: rebuilt, levels, faults
 
-{clean_clone}
+Then, with no other run on the machine, a clean clone of 85e257b, with no
+build folder and an empty home folder, ran ``make signoff
+SIGNOFF_ARGS=--release``. It synthesized, placed and routed revision A
+with the spare groups (its final DEF is byte-identical to the working
+tree's), built revision B (the same), passed the own checks::
+
+    floorplan check passed
+    utilization: placed within 1.0 point of 72.8%, hold buffers under 8.0% of the cell area
+    scan shift: all 8 chains passed
+    four_state: outputs passed on the RTL
+    four_state: outputs passed on build/scan_shift/6_final.v
+    registers: 7755; farthest from a complete group: 252.8 um (u_core.u_tracker.u_mixer.quadrature_low[4]$_DFF_PN0_), limit 300 um
+    capture timing met
+    enable faults PASS: 296 faults: 295 detected, 1 undetectable, 0 undetected
+    four_state: outputs passed on build/scan_shift/revb/6_final.v
+    eco report: timing met at 8.333 ns with 0 instances changed
+
+and both whole runs side by side ended in SIGNOFF PASS, 72 minutes after the
+command started::
+
+    PASS  lvs          26 of 26 items passed, 2408 s
+    PASS  mutants      2 of 2 items passed, 2542 s
+    PASS  drc          3 of 3 items passed, 3126 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS abeokuta_bpm-release-2-0-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+    PASS  frozen       6 of 6 items passed, 633 s
+    PASS  mutants      2 of 2 items passed, 2604 s
+    PASS  drc          3 of 3 items passed, 3214 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS abeokuta_bpm-release-2-0-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The clone has no locked copy of the limits beside it, so its lock check has
+nothing to compare; the working tree's runs compared it and passed. Every
+figure of the clean clone's runs equals the working tree's (106 figures of
+A, 112 of B), the simulator's run time aside, and the README's figures are
+these runs'.
 
 What was not run
 ----------------

@@ -21,8 +21,9 @@ release 1.2's die, pad ring and floorplan, with 45 groups of spare cells
 over the standard-cell area, so that a logic fix after the masks costs
 metal and via masks only. A trial functional ECO (STATUS bit 8, made from
 spare cells alone) shows that they can be used; it does not ship. Figures
-are from the whole sign-off runs of release 2.0 (run 016; the trial in run
-017); release 1.3 (commit `267a571`, run 015) is given for comparison.
+are from the release runs of release 2.0 at commit `85e257b` (run 016; the
+trial in run 017); release 1.3 (commit `267a571`, run 015) is given for
+comparison.
 
 | target | limit | revision A | revision B | release 1.3, A / B |
 |---|---|---|---|---|
@@ -39,7 +40,7 @@ are from the whole sign-off runs of release 2.0 (run 016; the trial in run
 | placed cells | about 32,000 | 53,790 routed (TAPS 3) | same layout | 52,032 |
 | coverage, mutants | 90%, 26 of 30, 14 of 20 | 97.2% lines, 94.6% branches; 26 of 30, 17 of 20 | 97.0% lines, 94.4% branches; 26 of 30, 18 of 20 | 97.2% / 94.6%; 26 of 30, 17 of 20 |
 | DRC, antennas, LVS | clean | 0 (kit main rules with density), 0, LVS clean | same GDS | same |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (release) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (release) | SIGNOFF PASS (release) | SIGNOFF PASS (release) |
 
 The spare cell trial on release 2.0's revision A (run 017):
 
@@ -55,10 +56,13 @@ The spare cell trial on release 2.0's revision A (run 017):
 
 ## State
 
-Release 2.0 is built at this commit: both revisions end in SIGNOFF PASS
-in whole runs of their own configuration (signoff/release_2_0.toml with the
-locked limits), which recorded their figures in runs/signoff.csv (run 016).
-The release runs follow in run 016's section "Release runs". The spare
+Release 2.0 (commit `85e257b`, tagged `v2.0` where tags are kept) is
+signed off: both revisions end in SIGNOFF PASS with the release bars of
+their own configuration (signoff/release_2_0.toml with the locked limits),
+in the working tree at that commit and from one `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout with an empty build folder and
+an empty home folder, with the same figures (run 016, section "Release
+runs"). The spare
 cell trial's own checks pass, and it ends in SIGNOFF PASS in a whole run of
 its own configuration (signoff/spare_trial.toml, with release 2.0's base
 layers, ports, pins, pin order, outline and clock tree kept; run 017).
@@ -77,8 +81,8 @@ spare groups' places (doc/integration.rst).
 
 ## Releases
 
-Release 2.0 (runs 016 and 017). A clean checkout with an empty build
-folder builds and signs off both revisions with
+Release 2.0, commit `85e257b` (runs 016 and 017). A clean checkout with
+an empty build folder builds and signs off both revisions with
 
     make signoff SIGNOFF_ARGS=--release
 
