@@ -104,7 +104,9 @@ In a checkout of the commit, with an empty build folder:
 | 1.0 | `694b42d` (run 011) | without clock gating | `make signoff SIGNOFF_ARGS=--release` |
 
 At `267a571`, `make signoff SIGNOFF_RELEASE=1.2` signs off release 1.2's two
-revisions instead.
+revisions instead. The test command (`.ci/run`) passed on a clean checkout
+of release 2.0's record commit `bae29a4` with an empty home folder, in 17
+minutes.
 
 ## Known weaknesses
 
