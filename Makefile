@@ -676,6 +676,31 @@ signoff: $(SIGNOFF_INPUTS) $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_ct
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see above"; fi; \
 	exit $$status
 
+# the kit's whole DRC deck, extra rules on (signoff/full_deck.toml): sign-off's
+# drc check alone on revision A, on revision B where its GDS differs from A's
+# in any byte, and on the spare cell trial, one after another, each with its
+# own output folder, time and peak memory (build/signoff/full_deck_*.time)
+.PHONY: full-deck
+FULL_DECK_CORES ?= 8
+FULL_DECK_REVS ?= a b trial
+
+full-deck: gds revision-b $(SPARE_TRIAL_RESULTS)/6_final.gds
+	mkdir -p build/signoff
+	status=0; \
+	for rev in $(FULL_DECK_REVS); do \
+	  if [ $$rev = b ] && cmp -s $(FLOW_RESULTS)/6_final.gds $(REVB_RESULTS)/6_final.gds; then \
+	    echo "full-deck: revision B's GDS equals revision A's byte for byte, so A's run stands for it"; \
+	    continue; \
+	  fi; \
+	  /usr/bin/time -v -o build/signoff/full_deck_$$rev.time \
+	    signoff run signoff/full_deck.toml -D rev=$$rev --only drc -j $(FULL_DECK_CORES) \
+	    --out build/signoff/full_deck_$$rev > build/signoff/full_deck_$$rev.log 2>&1 || status=1; \
+	  cat build/signoff/full_deck_$$rev.log; \
+	  grep -E "Elapsed|Maximum resident" build/signoff/full_deck_$$rev.time; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "full-deck: markers or a failed run, see above"; fi; \
+	exit $$status
+
 signoff-trial: spare-trial $(SPARE_TRIAL_NETLIST) $(SPARE_TRIAL_APPLIED)
 	mkdir -p build/signoff
 	status=0; \

@@ -1,11 +1,6 @@
 # the part of release 2.0's configuration that its revisions and the spare
 # cell trial share
 
-# the kit's extra rules are left out, as at a release of a design over
-# 10,000 cells; they ran for over an hour on this die
-[decks]
-extra_rules = false
-
 # release 1.2's die and pad ring, kept so that package and board stay
 [[goal]]
 figure = "die_area_um2"

@@ -6,3 +6,8 @@ patience = 4
 [vars]
 rev = "a"
 flow = "build/flow"
+
+# the kit's extra rules are left out, as at a release of a design over
+# 10,000 cells; signoff/full_deck.toml runs them
+[decks]
+extra_rules = false
