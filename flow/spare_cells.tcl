@@ -1,16 +1,7 @@
-# Spare cell groups (doc/plan.rst, section "Spare cells"), placed at the end
-# of the floorplan, before any standard cell is placed, so that the placer
-# works round them.
-#
-# Each group of flow/spare_groups.tcl becomes a block of five rows near its
-# target point, clear of the macros' halos (the rows are cut there) and of
-# the TopMetal1 straps' via stacks, so that a later metal-only ECO has
-# Metal2 to Metal5 free over its cells. Every cell is fixed and dont_touch,
-# every input is on a tie-low cell of its own group with at most 8 loads,
-# and no output is connected. The flops hold in reset (RESET_B low), with
-# clock, data, scan data and scan enable low, and are in no scan chain.
-# Names: spare_<group>_<cell kind>_<index>, and spare_<group>_tie_<index>
-# on net spare_<group>_low_<index>.
+# Spare cell groups of doc/plan.rst ("Spare cells"), placed before the
+# standard cells. Each block keeps clear of the TopMetal1 straps' via stacks,
+# so that a metal-only ECO finds Metal2 to Metal5 free over it; its flops
+# hold in reset with the clock low and are in no scan chain.
 source [file join [file dirname [info script]] spare_groups.tcl]
 
 # cells of one group, in the order they are placed

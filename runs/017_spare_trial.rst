@@ -15,7 +15,9 @@ does not ship.
    :width: 60%
 
    The nets that the trial routed again (``make rewired-nets``), over
-   release 2.0's revision A.
+   release 2.0's revision A, with a mark on each cell that has a pin on
+   another net; of the 46 moved pins, 45 are inputs of the
+   spare cells used and one is the D pin of STATUS register return_data[8].
 
 The change
 ----------

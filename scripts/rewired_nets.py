@@ -18,6 +18,9 @@ ROOT_PIN = "p2c"
 REPEATER = re.compile(r"^sg13g2_(buf|inv)_")
 CLOCK_GATE = re.compile(r"^sg13g2_slgcp_")
 GATE_TEST_PIN = "SCE"
+# marker of a cell with a pin that changed nets, by the kind of pin
+PIN_KINDS = [("repeater", "moved repeater input on a tree"), ("gate", "moved gate test input"),
+             ("cell", "cell with a pin on another net")]
 ROUTE_KEYWORDS = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
 LISTED_COMPONENTS = 20
 
@@ -309,10 +312,21 @@ def draw(path, width, final, sizes, sites, tree_nets, moved):
     # legend height is fixed first, so that the wire width can be set in pixels
     legend_text = die.width() / 60.0
     row_pitch = legend_text * 1.8
-    entries = [(f"{title} pad and changed nets" if title != OTHER_TREE[0] else "changed nets outside both trees",
-                colour, "wire") for title, colour in tree_nets] + \
-        [("moved repeater input", "#000000", "repeater"), ("moved gate test input", "#000000", "gate"),
-         ("macro", "#d2d2d2", "macro")]
+    # the legend names only what the picture shows
+    trees_shown = [title for title, _ in tree_nets if title != OTHER_TREE[0]]
+    entries = []
+    for title, colour in tree_nets:
+        if title != OTHER_TREE[0]:
+            entries.append((f"{title} pad and changed nets", colour, "wire"))
+        elif trees_shown:
+            entries.append((f"changed nets outside the {' and '.join(trees_shown)} trees", colour, "wire"))
+        else:
+            entries.append(("changed nets", colour, "wire"))
+    kinds_shown = set(moved.values())
+    for kind, title in PIN_KINDS:
+        if kind in kinds_shown:
+            entries.append((title, "#000000", kind))
+    entries.append(("macro", "#d2d2d2", "macro"))
     columns = 2
     rows = (len(entries) + columns - 1) // columns
     legend_top = die.bottom - legend_text * 0.8
@@ -360,7 +374,7 @@ def draw(path, width, final, sizes, sites, tree_nets, moved):
     for (instance, pin), kind in moved.items():
         centre = cell_box(final.components[instance], sizes, final.scale).center()
         box = db.DBox(centre.x - marker / 2, centre.y - marker / 2, centre.x + marker / 2, centre.y + marker / 2)
-        top.shapes(filled_layer if kind == "repeater" else open_layer).insert(box.to_itype(0.001))
+        top.shapes(open_layer if kind == "gate" else filled_layer).insert(box.to_itype(0.001))
 
     # legend below the die
     column_pitch = die.width() / columns
@@ -372,7 +386,7 @@ def draw(path, width, final, sizes, sites, tree_nets, moved):
         swatch = layout.layer(100 + position, 0)
         if style == "wire":
             shape = db.DBox(x, y + legend_text * 0.45, x + 2 * legend_text, y + legend_text * 0.75)
-        elif style in ("repeater", "gate"):
+        elif style in ("repeater", "gate", "cell"):
             shape = db.DBox(x + 0.6 * legend_text, y + 0.2 * legend_text, x + 1.4 * legend_text,
                             y + legend_text)
         else:
@@ -584,9 +598,18 @@ def compare(args):
         tree_nets = {}
         for title, _, colour in TREES + [OTHER_TREE]:
             nets = [line[0] for line in lines if line[1] == title]
-            if nets or title != OTHER_TREE[0]:
+            if nets:
                 tree_nets[(title, colour)] = nets
-        kinds = {pin: "gate" if final.is_gate_test(*pin) else "repeater" for pin in moved}
+        # a repeater counts as one only on a tree, before or after the change
+        start_trees = set().union(*(start.tree(pad, directions) for _, pad, _ in TREES))
+
+        def kind(pin):
+            if final.is_gate_test(*pin):
+                return "gate"
+            on_tree = final.net_of.get(pin) in tree_of or start.net_of.get(pin) in start_trees
+            return "repeater" if on_tree and final.is_repeater_input(pin[0], pin[1], directions) else "cell"
+
+        kinds = {pin: kind(pin) for pin in moved}
         height = draw(args.picture, args.width, final, sizes, sites, tree_nets, kinds)
         print(f"wrote {args.picture} ({args.width} x {height})")
     return status

@@ -1,26 +1,10 @@
 #!/usr/bin/env python3
-"""Spare cell groups: their planned places, and a check of a placed layout.
+"""Spare cell groups: target points (plan) and a check of a placed layout (check).
 
-plan: writes flow/spare_groups.tcl, the target point of every spare group,
-from the core area in flow/config.mk and a placed layout of the same
-floorplan (its macros and, for the denser groups, the places of the control
-units' registers):
-  - for each --control unit NAME=PREFIX:K, K groups at the centres of the
-    unit's registers (k-means, K clusters);
-  - then groups at the free point of the core (off macros and halos) that is
-    farthest from every group so far, until no free point lies farther than
-    --cover um (Manhattan) from a group.
-
-check: reads a placed or routed DEF and judges its spare cells: every group
-of the plan is there with its full mix (flow/spare_cells.tcl), every input
-of a spare cell is on a tie cell of its own group with at most --tie-loads
-loads, no spare output drives a load, no spare flop is in a scan chain, and
-no register lies farther from a complete group than --distance um
-(Manhattan, to the group's centre). With --used NAME ..., those cells are
-allowed to be connected (a later ECO), their groups are not complete, and
-the distance is reported without a limit.
-
-Exit status 1 when a check fails, 2 when an input cannot be read.
+A register counts as covered only by a complete group, measured to the
+group's centre; a cell named with --used belongs to an ECO and leaves its
+group incomplete. Exit status 1 when a check fails, 2 when an input cannot
+be read.
 """
 import argparse
 import math
@@ -416,18 +400,21 @@ def main():
     p.add_argument("--config", required=True)
     p.add_argument("--placed", required=True)
     p.add_argument("--lef", nargs="+", required=True)
-    p.add_argument("--halo", type=float, default=10.0)
-    p.add_argument("--cover", type=float, default=250.0)
+    p.add_argument("--halo", type=float, default=10.0, help="keep-out round each macro, um")
+    p.add_argument("--cover", type=float, default=250.0,
+                   help="add farthest-point groups until every free point lies this close (Manhattan, um)")
     p.add_argument("--block", type=float, nargs=2, default=(28.8, 18.9), help="a group's width and height, um")
-    p.add_argument("--control", action="append", default=[])
+    p.add_argument("--control", action="append", default=[],
+                   help="NAME=PREFIX:K, K groups at the k-means centres of the unit's registers")
     p.add_argument("--source", required=True, help="words naming the placed layout, for the header")
     p.add_argument("--out", required=True)
     c = sub.add_parser("check")
     c.add_argument("layout")
     c.add_argument("--lef", nargs="*")
-    c.add_argument("--distance", type=float, default=300.0)
-    c.add_argument("--tie-loads", type=int, default=8)
-    c.add_argument("--used", nargs="*")
+    c.add_argument("--distance", type=float, default=300.0,
+                   help="farthest a register may lie from a complete group (Manhattan, um)")
+    c.add_argument("--tie-loads", type=int, default=8, help="most inputs on one tie cell")
+    c.add_argument("--used", nargs="*", help="spare cells that an ECO connected")
     c.add_argument("--table", help="write the groups' places as a reStructuredText table")
     c.add_argument("--instances", help="write every spare instance with its cell and place as CSV")
     c.add_argument("--groups", help="flow/spare_groups.tcl, for the reason of each group in the table")
