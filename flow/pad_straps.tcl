@@ -64,30 +64,50 @@ proc wire_box { wire } {
   return [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
 }
 
-# the largest via of the grid between TopMetal1 and TopMetal2
-set via NULL
+# the grid's vias between TopMetal1 and TopMetal2
+set vias {}
 foreach candidate [$block getVias] {
   if { [[$candidate getBottomLayer] getName] eq "TopMetal1"
-       && [[$candidate getTopLayer] getName] eq "TopMetal2"
-       && ($via eq "NULL" || [[$candidate getBBox] getDX] * [[$candidate getBBox] getDY]
-           > [[$via getBBox] getDX] * [[$via getBBox] getDY]) } {
-    set via $candidate
+       && [[$candidate getTopLayer] getName] eq "TopMetal2" } {
+    lappend vias $candidate
   }
 }
-if { $via eq "NULL" } {
+if { [llength $vias] == 0 } {
   utl::error FLW 502 "the grid has no TopMetal1 to TopMetal2 via"
 }
 
-# vias over an area shared by two layers
-proc fill_vias { swire via area } {
+# the largest of the grid's vias that fits into an area, or NULL
+proc fitting_via { vias area } {
   lassign $area x0 y0 x1 y1
-  set step_x [expr {[[$via getBBox] getDX] + [ord::microns_to_dbu 1]}]
-  set step_y [expr {[[$via getBBox] getDY] + [ord::microns_to_dbu 1]}]
-  for {set x [expr {$x0 + $step_x / 2}]} {$x + $step_x / 2 <= $x1} {incr x $step_x} {
-    for {set y [expr {$y0 + $step_y / 2}]} {$y + $step_y / 2 <= $y1} {incr y $step_y} {
-      odb::dbSBox_create $swire $via $x $y STRIPE
+  set best NULL
+  foreach via $vias {
+    set box [$via getBBox]
+    if { [$box getDX] <= $x1 - $x0 && [$box getDY] <= $y1 - $y0
+         && ($best eq "NULL" || [$box getDX] * [$box getDY]
+             > [[$best getBBox] getDX] * [[$best getBBox] getDY]) } {
+      set best $via
     }
   }
+  return $best
+}
+
+# an array of the largest fitting via over an area shared by two layers,
+# 1 um apart and centred
+proc fill_vias { swire via area } {
+  lassign $area x0 y0 x1 y1
+  set gap [ord::microns_to_dbu 1]
+  set step_x [expr {[[$via getBBox] getDX] + $gap}]
+  set step_y [expr {[[$via getBBox] getDY] + $gap}]
+  set nx [expr {($x1 - $x0 + $gap) / $step_x}]
+  set ny [expr {($y1 - $y0 + $gap) / $step_y}]
+  set first_x [expr {($x0 + $x1 - ($nx - 1) * $step_x) / 2}]
+  set first_y [expr {($y0 + $y1 - ($ny - 1) * $step_y) / 2}]
+  for {set i 0} {$i < $nx} {incr i} {
+    for {set j 0} {$j < $ny} {incr j} {
+      odb::dbSBox_create $swire $via [expr {$first_x + $i * $step_x}] [expr {$first_y + $j * $step_y}] STRIPE
+    }
+  }
+  return [expr {$nx * $ny}]
 }
 
 foreach pad [$block getInsts] {
@@ -159,24 +179,69 @@ foreach pad [$block getInsts] {
   lset strap [expr {$axis + 2}] [lindex $best 1]
 
   # fingers of 28 um at most, 3 um apart, since top metal wider than 30 um
-  # needs slits
+  # needs slits. The ring's own connections to the pad's buses, on the same
+  # layer across the band, stay as they are: fingers keep 3 um from them, or
+  # a finger and a connection merge into metal wider than 30 um.
   set gap [ord::microns_to_dbu 3]
-  set width [expr {[lindex $best 1] - [lindex $best 0]}]
-  set count [expr {int(ceil(double($width + $gap) / ([ord::microns_to_dbu 28] + $gap)))}]
-  set finger [expr {($width - ($count - 1) * $gap) / $count / 5 * 5}]
-  set swire [odb::dbSWire_create $net ROUTED]
-  for {set i 0} {$i < $count} {incr i} {
-    set start [expr {[lindex $best 0] + $i * ($finger + $gap)}]
-    lset strap $axis $start
-    lset strap [expr {$axis + 2}] [expr {$start + $finger}]
-    odb::dbSBox_create $swire $layer {*}$strap STRIPE
-    if { [$ring getTechLayer] ne $layer } {
-      fill_vias $swire $via [overlap $strap [wire_box $ring]]
-    }
-    if { [$layer getName] ne $target } {
-      fill_vias $swire $via [overlap $strap $pin]
+  set kept {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if { ![$wire isVia] && [$wire getTechLayer] eq $layer && [$wire getWireShapeType] ne "RING"
+           && [overlap $strap [wire_box $wire]] ne {} } {
+        lappend kept [list [expr {[lindex [wire_box $wire] $axis] - $gap}] \
+          [expr {[lindex [wire_box $wire] [expr {$axis + 2}]] + $gap}]]
+      }
     }
   }
-  utl::info FLW 503 "[$pad getName]: [$layer getName] strap to the $side ring,\
-    $count x [ord::dbu_to_microns $finger] um"
+  set spans {}
+  set start [lindex $best 0]
+  foreach cut [concat [lsort -integer -index 0 $kept] [list [list [lindex $best 1] [lindex $best 1]]]] {
+    lassign $cut a b
+    set end [expr {min($a, [lindex $best 1])}]
+    if { $end - $start >= [ord::microns_to_dbu 2] } {
+      lappend spans [list $start $end]
+    }
+    set start [expr {max($start, $b)}]
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set fingers {}
+  set dropped 0
+  foreach span $spans {
+    lassign $span low high
+    set width [expr {$high - $low}]
+    set count [expr {int(ceil(double($width + $gap) / ([ord::microns_to_dbu 28] + $gap)))}]
+    set finger [expr {($width - ($count - 1) * $gap) / $count / 5 * 5}]
+    for {set i 0} {$i < $count} {incr i} {
+      set start [expr {$low + $i * ($finger + $gap)}]
+      lset strap $axis $start
+      lset strap [expr {$axis + 2}] [expr {$start + $finger}]
+      # a finger on the other layer than the ring or the pin must hold a via
+      # at each, or it would float
+      set joins {}
+      if { [$ring getTechLayer] ne $layer } {
+        lappend joins [overlap $strap [wire_box $ring]]
+      }
+      if { [$layer getName] ne $target } {
+        lappend joins [overlap $strap $pin]
+      }
+      set fits 1
+      foreach area $joins {
+        if { $area eq {} || [fitting_via $vias $area] eq "NULL" } {
+          set fits 0
+        }
+      }
+      if { !$fits } {
+        incr dropped
+        continue
+      }
+      odb::dbSBox_create $swire $layer {*}$strap STRIPE
+      set cuts {}
+      foreach area $joins {
+        lappend cuts [fill_vias $swire [fitting_via $vias $area] $area]
+      }
+      lappend fingers "[ord::dbu_to_microns $finger] ([join $cuts { and }] vias)"
+    }
+  }
+  utl::info FLW 503 "[$pad getName]: [$layer getName] strap to the $side ring, fingers of\
+    [join $fingers {, }] um beside [llength $kept] supply wires; $dropped too narrow for a via"
 }
