@@ -23,7 +23,7 @@ route: $(FLOW_RESULTS)/5_route.def
 
 gds: $(FLOW_RESULTS)/6_final.gds
 
-routed-picture: runs/img/release_2_0_routed.png
+routed-picture: runs/img/release_2_1_routed.png
 
 # clock figures after the tree and on the routed layout
 clock-report: $(FLOW_REPORTS)/4_cts_clock.rpt $(FLOW_REPORTS)/6_final_clock.rpt
@@ -62,7 +62,7 @@ utilization-bad: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/6_final.def
 	grep -q "^placed utilization" build/utilization_bad/report.txt
 	grep -q "^hold buffers take" build/utilization_bad/report.txt
 
-# masks of the spare cell trial against release 2.0's revision A, where a
+# masks of the spare cell trial against release 2.1's revision A, where a
 # metal-only change leaves every base layer as it was
 MASKS := build/masks
 MASKS_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/abeokuta_bpm
@@ -143,7 +143,7 @@ runs/img/routed.png: $(FLOW_WORK)/routed.png
 	mkdir -p $(dir $@)
 	magick $< -colors 32 PNG8:$@
 
-runs/img/release_2_0_routed.png: $(FLOW_WORK)/routed.png
+runs/img/release_2_1_routed.png: $(FLOW_WORK)/routed.png
 	mkdir -p $(dir $@)
 	magick $< -colors 32 PNG8:$@
 
@@ -215,7 +215,7 @@ scan-shift-bad: $(SCAN_NETLIST)
 	python3 scripts/scan_shift.py $< --work build/scan_shift/bad --break 3; test $$? -eq 1
 
 # scan capture of the clock gates' enables: each GATE pin stuck at 0 and at 1
-# must be detected by a pattern or proven undetectable, on release 2.0's
+# must be detected by a pattern or proven undetectable, on release 2.1's
 # routed netlist unless ENABLE_FAULTS_NETLIST names another
 .PHONY: enable-faults enable-faults-bad
 ENABLE_FAULTS_NETLIST ?= build/scan_shift/6_final.v
@@ -250,7 +250,7 @@ four-state-bad:
 	grep -q "with an unknown output" build/four_state/outputs_replaced.log
 
 # continuous integration: model, bench with coverage and mutants on release
-# 2.0's RTL and on the spare cell trial's patched copy with its own case, the
+# 2.1's RTL and on the spare cell trial's patched copy with its own case, the
 # flow through global placement with its checks, equivalence of the placed
 # netlist, and the early sign-off of the placed layout
 .PHONY: ci model-test
@@ -261,14 +261,14 @@ model-test:
 	python3 model/test_model.py
 
 ci: model-test
-	signoff run signoff/release_2_0.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function
+	signoff run signoff/release_2_1.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function
 	$(MAKE) spare-trial-rtl spare-trial-rtl-bad spare-trial-case spare-trial-case-bad
 	signoff run signoff/spare_trial.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/spare_trial
 	$(MAKE) place spare-check-placed
 	$(MAKE) floorplan-check-bad spare-check-bad
 	$(MAKE) eco-report-bad
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(SCAN_NETLIST)
-	signoff run signoff/release_2_0.toml --early $(FLOW_RESULTS)/3_3_place_gp.def -j $(CI_CORES) --out $(CI_OUT)/early
+	signoff run signoff/release_2_1.toml --early $(FLOW_RESULTS)/3_3_place_gp.def -j $(CI_CORES) --out $(CI_OUT)/early
 
 # revision B from revision A's routed database
 .PHONY: revision-b
@@ -355,7 +355,7 @@ SPARE_TRIAL_CASE_NETLIST ?=
 spare-trial-case: $(SPARE_TRIAL_APPLIED) tests/cases/spare_trial/spare_trial_tb.sv
 	tools/spare_trial_case.sh $(if $(SPARE_TRIAL_CASE_NETLIST),--netlist $(SPARE_TRIAL_CASE_NETLIST),$(SPARE_TRIAL_RTL_FILES))
 
-# must fail: release 2.0's rtl, which has no STATUS bit 8
+# must fail: release 2.1's rtl, which has no STATUS bit 8
 spare-trial-case-bad: tests/cases/spare_trial/spare_trial_tb.sv
 	tools/spare_trial_case.sh $(RTL_FILES); test $$? -eq 1
 
@@ -428,8 +428,8 @@ spare-check-trial: $(SPARE_TRIAL_RESULTS)/6_final.def
 # distance of the NCO phase registers and the position unit to each macro's
 # pins at placement, and the test_mode tree's repeaters and loads; a release
 # built from another commit can be named for comparison
-MACRO_DISTANCE_DEFS ?= "release 2.0=$(FLOW_RESULTS)/3_3_place_gp.def"
-TREE_CELLS_NETLISTS ?= "release 2.0=$(REVA_NETLIST)"
+MACRO_DISTANCE_DEFS ?= "release 2.1=$(FLOW_RESULTS)/3_3_place_gp.def"
+TREE_CELLS_NETLISTS ?= "release 2.1=$(REVA_NETLIST)"
 
 .PHONY: macro-distance tree-cells
 macro-distance: $(FLOW_RESULTS)/3_3_place_gp.def
@@ -446,7 +446,7 @@ spare-table: doc/spare_groups.rst
 
 doc/spare_groups.rst doc/spare_instances.csv &: $(FLOW_RESULTS)/6_final.def flow/spare_groups.tcl scripts/spare_plan.py
 	$(SPARE_CHECK) $< --table doc/spare_groups.rst --instances doc/spare_instances.csv \
-	  --source "release 2.0's routed revision A"
+	  --source "release 2.1's routed revision A"
 
 # must fail twice: the placed layout without group g21, and with one input
 # of a spare gate moved from its tie onto a logic net
@@ -651,14 +651,14 @@ layer-rc: $(RC_FIT_SPEF)
 	  --platform $(PLATFORM_SG13G2)/setRC.tcl --source "$(RC_FIT_SOURCE)" \
 	  --out flow/layer_rc.tcl --report $(RC_DIR)/fit.txt
 
-# whole sign-off of both revisions of release 2.0 after the own checks;
+# whole sign-off of both revisions of release 2.1 after the own checks;
 # revision B runs even where revision A fails, and the target fails if
 # anything failed (SIGNOFF_ARGS=--record or --release passes through).
 # signoff-trial signs off the spare cell trial after its own checks.
 .PHONY: signoff signoff-trial
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES := 7
-SIGNOFF_CONFIG := signoff/release_2_0.toml
+SIGNOFF_CONFIG := signoff/release_2_1.toml
 SIGNOFF_INPUTS := gds revision-b $(REVA_NETLIST) $(REVB_NETLIST)
 SIGNOFF_CHECKS := own-checks-a own-checks-b
 

@@ -1,6 +1,6 @@
-include = ["signoff/abeokuta_bpm.limits.toml", "signoff/release_2_0.common.toml", "signoff/release_2_0_$rev.toml"]
-name = "abeokuta_bpm-release-2-0-$rev"
-design = "designs/abeokuta_bpm_release_2_0_$rev.json"
+include = ["signoff/abeokuta_bpm.limits.toml", "signoff/release_2_1.common.toml", "signoff/release_2_1_$rev.toml"]
+name = "abeokuta_bpm-release-2-1-$rev"
+design = "designs/abeokuta_bpm_release_2_1_$rev.json"
 patience = 4
 
 [vars]
