@@ -147,6 +147,15 @@ runs/img/release_2_1_routed.png: $(FLOW_WORK)/routed.png
 	mkdir -p $(dir $@)
 	magick $< -colors 32 PNG8:$@
 
+# TopMetal1, TopMetal2 and TopVia2 at the west VSS pad's strap;
+# runs/img/release_2_0_vss_strap.png is the same script with the same box on
+# the GDS that 85e257b builds
+STRAP_BOX := 270 540 400 650
+runs/img/release_2_1_vss_strap.png: $(FLOW_RESULTS)/6_final.gds scripts/layer_window.py
+	mkdir -p build/pictures
+	$(or $(PYTHON_EXE),python3) scripts/layer_window.py $< --box $(STRAP_BOX) --out build/pictures/vss_strap.png
+	magick build/pictures/vss_strap.png -colors 32 PNG8:$@
+
 runs/img/placed.png: $(FLOW_WORK)/placed.png
 	mkdir -p $(dir $@)
 	magick $< -colors 32 PNG8:$@
