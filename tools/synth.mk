@@ -97,7 +97,7 @@ gating-equivalence: $(GATING_NETLIST) $(GATING_NAMES)
 SPARE_TRIAL_EQ_NETLIST ?= build/scan_shift/spare_trial/6_final.v
 SPARE_TRIAL_EQ_RTL := $(patsubst rtl/%,build/spare_trial/rtl/%,$(RTL_FILES))
 SPARE_TRIAL_EQ_DIR := build/spare_trial/eqcheck
-SPARE_TRIAL_ECO_REPORT := build/flow/results/ihp-sg13g2/abeokuta_bpm/spare_trial/eco.rpt
+SPARE_TRIAL_ECO_REPORT = $(SPARE_TRIAL_RESULTS)/eco.rpt
 
 .PHONY: spare-trial-equivalence
 spare-trial-equivalence: $(SPARE_TRIAL_EQ_NETLIST) build/spare_trial/rtl_patched
