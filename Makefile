@@ -710,6 +710,28 @@ full-deck: gds revision-b $(SPARE_TRIAL_RESULTS)/6_final.gds
 	if [ $$status -ne 0 ]; then echo "full-deck: markers or a failed run, see above"; fi; \
 	exit $$status
 
+# the kit's DRC deck on the 64x64 coefficient table macro alone: the nwell
+# table in deep mode with connectivity, as sign-off runs it on the chip, and
+# the whole deck with the extra rules in flat mode
+KIT_CELL_DRC := build/kit_cells
+KIT_CELL := RM_IHPSG13_1P_64x64_c2_bm_bist
+KIT_RUN_DRC = python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
+  --path=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(KIT_CELL).gds --topcell=$(KIT_CELL) --no_density
+
+.PHONY: kit-cell-drc
+kit-cell-drc:
+	rm -rf $(KIT_CELL_DRC)/wells $(KIT_CELL_DRC)/full
+	mkdir -p $(KIT_CELL_DRC)
+	$(KIT_RUN_DRC) --run_dir=$(abspath $(KIT_CELL_DRC))/wells --run_mode=deep --table=nwell \
+	  > $(KIT_CELL_DRC)/wells.log 2>&1 || true
+	$(KIT_RUN_DRC) --run_dir=$(abspath $(KIT_CELL_DRC))/full --run_mode=flat --mp=4 \
+	  > $(KIT_CELL_DRC)/full.log 2>&1 || true
+	for run in wells full; do \
+	  ls $(KIT_CELL_DRC)/$$run/*.lyrdb > /dev/null || exit 2; \
+	  echo "$(KIT_CELL) alone, $$run: $$(cat $(KIT_CELL_DRC)/$$run/*.lyrdb | grep -c '<item>') markers"; \
+	  cat $(KIT_CELL_DRC)/$$run/*.lyrdb | grep -o '<category>[^<]*</category>' | sort | uniq -c; \
+	done
+
 signoff-trial: spare-trial $(SPARE_TRIAL_NETLIST) $(SPARE_TRIAL_APPLIED)
 	mkdir -p build/signoff
 	status=0; \
