@@ -105,6 +105,40 @@ abeokuta_bpm-release-2-0-b,setup_slack_ns,0.875333
 abeokuta_bpm-release-2-0-b,synth_cells,41666
 abeokuta_bpm-release-2-0-b,timed_endpoints,63998
 abeokuta_bpm-release-2-0-b,wire_length_um,2.65117e+06
+abeokuta_bpm-release-2-1-a,bench_rf_khz,3750
+abeokuta_bpm-release-2-1-a,bench_steady_end_ns,3.20123e+06
+abeokuta_bpm-release-2-1-a,bench_steady_start_ns,3.00943e+06
+abeokuta_bpm-release-2-1-a,bench_throughput_msps,200
+abeokuta_bpm-release-2-1-a,cell_area_um2,947414
+abeokuta_bpm-release-2-1-a,core_area_um2,2.44211e+06
+abeokuta_bpm-release-2-1-a,die_area_um2,5.35325e+06
+abeokuta_bpm-release-2-1-a,excepted_endpoints,1246
+abeokuta_bpm-release-2-1-a,exceptions,16
+abeokuta_bpm-release-2-1-a,hold_slack_ns,0.073849
+abeokuta_bpm-release-2-1-a,max_delays_ns,8
+abeokuta_bpm-release-2-1-a,period_ns,8.695
+abeokuta_bpm-release-2-1-a,power_mw,60.2534
+abeokuta_bpm-release-2-1-a,setup_slack_ns,1.41471
+abeokuta_bpm-release-2-1-a,synth_cells,41666
+abeokuta_bpm-release-2-1-a,timed_endpoints,63998
+abeokuta_bpm-release-2-1-a,wire_length_um,2.65566e+06
+abeokuta_bpm-release-2-1-b,bench_rf_khz,5000
+abeokuta_bpm-release-2-1-b,bench_steady_end_ns,3.15798e+06
+abeokuta_bpm-release-2-1-b,bench_steady_start_ns,3.00888e+06
+abeokuta_bpm-release-2-1-b,bench_throughput_msps,200
+abeokuta_bpm-release-2-1-b,cell_area_um2,947414
+abeokuta_bpm-release-2-1-b,core_area_um2,2.44211e+06
+abeokuta_bpm-release-2-1-b,die_area_um2,5.35325e+06
+abeokuta_bpm-release-2-1-b,excepted_endpoints,1246
+abeokuta_bpm-release-2-1-b,exceptions,16
+abeokuta_bpm-release-2-1-b,hold_slack_ns,0.073849
+abeokuta_bpm-release-2-1-b,max_delays_ns,8
+abeokuta_bpm-release-2-1-b,period_ns,8.333
+abeokuta_bpm-release-2-1-b,power_mw,61.4189
+abeokuta_bpm-release-2-1-b,setup_slack_ns,1.13988
+abeokuta_bpm-release-2-1-b,synth_cells,41666
+abeokuta_bpm-release-2-1-b,timed_endpoints,63998
+abeokuta_bpm-release-2-1-b,wire_length_um,2.65566e+06
 abeokuta_bpm-spare-trial,bench_rf_khz,3750
 abeokuta_bpm-spare-trial,bench_steady_end_ns,3.20123e+06
 abeokuta_bpm-spare-trial,bench_steady_start_ns,3.00943e+06
