@@ -129,6 +129,7 @@ abeokuta_bpm-release-2-1-b,bench_throughput_msps,200
 abeokuta_bpm-release-2-1-b,cell_area_um2,947414
 abeokuta_bpm-release-2-1-b,core_area_um2,2.44211e+06
 abeokuta_bpm-release-2-1-b,die_area_um2,5.35325e+06
+abeokuta_bpm-release-2-1-b,eco_instances,0
 abeokuta_bpm-release-2-1-b,excepted_endpoints,1246
 abeokuta_bpm-release-2-1-b,exceptions,16
 abeokuta_bpm-release-2-1-b,hold_slack_ns,0.073849
