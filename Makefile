@@ -662,7 +662,9 @@ layer-rc: $(RC_FIT_SPEF)
 
 # whole sign-off of both revisions of release 2.1 after the own checks;
 # revision B runs even where revision A fails, and the target fails if
-# anything failed (SIGNOFF_ARGS=--record or --release passes through).
+# anything failed (SIGNOFF_ARGS=--record or --release passes through). The
+# own checks' make stands on a recipe line of its own, so that make -n
+# prints the sign-off commands instead of running them.
 # signoff-trial signs off the spare cell trial after its own checks.
 .PHONY: signoff signoff-trial
 SIGNOFF_ARGS ?=
@@ -673,8 +675,8 @@ SIGNOFF_CHECKS := own-checks-a own-checks-b
 
 signoff: $(SIGNOFF_INPUTS) $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def
 	mkdir -p build/signoff
-	status=0; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	-$(MAKE) -k $(SIGNOFF_CHECKS); echo $$? > build/signoff/own_checks.status
+	status=$$(cat build/signoff/own_checks.status); \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/rev_a \
 	  > build/signoff/rev_a.log 2>&1 & rev_a=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -D rev=b $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/rev_b \
@@ -734,8 +736,8 @@ kit-cell-drc:
 
 signoff-trial: spare-trial $(SPARE_TRIAL_NETLIST) $(SPARE_TRIAL_APPLIED)
 	mkdir -p build/signoff
-	status=0; \
-	$(MAKE) -k own-checks-trial || status=1; \
+	-$(MAKE) -k own-checks-trial; echo $$? > build/signoff/own_checks_trial.status
+	status=$$(cat build/signoff/own_checks_trial.status); \
 	signoff run signoff/spare_trial.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/spare_trial \
 	  > build/signoff/spare_trial.log 2>&1 || status=1; \
 	cat build/signoff/spare_trial.log; \
