@@ -2125,3 +2125,11 @@ Release 2.0 takes release 1.3's RTL as rtl/ and implements it again on
 release 1.2's floorplan with the spare cell groups (section "Spare cells").
 Releases 1.2 and 1.3 are built from their own commits (ee199be and
 267a571).
+
+Release 2.1 keeps release 2.0's RTL, die, pad ring, bond pad map, macro
+places, spare groups and core grid, and passes the kit's whole DRC deck,
+extra rules included: the straps from the core supply pads to the rings
+keep 3 um from the ring's own pad connections, so that no top metal piece
+is wider than the 30 um that needs no slit, and each strap finger holds a
+via to its ring and its pad bus. Release 2.0 is built from its own commit
+(85e257b).

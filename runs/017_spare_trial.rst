@@ -11,7 +11,7 @@ eco/spare_trial.tcl on release 2.0's routed revision A, in a flow variant
 of its own, followed by the flow's final report and GDS steps. The trial
 does not ship.
 
-.. figure:: img/spare_trial_rewired.png
+.. figure:: img/spare_trial_2_0_rewired.png
    :width: 60%
 
    The nets that the trial routed again (``make rewired-nets``), over

@@ -192,3 +192,36 @@ slash. Hold is at the fast corner.
      - 
      - 0 (kit deck, main rules); LVS clean; 20 base layers as release 2.0
      - 946,066; 0 instances added, resized, moved or removed; power 60.3 mW
+   * - 018 full deck on release 2.0
+     - release 2.0 (85e257b)
+     - sign-off's drc check with the kit's extra rules on revision A (B's
+       GDS is A's) and on the trial, 2 h a GDS, 4.3 GB
+     - 
+     - 
+     - 
+     - 
+     - 2 Slt.c.TM2 (TopMetal2 over 30 um at the west and east VSS pad
+       straps) on each GDS, every other extra rule 0
+     - not a new layout
+   * - 018 release 2.1, A and B
+     - release 2.0's RTL and netlist
+     - pad straps 3 um from the ring's pad connections, with their own
+       vias; routed, ECO rounds at 8.333 ns, release runs of both revisions
+     - +1.415 / +1.140 (all paths; out_data[7] output budget / bank b read)
+     - 0 / 0
+     - func, shift and capture +0.074
+     - 19
+     - 0 (kit's whole deck, extra rules included, A = B; release bars 0); LVS clean
+     - 947,414 (75.8%); 0 instances in A's closing rounds and in B; power
+       60.25 / 61.42 mW; IR 0.29% / 0.30%; 295 of 296 enable faults detected,
+       1 undetectable
+   * - 018 spare cell trial on release 2.1
+     - release 2.1's routed netlist, STATUS bit 8 from the same 18 spares
+     - the trial's script again on release 2.1's routed revision A, whole
+       sign-off with its base layers kept, and the kit's whole deck
+     - +0.811 (all paths; SPI crossing into return_data[8])
+     - 0
+     - func, shift and capture +0.070
+     - 
+     - 0 (kit's whole deck); LVS clean; 20 base layers as release 2.1
+     - 947,414; 0 instances added, resized, moved or removed; power 60.27 mW

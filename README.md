@@ -15,80 +15,88 @@ Revision A signs off at 115 MHz core clock. Revision B is the same RTL, closed a
 
 ## Targets and results
 
-Release 2.0 is a new base for production: release 1.3's function (every
-clock gate's test input on scan_en, now in rtl/) implemented again on
-release 1.2's die, pad ring and floorplan, with 45 groups of spare cells
-over the standard-cell area, so that a logic fix after the masks costs
-metal and via masks only. A trial functional ECO (STATUS bit 8, made from
-spare cells alone) shows that they can be used; it does not ship. Figures
-are from the release runs of release 2.0 at commit `85e257b` (run 016; the
-trial in run 017); release 1.3 (commit `267a571`, run 015) is given for
-comparison.
+Release 2.1 is the production base: release 1.3's function (every clock
+gate's test input on scan_en, in rtl/) on release 1.2's die, pad ring and
+floorplan, with 45 groups of spare cells over the standard-cell area, so
+that a logic fix after the masks costs metal and via masks only. It is
+release 2.0 (commit `85e257b`) with the supply pad straps mended after the
+kit's whole DRC deck, extra rules included, found two TopMetal2 pieces
+wider than 30 um without slits at the west and east VSS pads (run 018).
+A trial functional ECO (STATUS bit 8, made from spare cells alone) shows
+that the spares can be used; it does not ship. Figures are from the release
+runs of release 2.1 at commit `530a26c` (run 018); release 2.0 (run 016) is
+given for comparison.
 
-| target | limit | revision A | revision B | release 1.3, A / B |
+| target | limit | revision A | revision B | release 2.0, A / B |
 |---|---|---|---|---|
-| spare cells | 1 to 3% of the cell area, every register within 300 um of a complete group | 45 groups, 1,710 cells, 20,412 um2 (2.2%); farthest register 252.8 um | same layout | none |
+| DRC, kit's whole deck (main, density and extra rules) | no marker | 0 (run 018) | same GDS | 2 Slt.c.TM2 (run 018) |
+| spare cells | 1 to 3% of the cell area, every register within 300 um of a complete group | 45 groups, 1,710 cells, 20,412 um2 (2.2%); farthest register 252.8 um | same layout | same |
 | die area | 2450 x 2185 um (release 1.2), locked bound 6,623,600 um2 | 5,353,250 um2 | same layout | same |
-| core clock | 8.695 ns (A), 8.333 ns (B) | setup +1.064 ns, slow corner, extracted | setup +0.875 ns at 8.333 ns | +1.184 / +0.822 ns |
-| hold, every mode and corner | >= 0 | +0.080 ns (fast) | +0.080 ns | +0.085 / +0.085 ns |
-| workload power, typical | at most 1% above release 1.3 (60.91 / 62.12 mW) | 60.26 mW | 61.43 mW | 60.31 / 61.50 mW |
+| core clock | 8.695 ns (A), 8.333 ns (B) | setup +1.415 ns, slow corner, extracted | setup +1.140 ns at 8.333 ns | +1.064 / +0.875 ns |
+| hold, every mode and corner | >= 0 | +0.074 ns (fast) | +0.074 ns | +0.080 / +0.080 ns |
+| workload power, typical | at most 1% above release 1.3 (60.91 / 62.12 mW) | 60.25 mW | 61.42 mW | 60.26 / 61.43 mW |
 | throughput at the top RF | 200.0 MSPS at 3,750 kHz (A), 5,000 kHz (B) | 200.0 MSPS at 3,750 kHz | 200.0 MSPS at 5,000 kHz | same |
 | enable faults detected by scan capture | all 296 detected or shown undetectable | 295 detected, 1 undetectable (NCO phase gate stuck open changes no state) | same netlist | 295, 1 undetectable |
-| ECO instances | at most 1,500 (B) | | 0 added, resized, moved or removed | 0 / 0 |
-| hold buffers | < 8% of cell area | 2.33% (1,791 cells) | same layout | 2.43% (1,915 cells) |
-| static IR drop | 3% per rail | 0.33% (worst rail) | 0.34% | 0.29% / 0.30% |
-| placed cells | about 32,000 | 53,790 routed (TAPS 3) | same layout | 52,032 |
-| coverage, mutants | 90%, 26 of 30, 14 of 20 | 97.2% lines, 94.6% branches; 26 of 30, 17 of 20 | 97.0% lines, 94.4% branches; 26 of 30, 18 of 20 | 97.2% / 94.6%; 26 of 30, 17 of 20 |
-| DRC, antennas, LVS | clean | 0 (kit main rules with density), 0, LVS clean | same GDS | same |
+| ECO instances | at most 1,500 (B) | | 0 added, resized, moved or removed | 0 |
+| hold buffers | < 8% of cell area | 2.35% (1,820 cells) | same layout | 2.33% (1,791 cells) |
+| static IR drop | 3% per rail | 0.29% (worst rail) | 0.30% | 0.33% / 0.34% |
+| placed cells | about 32,000 | 53,911 routed (TAPS 3) | same layout | 53,790 |
+| coverage, mutants | 90%, 26 of 30, 14 of 20 | 97.2% lines, 94.6% branches; 26 of 30, 17 of 20 | 97.0% lines, 94.4% branches; 26 of 30, 18 of 20 | 97.2% / 94.6%; 26 of 30, 17 of 20 (A), 18 of 20 (B) |
+| DRC (release bars), antennas, LVS | clean | 0 (kit main rules with density), 0, LVS clean | same GDS | same |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (release) | SIGNOFF PASS (release) | SIGNOFF PASS (release) |
 
-The spare cell trial on release 2.0's revision A (run 017):
+The spare cell trial, made again on release 2.1's revision A (run 018;
+release 2.0's trial in run 017):
 
-| target | limit | trial |
-|---|---|---|
-| spare cells used | spares only | 1 flop and 17 gates (two of them repeaters) from groups g21, g28 and g32 |
-| instances added, resized, moved, removed | 0 | 0; 57 nets routed again |
-| base layers against release 2.0's revision A | all equal | 20 base layers equal; 12 metal and via masks changed (Metal2 to Metal5 with fill, Via1 to Via4) |
-| equivalence with the patched RTL | proven | proven (run 017) |
-| own case (tests/cases/spare_trial) | passes on the trial's netlist, fails on release 2.0 | passes on the trial netlist and its RTL; fails on release 2.0's RTL and netlist |
-| setup, every mode and corner; hold | >= 0 | +0.325 ns (SPI crossing into return_data[8]); hold +0.080 ns; +0.516 ns at 8.333 ns on the final extraction |
-| sign-off with [frozen] base layers, ports, pins, pin order, outline, clock tree | SIGNOFF PASS | SIGNOFF PASS (whole run); power 60.28 mW |
+| target | limit | trial on release 2.1 | trial on release 2.0 |
+|---|---|---|---|
+| spare cells used | spares only | 1 flop and 17 gates from groups g21, g28 and g32 | the same 18 |
+| instances added, resized, moved, removed | 0 | 0; 39 nets rewired, 38 rerouted | 0; 39 rewired, 35 rerouted |
+| base layers against the release's revision A | all equal | 20 base layers equal; 12 metal and via masks changed | the same |
+| own case (tests/cases/spare_trial) | passes on the trial's netlist | passes | passes |
+| DRC, kit's whole deck | no marker | 0 (run 018) | 2 Slt.c.TM2 (the release's) |
+| setup, every mode and corner; hold | >= 0 | +0.811 ns (SPI crossing into return_data[8]); hold +0.070 ns | +0.325 ns; hold +0.080 ns |
+| sign-off with [frozen] base layers, ports, pins, pin order, outline, clock tree | SIGNOFF PASS | SIGNOFF PASS (whole run); power 60.27 mW | SIGNOFF PASS (whole run); power 60.28 mW |
 
 ## State
 
-Release 2.0 (commit `85e257b`, tagged `v2.0` where tags are kept) is
-signed off: both revisions end in SIGNOFF PASS with the release bars of
-their own configuration (signoff/release_2_0.toml with the locked limits),
-in the working tree at that commit and from one `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout with an empty build folder and
-an empty home folder, with the same figures (run 016, section "Release
-runs"). The spare
-cell trial's own checks pass, and it ends in SIGNOFF PASS in a whole run of
-its own configuration (signoff/spare_trial.toml, with release 2.0's base
-layers, ports, pins, pin order, outline and clock tree kept; run 017).
-Nothing is pending.
+Release 2.1 (commit `530a26c`) is signed off: both revisions end in
+SIGNOFF PASS with the release bars of their own configuration
+(signoff/release_2_1.toml with the locked limits), in the working tree at
+that commit (revision A's run at acbc4f2, whose inputs are the same) and
+from one `make signoff SIGNOFF_ARGS=--release` on a clean checkout with an
+empty build folder and an empty home folder, with the same figures (run
+018, section "Release runs"). The kit's whole DRC deck, extra rules
+included, finds no marker on release 2.1's GDS (both revisions share it)
+and on its spare cell trial's (`make full-deck`, run 018). The trial ends
+in SIGNOFF PASS in a whole run of its own configuration
+(signoff/spare_trial.toml, with release 2.1's base layers, ports, pins, pin
+order, outline and clock tree kept). Nothing is pending.
 
-Closed: the spare cell plan and its review (doc/plan.rst, section "Spare
-cells"; doc/design_review.rst rows D1 to D13), release 1.3's patched RTL as
-rtl/, the spare groups in the floorplan (flow/spare_cells.tcl,
-flow/spare_groups.tcl), revision B by the ECO rounds, the spare check, the
-enable fault count and capture timing on release 2.0, the trial
-(eco/spare_trial.patch, eco/spare_trial.tcl, tests/cases/spare_trial) with
-its equivalence, mask comparison and sign-off, hand-off views of both
-revisions (`make handoff`: every view read back and every timing model
-within its tolerance of flat timing) and the integration notes with the
-spare groups' places (doc/integration.rst).
+Closed: the kit's whole DRC deck on release 2.0 (signoff/full_deck.toml,
+`make full-deck`; two Slt.c.TM2 markers, mended in flow/pad_straps.tcl),
+release 2.1 with the mended straps, the deck again on release 2.1 and its
+trial, and everything of release 2.0: the spare cell plan and its review
+(doc/plan.rst, section "Spare cells"; doc/design_review.rst rows D1 to
+D13), release 1.3's patched RTL as rtl/, the spare groups in the floorplan,
+revision B by the ECO rounds, the spare check, the enable fault count and
+capture timing, the trial (eco/spare_trial.patch, eco/spare_trial.tcl,
+tests/cases/spare_trial) with its equivalence, mask comparison and
+sign-off, hand-off views of both revisions (`make handoff`) and the
+integration notes with the spare groups' places (doc/integration.rst).
 
 ## Releases
 
-Release 2.0, commit `85e257b` (runs 016 and 017). A clean checkout with
-an empty build folder builds and signs off both revisions with
+Release 2.1, commit `530a26c` (run 018). A clean checkout with an empty
+build folder builds and signs off both revisions with
 
     make signoff SIGNOFF_ARGS=--release
 
-and the spare cell trial with `make signoff-trial`. `make handoff` then
-writes the hand-off views of both revisions (GDS with fill and seal ring,
-LEF abstract, Liberty and SPEF at the slow, typical and fast corners with a
+the spare cell trial with `make signoff-trial`, and runs the kit's whole
+DRC deck on both revisions and the trial with `make full-deck` (about two
+hours; run no whole sign-off beside it). `make handoff` then writes the
+hand-off views of both revisions (GDS with fill and seal ring, LEF
+abstract, Liberty and SPEF at the slow, typical and fast corners with a
 func and a shift model, logical and LVS netlists, SDC of each mode) into
 `build/handoff/a` and `build/handoff/b`, reads each back and compares the
 timing models with flat timing (doc/integration.rst).
@@ -98,6 +106,7 @@ In a checkout of the commit, with an empty build folder:
 
 | release | commit | what it is | build and sign-off |
 |---|---|---|---|
+| 2.0 | `85e257b` (runs 016, 017) | the spare cell base, signed off with the main and density rules | `make signoff SIGNOFF_ARGS=--release` |
 | 1.3 | `267a571` (run 015) | release 1.2 with the gates' test input on scan_en, metal and via masks only | `make signoff SIGNOFF_ARGS=--release` (it rebuilds release 1.2 first) |
 | 1.2 | `ee199be` (runs 013, 014) | the same cells on a die of 2450 x 2185 um | `make signoff SIGNOFF_ARGS=--release` |
 | 1.1 | `64d329c` (run 012) | clock gating, die of 2900 x 2284 um | `make signoff SIGNOFF_ARGS=--release` |
@@ -105,8 +114,7 @@ In a checkout of the commit, with an empty build folder:
 
 At `267a571`, `make signoff SIGNOFF_RELEASE=1.2` signs off release 1.2's two
 revisions instead. The test command (`.ci/run`) passed on a clean checkout
-of release 2.0's record commit `bae29a4` with an empty home folder, in 17
-minutes.
+of acbc4f2 with an empty home folder, in 18 minutes.
 
 ## Known weaknesses
 
@@ -139,16 +147,26 @@ minutes.
   and by a refused start, writes of 0 and of bits 7 to 4, and the clear;
   a set and a clear in one cycle and the soft resets are not in it.
 - The group targets come from release 1.3's placement; release 2.0's own
-  placement moved the units a little, and the distance rule was checked on
-  release 2.0's layouts (252.8 um at most).
+  placement (release 2.1's is the same) moved the units a little, and the
+  distance rule was checked on release 2.1's layouts (252.8 um at most).
 - The flow's wire estimate still differs from sign-off's by up to 0.29 ns on
   single endpoints of the 100 worst (mean +0.017 ns, run 014); a trial at
   7.5 ns on release 1.1 needed 3,740 instances, over revision B's limit.
 - The RTL comparison of the sign-off rests on random cycles for the points
   it does not prove (run 016 gives the count), the lane multipliers'
   products among them.
-- The kit's extra DRC rules are not run on the full chip; sign-off runs the
-  main rules with density, as at every release of this size.
+- The kit's whole DRC deck takes about two hours a GDS (its front-end
+  extra rule set alone 1 h 50 min on one core), so `make signoff` keeps the
+  release bars, which leave the extra rules out, and `make full-deck` runs
+  them apart (run 018). The main rules' wells table writes 516 NW.b1
+  markers inside the two 64 x 64 coefficient tables, a kit macro that
+  sign-off does not check inside; the macro alone gives none (`make
+  kit-cell-drc`), and where the chip's connectivity makes them was not
+  traced.
+- Release 2.1's pad straps hold one TopVia2 array per finger end, and a
+  finger beside the ring's own pad connection can be as narrow as 5.4 um;
+  the supply still enters mostly through the ring's connections, as in
+  every release (run 018).
 - The shift-mode timing models hold only for one tester clock on all three
   clock pads, and the netlist for LVS is read back but not run through LVS
   on its own.
@@ -159,7 +177,8 @@ The tools are the installed `signoff` command, the team's synthesis, place and
 route, simulation and equivalence tools (see `tools/README.rst`), OpenROAD-flow-
 scripts with the IHP SG13G2 platform, Verilator, Yosys and KLayout, and the
 Python package python-sat (1.9.dev24 from PyPI, `python3 -m pip install
-python-sat`) for the enable fault count. `PDK_ROOT` and `FLOW_HOME` must be
+python-sat`) for the enable fault count, and GNU time (`/usr/bin/time`, Debian's
+package time) for `make full-deck`. `PDK_ROOT` and `FLOW_HOME` must be
 set.
 
 Test command (CI):
@@ -175,7 +194,8 @@ Other targets:
 | `make spare-check-a`, `make spare-check-b`, `make spare-table` | the spare groups against the plan; their places for the integration notes |
 | `make spare-trial`, `make own-checks-trial`, `make signoff-trial` | the spare cell trial's layout, its own checks (ECO report, spare check, scan shift, four-state, equivalence with its patched RTL, timing at both periods, masks, rewired nets, its case on the netlist) and its whole sign-off |
 | `make spare-trial-rtl`, `make spare-trial-synth`, `make spare-trial-case` | the trial's patched RTL, its synthesis, its own case |
-| `make capture-timing`, `make enable-faults`, `make masks`, `make rewired-nets` | scan_en paths and tree nets in capture; enable faults detected by scan capture; masks of the trial against release 2.0; the rewired nets and their picture |
+| `make capture-timing`, `make enable-faults`, `make masks`, `make rewired-nets` | scan_en paths and tree nets in capture; enable faults detected by scan capture; masks of the trial against release 2.1; the rewired nets and their picture |
+| `make full-deck`, `make kit-cell-drc` | the kit's whole DRC deck, extra rules included, on both revisions and the trial (sign-off's drc check of signoff/full_deck.toml, with time and peak memory); the deck on the 64x64 coefficient table macro alone |
 | `make signoff` | own checks of both revisions, then both whole sign-off runs side by side (`SIGNOFF_ARGS=--release` for a release) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists and SDC of both revisions, each read back, and the models against flat timing |
 | `make utilization`, `make scan-shift`, `make four-state` | utilization and hold-buffer share, scan shift through every chain, outputs known after reset |
@@ -206,7 +226,7 @@ Each own check has a target that feeds it a bad input and must fail
 | flow/ | flow settings and hook scripts, the spare groups' plan and placement |
 | eco/ | timing rounds on a routed database (revision A's closing rounds and revision B), the spare cell trial's RTL patch and its metal-only ECO |
 | scripts/ | project checks and reports |
-| signoff/ | sign-off configurations of release 2.0 and the trial, locked limits |
+| signoff/ | sign-off configurations of release 2.1, the trial and the full deck, locked limits |
 | designs/ | design files for revisions A and B and the trial |
 | runs/ | run table and run records |
 | tools/ | everything specific to the team's tools |
