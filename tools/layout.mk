@@ -3,6 +3,12 @@ LAYOUT_EXE := $(shell command -v laypnr)
 IMAGE_EXE := $(shell command -v openroad)
 NUM_CORES := 8
 
+# the tree builder's own options (flow/clock_root.tcl): skew bound, slew aim
+# at the register pins, buffers only, and no tree made to wait for another
+export CLOCK_TREE_ARGS = -max_skew 0.15 -max_slew 0.18 -no_inverters
+export SRAM_TREE_ARGS = -max_skew 0.05 -no_inverters
+export MAIN_TREE_ARGS = -no_tree_balance
+
 FLOW_WORK ?= build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/abeokuta_bpm/base
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/abeokuta_bpm/base
@@ -71,7 +77,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/sealring.g
 	rm -rf $(CLOSURE_RESULTS)
 	mkdir -p $(CLOSURE_RESULTS)
 	ECO_OUT=$(abspath $(CLOSURE_RESULTS)) ECO_REPORT=$(abspath $(CLOSURE_RESULTS))/eco.rpt ECO_ROUNDS=$(ECO_ROUNDS) \
-	  ECO_SDC=$(abspath constraints/func.sdc) ECO_PERIOD=8.695 ECO_LIMIT=none \
+	  ECO_SDC=$(abspath constraints/func.sdc) ECO_PERIOD=8.695 ECO_LIMIT=none ECO_GATE_DELAYS=1 \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/timing_rounds.tcl RUN_LOG_NAME_STEM=6_closure
 	cat $(CLOSURE_RESULTS)/eco.rpt
 	cp $(addprefix $(CLOSURE_RESULTS)/,6_final.odb 6_final.def 6_final.v) $(FLOW_RESULTS)/
@@ -113,6 +119,14 @@ $(FLOW_REPORTS)/%_clock.rpt: $(FLOW_RESULTS)/%.odb scripts/clock_report.tcl
 	mkdir -p $(FLOW_REPORTS)
 	ODB_FILE=$(abspath $<) SDC_NAME=$*.sdc SPEF_FILE=$(abspath $(FLOW_RESULTS))/$*.spef REPORT_FILE=$(abspath $@) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$*_clock >/dev/null
+	cat $@
+
+# clock tree structure: cells by level, kind and role, latency split by
+# stage, and the clock nets for the wire count by layer
+$(FLOW_REPORTS)/%_clock_tree.rpt: $(FLOW_RESULTS)/%.odb scripts/clock_tree.tcl
+	mkdir -p $(FLOW_REPORTS)
+	ODB_FILE=$(abspath $<) SDC_NAME=$*.sdc SPEF_FILE=$(abspath $(FLOW_RESULTS))/$*.spef REPORT_FILE=$(abspath $@) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=$*_clock_tree >/dev/null
 	cat $@
 
 # setup at the slow and hold at the fast corner, at the revision A and B
