@@ -69,7 +69,9 @@ def read_instances(path):
         except (ValueError, IndexError) as error:
             raise PowerError(f"{path}:{number}: cannot parse '{line}'") from error
         values = (internal, switching, leakage, total)
-        if len(fields) != 6 or not all(math.isfinite(value) and value >= 0 for value in values):
+        # internal energy may be negative in Liberty (an antenna diode's is)
+        if len(fields) != 6 or not all(math.isfinite(value) for value in values) \
+                or min(switching, leakage) < 0:
             raise PowerError(f"{path}:{number}: cannot parse '{line}'")
         if not math.isclose(internal + switching + leakage, total, rel_tol=1e-6, abs_tol=1e-15):
             raise PowerError(f"{path}:{number}: {name} parts do not add up to its total")
