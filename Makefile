@@ -23,7 +23,7 @@ route: $(FLOW_RESULTS)/5_route.def
 
 gds: $(FLOW_RESULTS)/6_final.gds
 
-routed-picture: runs/img/release_2_1_routed.png
+routed-picture: runs/img/release_2_2_routed.png runs/img/release_2_2_clock_tree.png
 
 # clock figures after the tree and on the routed layout
 clock-report: $(FLOW_REPORTS)/4_cts_clock.rpt $(FLOW_REPORTS)/6_final_clock.rpt
@@ -62,7 +62,7 @@ utilization-bad: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/6_final.def
 	grep -q "^placed utilization" build/utilization_bad/report.txt
 	grep -q "^hold buffers take" build/utilization_bad/report.txt
 
-# masks of the spare cell trial against release 2.1's revision A, where a
+# masks of the spare cell trial against release 2.2's revision A, where a
 # metal-only change leaves every base layer as it was
 MASKS := build/masks
 MASKS_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/abeokuta_bpm
@@ -108,7 +108,8 @@ clock-power:
 	  LIBERTY_FILES="$(CLOCK_POWER_LIBS)" RESULT_FILE=$(CLOCK_POWER_DIR)/clock_pins.txt \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/clock_pin_power.tcl \
 	  > $(CLOCK_POWER_DIR)/clock_pins.log || { cat $(CLOCK_POWER_DIR)/clock_pins.log; false; }
-	python3 scripts/clock_power.py $(SIGNOFF_OUT) --split $(CLOCK_POWER_DIR)/clock_pins.txt
+	python3 scripts/clock_power.py $(SIGNOFF_OUT) --split $(CLOCK_POWER_DIR)/clock_pins.txt \
+	  | tee $(CLOCK_POWER_DIR)/table.txt
 
 # must fail: one logic cell cut from the power table
 clock-power-bad:
@@ -120,6 +121,50 @@ clock-power-bad:
 	python3 scripts/clock_power.py build/clock_power_bad 2> build/clock_power_bad/error.txt; test $$? -eq 1
 	cat build/clock_power_bad/error.txt
 	grep -q "annotated instances are not in instances.tsv" build/clock_power_bad/error.txt
+
+# clk_core tree of revision A's routed layout: cells by level and role,
+# latency by stage (report beside the flow's reports), clock wire by layer,
+# and with a sign-off run's power table the tree's workload power by role
+CLOCK_TREE_DIR ?= build/clock_tree
+
+.PHONY: clock-tree clock-tree-power clock-targets clock-power-target clock-targets-bad
+clock-tree: $(FLOW_REPORTS)/4_cts_clock_tree.rpt $(FLOW_REPORTS)/6_final_clock_tree.rpt $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(CLOCK_TREE_DIR)
+	python3 scripts/clock_wires.py $(FLOW_RESULTS)/6_final.def $(FLOW_REPORTS)/6_final_clock_tree.nets \
+	  | tee $(CLOCK_TREE_DIR)/wires.txt
+
+clock-tree-power: $(FLOW_REPORTS)/6_final_clock_tree.rpt
+	mkdir -p $(CLOCK_TREE_DIR)
+	python3 scripts/clock_tree_power.py $(SIGNOFF_OUT)/power/instances.tsv \
+	  $(FLOW_REPORTS)/6_final_clock_tree.cells | tee $(CLOCK_TREE_DIR)/power.txt
+
+# release 2.2's clock targets on revision A's routed and extracted layout:
+# clk_core skew and mean latency, every sram's advance and the hold buffers;
+# the clk_core network's workload power (15% below release 2.1's 7.679 mW)
+# needs a sign-off run's power table
+CLOCK_TARGETS := --skew-slow 0.20 --skew-fast 0.12 --latency 2.2 --advance 0.8 1.0
+CLOCK_POWER_TARGET := 6.527
+
+clock-targets: $(FLOW_REPORTS)/6_final_clock.rpt $(FLOW_RESULTS)/6_final.def
+	python3 scripts/clock_targets.py $< $(CLOCK_TARGETS) --def $(FLOW_RESULTS)/6_final.def --hold-buffers 1819
+
+clock-power-target: clock-tree-power $(FLOW_REPORTS)/6_final_clock.rpt
+	python3 scripts/clock_targets.py $(FLOW_REPORTS)/6_final_clock.rpt $(CLOCK_TARGETS) \
+	  --power $(CLOCK_TREE_DIR)/power.txt --clock-power $(CLOCK_POWER_TARGET)
+
+# must fail: the slow corner's skew raised to 0.25 ns, and one hold buffer
+# over the bar
+clock-targets-bad: $(FLOW_REPORTS)/6_final_clock.rpt $(FLOW_RESULTS)/6_final.def
+	mkdir -p build/clock_targets_bad
+	sed 's/^\(clk_core  slow .*\) [0-9.]*$$/\1  0.250/' $< > build/clock_targets_bad/clock.rpt
+	python3 scripts/clock_targets.py build/clock_targets_bad/clock.rpt $(CLOCK_TARGETS) \
+	  --def $(FLOW_RESULTS)/6_final.def --hold-buffers 1819 > build/clock_targets_bad/skew.txt; test $$? -eq 1
+	grep -q "^MISS clk_core skew, slow" build/clock_targets_bad/skew.txt
+	hold=$$(grep -c '^ *- hold[0-9]* sg13g2_' $(FLOW_RESULTS)/6_final.def); \
+	python3 scripts/clock_targets.py $< $(CLOCK_TARGETS) --def $(FLOW_RESULTS)/6_final.def \
+	  --hold-buffers $$((hold - 1)) > build/clock_targets_bad/hold.txt; test $$? -eq 1
+	grep -q "^MISS hold buffers" build/clock_targets_bad/hold.txt
+	cat build/clock_targets_bad/skew.txt build/clock_targets_bad/hold.txt
 
 # enable duty of every clock gate in each revision's workload on the RTL,
 # with the flops behind each gate in the synthesized netlist
@@ -143,9 +188,16 @@ runs/img/routed.png: $(FLOW_WORK)/routed.png
 	mkdir -p $(dir $@)
 	magick $< -colors 32 PNG8:$@
 
-runs/img/release_2_1_routed.png: $(FLOW_WORK)/routed.png
+runs/img/release_2_2_routed.png: $(FLOW_WORK)/routed.png
 	mkdir -p $(dir $@)
 	magick $< -colors 32 PNG8:$@
+
+# the clk_core tree of revision A: routed wires and cells by level
+runs/img/release_2_2_clock_tree.png: $(FLOW_REPORTS)/6_final_clock_tree.rpt $(FLOW_RESULTS)/6_final.def scripts/clock_picture.py
+	mkdir -p build/pictures
+	python3 scripts/clock_picture.py $(FLOW_RESULTS)/6_final.def $(FLOW_REPORTS)/6_final_clock_tree.nets \
+	  $(FLOW_REPORTS)/6_final_clock_tree.cells --out build/pictures/clock_tree.svg
+	magick build/pictures/clock_tree.svg -trim -bordercolor white -border 10 -colors 64 PNG8:$@
 
 # TopMetal1, TopMetal2 and TopVia2 at the west VSS pad's strap;
 # runs/img/release_2_0_vss_strap.png is the same script with the same box on
@@ -224,7 +276,7 @@ scan-shift-bad: $(SCAN_NETLIST)
 	python3 scripts/scan_shift.py $< --work build/scan_shift/bad --break 3; test $$? -eq 1
 
 # scan capture of the clock gates' enables: each GATE pin stuck at 0 and at 1
-# must be detected by a pattern or proven undetectable, on release 2.1's
+# must be detected by a pattern or proven undetectable, on release 2.2's
 # routed netlist unless ENABLE_FAULTS_NETLIST names another
 .PHONY: enable-faults enable-faults-bad
 ENABLE_FAULTS_NETLIST ?= build/scan_shift/6_final.v
@@ -259,7 +311,7 @@ four-state-bad:
 	grep -q "with an unknown output" build/four_state/outputs_replaced.log
 
 # continuous integration: model, bench with coverage and mutants on release
-# 2.1's RTL and on the spare cell trial's patched copy with its own case, the
+# 2.2's RTL and on the spare cell trial's patched copy with its own case, the
 # flow through global placement with its checks, equivalence of the placed
 # netlist, and the early sign-off of the placed layout
 .PHONY: ci model-test
@@ -270,14 +322,14 @@ model-test:
 	python3 model/test_model.py
 
 ci: model-test
-	signoff run signoff/release_2_1.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function
+	signoff run signoff/release_2_2.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function
 	$(MAKE) spare-trial-rtl spare-trial-rtl-bad spare-trial-case spare-trial-case-bad
 	signoff run signoff/spare_trial.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/spare_trial
 	$(MAKE) place spare-check-placed
 	$(MAKE) floorplan-check-bad spare-check-bad
 	$(MAKE) eco-report-bad
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(SCAN_NETLIST)
-	signoff run signoff/release_2_1.toml --early $(FLOW_RESULTS)/3_3_place_gp.def -j $(CI_CORES) --out $(CI_OUT)/early
+	signoff run signoff/release_2_2.toml --early $(FLOW_RESULTS)/3_3_place_gp.def -j $(CI_CORES) --out $(CI_OUT)/early
 
 # revision B from revision A's routed database
 .PHONY: revision-b
@@ -364,7 +416,7 @@ SPARE_TRIAL_CASE_NETLIST ?=
 spare-trial-case: $(SPARE_TRIAL_APPLIED) tests/cases/spare_trial/spare_trial_tb.sv
 	tools/spare_trial_case.sh $(if $(SPARE_TRIAL_CASE_NETLIST),--netlist $(SPARE_TRIAL_CASE_NETLIST),$(SPARE_TRIAL_RTL_FILES))
 
-# must fail: release 2.1's rtl, which has no STATUS bit 8
+# must fail: the release's own rtl, which has no STATUS bit 8
 spare-trial-case-bad: tests/cases/spare_trial/spare_trial_tb.sv
 	tools/spare_trial_case.sh $(RTL_FILES); test $$? -eq 1
 
@@ -383,7 +435,7 @@ build/scan_shift/revb/%.v: $(REVB_RESULTS)/%.odb
 .PHONY: own-checks-a own-checks-b scan-shift-a scan-shift-b four-state-a four-state-b \
   four-state-netlist-bad eco-report eco-report-bad
 own-checks-a: floorplan-check utilization-a scan-shift-a four-state four-state-a spare-check-a capture-timing \
-  enable-faults
+  enable-faults clock-targets
 own-checks-b: utilization-b scan-shift-b four-state-b eco-report spare-check-b
 
 scan-shift-a: $(REVA_NETLIST)
@@ -437,8 +489,8 @@ spare-check-trial: $(SPARE_TRIAL_RESULTS)/6_final.def
 # distance of the NCO phase registers and the position unit to each macro's
 # pins at placement, and the test_mode tree's repeaters and loads; a release
 # built from another commit can be named for comparison
-MACRO_DISTANCE_DEFS ?= "release 2.1=$(FLOW_RESULTS)/3_3_place_gp.def"
-TREE_CELLS_NETLISTS ?= "release 2.1=$(REVA_NETLIST)"
+MACRO_DISTANCE_DEFS ?= "release 2.2=$(FLOW_RESULTS)/3_3_place_gp.def"
+TREE_CELLS_NETLISTS ?= "release 2.2=$(REVA_NETLIST)"
 
 .PHONY: macro-distance tree-cells
 macro-distance: $(FLOW_RESULTS)/3_3_place_gp.def
@@ -455,7 +507,7 @@ spare-table: doc/spare_groups.rst
 
 doc/spare_groups.rst doc/spare_instances.csv &: $(FLOW_RESULTS)/6_final.def flow/spare_groups.tcl scripts/spare_plan.py
 	$(SPARE_CHECK) $< --table doc/spare_groups.rst --instances doc/spare_instances.csv \
-	  --source "release 2.1's routed revision A"
+	  --source "release 2.2's routed revision A"
 
 # must fail twice: the placed layout without group g21, and with one input
 # of a spare gate moved from its tie onto a logic net
@@ -660,7 +712,8 @@ layer-rc: $(RC_FIT_SPEF)
 	  --platform $(PLATFORM_SG13G2)/setRC.tcl --source "$(RC_FIT_SOURCE)" \
 	  --out flow/layer_rc.tcl --report $(RC_DIR)/fit.txt
 
-# whole sign-off of both revisions of release 2.1 after the own checks;
+# whole sign-off of both revisions of release 2.2 after the own checks, and
+# the clk_core network's power target on revision A's sign-off power;
 # revision B runs even where revision A fails, and the target fails if
 # anything failed (SIGNOFF_ARGS=--record or --release passes through). The
 # own checks' make stands on a recipe line of its own, so that make -n
@@ -669,7 +722,7 @@ layer-rc: $(RC_FIT_SPEF)
 .PHONY: signoff signoff-trial
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES := 7
-SIGNOFF_CONFIG := signoff/release_2_1.toml
+SIGNOFF_CONFIG := signoff/release_2_2.toml
 SIGNOFF_INPUTS := gds revision-b $(REVA_NETLIST) $(REVB_NETLIST)
 SIGNOFF_CHECKS := own-checks-a own-checks-b
 
@@ -684,6 +737,10 @@ signoff: $(SIGNOFF_INPUTS) $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_ct
 	wait $$rev_a || status=1; \
 	wait $$rev_b || status=1; \
 	cat build/signoff/rev_a.log build/signoff/rev_b.log; \
+	echo $$status > build/signoff/signoff.status
+	-$(MAKE) --no-print-directory clock-power-target SIGNOFF_OUT=build/signoff/rev_a; \
+	  echo $$? > build/signoff/clock_power.status
+	status=$$(cat build/signoff/signoff.status build/signoff/clock_power.status | sort -n | tail -1); \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see above"; fi; \
 	exit $$status
 

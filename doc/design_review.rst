@@ -12,7 +12,8 @@ gating"). P1 to P5 come from a review of release 1.2's smaller outline
 from a review of release 1.3's change of the gates' test input to scan_en
 (specification, section "Scan capture of the gate enables"). D1 to D13 come
 from a review of release 2.0's spare cells (specification, section "Spare
-cells"). Each row gives the failing case, its
+cells"), and K1 to K5 from a review of release 2.2's clock structure
+(specification, section "Clock structure"). Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none), and the
 test or run that covers it. Bench tests are runs of tb/abeokuta_bpm_tb.sv
 selected by ``+test=NAME``.
@@ -771,3 +772,63 @@ that shows each row, or says what has not been run.
        than the built block, is kept as a margin in scripts/spare_plan.py.
      - none (specification)
      - done
+   * - K1
+     - A leaf of eight flops in a cluster 100 um across carries about 185 um
+       of wire (30 fF at the slow corner), not the 12 to 15 fF the plan gave
+       for 100 um, so a buf_2 leaf reaches 0.177 ns at the slow corner. Read
+       against a 150 ps limit at the slow corner, the aim fails by 30 ps, and
+       the held branch leaves can not be repaired later.
+     - major
+     - The wire figure is corrected. Sign-off's clock slew limit of 150 ps
+       applies at the typical corner, where the aim gives about 0.12 ns, and
+       Liberty's clock-pin limit of 2.5 ns at every corner, so the aim is
+       kept.
+     - sign-off's clocks check (slew at the typical corner) and electrical
+       check
+     - passes (run 021): 86.5 ps at the typical corner, no pin over a limit
+   * - K2
+     - At the 0.8 ns bottom of the advance window a register that drives an
+       SRAM input directly fails the macro's hold by 0.03 ns at the slow
+       corner with 5% OCV, and one root delay for eight macros lets one
+       macro's routed advance fall to 0.73 to 0.76 ns.
+     - moderate
+     - The step aims at a mean of 0.95 ns at placement, and make
+       clock-targets checks every macro's routed advance against 0.8 to
+       1.0 ns. The SRAM inputs keep their hold repair, and sign-off times
+       the SRAM hold at every corner.
+     - make clock-targets; sign-off's slack check
+     - passes (run 021): 0.871 to 0.914 ns; hold +0.088 ns at the fast
+       corner
+   * - K3
+     - The untrimmed advance comes to about 1.09 ns by the plan's own budget,
+       and buffers in front of the register root can only raise it, so the
+       step would never reach 0.95 ns.
+     - minor
+     - The step puts its buffer in front of either root: the SRAM root's
+       lowers the advance. The plan now says so.
+     - the tree step's log (FLW-0301)
+     - passes (run 021): one buf_4 in front of the register root, 0.774 to
+       0.940 ns at placement
+   * - K4
+     - Held branch leaves at the new aim leave no room for a spare flop. A
+       flop added 100 um away takes a leaf from 0.158 to 0.217 ns and moves
+       its seven flops by 0.04 ns, and groups whose size is a multiple of
+       eight may have every leaf full.
+     - moderate
+     - A spare flop takes a clk_core leaf with fewer than eight loads. Where
+       it joins a gated group whose leaves are full, a spare buf_2 hung on
+       the gate's first buffer makes a new leaf (integration notes, section
+       "Spare cells").
+     - the spare cell trial on release 2.2
+     - passes (run 021) for the trial's flop, which joins an ungated leaf;
+       the gated case was not tried
+   * - K5
+     - The plan did not say that the adc_clk rising-edge tree is balanced
+       against its 25 held branches. If it were not, a write into a
+       converter FIFO entry would fail hold at the fast corner by 0.08 ns.
+     - minor
+     - The builder balances each main tree against the held branches below
+       it, the adc_clk tree included. The plan now says so.
+     - sign-off's slack and clocks checks (adc_clk port skew)
+     - passes (run 021): hold +0.088 ns, adc_clk port skew 0.163 ns at the
+       slow corner

@@ -900,29 +900,88 @@ Clock structure
 
 The clk_core pad drives an entry buffer at the mouth of the channel between
 banks a and b, which drives two roots on the core's centre line, 40 um east
-of the coefficient pair and about 100 um east of the core's centre. One root takes every
-register, the other, 8 um above it, only the 12 SRAM clock pins. Both trees
-are built in one call with a skew bound of 0.15 ns and clusters of eight, and
-neither waits for the other. Buffers are then added at the root of the later
-tree until the mean SRAM advance over the registers around each macro lies
-between 0.85 and 0.95 ns at the slow corner, inside the 0.8 to 1.0 ns that
-the SRAM timing needs. The tree's insertion delay to ordinary registers must
-therefore exceed 1.0 ns.
+of the coefficient pair and about 100 um east of the core's centre. One root
+takes every register, the other, 8 um above it, only the 12 SRAM clock pins.
+flow/clock_root.tcl builds the trees in three calls of the tree builder, in
+this order, and every tree uses buffers only:
 
-.. list-table::
+1. Gate branches. Each of the 148 clock gates moves to the centre of the
+   clock pins it drives and gets a tree of its own. The gate, a strength-1
+   cell, then drives a single buffer beside it. The branch cells are held
+   (dont_touch) once built.
+2. SRAM tree. The 12 SRAM pins on eight macros across the core get buf_8 and
+   buf_16 only and a skew bound of 0.05 ns, and are held too.
+3. Main trees. The register tree, both adc_clk trees and the spi_sck tree are
+   built in one call, each balanced on its own, with a skew bound of 0.15 ns.
+   The sinks of the register tree and of the adc_clk rising-edge tree are
+   their ungated registers and their gates' clock pins, and the builder
+   balances each against its held branches from their insertion delay as
+   built. Leaves are buf_2 or buf_4 driving at most eight
+   clock pins within 100 um, the levels above are buf_8 or buf_16, and every
+   net above the leaves is routed on the builder's non-default rule.
+
+Buffers are then added in front of one root until the mean SRAM advance
+over the registers around each macro lies within 0.03 ns of 0.95 ns at the
+slow corner. A buffer in front of the register root raises the advance, one
+in front of the SRAM root lowers it, and each is sized from buf_1 to buf_16
+to land nearest. Routing moves the advance down by 0.05 to 0.08 ns, so the
+routed advance lies inside the 0.8 to 1.0 ns that the SRAM timing needs, and
+``make clock-targets`` checks every macro's routed advance against that
+window. The tree's insertion delay to ordinary registers must therefore
+exceed 1.0 ns.
+
+The builder balances the register tree on estimated wires, and on the final
+extraction a few branches come out earlier than the ungated registers.
+Revision A's closing rounds (eco/timing_rounds.tcl) therefore time the
+routed tree at both corners and give each gate whose registers arrive before
+the earliest ungated register a buf_1 in front of its clock pin, which adds
+about 0.13 ns at the slow corner and 0.065 ns at the fast one, unless that
+would take its latest register past the latest ungated one. Revision B and
+later fixes keep the tree as revision A leaves it.
+
+.. list-table:: Sizes of the clk_core tree
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 20 40
 
-   * - clk_core, routed and extracted (run 002)
+   * - size
      - value
-   * - skew, slow / fast (ns)
-     - 0.145 / 0.068
-   * - mean latency, slow / fast (ns)
-     - 2.93 / 1.13
-   * - SRAM advance, slow / fast (ns)
-     - 0.88 to 0.93 / 0.33 to 0.37
-   * - buffers added for the advance
-     - 2, on the register side
+     - derivation
+   * - loads per clock net
+     - at most 8
+     - the kit's fanout limit, which sign-off applies to clock nets
+   * - slew aim at register pins, slow corner
+     - 0.18 ns
+     - a buf_2 reaches 0.18 ns at about 55 fF (0.162 ns at 47 fF, 0.258 ns
+       at 78 fF); eight clock pins take 23.5 fF and the wire of a cluster
+       100 um across (about 185 um) up to 30 fF. A flop's clock-pin energy
+       rises by 3% from 0.1 to 0.33 ns of input transition (typical
+       corner). Sign-off's limit of 150 ps applies at the typical corner,
+       where the aim gives about 0.12 ns, and Liberty allows 2.5 ns at the
+       clock pins at every corner
+   * - leaf cluster span
+     - 100 um
+     - keeps the leaf net within the aim above on buf_2
+   * - gate load
+     - one buffer input
+     - slgcp_1 reaches 0.163 ns of output transition at 23 fF, so it drives
+       one buffer (buf_8 8.0 fF, buf_4 3.5 fF) beside it
+   * - SRAM advance, placement / routed
+     - 0.95 / 0.8 to 1.0 ns
+     - the macros' input hold needs up to 1.03 ns at the slow corner, which
+       the 0.8 ns advance with the input path covers, and the read data
+       needs the rest of the cycle
+   * - insertion delay to registers, slow corner
+     - 1.9 to 2.2 ns
+     - pad 0.29 ns, entry and trunk 0.19 ns, register root to the leaves
+       about 1.2 ns over five levels, leaf stage 0.23 ns
+
+Release 2.1 built the branches below the gates by script, with each gate
+driving up to eight buf_4 or buf_8 spread over as much as 957 um. The gate
+stage took 0.41 ns on average and up to 0.91 ns at the slow corner, the
+branches differed in depth, and the tree builder delayed the 2,914 ungated
+registers through up to 12 levels to the gated registers' mean. The gated
+registers spread over 0.52 ns, and the tree's 1,811 cells averaged 4.0
+registers a leaf under the builder's default slew aim of 0.084 ns (run 019).
 
 The input pad passes a falling adc_clk edge later than a rising one (about
 0.56 ns at the slow corner in run 004), and the tree builder balances rising edges only. The
@@ -1493,18 +1552,12 @@ both modes at both corners.
 Clock tree
 ----------
 
-The tree builder is given the roots' nets and leaves every net behind a gate
-as it finds it, and a gate has the kit's fanout limit of eight like any
-other cell. Before the tree is built, flow/clock_root.tcl therefore moves
-each gate to the centre of the clock pins it drives and builds its branch:
-one buffer at the centre of each cluster of at most eight pins, the clusters
-cut in halves along the longer side, and further levels until the gate
-drives eight loads or fewer. The single call of the tree builder then
-balances the roots' trees against these branches, with the same skew bound
-and clusters of eight. The SRAM clock pins are never gated, since each SRAM
-has its own enable, and they keep their own root. The registers at the ports
-(converter capture and link output) are not gated, so the port skew rules
-are unchanged.
+Every gate's branch is built by the tree builder ahead of the main tree and
+held, as section "Clock structure" describes, so the main tree reaches each
+gate early by its branch's insertion delay. The SRAM clock pins are never
+gated, since each SRAM has its own enable, and they keep their own root. The
+registers at the ports (converter capture and link output) are not gated,
+so the port skew rules are unchanged.
 
 Cases
 -----

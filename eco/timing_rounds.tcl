@@ -101,8 +101,73 @@ proc reroute {} {
   detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -verbose 0
 }
 
+# clock gates whose registers arrive early
+# Revision A's closing rounds (ECO_GATE_DELAYS) time the tree on the final
+# extraction, where a gate's branch can come out earlier than the builder's
+# estimate made it. A gate whose registers reach their clock before the
+# earliest ungated clk_core register at either corner gets a buf_1 in front of
+# its clock pin, which adds about 0.13 ns at the slow corner and 0.065 ns at
+# the fast one, unless that would take its latest register past the latest
+# ungated one at the slow corner.
+proc clock_gate_of { iterm } {
+  set net [$iterm getNet]
+  for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { $master eq "sg13g2_slgcp_1" } {
+      return [$inst getName]
+    }
+    if { ![string match sg13g2_buf_* $master] } {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc early_gates {} {
+  set groups [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if { ![get_property $pin is_register_clock] || "clk_core" ni [lmap c [get_property $pin clocks] {get_name $c}] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    set gate [clock_gate_of $iterm]
+    dict lappend groups $gate [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  set ungated [dict get $groups ""]
+  set slow_first [tcl::mathfunc::min {*}[lmap pair $ungated {lindex $pair 0}]]
+  set slow_last [tcl::mathfunc::max {*}[lmap pair $ungated {lindex $pair 0}]]
+  set fast_first [tcl::mathfunc::min {*}[lmap pair $ungated {lindex $pair 1}]]
+  set early {}
+  dict for {gate pairs} $groups {
+    if { $gate eq "" } {
+      continue
+    }
+    set slow [lmap pair $pairs {lindex $pair 0}]
+    set fast [lmap pair $pairs {lindex $pair 1}]
+    if { ([tcl::mathfunc::min {*}$slow] < $slow_first || [tcl::mathfunc::min {*}$fast] < $fast_first) &&
+         [tcl::mathfunc::max {*}$slow] + 0.14 <= $slow_last } {
+      lappend early $gate
+    }
+  }
+  return $early
+}
+
 save
 extract
+set gate_delays {}
+if { [info exists ::env(ECO_GATE_DELAYS)] } {
+  set gate_delays [early_gates]
+  puts $report "gates with early registers: [llength $gate_delays]"
+}
 set start [snapshot]
 puts $report "start: setup slow [worst max slow] ns, hold slow [worst min slow] ns, hold fast [worst min fast] ns\
   at $period ns"
@@ -111,7 +176,7 @@ report_paths $checks
 
 # rounds: repair on the routed database, then legalize and reroute only what moved
 for {set round 1} {$round <= $rounds} {incr round} {
-  if { [worst max slow] >= 0 && [worst min slow] >= 0 && [worst min fast] >= 0 } {
+  if { $gate_delays eq "" && [worst max slow] >= 0 && [worst min slow] >= 0 && [worst min fast] >= 0 } {
     puts $report "round $round: setup and hold met, no instance changed"
     break
   }
@@ -125,6 +190,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   global_route -start_incremental
+  foreach gate $gate_delays {
+    lassign [[$block findInst $gate] getLocation] x y
+    insert_buffer -load_pins [get_pins $gate/CLK] -buffer_cell sg13g2_buf_1 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y - 4000}]]] \
+      -buffer_name clock_gate_delay -net_name clock_gate_delay
+  }
+  set gate_delays {}
   repair_timing -setup -setup_margin 0.02 -skip_pin_swap
   repair_timing -hold -hold_margin 0.02
 

@@ -86,111 +86,82 @@ set fall_root [insert_buffer -load_pins [get_pins $fall_pins] -buffer_cell sg13g
 set ::adc_rise_net [[[$rise_root findITerm X] getNet] getName]
 set ::adc_fall_net [[[$fall_root findITerm X] getNet] getName]
 
-# trees start at both clk_core roots, both adc_clk roots and the spi_sck pad;
-# no tree may be delayed to another's latency
-set ::env(CTS_ARGS) [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew 0.15 -no_tree_balance \
-  -clk_nets [list $::clock_root_net $::sram_clock_net $::adc_rise_net $::adc_fall_net \
-  [[pad_net u_pad_spi_sck] getName]]]
-if { [env_var_exists_and_non_empty CTS_BUF_DISTANCE] } {
-  lappend ::env(CTS_ARGS) -distance_between_buffers $::env(CTS_BUF_DISTANCE)
-}
+# tree settings
+# Leaves aim at a slew of 0.18 ns at the slow corner, where a buf_2 drives
+# eight clock pins within 100 um; a flop's clock-pin energy changes by 3%
+# from 0.1 to 0.33 ns. The builder's own skew bound, slew aim and buffer
+# choice come from CLOCK_TREE_ARGS.
+set cluster [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
 
-# clock gates
-# The tree builder leaves every net behind a gate as it is, and a gate has
-# the kit's fanout limit of eight. Each gate therefore moves to the centre of
-# the clock pins behind it and gets levels of buffers of its own, one buffer
-# for at most eight pins within 150 um, split in halves along the longer side.
-# The tree builder's single call then balances the roots' trees against
-# these branches.
-proc span { pins } {
-  set xs [lmap pin $pins { lindex $pin 1 }]
-  set ys [lmap pin $pins { lindex $pin 2 }]
-  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
-    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-
-# clusters of at most eight pins, and at the registers no wider than
-# max_span (dbu, half perimeter), since some groups lie across the core
-proc pin_clusters { pins max_span } {
-  set count [llength $pins]
-  lassign [span $pins] width height
-  if { $count <= 8 && ($count == 1 || $width + $height <= $max_span) } {
-    return [list $pins]
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $pins]
-  if { $count <= 16 } {
-    set half [expr {($count + 1) / 2}]
-  } else {
-    set half [expr {8 * ((($count + 7) / 8 + 1) / 2)}]
-  }
-  return [concat [pin_clusters [lrange $sorted 0 [expr {$half - 1}]] $max_span] \
-    [pin_clusters [lrange $sorted $half end] $max_span]]
-}
-
-proc centre { pins } {
-  set x 0
-  set y 0
-  foreach pin $pins {
-    set x [expr {$x + [lindex $pin 1]}]
-    set y [expr {$y + [lindex $pin 2]}]
-  }
-  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
-}
-
-proc load_pins { net } {
-  set pins {}
+proc held_cells { net } {
+  set cells {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lassign [$iterm getAvgXY] - x y
-      lappend pins [list $iterm $x $y]
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      lappend cells $inst
+      lappend cells {*}[held_cells [[$inst findITerm X] getNet]]
     }
   }
-  return $pins
+  return $cells
 }
 
-set gates 0
-set gate_buffers 0
+proc hold_tree { nets } {
+  set cells {}
+  foreach net $nets {
+    lappend cells {*}[held_cells [[ord::get_db_block] findNet $net]]
+  }
+  set_dont_touch [get_cells [lmap inst $cells {$inst getName}]]
+  return [llength $cells]
+}
+
+# gate branches
+# Each gate moves to the centre of the clock pins it drives and its branch is
+# built first and held, so that the main tree is balanced against the
+# branch's insertion delay as built. The gate, a strength-1 cell, then drives
+# one buffer beside it.
+set gate_nets {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" } {
     continue
   }
-  incr gates
   set net [[$inst findITerm GCLK] getNet]
-  set pins [load_pins $net]
-  if { [llength $pins] == 0 } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] - x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if { $xs eq "" } {
     utl::error FLW 205 "clock gate [$inst getName] drives nothing"
   }
-  lassign [centre $pins] x y
-  $inst setLocation $x $y
-  set level 0
-  while { [llength $pins] > 8 || ($level == 0 && [tcl::mathop::+ {*}[span $pins]] > 150000) } {
-    incr level
-    set next {}
-    foreach cluster [pin_clusters $pins [expr {$level == 1 ? 150000 : 1e12}]] {
-      set cell [expr {$level == 1 && [tcl::mathop::+ {*}[span $cluster]] <= 60000 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
-      set master [[ord::get_db] findMaster $cell]
-      set name "clock_gate_buffer_$gate_buffers"
-      incr gate_buffers
-      set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block ${name}_net]
-      $branch setSigType CLOCK
-      foreach pin $cluster {
-        set iterm [lindex $pin 0]
-        $iterm disconnect
-        $iterm connect $branch
-      }
-      [$buffer findITerm X] connect $branch
-      [$buffer findITerm A] connect $net
-      lassign [centre $cluster] bx by
-      $buffer setLocation $bx $by
-      $buffer setPlacementStatus PLACED
-      lassign [[$buffer findITerm A] getAvgXY] - ax ay
-      lappend next [list [$buffer findITerm A] $ax $ay]
-    }
-    set pins $next
-  }
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lappend gate_nets [$net getName]
 }
 global_connect
 detailed_placement
-utl::info FLW 206 "clock gates: $gates, with $gate_buffers buffers below them"
+clock_tree_synthesis {*}$cluster {*}$::env(CLOCK_TREE_ARGS) \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -clk_nets $gate_nets
+utl::info FLW 206 "clock gates: [llength $gate_nets], with [hold_tree $gate_nets] branch cells held"
+
+# sram tree
+# Twelve pins on eight macros across the core, on strong buffers and a tight
+# skew bound, so that each macro's advance follows the one root delay.
+clock_tree_synthesis {*}$cluster {*}$::env(SRAM_TREE_ARGS) -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+  -clk_nets [list $::sram_clock_net]
+utl::info FLW 207 "sram clock tree: [hold_tree [list $::sram_clock_net]] cells held"
+
+# main trees
+# The register tree and both adc_clk trees from their roots and the spi_sck
+# tree from its pad, in one call, each balanced on its own. Clusters of at
+# most eight pins within 100 um on buf_2 or buf_4, and buf_8 or buf_16 above
+# them, every level but the leaves on the builder's non-default rule.
+set ::env(CTS_ARGS) [list {*}$cluster {*}$::env(CLOCK_TREE_ARGS) {*}$::env(MAIN_TREE_ARGS) \
+  -sink_clustering_max_diameter 100 -apply_ndr full \
+  -tree_buf {sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer {sg13g2_buf_2 sg13g2_buf_4} \
+  -clk_nets [list $::clock_root_net $::adc_rise_net $::adc_fall_net [[pad_net u_pad_spi_sck] getName]]]
+if { [env_var_exists_and_non_empty CTS_BUF_DISTANCE] } {
+  lappend ::env(CTS_ARGS) -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+}

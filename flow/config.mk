@@ -69,9 +69,9 @@ export SHIFT_SDC = $(FLOW_DIR)../constraints/shift.sdc
 export SHIFT_MODE_TCL = $(FLOW_DIR)shift_mode.tcl
 
 # clock tree
-# the kit's fanout limit of 8 binds clock nets too; the skew bound in
-# clock_root.tcl keeps the tree builder from spending skew on data paths, and
-# no buffer distance is given, since 150 um made the tree 18 levels deep
+# the kit's fanout limit of 8 binds clock nets too; clock_root.tcl builds the
+# gate branches and the sram tree ahead of the main trees, and no buffer
+# distance is given, since 150 um made the tree 18 levels deep
 export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(FLOW_DIR)clock_root.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

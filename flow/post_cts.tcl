@@ -25,89 +25,41 @@ proc mean_arrival { pins } {
   return [expr {$sum / [llength $pins]}]
 }
 
-# gated branches
-# The branch below each clock gate is built before the tree, and the tree
-# builder leaves it as it is, so a shallow branch can leave its registers
-# early. Buffers in front of such a gate's clock pin bring its registers'
-# mean arrival to within 0.1 ns of the ungated clk_core registers' at the
-# slow corner.
-proc clock_gate_of { iterm } {
-  set net [$iterm getNet]
-  for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if { $master eq "sg13g2_slgcp_1" } {
-      return $inst
-    }
-    if { ![string match sg13g2_buf_* $master] } {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
+proc insert_delay { iterm cell name } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set source [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $net
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x [expr {$y - 4000}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
-set gated_pins {}
-set ungated_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if { ![get_property $pin is_register_clock] || "clk_core" ni [lmap c [get_property $pin clocks] {get_name $c}] } {
-    continue
+proc remove_delay { buffer } {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
   }
-  set iterm [sta::sta_to_db_pin $pin]
-  if { [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" } {
-    continue
-  }
-  set gate [clock_gate_of $iterm]
-  if { $gate eq "" } {
-    lappend ungated_pins $pin
-  } else {
-    dict lappend gated_pins [$gate getName] $pin
-  }
+  odb::dbNet_destroy $output
 }
-set gate_master [[ord::get_db] findMaster sg13g2_buf_2]
-set gate_delays 0
-for {set step 0} {$step < 8} {incr step} {
-  set target [mean_arrival $ungated_pins]
-  set early {}
-  dict for {name pins} $gated_pins {
-    if { [mean_arrival $pins] < $target - 0.1 } {
-      lappend early $name
-    }
-  }
-  utl::info FLW 305 [format "gated branches: %d of %d early against %.3f ns" \
-    [llength $early] [dict size $gated_pins] $target]
-  if { [llength $early] == 0 } {
-    break
-  }
-  foreach name $early {
-    set gate [$block findInst $name]
-    set clock_pin [$gate findITerm CLK]
-    set net [$clock_pin getNet]
-    set buffer [odb::dbInst_create $block $gate_master "clock_gate_delay_$gate_delays"]
-    set delayed [odb::dbNet_create $block "clock_gate_delay_${gate_delays}_net"]
-    incr gate_delays
-    $delayed setSigType CLOCK
-    $clock_pin disconnect
-    $clock_pin connect $delayed
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $delayed
-    lassign [$gate getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-  estimate_parasitics -placement
-}
-global_connect
 
 # sram clock advance
 # Every sram must be clocked 0.8 to 1.0 ns ahead of the registers around it,
 # which covers the macros' input hold (up to 1.03 ns at the slow corner) and
-# gives the read data that time. Buffers at the root of the later tree move
-# the two trees apart until the mean advance lies in the middle of that range.
+# gives the read data that time. Routing has moved the advance 0.05 to 0.08
+# ns down from these placement estimates, so the mean is brought to within
+# 0.03 ns of 0.95 ns. Each step puts one buffer in front of the later tree's
+# root, of the size that lands nearest, and the whole tree follows it.
 set macros {}
 foreach pin $::sram_clock_pins {
   dict lappend macros [file dirname $pin] $pin
@@ -116,28 +68,49 @@ set registers {}
 dict for {name pins} $macros {
   dict set registers $name [sram_registers $name]
 }
-set root [[[$block findNet $::clock_root_net] getFirstOutput] getInst]
-lassign [$root getLocation] root_x root_y
-for {set step 0} {$step < 12} {incr step} {
+
+proc sram_advance { macros registers } {
   set advances {}
   dict for {name pins} $macros {
     lappend advances [expr {[mean_arrival [dict get $registers $name]] - [mean_arrival [get_pins $pins]]}]
   }
-  set advance [expr {[tcl::mathop::+ {*}$advances] / [llength $advances]}]
-  utl::info FLW 301 [format "sram clock advance %.3f ns (%.3f to %.3f)" $advance \
+  return [list [expr {[tcl::mathop::+ {*}$advances] / [llength $advances]}] \
     [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances]]
-  if { $advance < 0.85 } {
-    set net $::clock_root_net
-  } elseif { $advance > 0.95 } {
-    set net $::sram_clock_net
-  } else {
+}
+
+set register_root [[[$block findNet $::clock_root_net] getFirstOutput] getInst]
+set sram_root [[[$block findNet $::sram_clock_net] getFirstOutput] getInst]
+set target 0.95
+set delays 0
+for {set step 0} {$step < 8} {incr step} {
+  lassign [sram_advance $macros $registers] advance low high
+  utl::info FLW 301 [format "sram clock advance %.3f ns (%.3f to %.3f)" $advance $low $high]
+  if { abs($advance - $target) <= 0.03 } {
     break
   }
-  insert_buffer -net $net -buffer_cell sg13g2_buf_8 \
-    -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns [expr {$root_y - 8000 * ($step + 1)}]]] \
-    -buffer_name clk_core_delay -net_name clk_core_delay
+  set root [expr {$advance < $target ? $register_root : $sram_root}]
+  set best ""
+  set error [expr {abs($advance - $target)}]
+  foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+    set buffer [insert_delay [$root findITerm A] $cell clock_advance_trial]
+    estimate_parasitics -placement
+    set trial [lindex [sram_advance $macros $registers] 0]
+    remove_delay $buffer
+    if { abs($trial - $target) < $error } {
+      set error [expr {abs($trial - $target)}]
+      set best $cell
+    }
+  }
+  if { $best eq "" } {
+    estimate_parasitics -placement
+    break
+  }
+  insert_delay [$root findITerm A] $best clock_advance_$delays
+  incr delays
   estimate_parasitics -placement
 }
+detailed_placement
+estimate_parasitics -placement
 
 # adc_clk port registers
 # The converter capture and link output registers must lie within 0.3 ns of

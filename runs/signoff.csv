@@ -140,6 +140,41 @@ abeokuta_bpm-release-2-1-b,setup_slack_ns,1.13988
 abeokuta_bpm-release-2-1-b,synth_cells,41666
 abeokuta_bpm-release-2-1-b,timed_endpoints,63998
 abeokuta_bpm-release-2-1-b,wire_length_um,2.65566e+06
+abeokuta_bpm-release-2-2-a,bench_rf_khz,3750
+abeokuta_bpm-release-2-2-a,bench_steady_end_ns,3.20123e+06
+abeokuta_bpm-release-2-2-a,bench_steady_start_ns,3.00943e+06
+abeokuta_bpm-release-2-2-a,bench_throughput_msps,200
+abeokuta_bpm-release-2-2-a,cell_area_um2,931136
+abeokuta_bpm-release-2-2-a,core_area_um2,2.44211e+06
+abeokuta_bpm-release-2-2-a,die_area_um2,5.35325e+06
+abeokuta_bpm-release-2-2-a,excepted_endpoints,1246
+abeokuta_bpm-release-2-2-a,exceptions,16
+abeokuta_bpm-release-2-2-a,hold_slack_ns,0.08849
+abeokuta_bpm-release-2-2-a,max_delays_ns,8
+abeokuta_bpm-release-2-2-a,period_ns,8.695
+abeokuta_bpm-release-2-2-a,power_mw,58.5561
+abeokuta_bpm-release-2-2-a,setup_slack_ns,1.47816
+abeokuta_bpm-release-2-2-a,synth_cells,41666
+abeokuta_bpm-release-2-2-a,timed_endpoints,63998
+abeokuta_bpm-release-2-2-a,wire_length_um,2.58924e+06
+abeokuta_bpm-release-2-2-b,bench_rf_khz,5000
+abeokuta_bpm-release-2-2-b,bench_steady_end_ns,3.15798e+06
+abeokuta_bpm-release-2-2-b,bench_steady_start_ns,3.00888e+06
+abeokuta_bpm-release-2-2-b,bench_throughput_msps,200
+abeokuta_bpm-release-2-2-b,cell_area_um2,931136
+abeokuta_bpm-release-2-2-b,core_area_um2,2.44211e+06
+abeokuta_bpm-release-2-2-b,die_area_um2,5.35325e+06
+abeokuta_bpm-release-2-2-b,eco_instances,0
+abeokuta_bpm-release-2-2-b,excepted_endpoints,1246
+abeokuta_bpm-release-2-2-b,exceptions,16
+abeokuta_bpm-release-2-2-b,hold_slack_ns,0.08849
+abeokuta_bpm-release-2-2-b,max_delays_ns,8
+abeokuta_bpm-release-2-2-b,period_ns,8.333
+abeokuta_bpm-release-2-2-b,power_mw,59.6586
+abeokuta_bpm-release-2-2-b,setup_slack_ns,1.22365
+abeokuta_bpm-release-2-2-b,synth_cells,41666
+abeokuta_bpm-release-2-2-b,timed_endpoints,63998
+abeokuta_bpm-release-2-2-b,wire_length_um,2.58924e+06
 abeokuta_bpm-spare-trial,bench_rf_khz,3750
 abeokuta_bpm-spare-trial,bench_steady_end_ns,3.20123e+06
 abeokuta_bpm-spare-trial,bench_steady_start_ns,3.00943e+06

@@ -1,6 +1,6 @@
-include = ["signoff/abeokuta_bpm.limits.toml", "signoff/release_2_1.common.toml", "signoff/release_2_1_trial.toml"]
+include = ["signoff/abeokuta_bpm.limits.toml", "signoff/release_2_2.common.toml", "signoff/release_2_2_trial.toml"]
 name = "abeokuta_bpm-spare-trial"
-design = "designs/abeokuta_bpm_release_2_1_trial.json"
+design = "designs/abeokuta_bpm_release_2_2_trial.json"
 patience = 4
 
 [vars]

@@ -16,10 +16,17 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# workload power at most 1% above release 1.3's 60.31 mW
+# workload power at least 2% below release 2.1's 60.25 mW
 [[goal]]
 figure = "power_mw"
-max = 60.91
+max = 59.05
+
+# the clk_core tree's mean arrival at the slow corner; its skew, the sram
+# advance, the hold buffers and the tree's own power are checked by make
+# clock-targets and clock-power-target
+[[goal]]
+figure = "clock_arrival_clk_core_func_slow_1p08V_125C_ns"
+max = 2.2
 
 # power from the workload's steady part, where every clock runs at its
 # signed-off period, after the tables are loaded

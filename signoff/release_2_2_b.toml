@@ -36,10 +36,14 @@ figure = "eco_instances"
 value = "cells_added + cells_resized + cells_moved + cells_removed"
 max = 1500
 
-# workload power at most 1% above release 1.3's 61.50 mW
+# workload power at least 2% below release 2.1's 61.42 mW
 [[goal]]
 figure = "power_mw"
-max = 62.12
+max = 60.19
+
+[[goal]]
+figure = "clock_arrival_clk_core_func_slow_1p08V_125C_ns"
+max = 2.2
 
 # power from the workload's steady part, where every clock runs at its
 # signed-off period, after the tables are loaded

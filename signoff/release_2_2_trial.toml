@@ -1,4 +1,4 @@
-# the spare cell trial on release 2.1's revision A: its files, modes, own
+# the spare cell trial on release 2.2's revision A: its files, modes, own
 # bench, frozen base and goals
 [files]
 synth = "build/spare_trial/synth/abeokuta_bpm.v"
@@ -23,12 +23,12 @@ sdc = ["constraints/capture.sdc"]
 top = "spare_trial_tb"
 files = ["tests/cases/spare_trial/spare_trial_tb.sv"]
 
-# release 2.1's routed revision A: only metal and via layers may change
+# release 2.2's routed revision A: only metal and via layers may change
 [frozen]
 start = "$flow/results/ihp-sg13g2/abeokuta_bpm/base/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_*_sdfrbpq_1_*"]
-reason = "STATUS bit 8 is made from spare cells on the masks of release 2.1; the spare flop that holds it takes its clock from a clk_core leaf net, which adds that one sink to the tree"
+reason = "STATUS bit 8 is made from spare cells on the masks of release 2.2; the spare flop that holds it takes its clock from a clk_core leaf net, which adds that one sink to the tree"
 
 # a metal-only change adds, resizes, moves and removes nothing
 [[goal]]
@@ -36,10 +36,10 @@ figure = "eco_instances"
 value = "cells_added + cells_resized + cells_moved + cells_removed"
 max = 0
 
-# workload power at most 1% above release 1.3's 60.31 mW
+# workload power as revision A's bar: at least 2% below release 2.1's 60.25 mW
 [[goal]]
 figure = "power_mw"
-max = 60.91
+max = 59.05
 
 # power from the workload's steady part, where every clock runs at its
 # signed-off period, after the tables are loaded

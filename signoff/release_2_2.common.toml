@@ -1,4 +1,4 @@
-# the part of release 2.1's configuration that its revisions and the spare
+# the part of release 2.2's configuration that its revisions and the spare
 # cell trial share
 
 # release 1.2's die and pad ring, kept so that package and board stay
