@@ -246,7 +246,7 @@ The flow's own report on the trial's final extraction gives +0.752 ns
 setup at the slow corner (+0.923 ns within clk_core at 8.333 ns) and hold
 +0.076 ns at the fast corner.
 
-.. figure:: img/spare_trial_rewired.png
+.. figure:: img/spare_trial_2_1_rewired.png
    :width: 60%
 
    The nets that the trial on release 2.1 routed again (``make

@@ -124,6 +124,36 @@ gated registers into early ones need them.
 The redesign that follows from this is in the plan's section "Clock
 structure" and its trials in run 020.
 
+Hand-off views of release 2.1
+-----------------------------
+
+``make handoff`` was run on the same layout for both revisions. Every view
+was read back, and each of the twelve timing models lay within tolerance of
+flat timing::
+
+  a model_slow_1p08V_125C: compared 732 arcs over 2 passes, worst difference 0.018 ns
+  a model_shift_slow_1p08V_125C: compared 704 arcs over 2 passes, worst difference 0.011 ns
+  a model_fast_1p32V_m40C: compared 732 arcs over 2 passes, worst difference 0.005 ns
+  b model_slow_1p08V_125C: compared 732 arcs over 2 passes, worst difference 0.018 ns
+
+The integration notes give the table of both releases.
+
+NW.b1 markers
+-------------
+
+Sign-off's drc check on the same GDS (``--only drc``) wrote 516 NW.b1
+markers into its wells report, all in the two coefficient tables, for
+example the gap at x 1284.19 to 1285.85 um, y 1073.60 to 1092.52 um in lane
+1's table. Sign-off's checked copy of the GDS holds 61 cells and no kit
+macro cell: inside the tables it keeps NWell and the metals (a window round
+the gap above holds NWell and Metal1 to TopMetal2) but no Activ
+and no contacts, so no well is tied. The kit's deck with the nwell table in
+deep mode on the flow's own GDS found no NW.b1 marker on the whole chip, on
+windows round one and both tables with and without the chip's wiring over
+them, and on the macro alone, and found the same gaps, 1.66 um wide, all
+on one net. The chip's supply connection of the macro takes no part, and no
+script changes.
+
 Pictures
 --------
 

@@ -225,3 +225,39 @@ slash. Hold is at the fast corner.
      - 
      - 0 (kit's whole deck); LVS clean; 20 base layers as release 2.1
      - 947,414; 0 instances added, resized, moved or removed; power 60.27 mW
+   * - 019 release 2.1's clk_core tree
+     - release 2.1's netlist and layout (fef568a)
+     - measured with make clock-report, clock-tree and clock-tree-power; make handoff of both revisions
+     - 
+     - 
+     - 
+     - 
+     - 
+     - skew 0.518 / 0.261 ns, mean latency 2.659 ns, SRAM advance 0.776 to 0.839 ns, 1,811 tree cells, network 7.679 mW, 1,820 hold buffers
+   * - 020 clock tree trials
+     - release 2.1's netlist and placement
+     - 20 trial trees, routed and finished without closing rounds
+     - 
+     - 
+     - 
+     - 
+     - 
+     - skew 0.171 to 0.759 / 0.121 to 0.352 ns; e14 taken (0.171 / 0.129 ns, network 6.373 mW)
+   * - 021 release 2.2, A and B
+     - release 2.1's RTL and netlist
+     - clock structure by design; routed, closing rounds with 4 gate delays, ECO rounds at 8.333 ns, release runs of both revisions
+     - +1.478 / +1.224 (all paths)
+     - 0 / 0
+     - func, shift and capture +0.088
+     - 34
+     - FULL_DECK_ROW; LVS clean
+     - 931,054 (75.1%); skew 0.163 / 0.117 ns, mean latency 1.940 ns, network 6.380 mW, 820 hold buffers; power 58.56 / 59.66 mW; IR 0.27% / 0.28%; 295 of 296 enable faults detected, 1 undetectable
+   * - 021 spare cell trial on release 2.2
+     - release 2.2's routed netlist, STATUS bit 8 from the same 18 spares
+     - the trial's script on release 2.2's routed revision A, whole sign-off with its base layers kept, and the kit's whole deck
+     - +0.713 (all paths; SPI crossing into return_data[8])
+     - 0
+     - func, shift and capture +0.074
+     - 
+     - FULL_DECK_TRIAL_ROW; LVS clean
+     - 931,054; 0 instances added, resized, moved or removed

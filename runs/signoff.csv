@@ -179,17 +179,17 @@ abeokuta_bpm-spare-trial,bench_rf_khz,3750
 abeokuta_bpm-spare-trial,bench_steady_end_ns,3.20123e+06
 abeokuta_bpm-spare-trial,bench_steady_start_ns,3.00943e+06
 abeokuta_bpm-spare-trial,bench_throughput_msps,200
-abeokuta_bpm-spare-trial,cell_area_um2,947414
+abeokuta_bpm-spare-trial,cell_area_um2,931136
 abeokuta_bpm-spare-trial,core_area_um2,2.44211e+06
 abeokuta_bpm-spare-trial,die_area_um2,5.35325e+06
 abeokuta_bpm-spare-trial,eco_instances,0
 abeokuta_bpm-spare-trial,excepted_endpoints,1248
 abeokuta_bpm-spare-trial,exceptions,16
-abeokuta_bpm-spare-trial,hold_slack_ns,0.070408
+abeokuta_bpm-spare-trial,hold_slack_ns,0.074179
 abeokuta_bpm-spare-trial,max_delays_ns,8
 abeokuta_bpm-spare-trial,period_ns,8.695
-abeokuta_bpm-spare-trial,power_mw,60.271
-abeokuta_bpm-spare-trial,setup_slack_ns,0.810892
+abeokuta_bpm-spare-trial,power_mw,58.5721
+abeokuta_bpm-spare-trial,setup_slack_ns,0.712552
 abeokuta_bpm-spare-trial,synth_cells,41546
 abeokuta_bpm-spare-trial,timed_endpoints,64002
-abeokuta_bpm-spare-trial,wire_length_um,2.66989e+06
+abeokuta_bpm-spare-trial,wire_length_um,2.60292e+06
