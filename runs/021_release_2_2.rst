@@ -183,7 +183,20 @@ plus 0.5% of the delay::
 Kit's whole DRC deck
 --------------------
 
-FULL_DECK_TEXT
+sign-off's drc check of signoff/full_deck.toml (the release configuration
+with the kit's extra rules on) ran on revision A's GDS, which revision B's
+equals byte for byte (``cmp``), and on the trial's, side by side at 6 and 4
+cores with the release runs, the trial's sign-off and the hand-off beside
+them, started by hand with the command line of ``make full-deck``::
+
+  PASS  drc          3 of 3 items passed, 4502 s      (revision A, 1:15:03, 4.23 GB)
+  PASS  drc          3 of 3 items passed, 4403 s      (trial, 1:13:24, 4.23 GB)
+
+Every one of the six extra rule sets, the front-end rules and the density
+rules found no marker on either GDS. The main rules gave what they gave on
+release 2.1: the 831 Pad.fR markers where a bond pad meets its I/O cell,
+which sign-off notes and does not count, and the 516 NW.b1 markers of its
+black-box copy of the coefficient tables (run 019).
 
 Release runs
 ------------
@@ -204,9 +217,28 @@ and of the trial beside them::
   signoff run signoff/release_2_2.toml -D rev=b --release -j 5
   SIGNOFF PASS abeokuta_bpm-release-2-2-b: 31 passed; not applicable: rebuilt, levels, faults
 
-CLEAN_CLONE
+Then, alone on the machine, a clean clone checked out at eb624d5 with no
+build folder and an empty home folder ran ``make signoff
+SIGNOFF_ARGS=--release`` as the README gives it. It synthesized and laid
+out both revisions again (final DEFs byte-identical to the working tree's),
+passed the own checks of both revisions, ended in SIGNOFF PASS for both and
+met the network power target on revision A's sign-off power (34 min wall
+time, 9.5 GB peak of one process)::
+
+  SIGNOFF PASS abeokuta_bpm-release-2-2-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS abeokuta_bpm-release-2-2-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+  met  clk_core network, workload (mW)           6.380 <= 6.527
+
+The lock check has nothing to compare in a clone; the working tree's runs
+compared it and passed. Every figure equals the working tree's (106 of A,
+112 of B), the simulator's time aside. The test command (.ci/run) passed on
+a clean clone of 2eea280 with an empty home folder in 11 minutes.
 
 Not run
 -------
 
-RELEASE_NOT_RUN
+The kit's stricter antenna deck was not run. The trial did not try a spare
+flop on a gated group whose leaves are full (review row K4). The adc_clk and
+spi_sck trees were rebuilt with the new settings but were not redesigned;
+their figures are in ``make clock-report``. The release build ran at 8
+threads and the trials at 4, and no second draw of any trial was made.

@@ -250,7 +250,7 @@ slash. Hold is at the fast corner.
      - 0 / 0
      - func, shift and capture +0.088
      - 34
-     - FULL_DECK_ROW; LVS clean
+     - 0 (kit's whole deck, extra rules included, A = B; release bars 0); LVS clean
      - 931,054 (75.1%); skew 0.163 / 0.117 ns, mean latency 1.940 ns, network 6.380 mW, 820 hold buffers; power 58.56 / 59.66 mW; IR 0.27% / 0.28%; 295 of 296 enable faults detected, 1 undetectable
    * - 021 spare cell trial on release 2.2
      - release 2.2's routed netlist, STATUS bit 8 from the same 18 spares
@@ -259,5 +259,5 @@ slash. Hold is at the fast corner.
      - 0
      - func, shift and capture +0.074
      - 
-     - FULL_DECK_TRIAL_ROW; LVS clean
+     - 0 (kit's whole deck); LVS clean
      - 931,054; 0 instances added, resized, moved or removed

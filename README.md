@@ -36,7 +36,7 @@ figures run 019) is given for comparison.
 | clk_core network power in the workload (cells, gates, wires, register clock pins apart) | 15% below release 2.1 (6.527 mW) | 6.380 mW (-16.9%) | same tree | 7.679 mW |
 | workload power, typical | 2% below release 2.1 (59.05 / 60.19 mW) | 58.56 mW | 59.66 mW | 60.25 / 61.42 mW |
 | hold buffers | fewer than release 2.1's 1,820, < 8% of cell area | 820 (1.08%) | same layout | 1,820 (2.35%) |
-| DRC, kit's whole deck (main, density and extra rules) | no marker beyond release 2.1's | FULL_DECK_A | same GDS | 0 |
+| DRC, kit's whole deck (main, density and extra rules) | no marker beyond release 2.1's | 0 (run 021) | same GDS | 0 |
 | spare cells | 1 to 3% of the cell area, every register within 300 um of a complete group | 45 groups, 1,710 cells, 20,412 um2; farthest register 252.8 um | same layout | same groups, 252.8 um |
 | die area | 2450 x 2185 um (release 1.2), locked bound 6,623,600 um2 | 5,353,250 um2 | same layout | same |
 | core clock | 8.695 ns (A), 8.333 ns (B) | setup +1.478 ns, slow corner, extracted | setup +1.224 ns at 8.333 ns | +1.415 / +1.140 ns |
@@ -63,7 +63,7 @@ release 2.1's trial in run 018):
 | instances added, resized, moved, removed | 0 | 0; 39 nets rewired, 22 rerouted | 0; 39 nets rewired, 38 rerouted |
 | base layers against the release's revision A | all equal | 20 base layers equal; 12 metal and via masks changed | 20 base layers equal; 12 metal and via masks changed |
 | own case (tests/cases/spare_trial) | passes on the trial's netlist | passes | passes |
-| DRC, kit's whole deck | no marker | FULL_DECK_TRIAL | 0 |
+| DRC, kit's whole deck | no marker | 0 (run 021) | 0 |
 | setup, every mode and corner; hold | >= 0 | +0.713 ns (SPI crossing into return_data[8]); hold +0.074 ns | +0.811 ns; hold +0.070 ns |
 | sign-off with [frozen] base layers, ports, pins, pin order, outline, clock tree | SIGNOFF PASS | SIGNOFF PASS (whole run); power 58.57 mW | SIGNOFF PASS (whole run); power 60.27 mW |
 
@@ -72,7 +72,16 @@ release 2.1's trial in run 018):
 Release 2.2 (commit `eb624d5`) is signed off: both revisions end in SIGNOFF
 PASS with the release bars of their own configuration
 (signoff/release_2_2.toml with the locked limits) in the working tree at
-that commit, RELEASE_STATE
+that commit, and from one `make signoff SIGNOFF_ARGS=--release` on a clean
+checkout of that commit with an empty build folder and an empty home
+folder, alone on the machine, with the same figures and byte-identical
+DEFs (run 021, section "Release runs"). Both runs also met the clock
+targets (`make clock-targets`, `make clock-power-target`). The kit's whole
+DRC deck, extra rules included, finds no marker on release 2.2's GDS (both
+revisions share it) and on its spare cell trial's (run 021). The trial ends
+in SIGNOFF PASS in a whole run of its own configuration
+(signoff/spare_trial.toml, with release 2.2's base layers, ports, pins, pin
+order, outline and clock tree kept). Nothing is pending.
 
 Closed: release 2.1's hand-off views rebuilt and checked (`make handoff`,
 run 019), the 516 NW.b1 markers traced to sign-off's black-box copy of the
@@ -91,8 +100,8 @@ build folder builds and signs off both revisions with
     make signoff SIGNOFF_ARGS=--release
 
 the spare cell trial with `make signoff-trial`, and runs the kit's whole
-DRC deck on both revisions and the trial with `make full-deck` (about two
-hours a GDS; run no whole sign-off beside it). `make handoff` then writes the
+DRC deck on both revisions and the trial with `make full-deck` (one to
+two hours a GDS; run no whole sign-off beside it). `make handoff` then writes the
 hand-off views of both revisions (GDS with fill and seal ring, LEF
 abstract, Liberty and SPEF at the slow, typical and fast corners with a
 func and a shift model, logical and LVS netlists, SDC of each mode) into
@@ -112,7 +121,8 @@ In a checkout of the commit, with an empty build folder:
 | 1.0 | `694b42d` (run 011) | without clock gating | `make signoff SIGNOFF_ARGS=--release` |
 
 At `267a571`, `make signoff SIGNOFF_RELEASE=1.2` signs off release 1.2's two
-revisions instead. CI_STATE
+revisions instead. The test command (`.ci/run`) passed on a clean checkout
+of 2eea280 with an empty home folder, in 11 minutes.
 
 ## Known weaknesses
 
