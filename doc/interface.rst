@@ -105,9 +105,10 @@ The highest RF that is processed without loss is
 
 for the actual clock frequencies: 3.75 MHz at 115 MHz and 5 MHz at 120 MHz,
 with f_adc = 50 MHz. Above it the input FIFOs fill and samples are dropped as
-described under "Requests that meet on one address or resource". The lowest RF
-at which the bank sums are guaranteed not to wrap at N = 65535 is
-0.78125 MHz (f_adc / 64).
+described under "Requests that meet on one address or resource". The RF must
+not exceed f_core / 20 (5.75 MHz at 115 MHz, 6 MHz at 120 MHz), above which
+frames are not valid. The lowest RF at which the bank sums are guaranteed not
+to wrap at N = 65535 is 0.78125 MHz (f_adc / 64).
 
 
 Converter inputs
@@ -301,11 +302,12 @@ of range are mapped to the nearest legal value where they are used.
      - 0
      - writes ignored
 
-STATUS bits [3:0] show present state: acq_running is 1 while the acquisition
-is in RUN, sweep_busy while any bank is being cleared, core_in_reset while the
-processing units are in reset, and adc_in_reset while the adc side is in
-reset. Bits [7:4] are sticky, are set by the events below, and are cleared by
-writing 1 to them.
+STATUS bits [3:0] show present state: acq_running is 1 from an accepted
+ramp_start until the acquisition returns to IDLE or ERROR (its sweep,
+WAIT_CARRY and RUN), sweep_busy while any bank is being cleared,
+core_in_reset while the processing units are in reset, and adc_in_reset while
+the adc side is in reset. Bits [7:4] are sticky, are set by the events below,
+and are cleared by writing 1 to them.
 
 .. list-table::
    :header-rows: 1
@@ -329,15 +331,18 @@ writing 1 to them.
      - a converter sample dropped at the input FIFOs
 
 CTRL.soft_core_reset and CTRL.soft_adc_reset are levels. Each holds its domain
-in reset until it is written 0. FREQ_WORD, KP, KI, LPF_SHIFT and loop_enable
-take effect at once. h, N and WINDOW are latched at an accepted ramp_start, and
+in reset until it is written 0. The soft adc reset reaches the adc side through
+adc_clk, so with adc_clk stopped it takes effect, and STATUS.adc_in_reset rises,
+only once adc_clk runs. FREQ_WORD, KP, KI, LPF_SHIFT and loop_enable take
+effect at once. h, N and WINDOW are latched at an accepted ramp_start, and
 writes during an acquisition take effect at the next one.
 
 A coefficient entry is written when its upper half (odd address) is written.
 A write to an even address only loads a holding register, and the next upper
-half write stores {upper half, holding register} into the addressed entry. A
-read of either half returns that half of the stored entry. The tables are not
-reset and hold random data after power-up.
+half write stores {upper half, holding register} into the addressed entry.
+Each lane's table has its own holding register, which rst_n and a soft core
+reset clear to 0. A read of either half returns that half of the stored
+entry. The tables are not reset and hold random data after power-up.
 
 
 Acquisition control
@@ -356,7 +361,9 @@ progress still completes). Otherwise h, N and WINDOW are latched, the block
 counter, baselines, FRAMES and DROPS are cleared, a sweep starts, and the
 state becomes WAIT_CARRY when the sweep ends. An accepted edge in WAIT_CARRY,
 RUN or ERROR starts a new sweep in the same way. An accepted edge during a
-sweep latches the settings and lets that sweep run to its end.
+sweep latches the settings and restarts the sweep from word 0, so the state
+becomes WAIT_CARRY 512 core cycles after the last accepted edge. A refused
+edge lets a sweep in progress run to its end.
 
 In WAIT_CARRY the NCO runs, and the first sample whose step carries (see
 "Phase tracker") starts bucket 0 of turn 0 of page 0, and the state becomes
@@ -364,7 +371,8 @@ RUN. In RUN every sample is binned. The state becomes ERROR, and
 STATUS.acq_error is set, when no reference sample is popped for 16
 consecutive core cycles or when a popped sample has a drop count of 7. In
 ERROR nothing is binned and no page ends. Writing CTRL.enable = 0 returns
-WAIT_CARRY, RUN and ERROR to IDLE.
+WAIT_CARRY, RUN and ERROR to IDLE; written during the sweep of an accepted
+edge, it makes the state IDLE when the sweep ends.
 
 Samples flow through the tracker and the lanes in every state, but only
 samples of RUN are added to the banks and to the baseline residuals.
@@ -576,8 +584,11 @@ A frame carries one page. Its length is 256 h + 14 bytes.
 
 The CRC is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no
 reflection, no final XOR) over bytes 4 to 11 + 256 h, MSB first. Between
-frames out_data is 0x00. A frame is counted in FRAMES[15:0] when the link
-accepts its page.
+frames out_data is 0x00. A frame is counted in FRAMES[15:0] when its last
+word (the CRC) enters the output FIFO, about 9 adc_clk cycles before its last
+byte leaves the pins. A frame frozen by a stopped adc_clk before then is not
+yet counted, and a frame still going out at an accepted ramp_start counts for
+the new acquisition.
 
 Byte 2k of the stream is launched at a rising edge of adc_clk and byte 2k + 1
 at the following falling edge, so every frame starts on a rising edge. The
@@ -606,17 +617,20 @@ Resets
      - The tracker, queue, lanes, accumulators, position unit and output
        link's core side are held in reset and STATUS.core_in_reset is 1.
        The frame in flight is abandoned and out_data is 0x00 within 4 adc_clk
-       cycles. The input FIFOs are not read, fill, and drop samples, which
-       sets STATUS.fifo_drop_seen. Registers remain readable and writable.
-       Table writes are refused and table reads return 0, both setting
+       cycles of rising edge 56 of the CTRL write. The input FIFOs are held
+       in reset on both sides, so no sample enters, none counts as a drop,
+       and STATUS.fifo_drop_seen is not set. Registers remain readable and
+       writable. Table writes are refused and table reads return 0, both setting
        STATUS.table_write_refused. NCO_PHASE, FRAMES, DROPS and BASELINE_A
        to BASELINE_D read 0.
-     - A sweep runs, then IDLE. The acquisition needs a new ramp_start.
+     - A sweep runs, then IDLE. The input FIFOs reopen empty. The
+       acquisition needs a new ramp_start.
    * - CTRL.soft_adc_reset = 1
      - The converter capture, input FIFO write sides, output FIFO read side
        and DDR output are held in reset and STATUS.adc_in_reset is 1.
-       out_data is 0x00 and a frame in flight is abandoned. The input FIFOs
-       are closed on both sides, so no sample reaches the core. An
+       out_data is 0x00 within 4 adc_clk cycles of rising edge 56 of the CTRL
+       write, and a frame in flight is abandoned. The input FIFOs are closed
+       on both sides, so no sample reaches the core. An
        acquisition in RUN therefore goes to ERROR after 16 core cycles and
        sets STATUS.acq_error. A page that is ready meanwhile is dropped and
        counted. Every register and table access over SPI works as usual.
@@ -681,13 +695,18 @@ Requests that meet on one address or resource
      - The position unit goes first, and a link read waits. The link always
        gets more than its 12.5 M words/s.
    * - ramp_start during a sweep
-     - The new settings are latched (or the window refused) and the sweep in
-       progress runs on to its end. The acquisition then begins in
-       WAIT_CARRY. The sweep is not restarted, because no sample is binned
-       during it.
+     - An accepted edge latches the new settings and restarts the sweep from
+       word 0, and the acquisition begins in WAIT_CARRY 512 core cycles after
+       the last accepted edge. A refused edge lets the sweep run to its end.
    * - ramp_start during an acquisition (WAIT_CARRY, RUN, ERROR)
      - The running acquisition ends at once, its unfinished page is never
-       sent, and a new sweep and acquisition begin with the new settings.
+       sent, and a new sweep and acquisition begin with the new settings. A
+       frame already going out is sent to its end.
+   * - a page finished just before the acquisition ends
+     - A page whose readout has ended before the acquisition ends (by an
+       accepted or refused ramp_start, CTRL.enable = 0 or ERROR) is sent
+       whole, with the block, h and N of its own acquisition. A reset of the
+       processing units discards it.
    * - input FIFO full
      - The sample is dropped in all three FIFOs (all five channels). The next
        written sample carries the drop count (saturating at 7), the NCO

@@ -106,7 +106,9 @@ lane needs 100 M + 4 f_RF cycles per second. The covered RF is therefore
 for the actual clock frequencies. This is 3.75 MHz at 115 MHz (revision A) and
 5 MHz at 120 MHz (revision B). The budget has no margin at the top RF. An excess
 fills the input FIFOs and is handled as a drop, which keeps the NCO phase exact
-and marks the block damaged. With adc_clk 20 ppm fast against clk_core at the
+and marks the block damaged. The RF must not exceed f_core / 20, the rate at
+which the position unit turns the two words of each bucket boundary into
+results, above which frames are not valid. With adc_clk 20 ppm fast against clk_core at the
 top RF the FIFOs fill in about 8 ms.
 
 Phase loop and its latency bound
@@ -322,13 +324,13 @@ each clock domain. Two soft resets in CTRL reset one domain alone.
      - registers reset
    * - core_rst_n
      - rst_n through reset_sync in clk_core
-     - register file, SPI back end, input FIFO core sides, and through
-       the processing reset everything in the next row
+     - register file, SPI back end, and through the processing reset
+       everything in the next row
    * - processing reset (proc_rst_n)
      - core_rst_n and not CTRL.soft_core_reset, registered, then reset_sync in
        clk_core
-     - tracker, queue, lanes, accumulators, position unit, output link core
-       side with its FIFO's write side
+     - tracker, queue, lanes, accumulators, position unit, input FIFO core
+       sides, output link core side with its FIFO's write side
    * - adc side reset
      - rst_n through reset_sync in adc_clk, and not CTRL.soft_adc_reset
        (two-flop synchronizer, then reset_sync in adc_clk)

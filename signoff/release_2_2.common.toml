@@ -66,7 +66,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # limit of 2.1 pF but inside their delay tables
 [[timing.macro_pin]]
 name = ["u_pad_out_data_*/pad", "u_pad_out_clk/pad", "u_pad_spi_miso/pad"]
-reason = "the board's 5 pF lies beyond the output pad's Liberty capacitance limit (2.1 pF) and inside its delay tables (to 30 pF)"
+reason = "the board's 5 pF lies beyond the output pad's Liberty capacitance limit (2.1 pF) and inside the delay tables of sg13g2_IOPadOut16mA (to 15 pF)"
 
 # resets
 [[crossing]]
