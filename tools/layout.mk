@@ -172,35 +172,3 @@ $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.odb $(FLOW_WORK)/sealring.g
 	  $(ORFS) FLOW_VARIANT=revb do-gds SEAL_GDS=$(abspath $(FLOW_WORK))/sealring.gds && \
 	  klayout -b -r flow/gds_fill.py -rd gds=$(abspath $@) -rd top=abeokuta_bpm; \
 	fi
-
-# the spare cell trial: a functional change made with spare cells alone, by
-# rewiring release 2.0's routed revision A in a flow variant of its own; the
-# final report and the GDS steps follow as for revision A
-SPARE_TRIAL_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/abeokuta_bpm/spare_trial
-SPARE_TRIAL_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/abeokuta_bpm/spare_trial
-
-$(SPARE_TRIAL_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds eco/spare_trial.tcl
-	rm -rf $(SPARE_TRIAL_RESULTS) $(SPARE_TRIAL_LOGS)
-	mkdir -p $(SPARE_TRIAL_RESULTS) $(SPARE_TRIAL_LOGS)
-	cp $(FLOW_RESULTS)/6_final.odb $(SPARE_TRIAL_RESULTS)/6_start.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(SPARE_TRIAL_RESULTS)/6_start.sdc
-	ECO_OUT=$(abspath $(SPARE_TRIAL_RESULTS)) ECO_REPORT=$(abspath $(SPARE_TRIAL_RESULTS))/eco.rpt \
-	  $(ORFS) FLOW_VARIANT=spare_trial run RUN_SCRIPT=$(CURDIR)/eco/spare_trial.tcl RUN_LOG_NAME_STEM=6_spare_trial
-	cat $(SPARE_TRIAL_RESULTS)/eco.rpt
-
-$(SPARE_TRIAL_RESULTS)/6_final.gds: $(SPARE_TRIAL_RESULTS)/6_1_fill.odb $(FLOW_WORK)/sealring.gds flow/gds_fill.py
-	$(ORFS) FLOW_VARIANT=spare_trial do-6_report
-	$(ORFS) FLOW_VARIANT=spare_trial do-gds SEAL_GDS=$(abspath $(FLOW_WORK))/sealring.gds
-	klayout -b -r flow/gds_fill.py -rd gds=$(abspath $@) -rd top=abeokuta_bpm
-
-# the trial's timing at the revision A and B periods, on its final report's
-# extraction
-SPARE_TRIAL_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/abeokuta_bpm/spare_trial
-
-$(SPARE_TRIAL_REPORTS)/6_final_timing.rpt: $(SPARE_TRIAL_RESULTS)/6_final.gds scripts/timing_report.tcl
-	mkdir -p $(SPARE_TRIAL_REPORTS)
-	ODB_FILE=$(abspath $(SPARE_TRIAL_RESULTS))/6_final.odb SDC_NAME=6_final.sdc \
-	  SPEF_FILE=$(abspath $(SPARE_TRIAL_RESULTS))/6_final.spef REPORT_FILE=$(abspath $@) \
-	  $(ORFS) FLOW_VARIANT=spare_trial run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl \
-	  RUN_LOG_NAME_STEM=6_final_timing >/dev/null
-	cat $@

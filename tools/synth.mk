@@ -89,29 +89,3 @@ gating-equivalence: $(GATING_NETLIST) $(GATING_NAMES)
 	python3 scripts/equivalence_netlist.py $(GATING_NETLIST) $(GATING_DIR)/in/netlist.v
 	sed -e 's/^clock: .*/&\nclock_gates: as_enables\nrace: hold/' -e '/^hints:/d' tools/eqcheck.yaml > $(GATING_DIR)/job.yaml
 	cd $$(realpath $(GATING_DIR)) && eqcheck --config job.yaml
-
-# the spare cell trial's routed netlist against its patched rtl. The new
-# register is a spare flop: the reference takes its name from the trial's
-# ECO report, so that the checker pairs them, and the synthesis stages,
-# which name it as the rtl does, guide nothing.
-SPARE_TRIAL_EQ_NETLIST ?= build/scan_shift/spare_trial/6_final.v
-SPARE_TRIAL_EQ_RTL := $(patsubst rtl/%,build/spare_trial/rtl/%,$(RTL_FILES))
-SPARE_TRIAL_EQ_DIR := build/spare_trial/eqcheck
-SPARE_TRIAL_ECO_REPORT = $(SPARE_TRIAL_RESULTS)/eco.rpt
-
-.PHONY: spare-trial-equivalence
-spare-trial-equivalence: $(SPARE_TRIAL_EQ_NETLIST) build/spare_trial/rtl_patched
-	rm -rf $(SPARE_TRIAL_EQ_DIR)
-	mkdir -p $(SPARE_TRIAL_EQ_DIR)/in/lib
-	cp $(SYNTH_LIBS) $(SPARE_TRIAL_EQ_DIR)/in/lib/
-	sed -n 's/^register \([^ ]*\): \([^ ]*\)$$/\1 \2/p' $(SPARE_TRIAL_ECO_REPORT) > $(SPARE_TRIAL_EQ_DIR)/registers.txt
-	test -s $(SPARE_TRIAL_EQ_DIR)/registers.txt
-	gatesyn ref --top $(TOP) --all-boxes $(addprefix --lib ,$(SYNTH_LIBS)) -o $(SPARE_TRIAL_EQ_DIR)/rtl_ref.v \
-	  $(SPARE_TRIAL_EQ_RTL) > $(SPARE_TRIAL_EQ_DIR)/ref.log 2>&1 || { tail -20 $(SPARE_TRIAL_EQ_DIR)/ref.log; exit 1; }
-	cp $(SPARE_TRIAL_EQ_DIR)/rtl_ref.v.boxes $(SPARE_TRIAL_EQ_DIR)/in/ref.v.boxes
-	python3 scripts/rename_registers.py $(SPARE_TRIAL_EQ_DIR)/registers.txt $(SPARE_TRIAL_EQ_DIR)/rtl_ref.v \
-	  $(SPARE_TRIAL_EQ_DIR)/rtl_renamed.v
-	python3 scripts/equivalence_netlist.py $(SPARE_TRIAL_EQ_DIR)/rtl_renamed.v $(SPARE_TRIAL_EQ_DIR)/in/ref.v
-	python3 scripts/equivalence_netlist.py $(SPARE_TRIAL_EQ_NETLIST) $(SPARE_TRIAL_EQ_DIR)/in/netlist.v
-	sed -e '/^hints:/d' tools/eqcheck.yaml > $(SPARE_TRIAL_EQ_DIR)/job.yaml
-	cd $$(realpath $(SPARE_TRIAL_EQ_DIR)) && eqcheck --config job.yaml
