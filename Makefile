@@ -6,8 +6,7 @@ include tools/layout.mk
 include tools/handoff.mk
 
 .PHONY: floorplan place picture check-place cts route gds floorplan-check floorplan-check-bad \
-  routed-picture clock-report timing-report utilization utilization-a utilization-b utilization-bad \
-  utilization-trial
+  routed-picture clock-report timing-report utilization utilization-a utilization-b utilization-bad
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 
@@ -45,9 +44,6 @@ utilization-a: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def $(FLOW
 utilization-b: $(FLOW_RESULTS)/3_3_place_gp.def $(REVB_RESULTS)/6_final.def
 	$(UTILIZATION) --placed $^
 
-utilization-trial: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def $(SPARE_TRIAL_RESULTS)/6_final.def
-	$(UTILIZATION) --placed $^
-
 # must fail twice: a placement that lost every fourth cell, and a routed
 # layout in which every seventh cell is named as a hold buffer
 utilization-bad: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/6_final.def
@@ -61,33 +57,6 @@ utilization-bad: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/6_final.def
 	cat build/utilization_bad/report.txt
 	grep -q "^placed utilization" build/utilization_bad/report.txt
 	grep -q "^hold buffers take" build/utilization_bad/report.txt
-
-# masks of the spare cell trial against release 2.2's revision A, where a
-# metal-only change leaves every base layer as it was
-MASKS := build/masks
-MASKS_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/abeokuta_bpm
-MASKS_RELEASED ?= $(FLOW_RESULTS)/6_final.gds
-MASKS_CHANGED ?= $(MASKS_RESULTS)/spare_trial/6_final.gds
-MASKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
-COMPARE_MASKS = $(MASKS_PYTHON) scripts/compare_masks.py --top abeokuta_bpm --threads 4
-
-.PHONY: masks masks-bad
-masks:
-	mkdir -p $(MASKS)
-	$(COMPARE_MASKS) $(MASKS_RELEASED) $(MASKS_CHANGED) --report $(MASKS)/spare_trial.txt
-
-# must fail: the released GDS with one standard cell of the top cell moved
-# by one site (0.48 um) in x, which shows in Activ
-masks-bad:
-	mkdir -p $(MASKS)/bad
-	$(MASKS_PYTHON) -c 'import re, sys, klayout.db as db; \
-	  layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell("abeokuta_bpm"); \
-	  moved = next(i for i in top.each_inst() if re.match("sg13g2_(?!fill|decap|antenna)[a-z]", i.cell.name)); \
-	  print("moved", moved.cell.name, "at", moved.dtrans, "by 0.48 um in x"); \
-	  moved.transform(db.DTrans(0.48, 0)); layout.write(sys.argv[2])' $(MASKS_RELEASED) $(MASKS)/bad/moved.gds
-	$(COMPARE_MASKS) $(MASKS_RELEASED) $(MASKS)/bad/moved.gds --report $(MASKS)/bad/report.txt > /dev/null; test $$? -eq 1
-	cat $(MASKS)/bad/report.txt
-	grep -q "^verdict: FAIL, base layers differ (.*Activ.drawing 1/0" $(MASKS)/bad/report.txt
 
 # share of the workload power in the clock trees and the registers' clock
 # pins, from a sign-off run's typical-corner power analysis
@@ -310,9 +279,8 @@ four-state-bad:
 	tools/four_state.sh --outputs build/four_state/bad/ddr_out.sv; test $$? -eq 1
 	grep -q "with an unknown output" build/four_state/outputs_replaced.log
 
-# continuous integration: model, bench with coverage and mutants on release
-# 2.2's RTL and on the spare cell trial's patched copy with its own case, the
-# flow through global placement with its checks, equivalence of the placed
+# continuous integration: model, bench with coverage and mutants on the
+# release's RTL, the flow through global placement with its checks, equivalence of the placed
 # netlist, and the early sign-off of the placed layout
 .PHONY: ci model-test
 CI_OUT := build/ci
@@ -323,8 +291,6 @@ model-test:
 
 ci: model-test
 	signoff run signoff/release_2_2.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function
-	$(MAKE) spare-trial-rtl spare-trial-rtl-bad spare-trial-case spare-trial-case-bad
-	signoff run signoff/spare_trial.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/spare_trial
 	$(MAKE) place spare-check-placed
 	$(MAKE) floorplan-check-bad spare-check-bad
 	$(MAKE) eco-report-bad
@@ -366,59 +332,6 @@ eco-exercise: $(ECO_EXERCISE_INPUT)/6_final.odb
 	grep -q "^round 1: added" $(ECO_EXERCISE_TRIAL)/eco.rpt
 	$(call eco_rounds,$(ECO_EXERCISE_REVB),,eco_revb_check)
 	grep -q "^all rounds: added 0, resized 0, moved 0, removed 0" $(ECO_EXERCISE_REVB)/eco.rpt
-
-# the spare cell trial's RTL: a patch on a copy of rtl/
-SPARE_TRIAL := build/spare_trial
-SPARE_TRIAL_PATCH := eco/spare_trial.patch
-SPARE_TRIAL_APPLIED := $(SPARE_TRIAL)/rtl_patched
-SPARE_TRIAL_RTL_FILES := $(patsubst rtl/%,$(SPARE_TRIAL)/rtl/%,$(RTL_FILES))
-SPARE_TRIAL_NETLIST := $(SPARE_TRIAL)/synth/$(TOP).v
-
-# rtl folder $(2) copied to $(1)/rtl and patched with $(3). A hunk that lands
-# with an offset or fuzz fails like a rejected one, because it no longer
-# matches the rtl that the patch was made on.
-define patched_rtl
-	rm -rf $(1)/rtl && mkdir -p $(1) && cp -r $(2) $(1)/rtl && \
-	if ! patch -d $(1) -p1 --forward --no-backup-if-mismatch --batch --fuzz=0 < $(3) > $(1)/patch.log 2>&1 \
-	  || grep -q "offset\|fuzz" $(1)/patch.log; then \
-	  grep -v "^patching file" $(1)/patch.log; rm -rf $(1)/rtl; false; \
-	fi
-endef
-
-.PHONY: spare-trial-rtl spare-trial-rtl-bad spare-trial-synth spare-trial-equivalence
-
-spare-trial-rtl: $(SPARE_TRIAL_APPLIED)
-
-$(SPARE_TRIAL_APPLIED): rtl $(RTL_FILES) $(SPARE_TRIAL_PATCH)
-	rm -f $@
-	$(call patched_rtl,$(SPARE_TRIAL),rtl,$(SPARE_TRIAL_PATCH))
-	touch $@
-
-$(SPARE_TRIAL_NETLIST): $(SPARE_TRIAL_APPLIED) $(SYNTH_INPUTS)
-	$(call synthesize,$(SPARE_TRIAL)/synth,$(SPARE_TRIAL_RTL_FILES))
-
-spare-trial-synth: $(SPARE_TRIAL_NETLIST)
-
-# must fail: the patch on a copy of the rtl with a line more at the top of
-# spi_regs.sv
-spare-trial-rtl-bad:
-	rm -rf $(SPARE_TRIAL)/bad_patch
-	mkdir -p $(SPARE_TRIAL)/bad_patch
-	cp -r rtl $(SPARE_TRIAL)/bad_patch/source
-	{ echo; cat rtl/spi_regs.sv; } > $(SPARE_TRIAL)/bad_patch/source/spi_regs.sv
-	$(call patched_rtl,$(SPARE_TRIAL)/bad_patch,$(SPARE_TRIAL)/bad_patch/source,$(SPARE_TRIAL_PATCH)); test $$? -eq 1
-	grep -q "offset 1 line" $(SPARE_TRIAL)/bad_patch/patch.log
-	test ! -d $(SPARE_TRIAL)/bad_patch/rtl
-
-# the trial's case on the patched rtl, and on a netlist with SPARE_TRIAL_CASE_NETLIST
-SPARE_TRIAL_CASE_NETLIST ?=
-
-spare-trial-case: $(SPARE_TRIAL_APPLIED) tests/cases/spare_trial/spare_trial_tb.sv
-	tools/spare_trial_case.sh $(if $(SPARE_TRIAL_CASE_NETLIST),--netlist $(SPARE_TRIAL_CASE_NETLIST),$(SPARE_TRIAL_RTL_FILES))
-
-# must fail: the release's own rtl, which has no STATUS bit 8
-spare-trial-case-bad: tests/cases/spare_trial/spare_trial_tb.sv
-	tools/spare_trial_case.sh $(RTL_FILES); test $$? -eq 1
 
 # the project's own checks on each revision's final layout and netlist: the
 # planned utilization and the hold buffers' share, scan shift through every
@@ -468,12 +381,11 @@ eco-report: $(REVB_RESULTS)/6_final.odb
 eco-report-bad:
 	python3 scripts/eco_report.py tests/cases/eco_report_bad/eco.rpt --period 8.333; test $$? -eq 1
 
-# spare cells of each revision and of the trial, against the plan
+# spare cells of each revision against the plan
 SPARE_CHECK = python3 scripts/spare_plan.py check --lef $(PLATFORM_SG13G2)/lef/sg13g2_stdcell.lef --distance 300 \
   --groups flow/spare_groups.tcl
-SPARE_TRIAL_USED = $$(sed -n 's/^spares used: [0-9]*: //p' $(SPARE_TRIAL_RESULTS)/eco.rpt)
 
-.PHONY: spare-check-placed spare-check-a spare-check-b spare-check-trial spare-check-bad
+.PHONY: spare-check-placed spare-check-a spare-check-b spare-check-bad
 spare-check-placed: $(FLOW_RESULTS)/3_3_place_gp.def
 	$(SPARE_CHECK) $<
 
@@ -482,9 +394,6 @@ spare-check-a: $(FLOW_RESULTS)/6_final.def
 
 spare-check-b: $(REVB_RESULTS)/6_final.def
 	$(SPARE_CHECK) $<
-
-spare-check-trial: $(SPARE_TRIAL_RESULTS)/6_final.def
-	$(SPARE_CHECK) $< --used $(SPARE_TRIAL_USED)
 
 # distance of the NCO phase registers and the position unit to each macro's
 # pins at placement, and the test_mode tree's repeaters and loads; a release
@@ -523,41 +432,6 @@ spare-check-bad: $(FLOW_RESULTS)/3_3_place_gp.def
 	$(SPARE_CHECK) build/spare_check_bad/logic_input.def > build/spare_check_bad/logic_input.txt; test $$? -eq 1
 	grep -q "spare spare_g05_nand2_1_0: input A on" build/spare_check_bad/logic_input.txt
 
-# the spare cell trial: its layout, netlist and own checks
-SPARE_TRIAL_A_NETLIST := build/scan_shift/spare_trial/6_final.v
-
-.PHONY: spare-trial own-checks-trial spare-trial-scan-shift spare-trial-four-state spare-trial-eco-report \
-  spare-trial-timing
-spare-trial: $(SPARE_TRIAL_RESULTS)/6_final.gds $(SPARE_TRIAL_A_NETLIST)
-
-# the finish step writes these with the GDS's database
-$(SPARE_TRIAL_RESULTS)/6_final.def $(SPARE_TRIAL_RESULTS)/6_final.odb: $(SPARE_TRIAL_RESULTS)/6_final.gds ;
-
-build/scan_shift/spare_trial/%.v: $(SPARE_TRIAL_RESULTS)/%.gds
-	mkdir -p $(dir $@) $(SPARE_TRIAL_LOGS)
-	ODB_FILE=$(abspath $(SPARE_TRIAL_RESULTS))/$*.odb VERILOG_FILE=$(abspath $@) \
-	  $(ORFS) FLOW_VARIANT=spare_trial run NUM_CORES=4 RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl \
-	  RUN_LOG_NAME_STEM=spare_trial_$*_netlist >/dev/null
-	test -f $@
-
-spare-trial-scan-shift: $(SPARE_TRIAL_A_NETLIST)
-	python3 scripts/scan_shift.py $< --work build/scan_shift/spare_trial_check
-
-spare-trial-four-state: $(SPARE_TRIAL_A_NETLIST)
-	tools/four_state.sh --netlist $<
-
-spare-trial-eco-report: $(SPARE_TRIAL_RESULTS)/6_final.gds
-	cat $(SPARE_TRIAL_RESULTS)/eco.rpt
-	grep -q "added 0, resized 0, moved 0, removed 0; 0 router violations, 0 antenna violations, routed 1" \
-	  $(SPARE_TRIAL_RESULTS)/eco.rpt
-	grep -q "^spares used: 18: " $(SPARE_TRIAL_RESULTS)/eco.rpt
-
-spare-trial-timing: $(SPARE_TRIAL_REPORTS)/6_final_timing.rpt
-
-own-checks-trial: spare-trial spare-trial-eco-report spare-check-trial spare-trial-scan-shift spare-trial-four-state \
-  spare-trial-equivalence spare-trial-timing masks rewired-nets
-	$(MAKE) --no-print-directory spare-trial-case SPARE_TRIAL_CASE_NETLIST=$(SPARE_TRIAL_A_NETLIST)
-
 # scan capture timing of a routed layout, setup at the slow and hold at the
 # fast corner, each in a run of its own on OpenROAD's extraction
 CAPTURE_DEF ?= $(FLOW_RESULTS)/6_final.def
@@ -594,45 +468,6 @@ capture-timing-bad:
 	  CAPTURE_SDC="constraints/capture.sdc tests/cases/capture_bad/tight_slew.sdc" \
 	  > build/capture/tight_slew.log 2>&1; test $$? -ne 0
 	grep -q "^u_pad_scan_en tree: .*, [1-9][0-9]* nets over a slew" build/capture/tight_slew/slow_1p08V_125C.rpt
-
-# nets that a metal-only change rewired, between two routed layouts, with a
-# picture of the final routing of the changed nets
-REWIRED_START ?= $(FLOW_RESULTS)/6_final.def
-REWIRED_FINAL ?= $(SPARE_TRIAL_RESULTS)/6_final.def
-REWIRED_DIR := build/rewired
-REWIRED_PYTHON ?= $(or $(PYTHON_EXE),python3)
-REWIRED_NETS = $(REWIRED_PYTHON) scripts/rewired_nets.py --lef $(HANDOFF_LEFS)
-
-.PHONY: rewired-nets rewired-nets-bad
-rewired-nets:
-	mkdir -p $(REWIRED_DIR)
-	$(REWIRED_NETS) --start $(REWIRED_START) --final $(REWIRED_FINAL) --report $(REWIRED_DIR)/report.txt \
-	  --picture $(REWIRED_DIR)/rewired.png
-	$(MAKE) --no-print-directory runs/img/spare_trial_rewired.png
-
-runs/img/spare_trial_rewired.png: $(REWIRED_DIR)/rewired.png
-	mkdir -p $(dir $@)
-	magick $< -colors 32 PNG8:$@
-
-# must fail twice: the final layout with one standard cell moved by one site
-# (0.48 um) in x, which the report must name, and the final layout cut off
-# inside its nets
-rewired-nets-bad:
-	mkdir -p $(REWIRED_DIR)/bad
-	awk '/^COMPONENTS /{inside = 1} /^END COMPONENTS/{inside = 0} \
-	  inside && !moved && $$1 == "-" && $$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_(fill|decap|antenna|Filler)/ && \
-	  $$5 == "PLACED" {$$7 += 480; moved = $$2; print moved > "$(REWIRED_DIR)/bad/moved_cell.txt"} {print}' \
-	  $(REWIRED_FINAL) > $(REWIRED_DIR)/bad/moved.def
-	$(REWIRED_NETS) --start $(REWIRED_START) --final $(REWIRED_DIR)/bad/moved.def \
-	  --report $(REWIRED_DIR)/bad/report.txt > /dev/null; test $$? -eq 1
-	grep "^component \|^verdict" $(REWIRED_DIR)/bad/report.txt
-	grep -q "^components changed: 1$$" $(REWIRED_DIR)/bad/report.txt
-	grep -qF "component $$(tr -d '\\' < $(REWIRED_DIR)/bad/moved_cell.txt): " $(REWIRED_DIR)/bad/report.txt
-	head -n -2000 $(REWIRED_FINAL) > $(REWIRED_DIR)/bad/cut.def
-	$(REWIRED_NETS) --start $(REWIRED_START) --final $(REWIRED_DIR)/bad/cut.def \
-	  > /dev/null 2> $(REWIRED_DIR)/bad/cut.log; test $$? -eq 2
-	cat $(REWIRED_DIR)/bad/cut.log
-	grep -q "no NETS section" $(REWIRED_DIR)/bad/cut.log
 
 # setup slack of the 100 worst endpoints at the slow corner on sign-off's
 # parasitics of a routed layout, against the same endpoints on the flow's
@@ -718,8 +553,7 @@ layer-rc: $(RC_FIT_SPEF)
 # anything failed (SIGNOFF_ARGS=--record or --release passes through). The
 # own checks' make stands on a recipe line of its own, so that make -n
 # prints the sign-off commands instead of running them.
-# signoff-trial signs off the spare cell trial after its own checks.
-.PHONY: signoff signoff-trial
+.PHONY: signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES := 7
 SIGNOFF_CONFIG := signoff/release_2_2.toml
@@ -746,13 +580,13 @@ signoff: $(SIGNOFF_INPUTS) $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_ct
 
 # the kit's whole DRC deck, extra rules on (signoff/full_deck.toml): sign-off's
 # drc check alone on revision A, on revision B where its GDS differs from A's
-# in any byte, and on the spare cell trial, one after another, each with its
-# own output folder, time and peak memory (build/signoff/full_deck_*.time)
+# in any byte, one after the other, each with its own output folder, time and
+# peak memory (build/signoff/full_deck_*.time)
 .PHONY: full-deck
 FULL_DECK_CORES ?= 8
-FULL_DECK_REVS ?= a b trial
+FULL_DECK_REVS ?= a b
 
-full-deck: gds revision-b $(SPARE_TRIAL_RESULTS)/6_final.gds
+full-deck: gds revision-b
 	mkdir -p build/signoff
 	status=0; \
 	for rev in $(FULL_DECK_REVS); do \
@@ -790,13 +624,3 @@ kit-cell-drc:
 	  echo "$(KIT_CELL) alone, $$run: $$(cat $(KIT_CELL_DRC)/$$run/*.lyrdb | grep -c '<item>') markers"; \
 	  cat $(KIT_CELL_DRC)/$$run/*.lyrdb | grep -o '<category>[^<]*</category>' | sort | uniq -c; \
 	done
-
-signoff-trial: spare-trial $(SPARE_TRIAL_NETLIST) $(SPARE_TRIAL_APPLIED)
-	mkdir -p build/signoff
-	-$(MAKE) -k own-checks-trial; echo $$? > build/signoff/own_checks_trial.status
-	status=$$(cat build/signoff/own_checks_trial.status); \
-	signoff run signoff/spare_trial.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/spare_trial \
-	  > build/signoff/spare_trial.log 2>&1 || status=1; \
-	cat build/signoff/spare_trial.log; \
-	if [ $$status -ne 0 ]; then echo "signoff-trial: not signed off, see above"; fi; \
-	exit $$status
