@@ -12,6 +12,7 @@
     "rtl/clock_gate.sv",
     "rtl/ddr_in.sv",
     "rtl/ddr_out.sv",
+    "rtl/fifo_reset.sv",
     "rtl/filter_datapath.sv",
     "rtl/frame_crc.sv",
     "rtl/loop_filter.sv",

@@ -12,6 +12,7 @@
     "build/spare_trial/rtl/clock_gate.sv",
     "build/spare_trial/rtl/ddr_in.sv",
     "build/spare_trial/rtl/ddr_out.sv",
+    "build/spare_trial/rtl/fifo_reset.sv",
     "build/spare_trial/rtl/filter_datapath.sv",
     "build/spare_trial/rtl/frame_crc.sv",
     "build/spare_trial/rtl/loop_filter.sv",

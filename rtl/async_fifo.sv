@@ -2,83 +2,30 @@ module async_fifo #(
   parameter int WIDTH = 8,
   parameter int ADDR_WIDTH = 3
 ) (
-  input  logic             test_mode,
-  input  logic             test_rst_n,
   input  logic             scan_en,
 
   input  logic             write_clk,
   input  logic             write_rst_n,
+  input  logic             write_open,
+  input  logic             write_clear,
   input  logic             write_en,
   input  logic [WIDTH-1:0] write_data,
-  output logic             write_open,
   output logic             write_ready,
 
   input  logic             read_clk,
   input  logic             read_rst_n,
+  input  logic             read_open,
+  input  logic             read_clear,
   input  logic             read_pop,
-  output logic             read_open,
   output logic             read_valid,
   output logic [WIDTH-1:0] read_data
 );
 
   localparam int DEPTH = 2 ** ADDR_WIDTH;
 
-  // whole fifo reset
-  // A reset of either side resets both sides at once. Each side leaves reset
-  // on its own clock and opens only once the other side has left it too.
-  logic request_n;
-  logic write_fifo_rst_n;
-  logic read_fifo_rst_n;
-  logic write_up;
-  logic read_up;
-
-  assign request_n = write_rst_n & read_rst_n;
-
-  reset_sync u_write_reset (
-    .clk        (write_clk),
-    .rst_n      (request_n),
-    .test_mode  (test_mode),
-    .test_rst_n (test_rst_n),
-    .sync_rst_n (write_fifo_rst_n)
-  );
-
-  reset_sync u_read_reset (
-    .clk        (read_clk),
-    .rst_n      (request_n),
-    .test_mode  (test_mode),
-    .test_rst_n (test_rst_n),
-    .sync_rst_n (read_fifo_rst_n)
-  );
-
-  always_ff @(posedge write_clk or negedge write_fifo_rst_n) begin
-    if (!write_fifo_rst_n) begin
-      write_up <= 1'b0;
-    end else begin
-      write_up <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge read_clk or negedge read_fifo_rst_n) begin
-    if (!read_fifo_rst_n) begin
-      read_up <= 1'b0;
-    end else begin
-      read_up <= 1'b1;
-    end
-  end
-
-  sync_2ff u_write_open (
-    .clk   (write_clk),
-    .rst_n (write_fifo_rst_n),
-    .d     (read_up),
-    .q     (write_open)
-  );
-
-  sync_2ff u_read_open (
-    .clk   (read_clk),
-    .rst_n (read_fifo_rst_n),
-    .d     (write_up),
-    .q     (read_open)
-  );
+  // Only its own domain reset clears a side asynchronously. A soft reset of
+  // either side closes both and clears their pointers at their own clock
+  // edges, through open and clear from fifo_reset.
 
   // pointers
   logic [ADDR_WIDTH:0] write_binary;
@@ -92,14 +39,14 @@ module async_fifo #(
 
   sync_2ff #(.WIDTH(ADDR_WIDTH + 1)) u_write_gray_sync (
     .clk   (read_clk),
-    .rst_n (read_fifo_rst_n),
+    .rst_n (read_rst_n),
     .d     (write_gray),
     .q     (write_gray_synced)
   );
 
   sync_2ff #(.WIDTH(ADDR_WIDTH + 1)) u_read_gray_sync (
     .clk   (write_clk),
-    .rst_n (write_fifo_rst_n),
+    .rst_n (write_rst_n),
     .d     (read_gray),
     .q     (read_gray_synced)
   );
@@ -114,8 +61,11 @@ module async_fifo #(
   assign write_accept = write_en & write_ready;
   assign write_binary_next = write_binary + 1'b1;
 
-  always_ff @(posedge write_clk or negedge write_fifo_rst_n) begin
-    if (!write_fifo_rst_n) begin
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_binary <= '0;
+      write_gray <= '0;
+    end else if (write_clear) begin
       write_binary <= '0;
       write_gray <= '0;
     end else if (write_accept) begin
@@ -133,14 +83,14 @@ module async_fifo #(
 
     clock_gate u_gate_entry (
       .clk       (write_clk),
-      .rst_n     (write_fifo_rst_n),
+      .rst_n     (write_rst_n),
       .enable    (entry_enable),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge write_fifo_rst_n) begin
-      if (!write_fifo_rst_n) begin
+    always_ff @(posedge entry_clk or negedge write_rst_n) begin
+      if (!write_rst_n) begin
         memory[i] <= '0;
       end else begin
         memory[i] <= write_data;
@@ -148,16 +98,21 @@ module async_fifo #(
     end
   end
 
-  // read side with output register
+  // read side with output register, empty from the cycle that it learns of a reset
   logic read_empty;
   logic read_load;
+  logic read_loaded;
 
   assign read_empty = read_gray == write_gray_synced;
-  assign read_load = read_open & ~read_empty & (~read_valid | read_pop);
+  assign read_load = read_open & ~read_empty & (~read_loaded | read_pop);
+  assign read_valid = read_loaded & read_open & ~read_clear;
   assign read_binary_next = read_binary + 1'b1;
 
-  always_ff @(posedge read_clk or negedge read_fifo_rst_n) begin
-    if (!read_fifo_rst_n) begin
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_binary <= '0;
+      read_gray <= '0;
+    end else if (read_clear) begin
       read_binary <= '0;
       read_gray <= '0;
     end else if (read_load) begin
@@ -166,13 +121,15 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge read_clk or negedge read_fifo_rst_n) begin
-    if (!read_fifo_rst_n) begin
-      read_valid <= 1'b0;
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_loaded <= 1'b0;
+    end else if (read_clear || !read_open) begin
+      read_loaded <= 1'b0;
     end else if (read_load) begin
-      read_valid <= 1'b1;
+      read_loaded <= 1'b1;
     end else if (read_pop) begin
-      read_valid <= 1'b0;
+      read_loaded <= 1'b0;
     end
   end
 
@@ -180,14 +137,14 @@ module async_fifo #(
 
   clock_gate u_gate_read_data (
     .clk       (read_clk),
-    .rst_n     (read_fifo_rst_n),
+    .rst_n     (read_rst_n),
     .enable    (read_load),
     .scan_en   (scan_en),
     .gated_clk (read_data_clk)
   );
 
-  always_ff @(posedge read_data_clk or negedge read_fifo_rst_n) begin
-    if (!read_fifo_rst_n) begin
+  always_ff @(posedge read_data_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
       read_data <= '0;
     end else begin
       read_data <= memory[read_binary[ADDR_WIDTH-1:0]];

@@ -137,15 +137,15 @@ module bpm_core #(
   logic        pair1_valid;
   logic [27:0] pair1_data;
   logic        pair1_pop;
+  logic        fifo_flush;
   logic        fifo_reset_seen;
   logic        drop_seen;
   logic [2:0]  drop_amount;
 
   adc_rx u_adc (
-    .test_mode       (test_mode),
-    .test_rst_n      (rst_n),
     .scan_en         (scan_en),
     .adc_clk         (adc_clk),
+    .adc_fifo_rst_n  (adc_rst_n),
     .adc_rst_n       (adc_side_rst_n),
     .adc_a           (adc_a),
     .adc_b           (adc_b),
@@ -153,6 +153,7 @@ module bpm_core #(
     .adc_d           (adc_d),
     .adc_ref         (adc_ref),
     .clk             (clk_core),
+    .fifo_rst_n      (core_rst_n),
     .rst_n           (proc_rst_n),
     .ref_valid       (ref_valid),
     .ref_data        (ref_data),
@@ -164,6 +165,7 @@ module bpm_core #(
     .pair1_valid     (pair1_valid),
     .pair1_data      (pair1_data),
     .pair1_pop       (pair1_pop),
+    .fifo_flush      (fifo_flush),
     .fifo_reset_seen (fifo_reset_seen),
     .drop_seen       (drop_seen),
     .drop_amount     (drop_amount)
@@ -184,6 +186,7 @@ module bpm_core #(
   logic        sweep_busy;
   logic        acq_error_set;
   logic        window_refused_set;
+  logic        ramp_restart;
   logic [31:0] nco_phase;
   logic [15:0] frames_sent;
   logic [15:0] frames_dropped;
@@ -240,7 +243,7 @@ module bpm_core #(
     .window_refused_set (window_refused_set),
     .drop_seen          (drop_seen),
     .drop_amount        (drop_amount),
-    .ramp_start_pulse   (ramp_start_pulse),
+    .ramp_restart       (ramp_restart),
     .nco_phase          (nco_phase),
     .frames_sent        (frames_sent),
     .frames_dropped     (frames_dropped),
@@ -279,7 +282,6 @@ module bpm_core #(
   logic [15:0] turns;
   logic        page_done;
   logic [16:0] page_done_info;
-  logic        ramp_restart;
 
   phase_tracker u_tracker (
     .clk                (clk_core),
@@ -289,6 +291,7 @@ module bpm_core #(
     .ref_data           (ref_data),
     .ref_drops          (ref_drops),
     .ref_pop            (ref_pop),
+    .fifo_flush         (fifo_flush),
     .cfg_enable         (cfg_enable),
     .cfg_loop_enable    (cfg_loop_enable),
     .cfg_freq_word      (cfg_freq_word),
@@ -336,6 +339,7 @@ module bpm_core #(
     .clk       (clk_core),
     .scan_en   (scan_en),
     .rst_n     (proc_rst_n),
+    .flush     (fifo_flush),
     .push      (q_push),
     .entry     (q_entry),
     .space     (q_space),
@@ -374,6 +378,7 @@ module bpm_core #(
     .clk             (clk_core),
     .scan_en         (scan_en),
     .rst_n           (proc_rst_n),
+    .flush           (fifo_flush),
     .pair_valid      (pair0_valid),
     .pair_data       (pair0_data),
     .pair_pop        (pair0_pop),
@@ -407,6 +412,7 @@ module bpm_core #(
     .clk             (clk_core),
     .scan_en         (scan_en),
     .rst_n           (proc_rst_n),
+    .flush           (fifo_flush),
     .pair_valid      (pair1_valid),
     .pair_data       (pair1_data),
     .pair_pop        (pair1_pop),
@@ -559,12 +565,11 @@ module bpm_core #(
   );
 
   output_link u_link (
-    .test_mode        (test_mode),
-    .test_rst_n       (rst_n),
     .scan_en          (scan_en),
     .clk              (clk_core),
+    .fifo_rst_n       (core_rst_n),
     .rst_n            (proc_rst_n),
-    .ramp_start_pulse (ramp_start_pulse),
+    .ramp_restart     (ramp_restart),
     .frame_ready      (frame_ready),
     .frame_info       (frame_info),
     .link_busy        (link_busy),
@@ -575,6 +580,7 @@ module bpm_core #(
     .frames_sent      (frames_sent),
     .frames_dropped   (frames_dropped),
     .adc_clk          (adc_clk),
+    .adc_fifo_rst_n   (adc_rst_n),
     .adc_rst_n        (adc_side_rst_n),
     .out_data         (out_data)
   );

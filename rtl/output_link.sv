@@ -1,11 +1,10 @@
 module output_link (
-  input  logic        test_mode,
-  input  logic        test_rst_n,
   input  logic        scan_en,
 
   input  logic        clk,
+  input  logic        fifo_rst_n,
   input  logic        rst_n,
-  input  logic        ramp_start_pulse,
+  input  logic        ramp_restart,
   input  logic        frame_ready,
   input  logic [44:0] frame_info,
   output logic        link_busy,
@@ -17,6 +16,7 @@ module output_link (
   output logic [15:0] frames_dropped,
 
   input  logic        adc_clk,
+  input  logic        adc_fifo_rst_n,
   input  logic        adc_rst_n,
   output logic [7:0]  out_data
 );
@@ -36,6 +36,7 @@ module output_link (
 
   // frame start and drop count
   logic        write_open;
+  logic        write_clear;
   logic        write_ready;
   logic        write_en;
   logic        write_accept;
@@ -109,8 +110,8 @@ module output_link (
   logic dropped_enable;
   logic dropped_clk;
 
-  assign sent_enable = ramp_start_pulse | (finish & (frames_sent != 16'hffff));
-  assign dropped_enable = ramp_start_pulse | (frame_ready & ~start & (frames_dropped != 16'hffff));
+  assign sent_enable = ramp_restart | (finish & (frames_sent != 16'hffff));
+  assign dropped_enable = ramp_restart | (frame_ready & ~start & (frames_dropped != 16'hffff));
 
   clock_gate u_gate_sent (
     .clk       (clk),
@@ -131,7 +132,7 @@ module output_link (
   always_ff @(posedge sent_clk or negedge rst_n) begin
     if (!rst_n) begin
       frames_sent <= '0;
-    end else if (ramp_start_pulse) begin
+    end else if (ramp_restart) begin
       frames_sent <= '0;
     end else begin
       frames_sent <= frames_sent + 1'b1;
@@ -141,7 +142,7 @@ module output_link (
   always_ff @(posedge dropped_clk or negedge rst_n) begin
     if (!rst_n) begin
       frames_dropped <= '0;
-    end else if (ramp_start_pulse) begin
+    end else if (ramp_restart) begin
       frames_dropped <= '0;
     end else begin
       frames_dropped <= frames_dropped + 1'b1;
@@ -358,23 +359,55 @@ module output_link (
   end
 
   // crossing into adc_clk
+  // A soft reset of either side closes both fifo sides through the handshake,
+  // each at its own clock edge.
+  logic        write_request;
+  logic        write_acknowledge;
+  logic        read_request;
+  logic        read_acknowledge;
+  logic        read_open;
+  logic        read_clear;
   logic        read_valid;
   logic [15:0] read_data;
 
+  fifo_reset u_write_reset (
+    .clk             (clk),
+    .rst_n           (fifo_rst_n),
+    .hold            (~rst_n),
+    .far_request     (read_request),
+    .far_acknowledge (read_acknowledge),
+    .request         (write_request),
+    .acknowledge     (write_acknowledge),
+    .open            (write_open),
+    .clear           (write_clear)
+  );
+
+  fifo_reset u_read_reset (
+    .clk             (adc_clk),
+    .rst_n           (adc_fifo_rst_n),
+    .hold            (~adc_rst_n),
+    .far_request     (write_request),
+    .far_acknowledge (write_acknowledge),
+    .request         (read_request),
+    .acknowledge     (read_acknowledge),
+    .open            (read_open),
+    .clear           (read_clear)
+  );
+
   async_fifo #(.WIDTH(16)) u_fifo (
-    .test_mode   (test_mode),
-    .test_rst_n  (test_rst_n),
     .scan_en     (scan_en),
     .write_clk   (clk),
-    .write_rst_n (rst_n),
+    .write_rst_n (fifo_rst_n),
+    .write_open  (write_open),
+    .write_clear (write_clear),
     .write_en    (write_en),
     .write_data  (word),
-    .write_open  (write_open),
     .write_ready (write_ready),
     .read_clk    (adc_clk),
-    .read_rst_n  (adc_rst_n),
+    .read_rst_n  (adc_fifo_rst_n),
+    .read_open   (read_open),
+    .read_clear  (read_clear),
     .read_pop    (read_valid),
-    .read_open   (),
     .read_valid  (read_valid),
     .read_data   (read_data)
   );

@@ -5,7 +5,7 @@ module phase_error (
   input  logic               rst_n,
   input  logic               quadrature_valid,
   input  logic signed [15:0] quadrature_scaled,
-  input  logic        [24:0] reciprocal,
+  input  logic        [23:0] reciprocal,
   output logic signed [15:0] error,
   output logic               error_valid
 );
@@ -24,7 +24,7 @@ module phase_error (
     .clk     (clk),
     .rst_n   (rst_n),
     .a       (quadrature_scaled),
-    .b       ({1'b0, reciprocal}),
+    .b       ({2'b00, reciprocal}),
     .product (scaled)
   );
 

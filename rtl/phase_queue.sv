@@ -5,6 +5,7 @@ module phase_queue #(
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        flush,
   input  logic        push,
   input  logic [17:0] entry,
   output logic        space,
@@ -38,8 +39,11 @@ module phase_queue #(
 
   assign write = push && (used != 5'd16);
 
+  // a flush empties the queue, because the button pairs of its entries went with the fifos
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (flush) begin
       write_pointer <= '0;
     end else if (write) begin
       write_pointer <= write_pointer + 1'b1;
@@ -79,6 +83,8 @@ module phase_queue #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid0 <= 1'b0;
+    end else if (flush) begin
+      valid0 <= 1'b0;
     end else if (load0) begin
       valid0 <= 1'b1;
     end else if (pop0) begin
@@ -89,7 +95,7 @@ module phase_queue #(
   clock_gate u_gate_read0 (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (load0),
+    .enable    (load0 | flush),
     .scan_en   (scan_en),
     .gated_clk (read0_clk)
   );
@@ -98,6 +104,8 @@ module phase_queue #(
     if (!rst_n) begin
       read_pointer0 <= '0;
       entry0 <= '0;
+    end else if (flush) begin
+      read_pointer0 <= '0;
     end else begin
       entry0 <= slots[read_pointer0[3:0]];
       read_pointer0 <= read_pointer0 + 1'b1;
@@ -113,6 +121,8 @@ module phase_queue #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid1 <= 1'b0;
+    end else if (flush) begin
+      valid1 <= 1'b0;
     end else if (load1) begin
       valid1 <= 1'b1;
     end else if (pop1) begin
@@ -123,7 +133,7 @@ module phase_queue #(
   clock_gate u_gate_read1 (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (load1),
+    .enable    (load1 | flush),
     .scan_en   (scan_en),
     .gated_clk (read1_clk)
   );
@@ -132,6 +142,8 @@ module phase_queue #(
     if (!rst_n) begin
       read_pointer1 <= '0;
       entry1 <= '0;
+    end else if (flush) begin
+      read_pointer1 <= '0;
     end else begin
       entry1 <= slots[read_pointer1[3:0]];
       read_pointer1 <= read_pointer1 + 1'b1;

@@ -7,6 +7,7 @@ module phase_tracker (
   input  logic [13:0] ref_data,
   input  logic [2:0]  ref_drops,
   output logic        ref_pop,
+  input  logic        fifo_flush,
   input  logic        cfg_enable,
   input  logic        cfg_loop_enable,
   input  logic [31:0] cfg_freq_word,
@@ -251,7 +252,7 @@ module phase_tracker (
       port_read3 <= 1'b0;
       refused_read3 <= 1'b0;
     end else begin
-      valid3 <= valid2;
+      valid3 <= valid2 && !fifo_flush;
       mixer_valid3 <= table_read;
       port_read3 <= port_access && tbl_re;
       refused_read3 <= cfg_enable && tbl_re;
@@ -327,11 +328,13 @@ module phase_tracker (
   assign coefficient_address = (delay_product[10:6] != 5'd0) ? 6'd63 : delay_product[5:0];
 
   // stage 4: queue entry, table word
+  // A fifo flush drops the entries of reference samples popped before it,
+  // because their button pairs go with the fifos. Their steps stay in the NCO.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       q_push <= 1'b0;
     end else begin
-      q_push <= valid3;
+      q_push <= valid3 && !fifo_flush;
     end
   end
 
@@ -415,7 +418,7 @@ module phase_tracker (
   // amplitude reciprocal, kept up to date outside the loop
   logic [17:0] magnitude_top;
   logic [17:0] amplitude;
-  logic [24:0] amplitude_reciprocal;
+  logic [23:0] amplitude_reciprocal;
 
   assign magnitude_top = 18'((in_phase[31] ? -in_phase : in_phase) >> 14);
 
@@ -430,8 +433,9 @@ module phase_tracker (
   seq_divider #(
     .DIVIDEND_WIDTH (31),
     .DIVISOR_WIDTH  (18),
-    .QUOTIENT_WIDTH (25),
-    .RESET_QUOTIENT (25'h100_0000)
+    .QUOTIENT_WIDTH (24),
+    .RESET_QUOTIENT (24'hff_ffff),
+    .LIMIT          (1'b1)
   ) u_amplitude_divider (
     .scan_en   (scan_en),
     .clk       (clk),

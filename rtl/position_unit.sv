@@ -39,28 +39,19 @@ module position_unit (
   output logic [63:0] rd_data
 );
 
-  // settings in effect
-  logic [3:0]  harmonic_used;
-  logic [15:0] turns_used;
-  logic [7:0]  last_word;
+  // service words of the ended acquisition still on their way are refused after a restart
+  logic [3:0] settle_count;
+  logic       refuse;
 
-  assign harmonic_used = (harmonic == 4'd0) ? 4'd1 : (harmonic > 4'd8) ? 4'd8 : harmonic;
-  assign turns_used = (turns < 16'd16) ? 16'd16 : turns;
-  assign last_word = 8'({harmonic_used, 5'd0} - 9'd1);
-
-  // words in flight from the banks are dropped for a few cycles after a restart
-  logic [3:0] flush_count;
-  logic       flush;
-
-  assign flush = ramp_restart || (flush_count != 4'd0);
+  assign refuse = ramp_restart || (settle_count != 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flush_count <= '0;
+      settle_count <= '0;
     end else if (ramp_restart) begin
-      flush_count <= 4'd8;
-    end else if (flush_count != 4'd0) begin
-      flush_count <= flush_count - 1'b1;
+      settle_count <= 4'd8;
+    end else if (settle_count != 4'd0) begin
+      settle_count <= settle_count - 1'b1;
     end
   end
 
@@ -69,6 +60,9 @@ module position_unit (
   logic [31:0] service_word [4];
   logic        queue_ready [4];
   logic [31:0] queue_head [4];
+  logic [2:0]  queue_level [4];
+  logic        queues_ready;
+  logic        flush;
   logic        take;
 
   assign service_valid[0] = service_valid_a;
@@ -89,13 +83,16 @@ module position_unit (
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .flush     (flush),
-      .push      (service_valid[i]),
+      .push      (service_valid[i] && !refuse),
       .push_data (service_word[i]),
       .pop       (take),
       .not_empty (queue_ready[i]),
+      .level     (queue_level[i]),
       .head      (queue_head[i])
     );
   end
+
+  assign queues_ready = queue_ready[0] && queue_ready[1] && queue_ready[2] && queue_ready[3];
 
   // bins go to the two engines in turn
   logic       engine_busy [2];
@@ -103,18 +100,69 @@ module position_unit (
   logic       turn;
   logic       take_page;
   logic [7:0] take_word;
+  logic [7:0] take_last_word;
+  logic [7:0] take_remaining;
+  logic       take_last;
 
-  assign take = queue_ready[0] && queue_ready[1] && queue_ready[2] && queue_ready[3]
-             && !engine_busy[turn] && !engine_claimed[turn] && !flush;
+  assign take = queues_ready && !engine_busy[turn] && !engine_claimed[turn] && !flush;
+  assign take_last = take_word == take_last_word;
+  assign take_remaining = take_last_word - take_word;
 
-  // page information, taken over at the first word of a page
+  // At a restart the page being taken is finished when the queues already hold all of its
+  // remaining words, and is discarded otherwise. No new page is begun while one is closing.
+  logic       page_open;
+  logic       page_held;
+  logic       keep;
+  logic       discard;
+  logic       closing;
+  logic       discard_active;
+  logic       discard_page;
+
+  assign page_open = take_word != 8'd0;
+  assign page_held = (take_remaining[7:2] == 6'd0)
+                  && (queue_level[0] > {1'b0, take_remaining[1:0]})
+                  && (queue_level[1] > {1'b0, take_remaining[1:0]})
+                  && (queue_level[2] > {1'b0, take_remaining[1:0]})
+                  && (queue_level[3] > {1'b0, take_remaining[1:0]});
+  assign keep = page_open && page_held;
+  assign discard = ramp_restart && page_open && !page_held;
+  assign flush = (ramp_restart && !keep) || (closing && !page_open);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closing <= 1'b0;
+    end else if (ramp_restart) begin
+      closing <= keep;
+    end else if (!page_open) begin
+      closing <= 1'b0;
+    end
+  end
+
+  // results of a discarded page still in the engines are never written
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard_active <= 1'b0;
+      discard_page <= 1'b0;
+    end else if (discard) begin
+      discard_active <= 1'b1;
+      discard_page <= take_page;
+    end else if (take) begin
+      discard_active <= 1'b0;
+    end
+  end
+
+  // page information: block and flags at page_done, baseline flag at the residual hand-over
   logic [16:0] pending_info;
+  logic [3:0]  pending_harmonic;
+  logic [15:0] pending_turns;
+  logic        pending_invalid;
   logic [1:0]  pages_started;
   logic [15:0] info_block [2];
   logic        info_damaged [2];
   logic        info_initial [2];
   logic        info_invalid [2];
-  logic        residual_page;
+  logic [3:0]  info_harmonic [2];
+  logic [15:0] info_turns [2];
 
   logic pending_clk;
 
@@ -129,26 +177,39 @@ module position_unit (
   always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_info <= '0;
+      pending_harmonic <= 4'd1;
+      pending_turns <= 16'd16;
     end else begin
       pending_info <= page_done_info;
+      pending_harmonic <= harmonic;
+      pending_turns <= turns;
+    end
+  end
+
+  // a page without outside samples keeps its baseline and is flagged
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_invalid <= 1'b0;
+    end else if (resid0_valid) begin
+      pending_invalid <= resid0_count == 32'd0;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       take_page <= 1'b0;
+    end else if (take && take_last) begin
+      take_page <= !take_page;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       pages_started <= '0;
     end else if (ramp_restart) begin
-      take_page <= 1'b0;
       pages_started <= '0;
-    end else if (take) begin
-      if (take_word == last_word) begin
-        take_page <= !take_page;
-      end
-
-      if ((take_word == 8'd0) && (pages_started != 2'd2)) begin
-        pages_started <= pages_started + 1'b1;
-      end
+    end else if (take && (take_word == 8'd0) && (pages_started != 2'd2)) begin
+      pages_started <= pages_started + 1'b1;
     end
   end
 
@@ -156,7 +217,7 @@ module position_unit (
   logic take_enable;
   logic take_clk;
 
-  assign take_enable = ramp_restart || take;
+  assign take_enable = discard || take;
 
   clock_gate u_gate_take (
     .clk       (clk),
@@ -170,12 +231,11 @@ module position_unit (
     if (!rst_n) begin
       turn <= 1'b0;
       take_word <= '0;
-    end else if (ramp_restart) begin
-      turn <= 1'b0;
+    end else if (discard) begin
       take_word <= '0;
     end else begin
       turn <= !turn;
-      if (take_word == last_word) begin
+      if (take_last) begin
         take_word <= '0;
       end else begin
         take_word <= take_word + 1'b1;
@@ -186,7 +246,7 @@ module position_unit (
   // page information, one gate per page
   logic take_first;
 
-  assign take_first = !ramp_restart && take && (take_word == 8'd0);
+  assign take_first = take && (take_word == 8'd0);
 
   for (genvar k = 0; k < 2; k++) begin : pages
     logic        info_enable;
@@ -194,6 +254,9 @@ module position_unit (
     logic [15:0] block;
     logic        damaged;
     logic        initial_page;
+    logic        invalid;
+    logic [3:0]  page_harmonic;
+    logic [15:0] page_turns;
 
     assign info_enable = take_first && (take_page == 1'(k));
 
@@ -210,31 +273,29 @@ module position_unit (
         block <= '0;
         damaged <= 1'b0;
         initial_page <= 1'b0;
+        invalid <= 1'b0;
+        page_harmonic <= 4'd1;
+        page_turns <= 16'd16;
       end else begin
         block <= pending_info[16:1];
         damaged <= pending_info[0];
         initial_page <= pages_started != 2'd2;
+        invalid <= pending_invalid;
+        page_harmonic <= pending_harmonic;
+        page_turns <= pending_turns;
       end
     end
 
     assign info_block[k] = block;
     assign info_damaged[k] = damaged;
     assign info_initial[k] = initial_page;
+    assign info_invalid[k] = invalid;
+    assign info_harmonic[k] = page_harmonic;
+    assign info_turns[k] = page_turns;
   end
 
-  // a page without outside samples keeps its baseline and is flagged
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      residual_page <= 1'b0;
-      info_invalid[0] <= 1'b0;
-      info_invalid[1] <= 1'b0;
-    end else if (ramp_restart) begin
-      residual_page <= 1'b0;
-    end else if (resid0_valid) begin
-      residual_page <= !residual_page;
-      info_invalid[residual_page] <= resid0_count == 32'd0;
-    end
-  end
+  // last word of the page being taken, whose information is loaded at its first word
+  assign take_last_word = 8'({info_harmonic[take_page], 5'd0} - 9'd1);
 
   // pair sums
   logic               sums_valid;
@@ -245,6 +306,7 @@ module position_unit (
   logic signed [31:0] sum_ab;
   logic signed [31:0] sum_cd;
   logic               sums_turn;
+  logic               sums_last;
   logic               sums_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -272,6 +334,7 @@ module position_unit (
       sum_ab <= '0;
       sum_cd <= '0;
       sums_turn <= 1'b0;
+      sums_last <= 1'b0;
     end else begin
       sums_address <= {take_page, take_word};
       sums_hit <= queue_head[0][31] || queue_head[1][31] || queue_head[2][31] || queue_head[3][31];
@@ -280,6 +343,7 @@ module position_unit (
       sum_ab <= 32'(signed'(queue_head[0][30:0])) + 32'(signed'(queue_head[1][30:0]));
       sum_cd <= 32'(signed'(queue_head[2][30:0])) + 32'(signed'(queue_head[3][30:0]));
       sums_turn <= turn;
+      sums_last <= take_last;
     end
   end
 
@@ -291,13 +355,14 @@ module position_unit (
   logic signed [32:0] difference_x;
   logic signed [32:0] difference_y;
   logic               totals_turn;
+  logic               totals_last;
   logic               totals_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       totals_valid <= 1'b0;
     end else begin
-      totals_valid <= sums_valid && !flush;
+      totals_valid <= sums_valid;
     end
   end
 
@@ -317,6 +382,7 @@ module position_unit (
       difference_x <= '0;
       difference_y <= '0;
       totals_turn <= 1'b0;
+      totals_last <= 1'b0;
     end else begin
       totals_address <= sums_address;
       totals_hit <= sums_hit;
@@ -324,6 +390,7 @@ module position_unit (
       difference_x <= 33'(sum_ad) - 33'(sum_bc);
       difference_y <= 33'(sum_ab) - 33'(sum_cd);
       totals_turn <= sums_turn;
+      totals_last <= sums_last;
     end
   end
 
@@ -332,17 +399,26 @@ module position_unit (
   logic        engine_valid [2];
   logic [8:0]  engine_address [2];
   logic [63:0] engine_word [2];
+  logic        engine_last [2];
 
   for (genvar k = 0; k < 2; k++) begin : engines
-    assign engine_start[k] = totals_valid && !flush && (totals_turn == 1'(k));
+    assign engine_start[k] = totals_valid && (totals_turn == 1'(k));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         engine_claimed[k] <= 1'b0;
-      end else if (flush || engine_start[k]) begin
+      end else if (engine_start[k]) begin
         engine_claimed[k] <= 1'b0;
       end else if (take && (turn == 1'(k))) begin
         engine_claimed[k] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        engine_last[k] <= 1'b0;
+      end else if (engine_start[k]) begin
+        engine_last[k] <= totals_last;
       end
     end
 
@@ -372,6 +448,7 @@ module position_unit (
   logic [8:0] port_address;
   logic [63:0] port_data;
   logic       port_last;
+  logic       port_store;
   logic       write_now;
 
   assign write_now = engine_valid[0] || engine_valid[1];
@@ -389,6 +466,7 @@ module position_unit (
     .push_data (rd_addr),
     .pop       (request_take),
     .not_empty (request_ready),
+    .level     (),
     .head      (request_address)
   );
 
@@ -399,14 +477,14 @@ module position_unit (
       port_address <= '0;
       port_last <= 1'b0;
     end else begin
-      port_write <= write_now && !flush;
+      port_write <= write_now;
       port_read <= request_take;
       if (engine_valid[0]) begin
         port_address <= engine_address[0];
-        port_last <= engine_address[0][7:0] == last_word;
+        port_last <= engine_last[0];
       end else if (engine_valid[1]) begin
         port_address <= engine_address[1];
-        port_last <= engine_address[1][7:0] == last_word;
+        port_last <= engine_last[1];
       end else begin
         port_address <= request_address;
         port_last <= 1'b0;
@@ -435,13 +513,15 @@ module position_unit (
     end
   end
 
+  assign port_store = port_write && !(discard_active && (port_address[8] == discard_page));
+
   logic [63:0] results_dout;
 
   sram_1p_512x64 u_results (
     .clk   (clk),
     .rst_n (rst_n),
-    .men   (port_write || port_read),
-    .wen   (port_write),
+    .men   (port_store || port_read),
+    .wen   (port_store),
     .ren   (port_read),
     .addr  (port_address),
     .din   (port_data),
@@ -469,7 +549,7 @@ module position_unit (
   logic frame_clk;
 
   assign frame_page = port_address[8];
-  assign frame_done = port_write && port_last;
+  assign frame_done = port_store && port_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -491,7 +571,7 @@ module position_unit (
     if (!rst_n) begin
       frame_info <= '0;
     end else begin
-      frame_info <= {frame_page, info_block[frame_page], harmonic_used, turns_used,
+      frame_info <= {frame_page, info_block[frame_page], info_harmonic[frame_page], info_turns[frame_page],
                      5'd0, info_invalid[frame_page], info_initial[frame_page], info_damaged[frame_page]};
     end
   end

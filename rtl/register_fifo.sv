@@ -10,6 +10,7 @@ module register_fifo #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic             not_empty,
+  output logic [$clog2(DEPTH):0] level,
   output logic [WIDTH-1:0] head
 );
 
@@ -23,6 +24,7 @@ module register_fifo #(
   logic                     read;
 
   assign not_empty = write_pointer != read_pointer;
+  assign level = write_pointer - read_pointer;
   assign full = (write_pointer[POINTER_WIDTH] != read_pointer[POINTER_WIDTH])
              && (write_pointer[POINTER_WIDTH-1:0] == read_pointer[POINTER_WIDTH-1:0]);
   assign write = push && !full && !flush;

@@ -5,6 +5,7 @@ module resampler_lane #(
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        flush,
   input  logic        pair_valid,
   input  logic [27:0] pair_data,
   output logic        pair_pop,
@@ -267,12 +268,24 @@ module resampler_lane #(
         entry_acq[i] <= 1'b0;
         entry_bubbles[i] <= 1'b0;
       end
-    end else if (pop) begin
-      entry_acq[0] <= acq_in;
-      entry_bubbles[0] <= bubbles_in;
-      for (int i = 1; i < HISTORY; i++) begin
-        entry_acq[i] <= entry_acq[i-1];
-        entry_bubbles[i] <= entry_bubbles[i-1];
+    end else begin
+      if (pop) begin
+        entry_acq[0] <= acq_in;
+        entry_bubbles[0] <= bubbles_in;
+        for (int i = 1; i < HISTORY; i++) begin
+          entry_acq[i] <= entry_acq[i-1];
+          entry_bubbles[i] <= entry_bubbles[i-1];
+        end
+      end
+
+      // A fifo flush drops the entries that still wait for a later sample,
+      // which would now come from after the flush. The entry at LEAD has its
+      // neighbours and is selected whole.
+      if (flush) begin
+        for (int i = 0; i < LEAD; i++) begin
+          entry_acq[i] <= 1'b0;
+          entry_bubbles[i] <= 1'b0;
+        end
       end
     end
   end

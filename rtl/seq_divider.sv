@@ -2,7 +2,8 @@ module seq_divider #(
   parameter int DIVIDEND_WIDTH = 31,
   parameter int DIVISOR_WIDTH = 18,
   parameter int QUOTIENT_WIDTH = 25,
-  parameter logic [QUOTIENT_WIDTH-1:0] RESET_QUOTIENT = '0
+  parameter logic [QUOTIENT_WIDTH-1:0] RESET_QUOTIENT = '0,
+  parameter bit LIMIT = 1'b0
 ) (
   input  logic                      scan_en,
 
@@ -76,6 +77,13 @@ module seq_divider #(
     end
   end
 
+  // with LIMIT a quotient too wide for its field is held at the largest value
+  logic [QUOTIENT_WIDTH-1:0] quotient_next;
+  logic                      quotient_over;
+
+  assign quotient_over = LIMIT && (work[DIVIDEND_WIDTH-2:QUOTIENT_WIDTH-1] != '0);
+  assign quotient_next = quotient_over ? '1 : {work[QUOTIENT_WIDTH-2:0], fits};
+
   logic quotient_clk;
 
   clock_gate u_gate_quotient (
@@ -90,7 +98,7 @@ module seq_divider #(
     if (!rst_n) begin
       quotient <= RESET_QUOTIENT;
     end else begin
-      quotient <= {work[QUOTIENT_WIDTH-2:0], fits};
+      quotient <= quotient_next;
     end
   end
 

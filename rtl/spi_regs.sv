@@ -32,7 +32,7 @@ module spi_regs (
   input  logic        window_refused_set,
   input  logic        drop_seen,
   input  logic [2:0]  drop_amount,
-  input  logic        ramp_start_pulse,
+  input  logic        ramp_restart,
   input  logic [31:0] nco_phase,
   input  logic [15:0] frames_sent,
   input  logic [15:0] frames_dropped,
@@ -302,7 +302,7 @@ module spi_regs (
   logic drops_enable;
   logic drops_clk;
 
-  assign drops_enable = ramp_start_pulse | drop_seen;
+  assign drops_enable = ramp_restart | core_in_reset | drop_seen;
 
   clock_gate u_gate_drops (
     .clk       (clk),
@@ -315,7 +315,7 @@ module spi_regs (
   always_ff @(posedge drops_clk or negedge rst_n) begin
     if (!rst_n) begin
       drops <= '0;
-    end else if (ramp_start_pulse) begin
+    end else if (ramp_restart || core_in_reset) begin
       drops <= '0;
     end else begin
       drops <= drops_sum[16] ? 16'hffff : drops_sum[15:0];

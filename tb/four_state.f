@@ -9,6 +9,7 @@ rtl/clock_forward.sv
 rtl/clock_gate.sv
 rtl/ddr_in.sv
 rtl/ddr_out.sv
+rtl/fifo_reset.sv
 rtl/filter_datapath.sv
 rtl/frame_crc.sv
 rtl/loop_filter.sv
