@@ -414,6 +414,7 @@ module abeokuta_bpm_tb;
     if (rx_list) begin
       list_frame(h);
     end
+    check_planned_frame(block, turns, h);
     if (rx_frames < max_log) begin
       log_block[rx_frames] = block;
       log_h[rx_frames] = h;
@@ -946,6 +947,264 @@ module abeokuta_bpm_tb;
     check_counters(case_frames);
   endtask
 
+  // pages that end shortly before an accepted ramp_start
+  // After the primed start with FREQ_WORD = 2^27, sample k falls in bin (k + 1) mod 32 and
+  // carries when that bin is 0, so the bench knows the page, bucket and bin of every sample.
+  // Entry 0 of both coefficient tables is the identity, and bins 0 and 1 (outside the
+  // window) get no signal, so the baselines stay 0 and every sum is N times its sample.
+  localparam int edge_trials = 14;
+  localparam logic [31:0] edge_step = 32'h0800_0000;
+  localparam logic [31:0] edge_window = 32'h0000_1e02;
+
+  // ramp_start of each acquisition in ns after the rising edge of adc_clk that presents the
+  // sample whose carry ends the readout of block 1, then the settings of each acquisition.
+  // The last edge comes before that sample.
+  int edge_delay [edge_trials] = '{215, 250, 290, 225, 384, 389, 296, 270, 318, 391, 337, 356, 372, -60};
+  int edge_h [edge_trials + 1] = '{1, 1, 1, 1, 1, 2, 1, 1, 1, 2, 1, 1, 2, 1, 1};
+  int edge_n [edge_trials + 1] = '{17, 16, 17, 17, 16, 16, 16, 16, 17, 16, 17, 16, 16, 17, 16};
+  int edge_start [edge_trials + 1];
+  int edge_readout_end [edge_trials];
+  int edge_frames [edge_trials + 1][2];
+
+  int button_weight [4] = '{23, 11, 17, 29};
+  int button_offset [4] = '{9, 2, 5, 1};
+
+  bit plan_on = 1'b0;
+  int frame_start_sample = 0;
+
+  always @(rx_state) begin
+    if (rx_state == rx_body) begin
+      frame_start_sample = play_index;
+    end
+  end
+
+  // button x in one bin, different in every page
+  function automatic int page_sample(input int button, input int acquisition, input int page, input int bucket,
+                                     input int bin);
+    if (bin < 2) begin
+      return 0;
+    end
+    return button_weight[button] * (40 + bin + 3 * bucket)
+           + button_offset[button] * ((3 * acquisition + page) % 16 + 1);
+  endfunction
+
+  function automatic logic [15:0] position_of(input longint numerator, input longint total);
+    longint magnitude;
+    magnitude = ((numerator < 0 ? -numerator : numerator) << 15) / total;
+    if (magnitude > 32767) begin
+      magnitude = 32767;
+    end
+    return 16'(numerator < 0 ? -magnitude : magnitude);
+  endfunction
+
+  function automatic logic [63:0] page_word(input int acquisition, input int page, input int word);
+    longint sums [4];
+    longint total;
+    logic [15:0] x;
+    logic [15:0] y;
+    for (int button = 0; button < 4; button++) begin
+      sums[button] = longint'(edge_n[acquisition]) * page_sample(button, acquisition, page, word / 32, word % 32);
+    end
+    total = sums[0] + sums[1] + sums[2] + sums[3];
+    x = 16'h8000;
+    y = 16'h8000;
+    if (total > 0) begin
+      x = position_of((sums[0] + sums[3]) - (sums[1] + sums[2]), total);
+      y = position_of((sums[0] + sums[1]) - (sums[2] + sums[3]), total);
+    end
+    return {x, y, 32'(total >>> 1)};
+  endfunction
+
+  function automatic int expected_blocks(input int acquisition);
+    return (acquisition < edge_trials && edge_delay[acquisition] >= 0) ? 2 : 1;
+  endfunction
+
+  function automatic string page_name(input int acquisition, input int block);
+    if (acquisition < edge_trials && block == 1) begin
+      return $sformatf("block 1 of acquisition %0d (h %0d, N %0d), whose readout ended %0d ns before a ramp_start",
+                       acquisition, edge_h[acquisition], edge_n[acquisition], edge_delay[acquisition]);
+    end
+    return $sformatf("block %0d of acquisition %0d (h %0d, N %0d)", block, acquisition, edge_h[acquisition],
+                     edge_n[acquisition]);
+  endfunction
+
+  // called for every received frame. A frame belongs to the acquisition in which it starts,
+  // counted from the end of the readout of that acquisition's block 0.
+  task automatic check_planned_frame(input int block, input int turns, input int h);
+    int acquisition;
+    int wrong;
+    int first_wrong;
+    string earlier;
+    logic [63:0] seen;
+    logic [63:0] expected;
+    if (!plan_on) begin
+      return;
+    end
+    acquisition = -1;
+    for (int i = 0; i <= edge_trials; i++) begin
+      if (frame_start_sample > edge_start[i] + 32 * edge_h[i] * (edge_n[i] + 16) - 32) begin
+        acquisition = i;
+      end
+    end
+    if (acquisition < 0 || block >= expected_blocks(acquisition)) begin
+      fail($sformatf("frame of block %0d (h %0d, N %0d) from sample %0d, where no page is complete", block, h, turns,
+                     frame_start_sample));
+      return;
+    end
+    edge_frames[acquisition][block]++;
+    if (edge_frames[acquisition][block] > 1) begin
+      fail($sformatf("%s: sent twice", page_name(acquisition, block)));
+      return;
+    end
+    if (turns != edge_n[acquisition]) begin
+      fail($sformatf("%s: N = %0d in the header", page_name(acquisition, block), turns));
+    end
+    if (h != edge_h[acquisition]) begin
+      fail($sformatf("%s: h = %0d in the header, frame of %0d bytes", page_name(acquisition, block), h, rx_length));
+      return;
+    end
+    if (rx_buffer[9] != 8'h02 || rx_buffer[10] != 8'h00) begin
+      fail($sformatf("%s: flags 0x%02h, dropped %0d", page_name(acquisition, block), rx_buffer[9], rx_buffer[10]));
+    end
+
+    // every word, and for the first wrong one the page that it came from
+    wrong = 0;
+    first_wrong = 0;
+    for (int w = 0; w < 32 * h; w++) begin
+      for (int i = 0; i < 8; i++) begin
+        seen[63 - 8 * i -: 8] = rx_buffer[12 + 8 * w + i];
+      end
+      if (seen != page_word(acquisition, block, w)) begin
+        if (wrong == 0) begin
+          first_wrong = w;
+        end
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      for (int i = 0; i < 8; i++) begin
+        seen[63 - 8 * i -: 8] = rx_buffer[12 + 8 * first_wrong + i];
+      end
+      expected = page_word(acquisition, block, first_wrong);
+      earlier = "";
+      for (int a = 0; a <= acquisition; a++) begin
+        for (int p = 0; p < 3; p++) begin
+          if (first_wrong < 32 * edge_h[a] && seen == page_word(a, p, first_wrong)
+              && (a != acquisition || p != block)) begin
+            earlier = $sformatf(" (the word of page %0d of acquisition %0d)", p, a);
+          end
+        end
+      end
+      fail($sformatf("%s: %0d words wrong, word %0d is %016h%s, expected %016h", page_name(acquisition, block), wrong,
+                     first_wrong, seen, earlier, expected));
+    end
+  endtask
+
+  task automatic check_ended_pages();
+    int samples;
+    int edge_time;
+    int edge_sample;
+    int page_length;
+    int offset;
+    int value [4];
+    set_core_period(period_ns);
+
+    // sample schedule; each acquisition starts at the carry after the one that ended the last
+    edge_start[0] = 31;
+    for (int i = 0; i < edge_trials; i++) begin
+      edge_readout_end[i] = edge_start[i] + 64 * edge_h[i] * edge_n[i] + 32 * (16 * edge_h[i] - 1);
+      edge_start[i + 1] = edge_readout_end[i] + 32;
+    end
+    samples = edge_start[edge_trials] + 32 * edge_h[edge_trials] * (edge_n[edge_trials] + 16) + 512;
+    if (samples > max_samples) begin
+      fail($sformatf("ended pages: %0d samples do not fit the converter memory", samples));
+      return;
+    end
+    for (int k = 0; k < samples; k++) begin
+      adc_memory[k] = '0;
+    end
+    for (int i = 0; i <= edge_trials; i++) begin
+      page_length = 32 * edge_h[i] * edge_n[i];
+      for (int k = edge_start[i]; k < (i < edge_trials ? edge_start[i + 1] : samples); k++) begin
+        offset = k - edge_start[i];
+        for (int button = 0; button < 4; button++) begin
+          value[button] = page_sample(button, i, offset / page_length, (offset / 32) % edge_h[i], (k + 1) % 32);
+        end
+        adc_memory[k] = {2'b00, 14'(value[0]), 2'b00, 14'(value[1]), 2'b00, 14'(value[2]), 2'b00, 14'(value[3]),
+                         16'h0};
+      end
+    end
+    case_samples = samples;
+    case_name = "ended pages";
+    foreach (edge_frames[i, block]) begin
+      edge_frames[i][block] = 0;
+    end
+
+    // primed start
+    chip_reset(1'b1);
+    pause_at_index = 2;
+    adc_select(source_case);
+    wait (!adc_run);
+    spi_write(reg_ctrl, 32'h0);
+    for (int lane = 0; lane < 2; lane++) begin
+      spi_write(coef_address(lane, 0, 0), 32'h0);
+      spi_write(coef_address(lane, 0, 1), 32'h0000_0100);
+    end
+    coef_known = 1'b0;
+    spi_write(reg_freq_word, edge_step);
+    spi_write(reg_harmonic, 32'(edge_h[0]));
+    spi_write(reg_turns, 32'(edge_n[0]));
+    spi_write(reg_window, edge_window);
+    spi_write(reg_ctrl, ctrl_enable);
+    rx_expect_on = 1'b0;
+    rx_check_h = 0;
+    rx_check_n = 0;
+    rx_positions = 1'b0;
+    plan_on = 1'b1;
+    rx_allow = 1'b1;
+    ramp_pulse();
+    core_wait(800);
+    adc_run = 1'b1;
+
+    // The converter clock stops in bin 25, away from a carry, until the sweep has ended, so
+    // the next acquisition starts at the next carry. A frame frozen meanwhile resumes.
+    for (int i = 0; i < edge_trials; i++) begin
+      if (edge_h[i + 1] != edge_h[i]) begin
+        spi_write(reg_harmonic, 32'(edge_h[i + 1]));
+      end
+      if (edge_n[i + 1] != edge_n[i]) begin
+        spi_write(reg_turns, 32'(edge_n[i + 1]));
+      end
+      // counted from 5 samples earlier, so that an edge before the sample divides as well
+      edge_time = edge_delay[i] + 100;
+      edge_sample = edge_readout_end[i] + edge_time / 20 - 5;
+      if (play_index > edge_sample) begin
+        fail($sformatf("acquisition %0d: sample %0d passed before its ramp_start", i, edge_sample));
+        return;
+      end
+      pause_at_index = edge_readout_end[i] + 26;
+      @(posedge adc_clk iff play_index == edge_sample + 1);
+      #(edge_time % 20);
+      ramp_pulse();
+      wait (!adc_run);
+      core_wait(800);
+      adc_run = 1'b1;
+    end
+
+    // block 0 of the last acquisition
+    wait (play_index > edge_start[edge_trials] + 32 * edge_h[edge_trials] * (edge_n[edge_trials] + 16) + 256);
+    plan_on = 1'b0;
+    for (int i = 0; i <= edge_trials; i++) begin
+      for (int block = 0; block < expected_blocks(i); block++) begin
+        if (edge_frames[i][block] == 0) begin
+          fail($sformatf("%s: not sent", page_name(i, block)));
+        end
+      end
+    end
+    note($sformatf("%0d acquisitions ended by a ramp_start 10 to 19 samples after the end of a readout, one before it",
+                   edge_trials - 1));
+  endtask
+
   task automatic run_ramp();
     logic [31:0] step;
     int first;
@@ -989,6 +1248,41 @@ module abeokuta_bpm_tb;
     expect_reg(reg_window, 32'h0000_080c, 32'hffff_ffff, "WINDOW after restart");
     check_counters(3);
     note("restart with h = 4, first two frames flagged baseline_initial");
+
+    check_ended_pages();
+  endtask
+
+  // FRAMES and DROPS are kept by a refused ramp_start and cleared by an accepted one
+  task automatic check_refused_edges();
+    logic [31:0] frames;
+    logic [31:0] drops;
+    spi_read(reg_frames, frames);
+    spi_read(reg_drops, drops);
+    if (frames[15:0] == 16'd0 || drops[15:0] == 16'd0) begin
+      fail($sformatf("FRAMES 0x%08h, DROPS 0x%08h: nothing to keep at a refused ramp_start", frames, drops));
+    end
+
+    spi_write(reg_ctrl, 32'h0);
+    ramp_pulse();
+    #1000;
+    expect_reg(reg_frames, frames, 32'hffff_ffff, "FRAMES after a ramp_start with CTRL.enable = 0");
+    expect_reg(reg_drops, drops, 32'hffff_ffff, "DROPS after a ramp_start with CTRL.enable = 0");
+
+    spi_write(reg_ctrl, ctrl_enable);
+    spi_write(reg_window, 32'h0000_280c);
+    ramp_pulse();
+    #1000;
+    expect_status(32'h0000_0040, 32'h0000_0041, "window of 40 bins");
+    expect_reg(reg_frames, frames, 32'hffff_ffff, "FRAMES after a ramp_start refused for its window");
+    expect_reg(reg_drops, drops, 32'hffff_ffff, "DROPS after a ramp_start refused for its window");
+    spi_write(reg_window, 32'h0000_080c);
+    note($sformatf("FRAMES 0x%08h and DROPS 0x%08h kept by two refused ramp_start edges", frames, drops));
+  endtask
+
+  task automatic check_cleared_counters();
+    #1000;
+    expect_reg(reg_frames, 32'h0, 32'hffff_ffff, "FRAMES after an accepted ramp_start");
+    expect_reg(reg_drops, 32'h0, 32'hffff_ffff, "DROPS after an accepted ramp_start");
   endtask
 
   task automatic run_overflow();
@@ -1053,11 +1347,13 @@ module abeokuta_bpm_tb;
     #20000;
     wait (rx_state == rx_idle);
     expect_quiet(10.0, "acquisition ended by the stopped clock");
+    check_refused_edges();
     spi_write(reg_harmonic, 32'd0);
     spi_write(reg_status, 32'h0000_00f0);
     first = rx_frames;
     rx_allow = 1'b1;
     ramp_pulse();
+    check_cleared_counters();
     wait_frames(first + 3, 200.0, "frames after recovery");
     check_new_acquisition(first, 3, 1, 16, 1'b1);
     check_peaks(first, rx_frames - 1, "after recovery");
@@ -1153,6 +1449,49 @@ module abeokuta_bpm_tb;
     note($sformatf("NCO locked %s, offset %0.4f turns", what, real'(average) / 4294967296.0));
   endtask
 
+  // amplitude reciprocal at its limit. cos 0 in every sine word that the NCO meets keeps If
+  // at 0, so A = 64 and floor(2^30 / A) = 2^24 is limited to 2^24 - 1. One reference sample
+  // of 128 after reset gives err = (127 * (2^24 - 1)) >>> 16 = 32511 and corr = 8,322,689.
+  task automatic check_reciprocal_limit();
+    logic [31:0] step;
+    logic [31:0] previous;
+    logic [31:0] current;
+    logic [31:0] moved;
+    chip_reset(1'b1);
+    adc_run = 1'b0;
+    step = 32'h0010_0000;
+    for (int k = -4; k < 4; k++) begin
+      spi_write(sine_base + 15'(k & 255), {16'h7fff, 16'h0000});
+    end
+    sine_known = 1'b0;
+    spi_write(reg_freq_word, step);
+    spi_write(reg_lpf_shift, 32'd1);
+    spi_write(reg_loop_gain, 32'h0000_ffff);
+    spi_write(reg_ctrl, ctrl_enable | ctrl_loop);
+    synth_step = '0;
+    synth_phase = '0;
+    synth_reference = 0.0;
+    adc_select(source_synth);
+    advance_and_read(8, previous);
+
+    // the sample may still wait at the input when the clock stops, so samples are added
+    // one at a time until the phase moves by more than one step
+    synth_reference = 128.0;
+    adc_select(source_synth);
+    synth_reference = 0.0;
+    moved = step;
+    for (int i = 0; i < 4 && moved == step; i++) begin
+      advance_and_read(1, current);
+      moved = current - previous;
+      previous = current;
+    end
+    if (moved != step + 32'd8322689) begin
+      fail($sformatf("one reference sample of 128 with If = 0: NCO moved by FREQ_WORD + %0d, expected + 8322689",
+                     $signed(moved - step)));
+    end
+    note($sformatf("one reference sample with If = 0: NCO moved by FREQ_WORD + %0d", $signed(moved - step)));
+  endtask
+
   task automatic run_loop();
     int          reference_level [3] = '{8191, 8191, -8192};
     logic [15:0] table_sine [3] = '{16'h7fff, 16'hb1e0, 16'h3039};
@@ -1171,9 +1510,10 @@ module abeokuta_bpm_tb;
     real moved_turns;
     real expected_turns;
     int first;
-    watchdog_us = 4000.0;
+    watchdog_us = 4500.0;
     load_case("workload");
     set_core_period(period_ns);
+    check_reciprocal_limit();
     chip_reset(1'b1);
     adc_run = 1'b0;
 
@@ -1541,6 +1881,309 @@ module abeokuta_bpm_tb;
     check_counters(case_frames);
   endtask
 
+  // out_data during a soft reset, from rising edge 56 of the CTRL write that asserts it
+  int          spi_edges = 0;
+  logic [55:0] spi_seen = '0;
+  int          ctrl_writes = 0;
+  logic [31:0] ctrl_written = '0;
+  event        ctrl_write_seen;
+
+  always @(posedge spi_sck or posedge spi_cs_n) begin
+    if (spi_cs_n) begin
+      spi_edges = 0;
+    end else begin
+      spi_seen = {spi_seen[54:0], spi_mosi};
+      spi_edges++;
+      if (spi_edges == 56 && spi_seen[55] && spi_seen[54:40] == reg_ctrl) begin
+        ctrl_written = spi_seen[31:0];
+        ctrl_writes++;
+        -> ctrl_write_seen;
+      end
+    end
+  end
+
+  // a soft core reset reaches the link's adc side through the output fifo's
+  // handshake, so its bound is longer than a soft adc reset's
+  task automatic check_reset_output(input int write_number, input logic [31:0] value);
+    int cycles;
+
+    cycles = value[3] ? 4 : 6;
+    repeat (cycles) @(posedge adc_clk);
+    #1;
+    while (ctrl_writes == write_number) begin
+      if (out_data !== 8'h00) begin
+        fail($sformatf("out_data 0x%02h after CTRL = 0x%0h, %0d adc_clk cycles or more after its rising edge 56",
+                       out_data, value, cycles));
+        return;
+      end
+      @(out_clk);
+      #1;
+    end
+  endtask
+
+  initial begin
+    forever begin
+      @(ctrl_write_seen);
+      if (ctrl_written[3:2] != 2'b00) begin
+        fork
+          check_reset_output(ctrl_writes, ctrl_written);
+        join_none
+      end
+    end
+  end
+
+  // channel alignment across input FIFO resets. With the identity filter and one bin per
+  // sample, sample k lands in bin (k + 1) mod 32, so the impulse of button x at
+  // k mod 32 = 8x + 3 belongs in bin 8x + 4.
+  localparam logic [31:0] bin_step = 32'h0800_0000;
+  localparam logic [63:0] identity_word = 64'h0000_0100_0000_0000;
+
+  int identity_entry = -1;
+
+  task automatic impulse_setup();
+    spi_write(reg_ctrl, 32'h0);
+    spi_write(reg_freq_word, bin_step);
+    spi_write(reg_harmonic, 32'd1);
+    spi_write(reg_turns, 32'd16);
+    spi_write(reg_window, 32'h0);
+    wait (rx_state == rx_idle);
+    rx_allow = 1'b0;
+    rx_expect_on = 1'b0;
+    rx_positions = 1'b0;
+    rx_check_h = 1;
+    rx_check_n = 16;
+    for (int k = 0; k < max_samples; k++) begin
+      adc_memory[k] = '0;
+      adc_memory[k][13:0] = 14'((k % 512) - 256);
+      for (int x = 0; x < 4; x++) begin
+        if (k % 32 == 8 * x + 3) begin
+          adc_memory[k][77 - 16 * x -: 14] = 14'd1000;
+        end
+      end
+    end
+    case_samples = max_samples;
+    play_index = 0;
+    adc_source = source_case;
+    adc_run = 1'b1;
+  endtask
+
+  task automatic check_impulses(input string what);
+    int found [4];
+    int wrong;
+    int offset;
+    int button;
+    logic signed [15:0] x;
+    logic signed [15:0] y;
+    logic signed [31:0] sum;
+    foreach (found[b]) begin
+      found[b] = -1;
+    end
+    wrong = 0;
+    for (int w = 0; w < 32; w++) begin
+      offset = 12 + 8 * w;
+      x = {rx_buffer[offset], rx_buffer[offset + 1]};
+      y = {rx_buffer[offset + 2], rx_buffer[offset + 3]};
+      sum = {rx_buffer[offset + 4], rx_buffer[offset + 5], rx_buffer[offset + 6], rx_buffer[offset + 7]};
+      button = -1;
+      if (sum > 0 && x != 16'sh8000 && y != 16'sh8000) begin
+        button = (x > 0) ? ((y > 0) ? 0 : 3) : ((y > 0) ? 1 : 2);
+        if (found[button] < 0) begin
+          found[button] = w;
+        end
+      end
+      if (w % 8 == 4) begin
+        if (button != w / 8 || sum != 32'sd8000 || (x != 16'sd32767 && x != -16'sd32767)
+            || (y != 16'sd32767 && y != -16'sd32767)) begin
+          wrong++;
+        end
+      end else if (x != 16'sh8000 || y != 16'sh8000 || sum != 32'sd0) begin
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("%s: impulses of buttons a, b, c, d in bins %0d, %0d, %0d, %0d, expected 4, 12, 20, 28 %s",
+                     what, found[0], found[1], found[2], found[3], $sformatf("(%0d of 32 words wrong)", wrong)));
+    end
+  endtask
+
+  // The converter clock stops after a few zero samples, and the NCO phase read once the
+  // tracker has drained gives the bin of the next sample. The pattern is restarted there,
+  // and only the coefficient entry that this phase selects is set to the identity filter.
+  task automatic check_alignment(input string what);
+    logic [31:0] phase;
+    int entry;
+    int first;
+    adc_select(source_zero);
+    stop_after = adc_presented + 4;
+    wait (!adc_run);
+    #1000;
+    spi_read(reg_nco_phase, phase);
+    entry = int'(phase[26:22]);
+    if (entry != identity_entry) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        spi_write(coef_address(lane, entry, 0), identity_word[31:0]);
+        spi_write(coef_address(lane, entry, 1), identity_word[63:32]);
+      end
+      identity_entry = entry;
+      coef_known = 1'b0;
+    end
+    play_index = 512 + (int'(phase[31:27]) + 1) % 32;
+    adc_select(source_case);
+
+    spi_write(reg_ctrl, ctrl_enable);
+    first = rx_frames;
+    rx_allow = 1'b1;
+    ramp_pulse();
+    core_wait(800);
+    adc_run = 1'b1;
+    wait_frames(first + 1, 40.0, what);
+    if (rx_frames > first) begin
+      check_impulses(what);
+      check_new_acquisition(first, 1, 1, 16, 1'b1);
+    end
+    spi_write(reg_ctrl, 32'h0);
+    wait (rx_state == rx_idle);
+    rx_allow = 1'b0;
+  endtask
+
+  // the processing reset empties the phase queue and the lane history
+  task automatic realign();
+    spi_write(reg_ctrl, ctrl_soft_core);
+    #1000;
+    spi_write(reg_ctrl, 32'h0);
+    core_wait(800);
+  endtask
+
+  // soft adc resets in traffic, each at another point of the turn and with another hold and wait
+  task automatic soft_adc_reset_alignment();
+    real lead_us [3] = '{0.0, 0.23, 0.47};
+    real hold_us [3] = '{0.3, 1.7, 3.0};
+    real wait_us [3] = '{2.0, 4.0, 6.0};
+    impulse_setup();
+    check_alignment("after the soft adc reset of a frame in flight");
+    realign();
+    check_alignment("after a soft core reset");
+    for (int i = 0; i < 3; i++) begin
+      if (i > 0) begin
+        realign();
+      end
+      #(lead_us[i] * 1000.0);
+      spi_write(reg_ctrl, ctrl_soft_adc);
+      #(hold_us[i] * 1000.0);
+      spi_write(reg_ctrl, 32'h0);
+      #(wait_us[i] * 1000.0);
+      check_alignment($sformatf("soft adc reset held %0.1f us, then %0.1f us", hold_us[i], wait_us[i]));
+    end
+    note("soft adc resets in traffic: impulses in bins 4, 12, 20, 28");
+  endtask
+
+  // A zero-delay simulation differs from ordinary clock order only where two edges fall in
+  // one time step. The adc_clk edge that takes the reset is not seen at the pins, so
+  // adc_clk restarts after each CTRL write with another of its next six edges on a clk_core edge.
+  task automatic restart_adc_on_core_edge(input int edge_index);
+    real now;
+    longint rise_ps;
+    longint period_ps;
+    longint start_ps;
+    adc_run = 1'b0;
+    #21;
+    @(posedge clk_core);
+    now = $realtime;
+    rise_ps = longint'(now * 1000.0);
+    @(posedge clk_core);
+    now = $realtime;
+    period_ps = longint'(now * 1000.0) - rise_ps;
+    rise_ps += period_ps;
+    start_ps = rise_ps + (20000 * longint'(edge_index) / period_ps + 1) * period_ps
+               - 20000 * longint'(edge_index);
+    #(real'(start_ps - rise_ps) / 1000.0);
+    adc_run = 1'b1;
+  endtask
+
+  task automatic soft_adc_reset_on_core_edges();
+    realign();
+    for (int i = 0; i < 6; i++) begin
+      fork
+        spi_write(reg_ctrl, ctrl_soft_adc);
+        begin
+          @(ctrl_write_seen);
+          restart_adc_on_core_edge(i);
+        end
+      join
+      #(300.0 + 100.0 * i);
+      fork
+        spi_write(reg_ctrl, 32'h0);
+        begin
+          @(ctrl_write_seen);
+          restart_adc_on_core_edge(5 - i);
+        end
+      join
+      #1500;
+    end
+    check_alignment("six soft adc resets with adc_clk edges on clk_core edges");
+    note("soft adc resets on clk_core edges: impulses in bins 4, 12, 20, 28");
+  endtask
+
+  // soft core reset while the input FIFOs are full and dropping, then with adc_clk stopped
+  task automatic soft_core_reset_input_fifos();
+    logic [31:0] status;
+    logic [31:0] drops_in_reset;
+    logic [31:0] drops_after;
+    impulse_setup();
+
+    // clk_core slowed so that pops fall behind the converter
+    set_core_period(100.0);
+    #3000;
+    spi_write(reg_ctrl, ctrl_soft_core);
+    #1000;
+    set_core_period(period_ns);
+    spi_read(reg_status, status);
+    if (!status[7]) begin
+      fail("no sample dropped with clk_core at 100 ns before the soft core reset");
+    end
+    spi_write(reg_status, 32'h0000_0080);
+    expect_status(32'h0000_0004, 32'h0000_0084, "soft core reset with the input FIFOs full");
+    spi_read(reg_drops, drops_in_reset);
+    spi_write(reg_ctrl, 32'h0);
+    core_wait(800);
+    #2000;
+    spi_read(reg_drops, drops_after);
+    if (drops_after != drops_in_reset) begin
+      fail($sformatf("DROPS went from %0d in the soft core reset to %0d after it, with no sample dropped since",
+                     drops_in_reset[15:0], drops_after[15:0]));
+    end
+    spi_read(reg_status, status);
+    if (status[7]) begin
+      fail("fifo_drop_seen set after a soft core reset that met full input FIFOs");
+    end
+    if (status[3:2] != 2'b00) begin
+      fail($sformatf("STATUS = 0x%08h after the soft core reset", status));
+    end
+    note("soft core reset with the input FIFOs full: no drop counted after it");
+
+    // released before adc_clk runs again
+    spi_write(reg_status, 32'h0000_0080);
+    wait (!adc_clk);
+    adc_run = 1'b0;
+    #200;
+    spi_write(reg_ctrl, ctrl_soft_core);
+    #1000;
+    expect_status(32'h0000_0004, 32'h0000_0004, "soft core reset with adc_clk stopped");
+    spi_write(reg_ctrl, 32'h0);
+    core_wait(800);
+    adc_run = 1'b1;
+    #2000;
+    expect_status(32'h0, 32'h0000_000e, "soft core reset released with adc_clk stopped");
+    check_alignment("soft core reset released before adc_clk restarts");
+    check_counters(1);
+    expect_status(32'h0, 32'h0000_0080, "fifo_drop_seen after the soft core reset with adc_clk stopped");
+    note("soft core reset with adc_clk stopped: impulses in bins 4, 12, 20, 28");
+
+    if (drops_in_reset[15:0] != 16'd0) begin
+      fail($sformatf("DROPS = %0d during the soft core reset, expected 0", drops_in_reset[15:0]));
+    end
+  endtask
+
   // run selection; each run is its own process to keep the compiled bench small
   string run_names [11] = '{"workload", "loop", "harmonic", "spi", "reset_core", "reset_adc", "reset_rstn",
                             "reset_csn", "overflow", "window", "ramp"};
@@ -1600,12 +2243,15 @@ module abeokuta_bpm_tb;
   initial begin
     wait (run_index == 4);
     run_reset("core");
+    soft_core_reset_input_fifos();
     run_done = 1'b1;
   end
 
   initial begin
     wait (run_index == 5);
     run_reset("adc");
+    soft_adc_reset_alignment();
+    soft_adc_reset_on_core_edges();
     run_done = 1'b1;
   end
 
