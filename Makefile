@@ -279,9 +279,36 @@ four-state-bad:
 	tools/four_state.sh --outputs build/four_state/bad/ddr_out.sv; test $$? -eq 1
 	grep -q "with an unknown output" build/four_state/outputs_replaced.log
 
+# the fifo reset handshake on a bench of its own: random clock ratios, resets
+# of either side, a clock stopped across a reset, words pushed and popped
+.PHONY: fifo-reset fifo-reset-bad
+FIFO_RESET := build/fifo_reset
+FIFO_RESET_SEEDS := 1 2 3
+
+fifo-reset:
+	tools/fifo_reset.sh $(FIFO_RESET)/good rtl/fifo_reset.sv rtl/async_fifo.sv $(FIFO_RESET_SEEDS)
+
+# must fail twice: a copy of fifo_reset.sv whose request falls as soon as its
+# own reset ends, without the far side's acknowledgement, and a copy of
+# async_fifo.sv whose read side keeps its pointer at a clear
+fifo-reset-bad:
+	mkdir -p $(FIFO_RESET)/bad
+	sed "s/request ? (hold | ~far_acknowledge_synced)/request ? hold/" rtl/fifo_reset.sv \
+	  > $(FIFO_RESET)/bad/fifo_reset.sv
+	! cmp -s rtl/fifo_reset.sv $(FIFO_RESET)/bad/fifo_reset.sv
+	tools/fifo_reset.sh $(FIFO_RESET)/bad/no_acknowledge $(FIFO_RESET)/bad/fifo_reset.sv rtl/async_fifo.sv \
+	  $(FIFO_RESET_SEEDS); test $$? -eq 1
+	grep -q "^fifo_reset: FAIL at " $(FIFO_RESET)/bad/no_acknowledge/seed_1.log
+	sed "s/end else if (read_clear) begin/end else if (1'b0) begin/" rtl/async_fifo.sv > $(FIFO_RESET)/bad/async_fifo.sv
+	! cmp -s rtl/async_fifo.sv $(FIFO_RESET)/bad/async_fifo.sv
+	tools/fifo_reset.sh $(FIFO_RESET)/bad/no_clear rtl/fifo_reset.sv $(FIFO_RESET)/bad/async_fifo.sv \
+	  $(FIFO_RESET_SEEDS); test $$? -eq 1
+	grep -q "^fifo_reset: FAIL at " $(FIFO_RESET)/bad/no_clear/seed_1.log
+
 # continuous integration: model, bench with coverage and mutants on the
-# release's RTL, the flow through global placement with its checks, equivalence of the placed
-# netlist, and the early sign-off of the placed layout
+# release's RTL, the fifo reset bench, the flow through global placement with
+# its checks, equivalence of the placed netlist, and the early sign-off of the
+# placed layout
 .PHONY: ci model-test
 CI_OUT := build/ci
 CI_CORES := 8
@@ -291,6 +318,7 @@ model-test:
 
 ci: model-test
 	signoff run signoff/release_2_2.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function
+	$(MAKE) fifo-reset fifo-reset-bad
 	$(MAKE) place spare-check-placed
 	$(MAKE) floorplan-check-bad spare-check-bad
 	$(MAKE) eco-report-bad
