@@ -75,9 +75,9 @@ from = ["rst_n"]
 reason = "chip reset, asserted asynchronously and released through a two-flop reset synchronizer in clk_core and in adc_clk"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core.u_proc_reset.released", "u_core.u_adc_side_reset.released", "u_core.*_fifo.read_up", "u_core.*_fifo.write_up"]
-reason = "a reset of one FIFO side or of the processing units reaches the other clock only through its own reset synchronizer"
+scheme = "synchroniser"
+from = ["u_core.*_reset.request", "u_core.*_reset.acknowledge", "u_core.u_adc_side_reset.released"]
+reason = "a soft reset reaches the far side of each FIFO as the request and acknowledgement levels of its reset handshake, taken by a two-flop synchronizer and acted on at an edge of the far clock, and the adc side's reset state reaches STATUS the same way; only each domain's own chip reset clears a FIFO side asynchronously"
 
 [[crossing]]
 scheme = "other"
