@@ -154,7 +154,9 @@ that cycle. The integral term enters the step (step_eff), so it is multiplied
 by the number of samples a pop stands for, and the correction carries only the
 proportional term. The amplitude reciprocal and the coefficient-address
 reciprocal come from two sequential dividers that run continuously outside the
-loop.
+loop. The amplitude divider holds its quotient at 2^24 - 1 when the quotient
+would need more bits (A = 64), and the reciprocal resets to 2^24 - 1, the
+value for the reset amplitude of 64.
 
 Clear sweep
 -----------
@@ -202,6 +204,24 @@ The position unit writes two result words per bucket boundary, at most
 10 M words/s at 5 MHz. The output link reads one word per four adc_clk cycles,
 12.5 M words/s. The single port gives the position unit priority and still
 has more than 100 M free cycles per second for the link.
+
+Pages at the end of an acquisition
+----------------------------------
+
+The position unit keeps each page's h, N, block number and flags with the
+page and builds the frame header from them, so a page is sent with the
+settings of the acquisition that made it. At an accepted ramp_start the page
+being taken is finished if its bank queues already hold all of its remaining
+words: the takes go on, no new page starts, and its frame is sent whole. Any
+other page is discarded. Its queues are flushed, the service words still
+arriving are refused for the next nine core cycles, and no result of it still
+in the position engines is written, so no frame and no word of it remain. A
+frame already going out is sent to its end.
+
+FRAMES and DROPS are cleared by the accepted edge, one core cycle after the
+synchronized edge. An edge refused for its window, or one that comes with
+CTRL.enable = 0, leaves them unchanged. DROPS is also held at 0 while the
+processing units are in reset, as FRAMES is.
 
 
 Memories
@@ -324,17 +344,24 @@ each clock domain. Two soft resets in CTRL reset one domain alone.
      - registers reset
    * - core_rst_n
      - rst_n through reset_sync in clk_core
-     - register file, SPI back end, and through the processing reset
-       everything in the next row
+     - register file, SPI back end, reset handshakes and pointers of the
+       clk_core FIFO sides, and through the processing reset everything in
+       the next row
    * - processing reset (proc_rst_n)
      - core_rst_n and not CTRL.soft_core_reset, registered, then reset_sync in
        clk_core
-     - tracker, queue, lanes, accumulators, position unit, input FIFO core
-       sides, output link core side with its FIFO's write side
+     - tracker, queue, lanes, accumulators, position unit, output link core
+       side; closes the input FIFOs' core sides and the output FIFO's write
+       side through their reset handshakes
+   * - adc_rst_n
+     - rst_n through reset_sync in adc_clk
+     - reset handshakes and pointers of the adc_clk FIFO sides, and through
+       the adc side reset the next row
    * - adc side reset
-     - rst_n through reset_sync in adc_clk, and not CTRL.soft_adc_reset
-       (two-flop synchronizer, then reset_sync in adc_clk)
-     - DDR capture, input FIFO write sides, output FIFO read side, DDR output
+     - adc_rst_n and not CTRL.soft_adc_reset (two-flop synchronizer, then
+       reset_sync in adc_clk)
+     - DDR capture, DDR output; closes the input FIFOs' write sides and the
+       output FIFO's read side through their reset handshakes
    * - SPI front end
      - spi_cs_n high or core_rst_n, asynchronous
      - bit counter, shift register, frame header and MISO register only
@@ -342,10 +369,43 @@ each clock domain. Two soft resets in CTRL reset one domain alone.
      - core_rst_n
      - request toggle, held address and data, read-return capture
 
-Each asynchronous FIFO is reset as a whole. A reset of either side reaches the
-other side through a synchronizer, both ends stay closed until the reset has
-completed on both sides (the write side refuses and counts nothing as a drop,
-the read side shows empty), and the block that was running is marked damaged.
+Each side of an asynchronous FIFO is cleared asynchronously only by its own
+domain's chip reset (core_rst_n or adc_rst_n). A soft reset reaches a FIFO
+side as a level in that side's own clock domain, the processing reset on the
+clk_core sides and the adc side reset on the adc_clk sides, and each side acts
+on it at an edge of its own clock. The three input FIFOs share one reset
+handshake (fifo_reset), so their sides open, close and clear together. The
+output FIFO has its own.
+
+A side whose domain is reset raises a request and closes, keeping its
+pointers. The far side sees the request through a two-flop synchronizer and,
+at one edge of its own clock, closes, clears its pointers and acknowledges.
+The requesting side clears its pointers when it sees the acknowledgement and
+drops its request once its own reset has ended. The far side reopens when it
+sees the request drop, and the requesting side reopens when it sees the
+acknowledgement drop. A request that comes while the last acknowledgement is
+still up waits for it to fall, so every acknowledgement answers the request
+in force. A side whose far clock is stopped stays closed until that clock runs
+and the far side has gone down. While closed, a write side refuses words and
+counts no drop (the input unit's drop count is cleared), and a read side shows
+empty from the edge at which it learns of the far side's reset.
+
+When the core sides of the input FIFOs go down, the phase queue, the lanes'
+entries that still wait for a later sample and the tracker's queue entries in
+flight are flushed at the same clk_core edge, so that every button pair is
+matched with its own reference sample after the reopen. The NCO keeps its
+phase. The first sample after the reopen marks its page damaged.
+
+A soft adc reset puts out_data at 0x00 within 4 adc_clk cycles of rising
+edge 56 of the CTRL write: the CTRL bit is written within three clk_core
+cycles of the edge (toggle synchronizer and write), reaches adc_clk after at
+most two more rising edges, and the adc side reset then clears the DDR output
+at once. After a soft core reset the level also passes the processing reset's
+register and the output FIFO's request flop (two clk_core cycles), and the
+DDR output takes 0x00 at the rising edge after the read side learns of the
+request, so out_data is 0x00 by the sixth rising edge of adc_clk after edge
+56, within 6 adc_clk cycles.
+
 The observable effect of each reset alone (rst_n, soft core reset, soft adc
 reset, spi_cs_n) is given in the interface specification, section "Resets".
 In short:
@@ -1063,6 +1123,9 @@ share of the clock's rising edges in the workload's power window at which
 the enable is high, measured on the RTL simulation of revision A's workload
 run by scripts/gate_duty.py (enables written over release 1.0's signals in
 tests/gating/release_1_0.enables).
+The rows of the position unit's take, page information and pending groups,
+the frame counters and DROPS give the registers and enables of release 2.3;
+their duty and saving are the earlier figures and were not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -1098,7 +1161,7 @@ tests/gating/release_1_0.enables).
    * - position unit
      - take
      - turn, take_word
-     - take or ramp restart
+     - take or discard
      - 1
      - 9
      - clk_core
@@ -1106,19 +1169,19 @@ tests/gating/release_1_0.enables).
      - 36
    * - position unit
      - page information
-     - info_block, info_damaged, info_initial of each page
-     - first take of that page, not in a ramp restart
+     - block, flags, h and N of each page
+     - first take of that page
      - 2
-     - 36
+     - 78
      - clk_core
      - 0.000
      - 176
    * - position unit
      - pending
-     - pending_info
+     - pending_info, pending_harmonic, pending_turns
      - page_done
      - 1
-     - 17
+     - 37
      - clk_core
      - 0.000
      - 82
@@ -1260,7 +1323,7 @@ tests/gating/release_1_0.enables).
    * - output link
      - frame counters
      - frames_sent, frames_dropped
-     - count or ramp start
+     - count or accepted ramp start
      - 2
      - 32
      - clk_core
@@ -1305,7 +1368,7 @@ tests/gating/release_1_0.enables).
    * - register port
      - drops
      - drops
-     - drop seen or ramp start
+     - drop seen, accepted ramp start or processing reset
      - 1
      - 16
      - clk_core
