@@ -22,7 +22,7 @@ route: $(FLOW_RESULTS)/5_route.def
 
 gds: $(FLOW_RESULTS)/6_final.gds
 
-routed-picture: runs/img/release_2_2_routed.png runs/img/release_2_2_clock_tree.png
+routed-picture: runs/img/release_2_3_routed.png runs/img/release_2_3_clock_tree.png
 
 # clock figures after the tree and on the routed layout
 clock-report: $(FLOW_REPORTS)/4_cts_clock.rpt $(FLOW_REPORTS)/6_final_clock.rpt
@@ -107,7 +107,7 @@ clock-tree-power: $(FLOW_REPORTS)/6_final_clock_tree.rpt
 	python3 scripts/clock_tree_power.py $(SIGNOFF_OUT)/power/instances.tsv \
 	  $(FLOW_REPORTS)/6_final_clock_tree.cells | tee $(CLOCK_TREE_DIR)/power.txt
 
-# release 2.2's clock targets on revision A's routed and extracted layout:
+# the clock targets on revision A's routed and extracted layout:
 # clk_core skew and mean latency, every sram's advance and the hold buffers;
 # the clk_core network's workload power (15% below release 2.1's 7.679 mW)
 # needs a sign-off run's power table
@@ -157,12 +157,12 @@ runs/img/routed.png: $(FLOW_WORK)/routed.png
 	mkdir -p $(dir $@)
 	magick $< -colors 32 PNG8:$@
 
-runs/img/release_2_2_routed.png: $(FLOW_WORK)/routed.png
+runs/img/release_2_3_routed.png: $(FLOW_WORK)/routed.png
 	mkdir -p $(dir $@)
 	magick $< -colors 32 PNG8:$@
 
 # the clk_core tree of revision A: routed wires and cells by level
-runs/img/release_2_2_clock_tree.png: $(FLOW_REPORTS)/6_final_clock_tree.rpt $(FLOW_RESULTS)/6_final.def scripts/clock_picture.py
+runs/img/release_2_3_clock_tree.png: $(FLOW_REPORTS)/6_final_clock_tree.rpt $(FLOW_RESULTS)/6_final.def scripts/clock_picture.py
 	mkdir -p build/pictures
 	python3 scripts/clock_picture.py $(FLOW_RESULTS)/6_final.def $(FLOW_REPORTS)/6_final_clock_tree.nets \
 	  $(FLOW_REPORTS)/6_final_clock_tree.cells --out build/pictures/clock_tree.svg
@@ -245,7 +245,7 @@ scan-shift-bad: $(SCAN_NETLIST)
 	python3 scripts/scan_shift.py $< --work build/scan_shift/bad --break 3; test $$? -eq 1
 
 # scan capture of the clock gates' enables: each GATE pin stuck at 0 and at 1
-# must be detected by a pattern or proven undetectable, on release 2.2's
+# must be detected by a pattern or proven undetectable, on the release's
 # routed netlist unless ENABLE_FAULTS_NETLIST names another
 .PHONY: enable-faults enable-faults-bad
 ENABLE_FAULTS_NETLIST ?= build/scan_shift/6_final.v
@@ -317,13 +317,13 @@ model-test:
 	python3 model/test_model.py
 
 ci: model-test
-	signoff run signoff/release_2_2.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function
+	signoff run signoff/release_2_3.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function
 	$(MAKE) fifo-reset fifo-reset-bad
 	$(MAKE) place spare-check-placed
 	$(MAKE) floorplan-check-bad spare-check-bad
 	$(MAKE) eco-report-bad
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(SCAN_NETLIST)
-	signoff run signoff/release_2_2.toml --early $(FLOW_RESULTS)/3_3_place_gp.def -j $(CI_CORES) --out $(CI_OUT)/early
+	signoff run signoff/release_2_3.toml --early $(FLOW_RESULTS)/3_3_place_gp.def -j $(CI_CORES) --out $(CI_OUT)/early
 
 # revision B from revision A's routed database
 .PHONY: revision-b
@@ -426,8 +426,8 @@ spare-check-b: $(REVB_RESULTS)/6_final.def
 # distance of the NCO phase registers and the position unit to each macro's
 # pins at placement, and the test_mode tree's repeaters and loads; a release
 # built from another commit can be named for comparison
-MACRO_DISTANCE_DEFS ?= "release 2.2=$(FLOW_RESULTS)/3_3_place_gp.def"
-TREE_CELLS_NETLISTS ?= "release 2.2=$(REVA_NETLIST)"
+MACRO_DISTANCE_DEFS ?= "release 2.3=$(FLOW_RESULTS)/3_3_place_gp.def"
+TREE_CELLS_NETLISTS ?= "release 2.3=$(REVA_NETLIST)"
 
 .PHONY: macro-distance tree-cells
 macro-distance: $(FLOW_RESULTS)/3_3_place_gp.def
@@ -444,7 +444,7 @@ spare-table: doc/spare_groups.rst
 
 doc/spare_groups.rst doc/spare_instances.csv &: $(FLOW_RESULTS)/6_final.def flow/spare_groups.tcl scripts/spare_plan.py
 	$(SPARE_CHECK) $< --table doc/spare_groups.rst --instances doc/spare_instances.csv \
-	  --source "release 2.2's routed revision A"
+	  --source "release 2.3's routed revision A"
 
 # must fail twice: the placed layout without group g21, and with one input
 # of a spare gate moved from its tie onto a logic net
@@ -575,7 +575,7 @@ layer-rc: $(RC_FIT_SPEF)
 	  --platform $(PLATFORM_SG13G2)/setRC.tcl --source "$(RC_FIT_SOURCE)" \
 	  --out flow/layer_rc.tcl --report $(RC_DIR)/fit.txt
 
-# whole sign-off of both revisions of release 2.2 after the own checks, and
+# whole sign-off of both revisions of the release after the own checks, and
 # the clk_core network's power target on revision A's sign-off power;
 # revision B runs even where revision A fails, and the target fails if
 # anything failed (SIGNOFF_ARGS=--record or --release passes through). The
@@ -584,7 +584,7 @@ layer-rc: $(RC_FIT_SPEF)
 .PHONY: signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES := 7
-SIGNOFF_CONFIG := signoff/release_2_2.toml
+SIGNOFF_CONFIG := signoff/release_2_3.toml
 SIGNOFF_INPUTS := gds revision-b $(REVA_NETLIST) $(REVB_NETLIST)
 SIGNOFF_CHECKS := own-checks-a own-checks-b
 

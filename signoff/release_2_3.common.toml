@@ -1,5 +1,4 @@
-# the part of release 2.2's configuration that its revisions and the spare
-# cell trial share
+# the part of the release configuration that its revisions share
 
 # release 1.2's die and pad ring, kept so that package and board stay
 [[goal]]
