@@ -1492,6 +1492,49 @@ module abeokuta_bpm_tb;
     note($sformatf("one reference sample with If = 0: NCO moved by FREQ_WORD + %0d", $signed(moved - step)));
   endtask
 
+  // integral cleared when the loop opens. With r = 4112 and {sin, cos} = {512, 512}, If and Qf
+  // settle at 2105343, so A = 128, Ramp = 2^23 and err = 16384. KI = 16384 then adds 2^28 per
+  // sample, and two closed-loop samples move the NCO by 0 and then 2^16, leaving
+  // integ = 2^29. With FREQ_WORD = 0 the open loop must then hold the NCO still.
+  task automatic check_open_loop_integral();
+    logic [31:0] phase;
+    logic [31:0] closed;
+    logic [31:0] opened;
+    spi_write(reg_ctrl, 32'h0);
+    spi_write(reg_freq_word, 32'h0);
+    spi_write(reg_lpf_shift, 32'd1);
+    spi_write(reg_loop_gain, {16'd16384, 16'd0});
+    spi_read(reg_nco_phase, phase);
+    for (int k = -1; k < 3; k++) begin
+      spi_write(sine_base + 15'((int'(phase[31:24]) + k) & 255), {16'd512, 16'd512});
+    end
+    sine_known = 1'b0;
+    spi_write(reg_ctrl, ctrl_enable);
+    synth_step = '0;
+    synth_phase = '0;
+    synth_reference = 4112.0;
+    adc_select(source_synth);
+    advance_and_read(64, phase);
+
+    // two samples in closed loop, each taken once the last has reached the integral
+    spi_write(reg_ctrl, ctrl_enable | ctrl_loop);
+    advance_and_read(1, closed);
+    advance_and_read(1, closed);
+    if (closed - phase != 32'd65536) begin
+      fail($sformatf("two closed-loop samples with err 16384 and KI 16384: NCO moved by %0d, expected 65536",
+                     $signed(closed - phase)));
+    end
+
+    // open loop
+    spi_write(reg_ctrl, ctrl_enable);
+    advance_and_read(16, opened);
+    if (opened != closed) begin
+      fail($sformatf("open loop after integ reached 2^29, FREQ_WORD 0: NCO moved by %0d in 16 samples, expected 0",
+                     $signed(opened - closed)));
+    end
+    note("integral cleared when the loop opens");
+  endtask
+
   task automatic run_loop();
     int          reference_level [3] = '{8191, 8191, -8192};
     logic [15:0] table_sine [3] = '{16'h7fff, 16'hb1e0, 16'h3039};
@@ -1514,6 +1557,7 @@ module abeokuta_bpm_tb;
     load_case("workload");
     set_core_period(period_ns);
     check_reciprocal_limit();
+    check_open_loop_integral();
     chip_reset(1'b1);
     adc_run = 1'b0;
 
@@ -1840,6 +1884,8 @@ module abeokuta_bpm_tb;
       expect_status(kind == "core" ? 32'h0000_0004 : 32'h0000_0008, 32'h0000_000c, "during the soft reset");
       expect_reg(reg_freq_word, meta[4], 32'hffff_ffff, "FREQ_WORD during the soft reset");
       #2000;
+      expect_reg(reg_frames, kind == "core" ? 32'h0 : 32'(rx_frames), 32'hffff_ffff,
+                 "FRAMES during the soft reset, with the frame in flight abandoned");
       spi_write(reg_ctrl, ctrl_enable);
       spi_read(reg_status, status);
       if (kind == "adc" && !status[4]) begin
