@@ -261,3 +261,12 @@ slash. Hold is at the fast corner.
      - 
      - 0 (kit's whole deck); LVS clean
      - 931,054; 0 instances added, resized, moved or removed
+   * - 022 release 2.3, A and B
+     - repaired RTL (FIFO reset handshake, page at an accepted ramp_start, counters, reciprocal limit, DROPS in a soft core reset)
+     - release 2.2's scripts; routed, closing rounds with 8 gate delays and 13 hold buffers, ECO rounds at 8.333 ns, release runs of both revisions
+     - +1.392 / +1.030 (all paths)
+     - 0 / 0
+     - func +0.087, shift and capture +0.062
+     - 18
+     - 0 (release bars, A = B); LVS clean
+     - 946,206 (75.7%); skew 0.186 / 0.113 ns, mean latency 1.938 ns, network 6.836 mW, 982 hold buffers; power 59.31 / 60.43 mW; IR 0.26% / 0.27%; 295 of 296 enable faults detected, 1 undetectable

@@ -175,6 +175,41 @@ abeokuta_bpm-release-2-2-b,setup_slack_ns,1.22365
 abeokuta_bpm-release-2-2-b,synth_cells,41666
 abeokuta_bpm-release-2-2-b,timed_endpoints,63998
 abeokuta_bpm-release-2-2-b,wire_length_um,2.58924e+06
+abeokuta_bpm-release-2-3-a,bench_rf_khz,3750
+abeokuta_bpm-release-2-3-a,bench_steady_end_ns,3.20123e+06
+abeokuta_bpm-release-2-3-a,bench_steady_start_ns,3.00943e+06
+abeokuta_bpm-release-2-3-a,bench_throughput_msps,200
+abeokuta_bpm-release-2-3-a,cell_area_um2,946271
+abeokuta_bpm-release-2-3-a,core_area_um2,2.44211e+06
+abeokuta_bpm-release-2-3-a,die_area_um2,5.35325e+06
+abeokuta_bpm-release-2-3-a,excepted_endpoints,1194
+abeokuta_bpm-release-2-3-a,exceptions,16
+abeokuta_bpm-release-2-3-a,hold_slack_ns,0.062088
+abeokuta_bpm-release-2-3-a,max_delays_ns,8
+abeokuta_bpm-release-2-3-a,period_ns,8.695
+abeokuta_bpm-release-2-3-a,power_mw,59.3084
+abeokuta_bpm-release-2-3-a,setup_slack_ns,1.39178
+abeokuta_bpm-release-2-3-a,synth_cells,41824
+abeokuta_bpm-release-2-3-a,timed_endpoints,64500
+abeokuta_bpm-release-2-3-a,wire_length_um,2.67791e+06
+abeokuta_bpm-release-2-3-b,bench_rf_khz,5000
+abeokuta_bpm-release-2-3-b,bench_steady_end_ns,3.15798e+06
+abeokuta_bpm-release-2-3-b,bench_steady_start_ns,3.00888e+06
+abeokuta_bpm-release-2-3-b,bench_throughput_msps,200
+abeokuta_bpm-release-2-3-b,cell_area_um2,946271
+abeokuta_bpm-release-2-3-b,core_area_um2,2.44211e+06
+abeokuta_bpm-release-2-3-b,die_area_um2,5.35325e+06
+abeokuta_bpm-release-2-3-b,eco_instances,0
+abeokuta_bpm-release-2-3-b,excepted_endpoints,1194
+abeokuta_bpm-release-2-3-b,exceptions,16
+abeokuta_bpm-release-2-3-b,hold_slack_ns,0.062088
+abeokuta_bpm-release-2-3-b,max_delays_ns,8
+abeokuta_bpm-release-2-3-b,period_ns,8.333
+abeokuta_bpm-release-2-3-b,power_mw,60.4295
+abeokuta_bpm-release-2-3-b,setup_slack_ns,1.02978
+abeokuta_bpm-release-2-3-b,synth_cells,41824
+abeokuta_bpm-release-2-3-b,timed_endpoints,64500
+abeokuta_bpm-release-2-3-b,wire_length_um,2.67791e+06
 abeokuta_bpm-spare-trial,bench_rf_khz,3750
 abeokuta_bpm-spare-trial,bench_steady_end_ns,3.20123e+06
 abeokuta_bpm-spare-trial,bench_steady_start_ns,3.00943e+06
