@@ -196,6 +196,22 @@ revisions and ended in SIGNOFF PASS, and the clock targets held::
   eco report: timing met at 8.333 ns with 0 instances changed
   enable faults PASS: 296 faults: 295 detected, 1 undetectable, 0 undetected
 
+Then a clean clone of 87aeadd (release 2.3's inputs and records, with the
+README), with no build folder and an empty home folder, ran ``make signoff
+SIGNOFF_ARGS=--release SIGNOFF_CORES=4`` beside the kit's whole deck. It laid
+out both revisions again (final DEFs byte-identical to the working tree's),
+passed the own checks, and ended in SIGNOFF PASS for both, with every figure
+equal to the working tree's (106 of A, 112 of B), the simulator's time
+aside (42 min wall time, 9.3 GB peak of one process)::
+
+  SIGNOFF PASS abeokuta_bpm-release-2-3-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS abeokuta_bpm-release-2-3-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+  met  clk_core network, workload (mW)           6.836 <= 7.679
+
+The lock check has nothing to compare in a clone; the working tree's runs
+compared it and passed. The test command (.ci/run) passed on a clean clone
+of 87aeadd with an empty home folder in 7 minutes.
+
 Revision B's GDS equals revision A's byte for byte. ``make handoff`` built
 and read back every view of both revisions, and every timing model was
 within tolerance (worst difference 0.032 ns, func model at the slow corner).
@@ -253,7 +269,6 @@ within tolerance (worst difference 0.032 ns, func model at the slow corner).
 Not run
 -------
 
-The kit's whole DRC deck with its extra rules was not run on release 2.3's
-GDS in this run, nor the stricter antenna deck. The spare cell trial was not
+The stricter antenna deck was not run. The spare cell trial was not
 made again on this layout. Edges 0 to 9 samples after the end of a page's
 readout are not in the ramp test.

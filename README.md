@@ -67,8 +67,10 @@ Release 2.3 (commit `ebe63ed`) is signed off: both revisions end in SIGNOFF
 PASS with the release bars of their own configuration
 (signoff/release_2_3.toml with the locked limits), from one `make signoff
 SIGNOFF_ARGS=--release` in the working tree with the inputs of that commit,
-which also passed the own checks of both revisions and the clock targets
-(run 022, section "Release runs"). `make handoff` built and checked the
+which also passed the own checks of both revisions and the clock targets,
+and from the same command on a clean checkout of 87aeadd with an empty build
+folder and an empty home folder, with the same figures and byte-identical
+DEFs (run 022, section "Release runs"). `make handoff` built and checked the
 views of both revisions.
 
 Closed: the five RTL repairs and DROPS during a soft core reset, each with
