@@ -212,7 +212,19 @@ The lock check has nothing to compare in a clone; the working tree's runs
 compared it and passed. The test command (.ci/run) passed on a clean clone
 of 87aeadd with an empty home folder in 7 minutes.
 
-Revision B's GDS equals revision A's byte for byte. ``make handoff`` built
+``make full-deck`` ran the kit's whole deck, extra rules included, on
+revision A's GDS (1 h 7 min, 4.3 GB peak, beside the clean-checkout run);
+revision B's GDS equals revision A's byte for byte, so that run stands for
+it. All six extra rule sets, the front-end and density tables gave 0
+markers; the back-end table's 831 Pad.fR markers of the kit's bond pad
+against its I/O cell and the wells table's 516 NW.b1 markers inside the
+coefficient tables' black-box copy are those of release 2.2, noted by
+sign-off and not counted::
+
+  PASS  drc          3 of 3 items passed, 4030 s
+  full-deck: revision B's GDS equals revision A's byte for byte, so A's run stands for it
+
+``make handoff`` built
 and read back every view of both revisions, and every timing model was
 within tolerance (worst difference 0.032 ns, func model at the slow corner).
 

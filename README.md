@@ -47,6 +47,7 @@ given for comparison.
 | static IR drop | 3% per rail | 0.26% (worst rail) | 0.27% | 0.27% / 0.28% |
 | placed cells | about 32,000 | 53,517 routed (TAPS 3) | same layout | 51,753 |
 | coverage, mutants | 90%, 26 of 30, 14 of 20 | 97.4% lines, 95.2% branches; 26 of 30, 16 of 20 | 27 of 30, 17 of 20 | 97.2% lines, 94.6% branches; 26 of 30, 17 / 18 of 20 |
+| DRC, kit's whole deck (main, density and extra rules) | no marker beyond release 2.1's | 0 (run 022) | same GDS | 0 |
 | DRC (release bars), antennas, LVS | clean | 0 (kit main rules with density), 0, LVS clean | same GDS | same |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (release) | SIGNOFF PASS (release) | SIGNOFF PASS (release) |
 
@@ -58,8 +59,6 @@ goals and `make clock-power-target` of release 2.3 bound both below release
 2.1's figures. Sign-off's own clock power figure (clock_power_mw, every clock's tree cells
 with the register clock-pin capacitance they switch) is 9.231 mW (A), against
 release 2.2's 8.776 mW.
-The kit's whole DRC deck with its extra rules was not run on release 2.3's
-GDS; release 2.2's passed it (run 021).
 
 ## State
 
@@ -76,10 +75,10 @@ views of both revisions.
 Closed: the five RTL repairs and DROPS during a soft core reset, each with
 its test (run 022), the FIFO reset handshake with its own bench (`make
 fifo-reset`), the interface specification, specification and integration
-notes brought in line with the chip, release 2.3's layout of both revisions,
-and everything of earlier releases. Open: release 2.2's power targets (above),
-and the kit's whole deck on release 2.3's GDS. Nothing is pending in the
-sign-off configuration.
+notes brought in line with the chip, release 2.3's layout of both revisions
+with the kit's whole DRC deck clean on its GDS, and everything of earlier
+releases. Open: release 2.2's power targets (above). Nothing is pending in
+the sign-off configuration.
 
 ## Releases
 
@@ -175,8 +174,7 @@ release 2.2's layout. The test command (`.ci/run`) passed on a clean checkout of
   products among them.
 - The kit's whole DRC deck takes about two hours a GDS, so `make signoff`
   keeps the release bars, which leave the extra rules out, and `make
-  full-deck` runs them apart; it was run on release 2.2's GDS (run 021), not
-  on release 2.3's. Sign-off's wells table writes 516 NW.b1 markers inside
+  full-deck` runs them apart (runs 021, 022). Sign-off's wells table writes 516 NW.b1 markers inside
   the two 64 x 64 coefficient tables of its black-box copy of the GDS, which
   keeps the macros' wells but not their ties; the chip's own GDS gives none
   (doc/integration.rst).
