@@ -172,12 +172,12 @@ release 2.2's layout. The test command (`.ci/run`) passed on a clean checkout of
 - The RTL comparison of the sign-off rests on random cycles for the points
   it does not prove (run 016 gives the count), the lane multipliers'
   products among them.
-- The kit's whole DRC deck takes about two hours a GDS, so `make signoff`
+- The kit's whole DRC deck takes one to two hours a GDS, so `make signoff`
   keeps the release bars, which leave the extra rules out, and `make
-  full-deck` runs them apart (runs 021, 022). Sign-off's wells table writes 516 NW.b1 markers inside
-  the two 64 x 64 coefficient tables of its black-box copy of the GDS, which
-  keeps the macros' wells but not their ties; the chip's own GDS gives none
-  (doc/integration.rst).
+  full-deck` runs them apart (runs 021, 022). Sign-off's wells table writes
+  516 NW.b1 markers inside the two 64 x 64 coefficient tables of its
+  black-box copy of the GDS, which keeps the macros' wells but not their
+  ties; the chip's own GDS gives none (doc/integration.rst).
 - The tree builder's result moves by up to 0.1 ns of skew for any change of
   its inputs (run 020), so a later change of the placement or the tree's
   settings has to be judged by `make clock-targets` again. Release 2.3
