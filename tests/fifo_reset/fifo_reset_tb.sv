@@ -237,7 +237,7 @@ module fifo_reset_tb;
     end
   end
 
-  // stimulus helpers
+  // stimulus tasks
   function automatic real pick_period();
     case ($urandom_range(5))
       0: return 8.695;
