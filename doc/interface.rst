@@ -616,7 +616,7 @@ Resets
    * - CTRL.soft_core_reset = 1
      - The tracker, queue, lanes, accumulators, position unit and output
        link's core side are held in reset and STATUS.core_in_reset is 1.
-       The frame in flight is abandoned and out_data is 0x00 within 6 adc_clk
+       The frame in flight is abandoned and out_data is 0x00 within 4 adc_clk
        cycles of rising edge 56 of the CTRL write. The input FIFOs are held
        in reset on both sides, so no sample enters, none counts as a drop,
        and STATUS.fifo_drop_seen is not set. Registers remain readable and

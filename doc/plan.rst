@@ -360,8 +360,12 @@ each clock domain. Two soft resets in CTRL reset one domain alone.
    * - adc side reset
      - adc_rst_n and not CTRL.soft_adc_reset (two-flop synchronizer, then
        reset_sync in adc_clk)
-     - DDR capture, DDR output; closes the input FIFOs' write sides and the
-       output FIFO's read side through their reset handshakes
+     - DDR capture; closes the input FIFOs' write sides and the output FIFO's
+       read side through their reset handshakes
+   * - DDR output reset
+     - adc_rst_n, not CTRL.soft_adc_reset (synchronized) and the processing
+       reset, then reset_sync in adc_clk (u_ddr_reset)
+     - DDR output (the link's held low byte and both halves of each pin)
    * - SPI front end
      - spi_cs_n high or core_rst_n, asynchronous
      - bit counter, shift register, frame header and MISO register only
@@ -396,15 +400,21 @@ flight are flushed at the same clk_core edge, so that every button pair is
 matched with its own reference sample after the reopen. The NCO keeps its
 phase. The first sample after the reopen marks its page damaged.
 
+The DDR output drives only the pins, so it is the one register group in
+adc_clk that a clk_core reset clears asynchronously. Its reset is asserted at
+once by either soft reset and released through its own synchronizer, after
+the read side of the output FIFO has closed.
+
 A soft adc reset puts out_data at 0x00 within 4 adc_clk cycles of rising
 edge 56 of the CTRL write: the CTRL bit is written within three clk_core
 cycles of the edge (toggle synchronizer and write), reaches adc_clk after at
-most two more rising edges, and the adc side reset then clears the DDR output
-at once. After a soft core reset the level also passes the processing reset's
-register and the output FIFO's request flop (two clk_core cycles), and the
-DDR output takes 0x00 at the rising edge after the read side learns of the
-request, so out_data is 0x00 by the sixth rising edge of adc_clk after edge
-56, within 6 adc_clk cycles.
+most two more rising edges, and the DDR output reset then clears the DDR
+output at once. A soft core reset is quicker. The processing reset's register
+takes the CTRL bit one clk_core cycle after it is written, and the processing
+reset clears the DDR output at once through the DDR output reset, so out_data
+is 0x00 within four clk_core cycles of edge 56 and the path's delay (under
+40 ns, 2 adc_clk cycles, at 115 and 120 MHz). Both lie within 4 adc_clk
+cycles.
 
 The observable effect of each reset alone (rst_n, soft core reset, soft adc
 reset, spi_cs_n) is given in the interface specification, section "Resets".

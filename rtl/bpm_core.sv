@@ -35,6 +35,8 @@ module bpm_core #(
   logic soft_adc_synced;
   logic adc_request_n;
   logic adc_side_rst_n;
+  logic ddr_request_n;
+  logic ddr_rst_n;
 
   reset_sync u_core_reset (
     .clk        (clk_core),
@@ -83,6 +85,19 @@ module bpm_core #(
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
     .sync_rst_n (adc_side_rst_n)
+  );
+
+  // The DDR output drives only the pins, so the processing reset clears it
+  // asynchronously as well. A frame in flight then stops within the CTRL write's
+  // bound, before the output fifo's read side has learnt of the reset.
+  assign ddr_request_n = adc_request_n & proc_rst_n;
+
+  reset_sync u_ddr_reset (
+    .clk        (adc_clk),
+    .rst_n      (ddr_request_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .sync_rst_n (ddr_rst_n)
   );
 
   // reset status for the register file
@@ -582,6 +597,7 @@ module bpm_core #(
     .adc_clk          (adc_clk),
     .adc_fifo_rst_n   (adc_rst_n),
     .adc_rst_n        (adc_side_rst_n),
+    .ddr_rst_n        (ddr_rst_n),
     .out_data         (out_data)
   );
 

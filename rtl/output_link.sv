@@ -18,6 +18,7 @@ module output_link (
   input  logic        adc_clk,
   input  logic        adc_fifo_rst_n,
   input  logic        adc_rst_n,
+  input  logic        ddr_rst_n,
   output logic [7:0]  out_data
 );
 
@@ -420,8 +421,8 @@ module output_link (
 
   assign high_byte = read_valid ? read_data[15:8] : 8'h00;
 
-  always_ff @(posedge adc_clk or negedge adc_rst_n) begin
-    if (!adc_rst_n) begin
+  always_ff @(posedge adc_clk or negedge ddr_rst_n) begin
+    if (!ddr_rst_n) begin
       low_byte <= '0;
     end else if (read_valid) begin
       low_byte <= read_data[7:0];
@@ -433,7 +434,7 @@ module output_link (
   for (genvar i = 0; i < 8; i++) begin : g_pin
     ddr_out u_ddr (
       .clk   (adc_clk),
-      .rst_n (adc_rst_n),
+      .rst_n (ddr_rst_n),
       .rise  (high_byte[i]),
       .fall  (low_byte[i]),
       .pin   (out_data[i])

@@ -137,9 +137,6 @@ release 2.2's layout. The test command (`.ci/run`) passed on a clean checkout of
   follows its input at the first clock of any reset), and a one-cycle
   earlier release of the processing reset and the SPI return toggle's edge
   detector change nothing that the specification bounds.
-- After a soft core reset out_data reaches 0x00 within 6 adc_clk cycles of
-  edge 56, against 4 in release 2.2, which cleared the link's adc side
-  asynchronously; a soft adc reset keeps the bound of 4.
 - The FIFO reset bench (tests/fifo_reset) delays the handshake levels
   against the pointers, not the reverse; the reverse case rests on a
   one-cycle margin in the handshake that is argued, not simulated.
