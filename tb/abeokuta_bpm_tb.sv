@@ -547,6 +547,8 @@ module abeokuta_bpm_tb;
   // SPI master, mode 0
   logic [55:0] spi_miso_bits;
   int          spi_hold_last = 0;
+  int          spi_hold_bytes = 48;
+  real         spi_hold_delay = 7.3;
 
   // one process drives every frame, so the bit loop exists once in the compiled bench.
   bit          spi_request = 1'b0;
@@ -575,8 +577,8 @@ module abeokuta_bpm_tb;
           fail("spi_miso unknown after reset");
         end
         if (i == 0 && spi_hold_last == 1) begin
-          wait (rx_state == rx_body && rx_count >= 48);
-          #7.3;
+          wait (rx_state == rx_body && rx_count >= spi_hold_bytes);
+          #(spi_hold_delay);
         end
         if (i == 0 && spi_hold_last != 0) begin
           rx_expect_on = 1'b0;
@@ -1928,10 +1930,13 @@ module abeokuta_bpm_tb;
   endtask
 
   // out_data during a soft reset, from rising edge 56 of the CTRL write that asserts it
+  localparam real adc_period_ns = 20.0;
+
   int          spi_edges = 0;
   logic [55:0] spi_seen = '0;
   int          ctrl_writes = 0;
   logic [31:0] ctrl_written = '0;
+  real         ctrl_write_time = 0.0;
   event        ctrl_write_seen;
 
   always @(posedge spi_sck or posedge spi_cs_n) begin
@@ -1942,29 +1947,44 @@ module abeokuta_bpm_tb;
       spi_edges++;
       if (spi_edges == 56 && spi_seen[55] && spi_seen[54:40] == reg_ctrl) begin
         ctrl_written = spi_seen[31:0];
+        ctrl_write_time = $realtime;
         ctrl_writes++;
         -> ctrl_write_seen;
       end
     end
   end
 
-  // a soft core reset reaches the link's adc side through the output fifo's
-  // handshake, so its bound is longer than a soft adc reset's
+  // out_data must be 0x00 from 4 adc_clk periods after edge 56 on. The pins change only
+  // at adc_clk edges, so they are read 1 ps after that time and 1 ps after every edge.
   task automatic check_reset_output(input int write_number, input logic [31:0] value);
-    int cycles;
-
-    cycles = value[3] ? 4 : 6;
-    repeat (cycles) @(posedge adc_clk);
-    #1;
-    while (ctrl_writes == write_number) begin
-      if (out_data !== 8'h00) begin
-        fail($sformatf("out_data 0x%02h after CTRL = 0x%0h, %0d adc_clk cycles or more after its rising edge 56",
-                       out_data, value, cycles));
-        return;
-      end
-      @(out_clk);
-      #1;
+    real edge_time;
+    real seen_time;
+    logic [7:0] seen;
+    string ending;
+    edge_time = $realtime;
+    #(4.0 * adc_period_ns + 0.001);
+    while (ctrl_writes == write_number && rst_n && out_data === 8'h00) begin
+      @(adc_clk);
+      #0.001;
     end
+    if (ctrl_writes != write_number || !rst_n) begin
+      return;
+    end
+
+    // how long it lasts
+    seen = out_data;
+    seen_time = $realtime - 0.001;
+    while (ctrl_writes == write_number && rst_n && out_data !== 8'h00) begin
+      @(adc_clk);
+      #0.001;
+    end
+    if (out_data === 8'h00) begin
+      ending = $sformatf("0x00 only from %0.2f cycles", ($realtime - 0.001 - edge_time) / adc_period_ns);
+    end else begin
+      ending = "not 0x00 while the reset was held";
+    end
+    fail($sformatf("out_data 0x%02h at %0.2f adc_clk cycles after rising edge 56 of the write of CTRL = 0x%0h, %s",
+                   seen, (seen_time - edge_time) / adc_period_ns, value, ending));
   endtask
 
   initial begin
@@ -1977,6 +1997,61 @@ module abeokuta_bpm_tb;
       end
     end
   end
+
+  // soft resets in frame 0 of new acquisitions, edge 56 stepped across the adc_clk period
+  // Byte 0 is taken 5 ns after its rising edge, so edge 56 falls 7 to 18 ns after that
+  // edge, and 4 adc_clk periods later the link would still be sending byte 8 (h) or
+  // byte 9 (flags, baseline_initial set), neither of which is 0x00.
+  task automatic soft_reset_phases(input string kind);
+    real         edge_delay [6] = '{2.0, 4.2, 6.4, 8.6, 10.8, 13.0};
+    logic [31:0] reset_bit;
+    int          abandoned;
+    real         ramp_time;
+    reset_bit = (kind == "core") ? ctrl_soft_core : ctrl_soft_adc;
+
+    // the running acquisition ends, and h = 1 brings a frame soon after each ramp_start
+    spi_write(reg_ctrl, 32'h0);
+    spi_write(reg_harmonic, 32'd1);
+    wait (rx_state == rx_idle);
+    spi_write(reg_ctrl, ctrl_enable);
+    spi_hold_bytes = 1;
+
+    // The receiver drops the frame at edge 56 and ignores the pins for 300 ns, because a
+    // cut in the header would fail its checks. The reset check judges the pins meanwhile.
+    foreach (edge_delay[i]) begin
+      abandoned = rx_abandoned;
+      rx_allow = 1'b1;
+      ramp_pulse();
+      ramp_time = $realtime;
+      spi_hold_delay = edge_delay[i];
+      spi_hold_last = 1;
+      fork
+        spi_write(reg_ctrl, ctrl_enable | reset_bit);
+        begin
+          @(ctrl_write_seen);
+          rx_abandon();
+          rx_allow = 1'b0;
+          rx_on = 1'b0;
+          #300;
+          rx_on = 1'b1;
+        end
+      join
+      spi_hold_last = 0;
+      if (rx_abandoned == abandoned || rx_start_time < ramp_time) begin
+        fail($sformatf("soft %s reset %0d: no frame of the new acquisition in flight", kind, i));
+      end else if (ctrl_write_time - rx_start_time > edge_delay[i] + 0.001
+                   || ctrl_write_time - rx_start_time < edge_delay[i] - 0.001) begin
+        fail($sformatf("soft %s reset %0d: edge 56 %0.3f ns after byte 0 was taken, expected %0.1f", kind, i,
+                       ctrl_write_time - rx_start_time, edge_delay[i]));
+      end
+      spi_write(reg_ctrl, ctrl_enable);
+    end
+    spi_hold_bytes = 48;
+    spi_hold_delay = 7.3;
+    spi_write(reg_status, 32'h0000_00f0);
+    note($sformatf("%0d soft %s resets in frames in flight, edge 56 7 to 18 ns after the rising edge of byte 0",
+                   $size(edge_delay), kind));
+  endtask
 
   // channel alignment across input FIFO resets. With the identity filter and one bin per
   // sample, sample k lands in bin (k + 1) mod 32, so the impulse of button x at
@@ -2289,6 +2364,7 @@ module abeokuta_bpm_tb;
   initial begin
     wait (run_index == 4);
     run_reset("core");
+    soft_reset_phases("core");
     soft_core_reset_input_fifos();
     run_done = 1'b1;
   end
@@ -2296,6 +2372,7 @@ module abeokuta_bpm_tb;
   initial begin
     wait (run_index == 5);
     run_reset("adc");
+    soft_reset_phases("adc");
     soft_adc_reset_alignment();
     soft_adc_reset_on_core_edges();
     run_done = 1'b1;
