@@ -703,10 +703,14 @@ Requests that meet on one address or resource
        sent, and a new sweep and acquisition begin with the new settings. A
        frame already going out is sent to its end.
    * - a page finished just before the acquisition ends
-     - A page whose readout has ended before the acquisition ends (by an
-       accepted or refused ramp_start, CTRL.enable = 0 or ERROR) is sent
-       whole, with the block, h and N of its own acquisition. A reset of the
-       processing units discards it.
+     - A page is sent whole, with the block, h and N of its own acquisition,
+       when the event that ends the acquisition (the ramp_start edge, rising
+       edge 56 of the CTRL write, or the last sample written before ERROR)
+       comes 300 ns or more after the sample whose carry ends its readout is
+       written. With an event less than 300 ns after that sample, the page is
+       either sent whole or not at all. A reset of the processing units
+       discards it. The bound holds at every RF below f_RF,max. At f_RF,max,
+       where the input FIFOs can fill, it is 450 ns.
    * - input FIFO full
      - The sample is dropped in all three FIFOs (all five channels). The next
        written sample carries the drop count (saturating at 7), the NCO

@@ -218,6 +218,51 @@ arriving are refused for the next nine core cycles, and no result of it still
 in the position engines is written, so no frame and no word of it remain. A
 frame already going out is sent to its end.
 
+The last service words of a page are read in the four service slots of the
+bucket boundary whose NCO carry ends its readout. Counted in core cycles T
+from the rising edge of adc_clk that writes the sample with that carry into
+the input FIFOs, while the lanes keep up with the converter:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - stage
+     - core cycles
+   * - write pointer synchronizer and FIFO output register, tracker pop,
+       tracker stages to the queue entry, queue output register, lane pop
+     - 9 to 10
+   * - with TAPS = 5, the wait for the next sample, which the filter needs
+     - 20 ns more
+   * - x and y slots of the sample before the carry sample, then the service
+       slots begin
+     - 2
+   * - four service slots, five slot stages and four accumulator stages, until
+       the last word is pushed into its bank queue
+     - 13
+
+So the last word is in its queue at most 25 T after the write, or 26 T if the
+pointer synchronizer resolves a cycle late, and 20 ns later with TAPS = 5.
+The ramp_start edge reaches ramp_restart, at which the page is judged,
+through a two-flop synchronizer and the edge register, no sooner than 2 T
+after it. An accepted edge 24 T or more after the write (209 ns at 115 MHz,
+200 ns at 120 MHz, and 20 ns more with TAPS = 5) therefore finds the page's
+remaining words in the queues, and the page is sent whole. A refused edge,
+CTRL.enable = 0 and ERROR flush nothing, so the page is finished once the
+tracker has taken the carry sample within the acquisition, at most 7 T after
+the write. The interface specification gives one bound of 300 ns for all
+four events, which leaves at least 71 ns. An event that comes earlier finds
+the page either complete or unfinished, and an unfinished page is never sent,
+so its frame is sent whole or not at all.
+
+Below f_RF,max the lanes make up the four service slots of a boundary long
+before the next one, so no sample waits ahead of the carry sample in the
+input FIFOs. At f_RF,max the budget has no margin and the FIFOs can fill
+(section "Lane budget"). Up to 8 samples then wait ahead of the carry
+sample, each taking the lane 2 T, which adds at most 16 T and a boundary's 3
+slot cycles, 165 ns at 115 MHz. The interface specification gives 450 ns at
+that RF.
+
 FRAMES and DROPS are cleared by the accepted edge, one core cycle after the
 synchronized edge. An edge refused for its window, or one that comes with
 CTRL.enable = 0, leaves them unchanged. DROPS is also held at 0 while the

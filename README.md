@@ -20,8 +20,8 @@ ring, bond pad map, macro places, supply grid, spare groups, clock structure
 and scripts, laid out again from a repaired RTL. The repairs keep the five
 channels of a sample together across a soft adc reset in traffic, assert a
 reset from either clock domain on each FIFO side in step with that side's
-clock, send a page whose readout has ended before an accepted ramp_start
-whole with its own h, N and block, keep FRAMES and DROPS across a ramp_start
+clock, send a page whose readout ended 300 ns or more before an accepted
+ramp_start whole with its own h, N and block (450 ns at the top RF), keep FRAMES and DROPS across a ramp_start
 that is not accepted, hold DROPS at 0 during a soft core reset, and limit the
 amplitude reciprocal to 2^24 - 1 (doc/plan.rst, sections "Resets" and
 "Pages at the end of an acquisition"; run 022). Each repair has a test in the
