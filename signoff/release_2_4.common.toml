@@ -79,6 +79,11 @@ from = ["u_core.*_reset.request", "u_core.*_reset.acknowledge", "u_core.u_adc_si
 reason = "a soft reset reaches the far side of each FIFO as the request and acknowledgement levels of its reset handshake, taken by a two-flop synchronizer and acted on at an edge of the far clock, and the adc side's reset state reaches STATUS the same way; only each domain's own chip reset clears a FIFO side asynchronously"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core.u_proc_reset.released"]
+reason = "the processing reset clears the DDR output asynchronously, through a two-flop reset synchronizer in adc_clk that releases it on an adc_clk edge"
+
+[[crossing]]
 scheme = "other"
 from = ["u_core.u_core_reset.released"]
 reason = "the SPI front end's request, held word and read return are cleared by the core reset, which is released while spi_sck is idle: no frame may start within 1 us of reset release (interface specification)"
