@@ -169,14 +169,26 @@ set tie [add_inst sg13g2_tiehi ddr_reset_eco_tie $middle]
 set stage [add_inst sg13g2_sdfrbpq_1 {u_core.u_ddr_reset.stage$_DFF_PP0_} $middle]
 set released [add_inst sg13g2_sdfrbpq_1 {u_core.u_ddr_reset.released$_DFF_PP0_} $middle]
 set bypass [add_inst sg13g2_mux2_1 u_core.u_ddr_reset.u_bypass $middle]
-set buffer [add_inst sg13g2_buf_8 ddr_reset_eco_buffer $middle]
+
+# the clear's buffers, one for each eight registers in turn from south to north
+set by_height [lsort -integer -index 1 [lmap register $ddr_registers {list $register [lindex [centre $register] 1]}]]
+set clusters {}
+for {set first 0} {$first < [llength $by_height]} {incr first $fanout_limit} {
+  lappend clusters [lmap pair [lrange $by_height $first [expr {$first + $fanout_limit - 1}]] {lindex $pair 0}]
+}
+set buffers {}
+foreach cluster $clusters {
+  set cx [lmap inst $cluster {lindex [centre $inst] 0}]
+  set cy [lmap inst $cluster {lindex [centre $inst] 1}]
+  set point [list [expr {[tcl::mathop::+ {*}$cx] / [llength $cx]}] [expr {[tcl::mathop::+ {*}$cy] / [llength $cy]}]]
+  lappend buffers [add_inst sg13g2_buf_4 ddr_reset_eco_buffer_[llength $buffers] $point]
+}
 
 set clear_net [add_net ddr_reset_eco_clear_n]
 set tie_net [add_net ddr_reset_eco_high]
 set stage_net [add_net u_core.u_ddr_reset.stage]
 set released_net [add_net u_core.u_ddr_reset.released]
 set reset_net [add_net u_core.ddr_rst_n]
-set reset_leaf_net [add_net ddr_reset_eco_leaf]
 
 connect $clear A [nearest_copy $adc_clear $middle $fanout_limit]
 connect $clear B [nearest_copy $processing_reset $middle $fanout_limit]
@@ -195,10 +207,13 @@ connect $bypass A0 $released_net
 connect $bypass A1 [nearest_copy $test_reset $middle $fanout_limit]
 connect $bypass S [nearest_copy $test_mode $middle $fanout_limit]
 connect $bypass X $reset_net
-connect $buffer A $reset_net
-connect $buffer X $reset_leaf_net
-foreach register $ddr_registers {
-  connect $register RESET_B $reset_leaf_net
+foreach buffer $buffers cluster $clusters {
+  set leaf [add_net ddr_reset_eco_leaf_[lsearch -exact $buffers $buffer]]
+  connect $buffer A $reset_net
+  connect $buffer X $leaf
+  foreach register $cluster {
+    connect $register RESET_B $leaf
+  }
 }
 
 # buffers of the adc side reset that now drive nothing go, with their wires
@@ -272,7 +287,7 @@ set antennas [check_antennas]
 set routed [design_is_routed]
 
 puts $report "added [llength $added] cells: [lmap inst $added {$inst getName}]"
-puts $report "rewired [llength $ddr_registers] DDR output registers to u_core.ddr_rst_n"
+puts $report "rewired [llength $ddr_registers] DDR output registers to u_core.ddr_rst_n through [llength $buffers] buffers"
 puts $report "clock leaf [$adc_leaf getName], scan chain before [$next_inst getName]"
 puts $report "removed [expr {[llength $removed] / 2}] buffers that drove only DDR output registers: [lmap {net cell} $removed {set cell}]"
 puts $report "nets touched: [llength [lsort -unique $touched]]"
