@@ -1179,7 +1179,7 @@ the enable is high, measured on the RTL simulation of revision A's workload
 run by scripts/gate_duty.py (enables written over release 1.0's signals in
 tests/gating/release_1_0.enables).
 The rows of the position unit's take, page information and pending groups,
-the frame counters and DROPS give the registers and enables of release 2.3;
+the frame counters and DROPS give the registers and enables of release 2.4;
 their duty and saving are the earlier figures and were not measured again.
 
 .. list-table::
@@ -2306,3 +2306,16 @@ keep 3 um from the ring's own pad connections, so that no top metal piece
 is wider than the 30 um that needs no slit, and each strap finger holds a
 via to its ring and its pad bus. Release 2.0 is built from its own commit
 (85e257b).
+
+Release 2.3 repairs the RTL (sections "Resets" and "Pages at the end of an
+acquisition") and lays it out again with release 2.2's floorplan, clock
+structure and scripts. Release 2.4 adds the DDR output reset (section
+"Resets") to release 2.3's finished layout by a functional ECO
+(eco/ddr_reset.tcl). Six cells are added, the 24 DDR output registers take
+their clear from the new synchronizer, the six buffers that drove only their
+old clear are removed, and revision A's closing rounds then run as before.
+Release 2.3's placement, clock tree and routing stay outside the change. The
+flow rebuilds release 2.3's netlist from the rtl folder with
+eco/ddr_reset.patch taken out, and sign-off proves the final netlist equal to
+the synthesis of the current RTL. Releases 2.2 and 2.3 are built from their
+own commits (eb624d5 and ebe63ed).

@@ -210,6 +210,41 @@ abeokuta_bpm-release-2-3-b,setup_slack_ns,1.02978
 abeokuta_bpm-release-2-3-b,synth_cells,41824
 abeokuta_bpm-release-2-3-b,timed_endpoints,64500
 abeokuta_bpm-release-2-3-b,wire_length_um,2.67791e+06
+abeokuta_bpm-release-2-4-a,bench_rf_khz,3750
+abeokuta_bpm-release-2-4-a,bench_steady_end_ns,3.20123e+06
+abeokuta_bpm-release-2-4-a,bench_steady_start_ns,3.00943e+06
+abeokuta_bpm-release-2-4-a,bench_throughput_msps,200
+abeokuta_bpm-release-2-4-a,cell_area_um2,946409
+abeokuta_bpm-release-2-4-a,core_area_um2,2.44211e+06
+abeokuta_bpm-release-2-4-a,die_area_um2,5.35325e+06
+abeokuta_bpm-release-2-4-a,excepted_endpoints,1200
+abeokuta_bpm-release-2-4-a,exceptions,16
+abeokuta_bpm-release-2-4-a,hold_slack_ns,0.062095
+abeokuta_bpm-release-2-4-a,max_delays_ns,8
+abeokuta_bpm-release-2-4-a,period_ns,8.695
+abeokuta_bpm-release-2-4-a,power_mw,59.3147
+abeokuta_bpm-release-2-4-a,setup_slack_ns,1.39178
+abeokuta_bpm-release-2-4-a,synth_cells,41864
+abeokuta_bpm-release-2-4-a,timed_endpoints,64514
+abeokuta_bpm-release-2-4-a,wire_length_um,2.68249e+06
+abeokuta_bpm-release-2-4-b,bench_rf_khz,5000
+abeokuta_bpm-release-2-4-b,bench_steady_end_ns,3.15798e+06
+abeokuta_bpm-release-2-4-b,bench_steady_start_ns,3.00888e+06
+abeokuta_bpm-release-2-4-b,bench_throughput_msps,200
+abeokuta_bpm-release-2-4-b,cell_area_um2,946409
+abeokuta_bpm-release-2-4-b,core_area_um2,2.44211e+06
+abeokuta_bpm-release-2-4-b,die_area_um2,5.35325e+06
+abeokuta_bpm-release-2-4-b,eco_instances,0
+abeokuta_bpm-release-2-4-b,excepted_endpoints,1200
+abeokuta_bpm-release-2-4-b,exceptions,16
+abeokuta_bpm-release-2-4-b,hold_slack_ns,0.062095
+abeokuta_bpm-release-2-4-b,max_delays_ns,8
+abeokuta_bpm-release-2-4-b,period_ns,8.333
+abeokuta_bpm-release-2-4-b,power_mw,60.436
+abeokuta_bpm-release-2-4-b,setup_slack_ns,1.02978
+abeokuta_bpm-release-2-4-b,synth_cells,41864
+abeokuta_bpm-release-2-4-b,timed_endpoints,64514
+abeokuta_bpm-release-2-4-b,wire_length_um,2.68249e+06
 abeokuta_bpm-spare-trial,bench_rf_khz,3750
 abeokuta_bpm-spare-trial,bench_steady_end_ns,3.20123e+06
 abeokuta_bpm-spare-trial,bench_steady_start_ns,3.00943e+06
