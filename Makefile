@@ -632,7 +632,9 @@ layer-rc: $(RC_FIT_SPEF)
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES := 7
 SIGNOFF_CONFIG := signoff/release_2_4.toml
-SIGNOFF_INPUTS := gds revision-b $(REVA_NETLIST) $(REVB_NETLIST)
+# the synthesis of the current RTL is the netlist that sign-off compares the
+# layout with; the layout itself is made from release 2.3's
+SIGNOFF_INPUTS := gds revision-b $(REVA_NETLIST) $(REVB_NETLIST) $(SYNTH_NETLIST)
 SIGNOFF_CHECKS := own-checks-a own-checks-b
 
 signoff: $(SIGNOFF_INPUTS) $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def
@@ -661,7 +663,7 @@ signoff: $(SIGNOFF_INPUTS) $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_ct
 FULL_DECK_CORES ?= 8
 FULL_DECK_REVS ?= a b
 
-full-deck: gds revision-b
+full-deck: gds revision-b $(SYNTH_NETLIST)
 	mkdir -p build/signoff
 	status=0; \
 	for rev in $(FULL_DECK_REVS); do \
