@@ -270,3 +270,12 @@ slash. Hold is at the fast corner.
      - 18
      - 0 (release bars, A = B); LVS clean
      - 946,206 (75.7%); skew 0.186 / 0.113 ns, mean latency 1.938 ns, network 6.836 mW, 982 hold buffers; power 59.31 / 60.43 mW; IR 0.26% / 0.27%; 295 of 296 enable faults detected, 1 undetectable
+   * - 023 release 2.4, A and B
+     - release 2.3's netlist with the DDR output reset (8 cells added, 6 removed)
+     - release 2.3's layout rebuilt, functional ECO on its finished database, closing rounds with 8 gate delays and 12 hold buffers, ECO rounds at 8.333 ns, release runs of both revisions; a new layout of the repaired RTL missed the clock targets
+     - +1.392 / +1.030 (all paths)
+     - 0 / 0
+     - func +0.087, shift and capture +0.062
+     - 18
+     - 0 (kit's whole deck, extra rules included, A = B; release bars 0); LVS clean
+     - 946,324 (75.7%); skew 0.185 / 0.113 ns, mean latency 1.938 ns, network 6.836 mW, 981 hold buffers; power 59.31 / 60.44 mW; IR 0.26% / 0.27%; 295 of 296 enable faults detected, 1 undetectable

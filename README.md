@@ -15,81 +15,89 @@ Revision A signs off at 115 MHz core clock. Revision B is the same RTL, closed a
 
 ## Targets and results
 
-Release 2.3 is the current production base: release 2.2's floorplan, pad
-ring, bond pad map, macro places, supply grid, spare groups, clock structure
-and scripts, laid out again from a repaired RTL. The repairs keep the five
-channels of a sample together across a soft adc reset in traffic, assert a
-reset from either clock domain on each FIFO side in step with that side's
-clock, send a page whose readout ended 300 ns or more before an accepted
-ramp_start whole with its own h, N and block (450 ns at the top RF), keep FRAMES and DROPS across a ramp_start
-that is not accepted, hold DROPS at 0 during a soft core reset, and limit the
-amplitude reciprocal to 2^24 - 1 (doc/plan.rst, sections "Resets" and
-"Pages at the end of an acquisition"; run 022). Each repair has a test in the
-chip testbench that fails on release 2.2's RTL. Figures are from the release
-runs of release 2.3 (commit `ebe63ed`, run 022); release 2.2 (run 021) is
-given for comparison.
+Release 2.4 is the current production base: release 2.3's layout, with a
+reset of its own for the DDR output added by a functional ECO on release
+2.3's finished database (eco/ddr_reset.tcl, doc/plan.rst, sections "Resets"
+and "RTL freeze"), so that a soft core reset puts out_data at 0x00 within 4
+adc_clk cycles of rising edge 56 of the CTRL write. Release 2.3's
+placement, clock tree and routing stay as they were outside the change. Release
+2.3 laid release 2.2's floorplan, pad ring, bond pad map, macro places,
+supply grid, spare groups, clock structure and scripts out again from a
+repaired RTL. Its repairs keep the five channels of a sample together
+across a soft adc reset in traffic, assert a reset from either clock domain
+on each FIFO side in step with that side's clock, send a page whose readout
+ended 300 ns or more before an accepted ramp_start whole with its own h, N
+and block (450 ns at the top RF), keep FRAMES and DROPS across a ramp_start
+that is not accepted, hold DROPS at 0 during a soft core reset, and limit
+the amplitude reciprocal to 2^24 - 1 (doc/plan.rst, sections "Resets" and
+"Pages at the end of an acquisition"; run 022). Each repair has a test in
+the chip testbench that fails on the RTL before it. Figures are from the
+release runs of release 2.4 (commit `ee87881`, run 023); release 2.3
+(run 022) is given for comparison.
 
-| target | limit | revision A | revision B | release 2.2, A / B |
+| target | limit | revision A | revision B | release 2.3, A / B |
 |---|---|---|---|---|
-| clk_core skew at the register clock pins, slow / fast | 0.20 / 0.12 ns | 0.186 / 0.113 ns | same tree | 0.163 / 0.117 ns |
-| clk_core mean insertion delay, slow | 2.2 ns | 1.938 ns | same tree | 1.940 ns |
-| SRAM advance, slow, every macro | 0.8 to 1.0 ns | 0.875 to 0.943 ns | same tree | 0.871 to 0.914 ns |
-| clk_core network power in the workload (cells, gates, wires, register clock pins apart) | below release 2.1's 7.679 mW; release 2.2's 15% below it (6.527 mW) | 6.836 mW (-11.0%); release 2.2's target missed | same tree | 6.380 mW |
-| workload power, typical | below release 2.1's 60.25 / 61.42 mW; release 2.2's 2% below them (59.05 / 60.19 mW) | 59.31 mW; release 2.2's goal missed | 60.43 mW; missed | 58.56 / 59.66 mW |
-| hold buffers | fewer than release 2.1's 1,820, < 8% of cell area | 982 (1.27%) | same layout | 820 (1.08%) |
-| spare cells | 1 to 3% of the cell area, every register within 300 um of a complete group | 45 groups, 1,710 cells, 20,412 um2; farthest register 253.7 um | same layout | same groups, 252.8 um |
+| clk_core skew at the register clock pins, slow / fast | 0.20 / 0.12 ns | 0.185 / 0.113 ns | same tree | 0.186 / 0.113 ns |
+| clk_core mean insertion delay, slow | 2.2 ns | 1.938 ns | same tree | 1.938 ns |
+| SRAM advance, slow, every macro | 0.8 to 1.0 ns | 0.875 to 0.943 ns | same tree | 0.875 to 0.943 ns |
+| clk_core network power in the workload (cells, gates, wires, register clock pins apart) | below release 2.1's 7.679 mW; release 2.2's 15% below it (6.527 mW) | 6.836 mW (-11.0%); release 2.2's target missed | same tree | 6.836 mW |
+| workload power, typical | below release 2.1's 60.25 / 61.42 mW; release 2.2's 2% below them (59.05 / 60.19 mW) | 59.31 mW; release 2.2's goal missed | 60.44 mW; missed | 59.31 / 60.43 mW |
+| hold buffers | fewer than release 2.1's 1,820, < 8% of cell area | 981 (1.27%) | same layout | 982 (1.27%) |
+| spare cells | 1 to 3% of the cell area, every register within 300 um of a complete group | 45 groups, 1,710 cells, 20,412 um2; farthest register 253.7 um | same layout | same groups, 253.7 um |
 | die area | 2450 x 2185 um (release 1.2), locked bound 6,623,600 um2 | 5,353,250 um2 | same layout | same |
-| core clock | 8.695 ns (A), 8.333 ns (B) | setup +1.392 ns, slow corner, extracted | setup +1.030 ns at 8.333 ns | +1.478 / +1.224 ns |
-| hold, every mode and corner | >= 0 | +0.062 ns (fast) | +0.062 ns | +0.088 / +0.088 ns |
+| core clock | 8.695 ns (A), 8.333 ns (B) | setup +1.392 ns, slow corner, extracted | setup +1.030 ns at 8.333 ns | +1.392 / +1.030 ns |
+| hold, every mode and corner | >= 0 | +0.062 ns (fast) | +0.062 ns | +0.062 / +0.062 ns |
 | throughput at the top RF | 200.0 MSPS at 3,750 kHz (A), 5,000 kHz (B) | 200.0 MSPS at 3,750 kHz | 200.0 MSPS at 5,000 kHz | same |
 | enable faults detected by scan capture | all 296 detected or shown undetectable | 295 detected, 1 undetectable (NCO phase gate stuck open changes no state) | same netlist | same |
-| ECO instances | at most 1,500 (B) | 25 in A's closing rounds (8 gate delays, 13 hold buffers, 4 resized) | 0 added, resized, moved or removed | 8 / 0 |
-| static IR drop | 3% per rail | 0.26% (worst rail) | 0.27% | 0.27% / 0.28% |
-| placed cells | about 32,000 | 53,517 routed (TAPS 3) | same layout | 51,753 |
-| coverage, mutants | 90%, 26 of 30, 14 of 20 | 97.4% lines, 95.2% branches; 26 of 30, 16 of 20 | 27 of 30, 17 of 20 | 97.2% lines, 94.6% branches; 26 of 30, 17 / 18 of 20 |
-| DRC, kit's whole deck (main, density and extra rules) | no marker beyond release 2.1's | 0 (run 022) | same GDS | 0 |
+| ECO instances | at most 1,500 (B) | DDR output reset: 8 added, 6 removed; closing rounds 24 (8 gate delays, 12 hold buffers, 4 resized) | 0 added, resized, moved or removed | 25 / 0 |
+| static IR drop | 3% per rail | 0.26% (worst rail) | 0.27% | 0.26% / 0.27% |
+| placed cells | about 32,000 | 53,516 routed (TAPS 3) | same layout | 53,517 |
+| coverage, mutants | 90%, 26 of 30, 14 of 20 | 97.4% lines, 95.3% branches; 27 of 30, 16 of 20 | 27 of 30, 17 of 20 | 97.4% lines, 95.2% branches; 26 of 30, 16 / 17 of 20 |
+| DRC, kit's whole deck (main, density and extra rules) | no marker beyond release 2.1's | 0 (run 023) | same GDS | 0 |
 | DRC (release bars), antennas, LVS | clean | 0 (kit main rules with density), 0, LVS clean | same GDS | same |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (release) | SIGNOFF PASS (release) | SIGNOFF PASS (release) |
 
-Release 2.3's layout misses two targets that release 2.2 met: the tree
-builder made 539 leaves on the repaired placement where it made 440 on
-release 2.2's, which costs 0.46 mW of clock network power, and the repairs
-and 162 more hold buffers cost about 0.3 mW of logic power. The sign-off
-goals and `make clock-power-target` of release 2.3 bound both below release
-2.1's figures. Sign-off's own clock power figure (clock_power_mw, every clock's tree cells
-with the register clock-pin capacitance they switch) is 9.231 mW (A), against
-release 2.2's 8.776 mW.
+Release 2.4 keeps release 2.3's misses of two targets that release 2.2
+met: the tree builder made 539 leaves on release 2.3's placement where it
+made 440 on release 2.2's, which costs 0.46 mW of clock network power, and
+release 2.3's repairs and 162 more hold buffers cost about 0.3 mW of logic
+power. The sign-off goals and `make clock-power-target` bound both below
+release 2.1's figures. Sign-off's own clock power figure (clock_power_mw,
+every clock's tree cells with the register clock-pin capacitance they
+switch) is 9.232 mW (A), against release 2.2's 8.776 mW.
 
 ## State
 
-Release 2.3 (commit `ebe63ed`) is signed off: both revisions end in SIGNOFF
+Release 2.4 (commit `ee87881`) is signed off: both revisions end in SIGNOFF
 PASS with the release bars of their own configuration
-(signoff/release_2_3.toml with the locked limits), from one `make signoff
-SIGNOFF_ARGS=--release` in the working tree with the inputs of that commit,
-which also passed the own checks of both revisions and the clock targets,
-and from the same command on a clean checkout of 87aeadd with an empty build
-folder and an empty home folder, with the same figures and byte-identical
-DEFs (run 022, section "Release runs"). `make handoff` built and checked the
-views of both revisions.
+(signoff/release_2_4.toml with the locked limits), from one `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of ee87881 with an empty build
+folder and an empty home folder, which also passed the own checks of both
+revisions and the clock targets. Its figures equal those of the working
+tree's whole run with `--record`, and its DEFs are byte-identical (run
+023, section "Release runs"). `make handoff` built and checked the views
+of both revisions, and the kit's whole DRC deck found no new marker.
 
-Closed: the five RTL repairs and DROPS during a soft core reset, each with
-its test (run 022), the FIFO reset handshake with its own bench (`make
-fifo-reset`), the interface specification, specification and integration
-notes brought in line with the chip, release 2.3's layout of both revisions
-with the kit's whole DRC deck clean on its GDS, and everything of earlier
-releases. Open: release 2.2's power targets (above). Nothing is pending in
-the sign-off configuration.
+Closed: the DDR output reset, with its test (run 023), the bound at the
+pins that decides whether a page at the end of an acquisition is sent
+(interface specification, "Requests that meet on one address or resource";
+specification, "Pages at the end of an acquisition"), and everything of
+earlier releases. Open: release 2.2's power targets (above). Nothing is
+pending in the sign-off configuration.
 
 ## Releases
 
-Release 2.3, commit `ebe63ed` (run 022). A clean checkout with an empty
+Release 2.4, commit `ee87881` (run 023). A clean checkout with an empty
 build folder builds and signs off both revisions with
 
     make signoff SIGNOFF_ARGS=--release
 
-and runs the kit's whole DRC deck on both revisions with `make full-deck`
-(one to two hours a GDS; run no whole sign-off beside it). `make handoff`
-then writes the
+It synthesizes release 2.3's RTL (the rtl folder with eco/ddr_reset.patch
+taken out) for the layout, lays it out, adds the DDR output reset by
+eco/ddr_reset.tcl and runs the closing rounds, and synthesizes the current
+RTL for sign-off's netlist comparison. `make full-deck` runs the kit's whole
+DRC deck on both revisions (one to two hours a GDS; run no whole sign-off
+beside it). `make handoff` then writes the
 hand-off views of both revisions (GDS with fill and seal ring, LEF
 abstract, Liberty and SPEF at the slow, typical and fast corners with a
 func and a shift model, logical and LVS netlists, SDC of each mode) into
@@ -101,6 +109,7 @@ In a checkout of the commit, with an empty build folder:
 
 | release | commit | what it is | build and sign-off |
 |---|---|---|---|
+| 2.3 | `ebe63ed` (run 022) | release 2.2's floorplan and scripts laid out again from the repaired RTL | `make signoff SIGNOFF_ARGS=--release` |
 | 2.2 | `eb624d5` (runs 019 to 021) | release 2.1's RTL with the clk_core tree by design, and the spare cell trial (`make signoff-trial`, `make full-deck` with the trial) | `make signoff SIGNOFF_ARGS=--release` |
 | 2.1 | `530a26c` (run 018) | release 2.0 with the supply pad straps mended, the kit's whole DRC deck clean | `make signoff SIGNOFF_ARGS=--release` |
 | 2.0 | `85e257b` (runs 016, 017) | the spare cell base, signed off with the main and density rules | `make signoff SIGNOFF_ARGS=--release` |
@@ -120,8 +129,9 @@ release 2.2's layout. The test command (`.ci/run`) passed on a clean checkout of
 
 ## Known weaknesses
 
-- Power: release 2.3 misses release 2.2's goals (workload 59.31 / 60.43 mW
-  against 59.05 / 60.19, clk_core network 6.836 mW against 6.527). The tree
+- Power: release 2.4, like release 2.3, misses release 2.2's goals (workload
+  59.31 / 60.44 mW against 59.05 / 60.19, clk_core network 6.836 mW against
+  6.527). The tree
   builder's leaves hold 5.4 registers on average on the repaired placement,
   against 6.6 on release 2.2's, with slews and cluster spans well inside
   their limits; a trial that let the leaf buffers drive their whole
@@ -130,20 +140,25 @@ release 2.2's layout. The test command (`.ci/run`) passed on a clean checkout of
   tracker's multiplies and dividers, the position unit's dividers and the
   lanes' filters cost more than the plan's estimate (run 001), and the tap
   count changes little.
-- Four mutants of 30 survive the bench on revision A and three on revision
-  B, and four (A) or three (B) of 20 in control logic. The mixer's
-  quadrature saturation cannot be reached (the filter state stays below
-  2^29), a lost reset of the NCO's step flag changes no output (the flag
-  follows its input at the first clock of any reset), and a one-cycle
-  earlier release of the processing reset and the SPI return toggle's edge
-  detector change nothing that the specification bounds.
+- Three mutants of 30 survive the bench on both revisions, and four (A) or
+  three (B) of 20 in control logic (run 023). The mixer's quadrature
+  saturation cannot be reached (the filter state stays below 2^29). Lost
+  resets of the NCO's step flag, of a bank's stage-b valid flag and of the
+  input FIFOs' core-side open flag change no output, because each follows
+  its input at the first clock of any reset. A bank's sweep term in its
+  stage-a valid is redundant, because no lane operation comes during a
+  sweep. The SPI return toggle's edge detector and, on A, its table-wait term
+  move only the return toggle, whose data is loaded long before the SPI side
+  takes it. These are argued, not proved.
 - The FIFO reset bench (tests/fifo_reset) delays the handshake levels
   against the pointers, not the reverse; the reverse case rests on a
   one-cycle margin in the handshake that is argued, not simulated.
 - The ramp test places accepted ramp_start edges 10 to 19 samples after the
   end of a page's readout and one before it; edges 0 to 9 samples after it
   are not tested, and which samples fall before or after the end is known
-  only to a core cycle or two.
+  only to a core cycle or two. The bound of 450 ns at f_RF,max, where the
+  input FIFOs can fill, is derived from the pipeline's stages and not
+  simulated.
 - Scan capture detects 295 of the 296 gate enable faults; the NCO phase
   gate stuck open is undetectable, because its flops hold their value
   whenever its enable is low. The count covers the gates' GATE pins, not the
@@ -158,11 +173,11 @@ release 2.2's layout. The test command (`.ci/run`) passed on a clean checkout of
   and the flop it uses is outside the scan chains unless the fix also
   restitches a chain. The mix has one nor4_1 and one a21o_1 a group, so a
   change like release 2.2's trial spans three groups, whose nets between
-  groups count in its timing. The trial was not made again on release 2.3's
-  layout.
+  groups count in its timing. The trial was not made again on the layout of
+  release 2.3 or 2.4.
 - The group targets come from release 1.3's placement; release 2.0's own
   placement moved the units a little, and the distance rule was checked on
-  release 2.3's layouts (253.7 um at most).
+  release 2.4's layouts (253.7 um at most).
 - The flow's wire estimate still differs from sign-off's by up to 0.29 ns on
   single endpoints of the 100 worst (mean +0.017 ns, run 014); a trial at
   7.5 ns on release 1.1 needed 3,740 instances, over revision B's limit.
@@ -171,14 +186,22 @@ release 2.2's layout. The test command (`.ci/run`) passed on a clean checkout of
   products among them.
 - The kit's whole DRC deck takes one to two hours a GDS, so `make signoff`
   keeps the release bars, which leave the extra rules out, and `make
-  full-deck` runs them apart (runs 021, 022). Sign-off's wells table writes
+  full-deck` runs them apart (runs 021 to 023). Sign-off's wells table writes
   516 NW.b1 markers inside the two 64 x 64 coefficient tables of its
   black-box copy of the GDS, which keeps the macros' wells but not their
   ties; the chip's own GDS gives none (doc/integration.rst).
 - The tree builder's result moves by up to 0.1 ns of skew for any change of
   its inputs (run 020), so a later change of the placement or the tree's
-  settings has to be judged by `make clock-targets` again. Release 2.3
-  meets the fast-corner skew target by 7 ps.
+  settings has to be judged by `make clock-targets` again. Release 2.4
+  meets the fast-corner skew target by 7 ps. A new layout of release 2.4's
+  RTL with the same scripts missed it (0.246 / 0.197 ns, SRAM advance up to
+  1.005 ns; at `50bbeeb`, `make gds clock-targets`), which is why release
+  2.4 is an ECO on release 2.3's layout (run 023).
+- Release 2.4's layout is release 2.3's netlist with the DDR output reset
+  put in by eco/ddr_reset.tcl, and the build takes release 2.3's RTL from the
+  rtl folder through eco/ddr_reset.patch. A further RTL change needs another
+  ECO of this kind, or a new layout, which then has to meet the clock
+  targets anew. The ECO's two flops lengthen scan chain 0 by two.
 - The branches below the gates are held (dont_touch), so no later repair
   resizes them; a spare flop that joins a gated group whose leaves are full
   needs a spare buf_2 as a new leaf (doc/integration.rst, section "Spare
