@@ -235,7 +235,8 @@ Other targets:
 
 | target | what it builds or checks |
 |---|---|
-| `make synth`, `make place`, `make cts`, `make route`, `make gds` | revision A, stage by stage, with the spare groups placed in the floorplan |
+| `make synth` | synthesis of the current RTL, the netlist that sign-off compares the layout with |
+| `make place`, `make cts`, `make route`, `make gds` | revision A, stage by stage, from release 2.3's netlist with the spare groups placed in the floorplan; `make gds` adds the DDR output reset (eco/ddr_reset.tcl) before the closing rounds |
 | `make revision-b` | revision B from revision A's routed database |
 | `make spare-check-a`, `make spare-check-b`, `make spare-table` | the spare groups against the plan; their places for the integration notes |
 | `make capture-timing`, `make enable-faults` | scan_en paths and tree nets in capture; enable faults detected by scan capture |
@@ -245,7 +246,7 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists and SDC of both revisions, each read back, and the models against flat timing |
 | `make utilization`, `make scan-shift`, `make four-state` | utilization and hold-buffer share, scan shift through every chain, outputs known after reset |
 | `make eco-exercise` | the timing rounds on a copy of revision A at a period that it fails |
-| `make equivalence` | the placed netlist against the RTL |
+| `make equivalence`, `make equivalence-base` | the synthesized netlist against the RTL; the placed netlist against release 2.3's RTL |
 | `make gate-duty`, `make gating-equivalence` | enable duty of every clock gate in both workloads; release 1.0's RTL against the gated netlist with the gates as enables |
 | `make layer-rc`, `make rc-correlation` | the flow's layer and wire parasitics fitted to a routed layout's extraction; the flow's slack against sign-off's on the 100 worst setup endpoints |
 | `make timing-report`, `make clock-report`, `make unit-picture`, `make clock-power` | routed timing at both periods, clock figures, placement by unit, clock share of the power |
@@ -256,7 +257,7 @@ Each own check has a target that feeds it a bad input and must fail
 `four-state-netlist-bad`, `eco-report-bad`, `handoff-check-bad`,
 `unit-picture-bad`, `clock-power-bad`, `rc-correlation-bad`,
 `spare-check-bad`, `capture-timing-bad`, `enable-faults-bad`,
-`fifo-reset-bad`, `clock-targets-bad`).
+`fifo-reset-bad`, `clock-targets-bad`, `base-rtl-bad`).
 
 ## Layout of the repository
 
@@ -271,9 +272,9 @@ Each own check has a target that feeds it a bad input and must fail
 | tests/gating/ | release 1.0's enables and register names for the gating checks |
 | constraints/ | func.sdc, shift.sdc, capture.sdc |
 | flow/ | flow settings and hook scripts, the spare groups' plan and placement |
-| eco/ | timing rounds on a routed database (revision A's closing rounds and revision B), the spare cell trial's RTL patch and its metal-only ECO |
+| eco/ | the DDR output reset's functional ECO and the RTL patch that separates release 2.3's RTL from the current one, timing rounds on a routed database (revision A's closing rounds and revision B), the spare cell trial's RTL patch and its metal-only ECO |
 | scripts/ | project checks and reports |
-| signoff/ | sign-off configurations of release 2.3 and the full deck, release 2.2's trial, locked limits |
+| signoff/ | sign-off configurations of release 2.4 and the full deck, release 2.2's trial, locked limits |
 | designs/ | design files for revisions A and B and release 2.2's trial |
 | runs/ | run table and run records |
 | tools/ | everything specific to the team's tools |
