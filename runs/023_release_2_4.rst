@@ -230,6 +230,11 @@ noted by sign-off and not counted::
 every timing model was within tolerance (worst difference 0.033 ns, func
 model at the slow corner).
 
+The test command (.ci/run) passed on a clean clone of 50491b9 with an
+empty home folder in 6 minutes. It now proves the synthesis of the current
+RTL equal to the RTL and the placed netlist equal to release 2.3's RTL, and
+sees the patch check fail on an rtl folder with one line more.
+
 .. list-table:: Revision A (B where it differs), release 2.3 (run 022) and release 2.4
    :header-rows: 1
    :widths: 40 30 30

@@ -125,7 +125,7 @@ signoff/release_2_2_trial.toml and designs/abeokuta_bpm_release_2_2_trial.json)
 is no longer part of the build: at `eb624d5`, `make spare-trial`, `make
 own-checks-trial` and `make signoff-trial` build, check and sign it off on
 release 2.2's layout. The test command (`.ci/run`) passed on a clean checkout of
-87aeadd with an empty home folder, in 7 minutes.
+50491b9 with an empty home folder, in 6 minutes.
 
 ## Known weaknesses
 
