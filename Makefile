@@ -633,8 +633,9 @@ SIGNOFF_ARGS ?=
 SIGNOFF_CORES := 7
 SIGNOFF_CONFIG := signoff/release_2_4.toml
 # the synthesis of the current RTL is the netlist that sign-off compares the
-# layout with; the layout itself is made from release 2.3's
-SIGNOFF_INPUTS := gds revision-b $(REVA_NETLIST) $(REVB_NETLIST) $(SYNTH_NETLIST)
+# layout with; the layout itself is made from release 2.3's, whose finished
+# database (6_base.def) is the start of revision A's frozen check
+SIGNOFF_INPUTS := gds revision-b $(REVA_NETLIST) $(REVB_NETLIST) $(SYNTH_NETLIST) $(FLOW_RESULTS)/6_base.def
 SIGNOFF_CHECKS := own-checks-a own-checks-b
 
 signoff: $(SIGNOFF_INPUTS) $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def
