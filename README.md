@@ -119,12 +119,18 @@ In a checkout of the commit, with an empty build folder:
 | 1.0 | `694b42d` (run 011) | without clock gating | `make signoff SIGNOFF_ARGS=--release` |
 
 At `267a571`, `make signoff SIGNOFF_RELEASE=1.2` signs off release 1.2's two
-revisions instead. The spare cell trial (eco/spare_trial.patch and
-eco/spare_trial.tcl, tests/cases/spare_trial, signoff/spare_trial.toml,
-signoff/release_2_2_trial.toml and designs/abeokuta_bpm_release_2_2_trial.json)
-is no longer part of the build: at `eb624d5`, `make spare-trial`, `make
-own-checks-trial` and `make signoff-trial` build, check and sign it off on
-release 2.2's layout. The test command (`.ci/run`) passed on a clean checkout of
+revisions instead.
+
+The scripts and patches of earlier ECOs and metal changes stay in the tree,
+outside the build and CI, and run at their own commits:
+
+| files | what they made | commit and targets |
+|---|---|---|
+| eco/gate_test_input.patch, eco/gate_test_input.tcl | release 1.3's metal-only change (the gates' test input on scan_en) on release 1.2's layout | `267a571`: `make signoff SIGNOFF_ARGS=--release` |
+| eco/spare_trial.patch, eco/spare_trial.tcl, tools/spare_trial_case.sh, tests/cases/spare_trial, signoff/spare_trial.toml, signoff/release_2_2_trial.toml, designs/abeokuta_bpm_release_2_2_trial.json | the spare cell trial on release 2.2's layout | `eb624d5`: `make spare-trial`, `make own-checks-trial`, `make signoff-trial` |
+| scripts/compare_masks.py, scripts/rewired_nets.py | the mask and net comparisons of a metal-only change | `eb624d5`: `make masks`, `make masks-bad`, `make rewired-nets`, `make rewired-nets-bad`; at `267a571` for release 1.3 |
+
+The test command (`.ci/run`) passed on a clean checkout of
 50491b9 with an empty home folder, in 6 minutes.
 
 ## Known weaknesses
@@ -272,7 +278,7 @@ Each own check has a target that feeds it a bad input and must fail
 | tests/gating/ | release 1.0's enables and register names for the gating checks |
 | constraints/ | func.sdc, shift.sdc, capture.sdc |
 | flow/ | flow settings and hook scripts, the spare groups' plan and placement |
-| eco/ | the DDR output reset's functional ECO and the RTL patch that separates release 2.3's RTL from the current one, timing rounds on a routed database (revision A's closing rounds and revision B), the spare cell trial's RTL patch and its metal-only ECO |
+| eco/ | the DDR output reset's functional ECO and the RTL patch that separates release 2.3's RTL from the current one, timing rounds on a routed database (revision A's closing rounds and revision B); outside the build, release 1.3's metal-only change and the spare cell trial, each with its RTL patch |
 | scripts/ | project checks and reports |
 | signoff/ | sign-off configurations of release 2.4 and the full deck, release 2.2's trial, locked limits |
 | designs/ | design files for revisions A and B and release 2.2's trial |
