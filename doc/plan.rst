@@ -2311,10 +2311,15 @@ Release 2.3 repairs the RTL (sections "Resets" and "Pages at the end of an
 acquisition") and lays it out again with release 2.2's floorplan, clock
 structure and scripts. Release 2.4 adds the DDR output reset (section
 "Resets") to release 2.3's finished layout by a functional ECO
-(eco/ddr_reset.tcl). Six cells are added, the 24 DDR output registers take
-their clear from the new synchronizer, the six buffers that drove only their
-old clear are removed, and revision A's closing rounds then run as before.
-Release 2.3's placement, clock tree and routing stay outside the change. The
+(eco/ddr_reset.tcl). Eight cells are added (the synchronizer's two scan
+flops and bypass multiplexer, the clear's AND gate, a tie cell and three
+buffers), the 24 DDR output registers take their clear from the new
+synchronizer, the six buffers that drove only their old clear are removed,
+and revision A's closing rounds then run as before. Revision A's sign-off
+configuration holds the final layout to release 2.3's finished database in
+its [frozen] table (ports, pins, pin order, outline, clock tree and
+placement), whose exceptions name the cells that the ECO and the closing
+rounds add or remove and the clock gates that the closing rounds delay. The
 flow rebuilds release 2.3's netlist from the rtl folder with
 eco/ddr_reset.patch taken out, and sign-off proves the final netlist equal to
 the synthesis of the current RTL. Releases 2.2 and 2.3 are built from their

@@ -279,3 +279,12 @@ slash. Hold is at the fast corner.
      - 18
      - 0 (kit's whole deck, extra rules included, A = B; release bars 0); LVS clean
      - 946,324 (75.7%); skew 0.185 / 0.113 ns, mean latency 1.938 ns, network 6.836 mW, 981 hold buffers; power 59.31 / 60.44 mW; IR 0.26% / 0.27%; 295 of 296 enable faults detected, 1 undetectable
+   * - 024 release 2.4, frozen check of A
+     - release 2.4's (run 023)
+     - layout rebuilt byte-identical, revision A's frozen check against release 2.3's finished database, release runs of both revisions
+     - +1.392 / +1.030 (all paths)
+     - 0 / 0
+     - func +0.087, shift and capture +0.062
+     - 18
+     - 0 (release bars, A = B); LVS clean
+     - 946,324 (75.7%); against the start database 28 cells added, 6 removed, 4 resized, 0 moved, 89 nets rerouted

@@ -19,9 +19,12 @@ Release 2.4 is the current production base: release 2.3's layout, with a
 reset of its own for the DDR output added by a functional ECO on release
 2.3's finished database (eco/ddr_reset.tcl, doc/plan.rst, sections "Resets"
 and "RTL freeze"), so that a soft core reset puts out_data at 0x00 within 4
-adc_clk cycles of rising edge 56 of the CTRL write. Release 2.3's
-placement, clock tree and routing stay as they were outside the change. Release
-2.3 laid release 2.2's floorplan, pad ring, bond pad map, macro places,
+adc_clk cycles of rising edge 56 of the CTRL write. Sign-off's frozen
+check holds revision A's final layout to that database. Ports, pins and
+outline are kept, no cell has moved, and six buffers of the old DDR clear
+are removed. The clock tree is kept apart from the ECO's two new adc_clk
+flops and the eight clock gates behind which the closing rounds put a delay
+buffer. Release 2.3 laid release 2.2's floorplan, pad ring, bond pad map, macro places,
 supply grid, spare groups, clock structure and scripts out again from a
 repaired RTL. Its repairs keep the five channels of a sample together
 across a soft adc reset in traffic, assert a reset from either clock domain
@@ -32,7 +35,7 @@ that is not accepted, hold DROPS at 0 during a soft core reset, and limit
 the amplitude reciprocal to 2^24 - 1 (doc/plan.rst, sections "Resets" and
 "Pages at the end of an acquisition"; run 022). Each repair has a test in
 the chip testbench that fails on the RTL before it. Figures are from the
-release runs of release 2.4 (commit `ee87881`, run 023); release 2.3
+release runs of release 2.4 (commit `6a716d6`, run 024); release 2.3
 (run 022) is given for comparison.
 
 | target | limit | revision A | revision B | release 2.3, A / B |
@@ -49,11 +52,11 @@ release runs of release 2.4 (commit `ee87881`, run 023); release 2.3
 | hold, every mode and corner | >= 0 | +0.062 ns (fast) | +0.062 ns | +0.062 / +0.062 ns |
 | throughput at the top RF | 200.0 MSPS at 3,750 kHz (A), 5,000 kHz (B) | 200.0 MSPS at 3,750 kHz | 200.0 MSPS at 5,000 kHz | same |
 | enable faults detected by scan capture | all 296 detected or shown undetectable | 295 detected, 1 undetectable (NCO phase gate stuck open changes no state) | same netlist | same |
-| ECO instances | at most 1,500 (B) | DDR output reset: 8 added, 6 removed; closing rounds 24 (8 gate delays, 12 hold buffers, 4 resized) | 0 added, resized, moved or removed | 25 / 0 |
+| ECO instances, sign-off's frozen check | at most 1,500 (B) | against release 2.3's finished database: 28 added (8 by the DDR output reset's ECO, 8 gate delays and 12 hold buffers by the closing rounds), 6 removed, 4 resized, 0 moved; 89 nets rerouted | 0 added, resized, moved or removed | 25 / 0 |
 | static IR drop | 3% per rail | 0.26% (worst rail) | 0.27% | 0.26% / 0.27% |
 | placed cells | about 32,000 | 53,516 routed (TAPS 3) | same layout | 53,517 |
 | coverage, mutants | 90%, 26 of 30, 14 of 20 | 97.4% lines, 95.3% branches; 27 of 30, 16 of 20 | 27 of 30, 17 of 20 | 97.4% lines, 95.2% branches; 26 of 30, 16 / 17 of 20 |
-| DRC, kit's whole deck (main, density and extra rules) | no marker beyond release 2.1's | 0 (run 023) | same GDS | 0 |
+| DRC, kit's whole deck (main, density and extra rules) | no marker beyond release 2.1's | 0 (run 023, same layout) | same GDS | 0 |
 | DRC (release bars), antennas, LVS | clean | 0 (kit main rules with density), 0, LVS clean | same GDS | same |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (release) | SIGNOFF PASS (release) | SIGNOFF PASS (release) |
 
@@ -68,26 +71,28 @@ switch) is 9.232 mW (A), against release 2.2's 8.776 mW.
 
 ## State
 
-Release 2.4 (commit `ee87881`) is signed off: both revisions end in SIGNOFF
+Release 2.4 (commit `6a716d6`) is signed off: both revisions end in SIGNOFF
 PASS with the release bars of their own configuration
 (signoff/release_2_4.toml with the locked limits), from one `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of ee87881 with an empty build
+SIGNOFF_ARGS=--release` on a clean checkout of 6a716d6 with an empty build
 folder and an empty home folder, which also passed the own checks of both
-revisions and the clock targets. Its figures equal those of the working
-tree's whole run with `--record`, and its DEFs are byte-identical (run
-023, section "Release runs"). `make handoff` built and checked the views
-of both revisions, and the kit's whole DRC deck found no new marker.
+revisions and the clock targets (run 024). Revision A's configuration holds
+its final layout to release 2.3's finished database with a [frozen] table,
+and revision B's holds B to A's final layout. Both DEFs are byte-identical
+to those of run 023, where `make handoff` built and checked the views of
+both revisions and the kit's whole DRC deck found no new marker.
 
-Closed: the DDR output reset, with its test (run 023), the bound at the
-pins that decides whether a page at the end of an acquisition is sent
-(interface specification, "Requests that meet on one address or resource";
+Closed: the DDR output reset, with its test (run 023), its sign-off against
+release 2.3's finished database (run 024), the bound at the pins that
+decides whether a page at the end of an acquisition is sent (interface
+specification, "Requests that meet on one address or resource";
 specification, "Pages at the end of an acquisition"), and everything of
 earlier releases. Open: release 2.2's power targets (above). Nothing is
 pending in the sign-off configuration.
 
 ## Releases
 
-Release 2.4, commit `ee87881` (run 023). A clean checkout with an empty
+Release 2.4, commit `6a716d6` (runs 023 and 024). A clean checkout with an empty
 build folder builds and signs off both revisions with
 
     make signoff SIGNOFF_ARGS=--release
@@ -208,6 +213,11 @@ The test command (`.ci/run`) passed on a clean checkout of
   rtl folder through eco/ddr_reset.patch. A further RTL change needs another
   ECO of this kind, or a new layout, which then has to meet the clock
   targets anew. The ECO's two flops lengthen scan chain 0 by two.
+- Revision A's frozen check names the eight clock gates that the closing
+  rounds delay among its exceptions, so their new clock drivers are judged
+  by sign-off's timing and clock checks and by `make clock-targets`, not by
+  the frozen check. Its exceptions are the tools' instance names, which a
+  change of the ECO or the rounds renumbers.
 - The branches below the gates are held (dont_touch), so no later repair
   resizes them; a spare flop that joins a gated group whose leaves are full
   needs a spare buf_2 as a new leaf (doc/integration.rst, section "Spare
