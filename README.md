@@ -136,7 +136,7 @@ outside the build and CI, and run at their own commits:
 | scripts/compare_masks.py, scripts/rewired_nets.py | the mask and net comparisons of a metal-only change | `eb624d5`: `make masks`, `make masks-bad`, `make rewired-nets`, `make rewired-nets-bad`; at `267a571` for release 1.3 |
 
 The test command (`.ci/run`) passed on a clean checkout of
-50491b9 with an empty home folder, in 6 minutes.
+e8c716a with an empty home folder, in 6 minutes.
 
 ## Known weaknesses
 
