@@ -5,10 +5,15 @@
 # TopMetal1 bus, crossing the VDD ring on the other layer, on TopMetal1 at
 # north and south and TopMetal2 at west and east. Straps keep clear of the
 # other net's stripe ends.
+#
+# Straps and their fingers run 50 um and more beside the other net's wires
+# and beside each other, and most are wider than 5 um; on TopMetal2 such
+# lines need 5 um of space (TM2.bR). Every space that the straps keep, on
+# either layer, is therefore 5 um.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set core [$block getCoreArea]
-set spacing [ord::microns_to_dbu 2]
+set spacing [ord::microns_to_dbu 5]
 set tm1 [$tech findLayer TopMetal1]
 set tm2 [$tech findLayer TopMetal2]
 
@@ -178,11 +183,11 @@ foreach pad [$block getInsts] {
   lset strap $axis [lindex $best 0]
   lset strap [expr {$axis + 2}] [lindex $best 1]
 
-  # fingers of 28 um at most, 3 um apart, since top metal wider than 30 um
+  # fingers of 28 um at most, 5 um apart, since top metal wider than 30 um
   # needs slits. The ring's own connections to the pad's buses, on the same
-  # layer across the band, stay as they are: fingers keep 3 um from them, or
+  # layer across the band, stay as they are: fingers keep 5 um from them, or
   # a finger and a connection merge into metal wider than 30 um.
-  set gap [ord::microns_to_dbu 3]
+  set gap $spacing
   set kept {}
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {

@@ -13,9 +13,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid: ring fed from the VDD and VSS pads, TopMetal1 north-south,
-# TopMetal2 east-west, Metal1 rails
+# TopMetal2 east-west, Metal1 rails. The two rings are 10 um wide. On
+# TopMetal2 they stand 5 um apart, since lines wider than 5 um need 5 um
+# beside them where they run side by side for more than 50 um (TM2.bR). On
+# TopMetal1, whose rules ask 1.64 um, they stand 2 um apart.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings {2.0 5.0} \
   -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins \
   -extend_to_core_ring
