@@ -353,7 +353,7 @@ equivalence-base: $(SCAN_NETLIST) $(NETLIST)
 
 # continuous integration: model, bench with coverage and mutants on the
 # release's RTL, the fifo reset bench, the flow through global placement with
-# its checks, equivalence of the synthesized netlist with the RTL and of the
+# its checks, the own TopMetal2 deck on its drawn case, equivalence of the synthesized netlist with the RTL and of the
 # placed netlist with release 2.3's RTL, and the early sign-off of the placed
 # layout
 .PHONY: ci model-test
@@ -368,7 +368,7 @@ ci: model-test
 	$(MAKE) fifo-reset fifo-reset-bad
 	$(MAKE) place spare-check-placed
 	$(MAKE) floorplan-check-bad spare-check-bad
-	$(MAKE) eco-report-bad
+	$(MAKE) eco-report-bad topmetal2-rule-case
 	$(MAKE) base-rtl-bad equivalence equivalence-base
 	signoff run signoff/release_2_4.toml --early $(FLOW_RESULTS)/3_3_place_gp.def -j $(CI_CORES) --out $(CI_OUT)/early
 
@@ -448,6 +448,13 @@ four-state-netlist-bad: $(REVA_NETLIST)
 	  cut && /;$$/ {cut = 0} {print}' $< > build/four_state/bad_netlist/6_final.v
 	! cmp -s $< build/four_state/bad_netlist/6_final.v
 	tools/four_state.sh --netlist build/four_state/bad_netlist/6_final.v; test $$? -eq 1
+
+# the own deck for the kit's rule TM2.bR, which sign-off's drc check runs,
+# on drawn TopMetal2 line pairs: it must mark each pair that breaks the rule
+# and no other
+.PHONY: topmetal2-rule-case
+topmetal2-rule-case:
+	$(or $(PYTHON_EXE),python3) scripts/topmetal2_rule_case.py --work build/topmetal2_rule_case
 
 eco-report: $(REVB_RESULTS)/6_final.odb
 	python3 scripts/eco_report.py $(REVB_RESULTS)/eco.rpt --period 8.333

@@ -131,3 +131,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# the kit's TopMetal2 rule TM2.bR as an own deck: the kit's deck runs that
+# rule but reports no pair, not even two 10 um lines 2 um apart over 100 um,
+# since its separation check from the layer to the layer's own wide part is
+# shielded by each line's own copy in that wide part
+[decks]
+own = ["rules/topmetal2_wide_space.drc"]
