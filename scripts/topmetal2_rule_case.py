@@ -41,7 +41,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--deck", default=str(DECK), help="the deck to run (default: the project's)")
     args = parser.parse_args()
-    work = Path(args.work)
+    # KLayout takes a relative report path from the folder of the input
+    work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
     layout = db.Layout()
