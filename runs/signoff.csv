@@ -219,7 +219,7 @@ abeokuta_bpm-release-2-4-a,core_area_um2,2.44211e+06
 abeokuta_bpm-release-2-4-a,die_area_um2,5.35325e+06
 abeokuta_bpm-release-2-4-a,excepted_endpoints,1200
 abeokuta_bpm-release-2-4-a,exceptions,16
-abeokuta_bpm-release-2-4-a,hold_slack_ns,0.062095
+abeokuta_bpm-release-2-4-a,hold_slack_ns,0.062097
 abeokuta_bpm-release-2-4-a,max_delays_ns,8
 abeokuta_bpm-release-2-4-a,period_ns,8.695
 abeokuta_bpm-release-2-4-a,power_mw,59.3147
@@ -237,7 +237,7 @@ abeokuta_bpm-release-2-4-b,die_area_um2,5.35325e+06
 abeokuta_bpm-release-2-4-b,eco_instances,0
 abeokuta_bpm-release-2-4-b,excepted_endpoints,1200
 abeokuta_bpm-release-2-4-b,exceptions,16
-abeokuta_bpm-release-2-4-b,hold_slack_ns,0.062095
+abeokuta_bpm-release-2-4-b,hold_slack_ns,0.062097
 abeokuta_bpm-release-2-4-b,max_delays_ns,8
 abeokuta_bpm-release-2-4-b,period_ns,8.333
 abeokuta_bpm-release-2-4-b,power_mw,60.436
