@@ -594,8 +594,8 @@ Ring
 
 The pad ring takes 320 um on each side: 70 um of seal-ring offset, 70 um of
 bond pad and 180 um of pad. A further 55 um holds the core supply ring (two
-10 um rings, 2 um apart, 4.5 um from the core) and the straps from the ring to
-the supply pads. The core edges lie on the site and row grid, 374.2 to
+10 um rings, 4.5 um from the core, 2 um apart on TopMetal1 and 5 um apart on
+TopMetal2) and the straps from the ring to the supply pads. The core edges lie on the site and row grid, 374.2 to
 375.0 um inside the die edge, so the die is the core plus about 750 um in each
 direction. The ring's share falls as the die shrinks, but it never falls below
 these widths, which the kit's pad and bond pad sizes set.
@@ -1005,7 +1005,12 @@ supply pins VDD!, VDDARRAY! and VSS!. The straps take only part of the Metal5
 tracks over a macro, and the rest carry signals east and west. The core supply
 pads carry VDD and VSS only on the pad ring's buses, which stop short of the
 pads' inner edge, so each VDD and VSS pad is joined to its ring by a strap of
-its own. Static IR drop must stay at or below 3% of the supply on each rail
+its own. Beside a TopMetal2 line wider than 5 um, over a parallel run of more
+than 50 um, the kit asks 5 um of space (TM2.bR, a recommended rule that its
+deck runs but does not find): the two rings stand 5 um apart on TopMetal2,
+and the straps keep 5 um from the other net's wires, between their fingers
+and from the ring's own pad connections. The project's own deck for that
+rule (rules/topmetal2_wide_space.drc) runs in sign-off's drc check. Static IR drop must stay at or below 3% of the supply on each rail
 (36 mV at 1.2 V) at the workload's power, fed from the pads alone. The chip is
 signed off flat as one level, so the whole 3% belongs to it. Pad and I/O
 supplies (IOVDD, IOVSS) are connected in the flow by global connection and
@@ -2302,7 +2307,7 @@ Releases 1.2 and 1.3 are built from their own commits (ee199be and
 Release 2.1 keeps release 2.0's RTL, die, pad ring, bond pad map, macro
 places, spare groups and core grid, and passes the kit's whole DRC deck,
 extra rules included: the straps from the core supply pads to the rings
-keep 3 um from the ring's own pad connections, so that no top metal piece
+keep clear of the ring's own pad connections, so that no top metal piece
 is wider than the 30 um that needs no slit, and each strap finger holds a
 via to its ring and its pad bus. Release 2.0 is built from its own commit
 (85e257b).
@@ -2322,5 +2327,7 @@ placement), whose exceptions name the cells that the ECO and the closing
 rounds add or remove and the clock gates that the closing rounds delay. The
 flow rebuilds release 2.3's netlist from the rtl folder with
 eco/ddr_reset.patch taken out, and sign-off proves the final netlist equal to
-the synthesis of the current RTL. Releases 2.2 and 2.3 are built from their
-own commits (eb624d5 and ebe63ed).
+the synthesis of the current RTL. Release 2.4's supply ring and pad straps
+keep the TopMetal2 space of section "Power grid"; against the layout of
+6a716d6 only TopMetal1, TopVia2 and TopMetal2 differ. Releases 2.2 and 2.3
+are built from their own commits (eb624d5 and ebe63ed).
