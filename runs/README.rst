@@ -288,3 +288,12 @@ slash. Hold is at the fast corner.
      - 18
      - 0 (release bars, A = B); LVS clean
      - 946,324 (75.7%); against the start database 28 cells added, 6 removed, 4 resized, 0 moved, 89 nets rerouted
+   * - 025 release 2.4, TopMetal2 space (TM2.bR)
+     - release 2.4's (run 023)
+     - TopMetal2 rings 5 um apart, pad straps 5 um from each other and the other net; own TM2.bR deck in sign-off's drc check; rebuilt with the same components and nets, release runs of both revisions
+     - +1.392 / +1.030 (all paths)
+     - 0 / 0
+     - func +0.087, shift and capture +0.062
+     - 18
+     - 0 (kit's whole deck, extra rules included, and own TM2.bR deck, A = B; 14 TM2.bR markers a revision before); LVS clean
+     - 946,324 (75.7%); IR 0.26% / 0.28%; only TopMetal1, TopVia2 and TopMetal2 differ from run 024

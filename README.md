@@ -24,7 +24,11 @@ check holds revision A's final layout to that database. Ports, pins and
 outline are kept, no cell has moved, and six buffers of the old DDR clear
 are removed. The clock tree is kept apart from the ECO's two new adc_clk
 flops and the eight clock gates behind which the closing rounds put a delay
-buffer. Release 2.3 laid release 2.2's floorplan, pad ring, bond pad map, macro places,
+buffer. The supply ring's two TopMetal2 rings stand 5 um apart, and the
+supply pad straps keep 5 um beside each other and the other net's wires, as
+the kit's rule TM2.bR asks beside TopMetal2 lines wider than 5 um; the
+project's own deck for that rule runs in sign-off's drc check (run 025).
+Release 2.3 laid release 2.2's floorplan, pad ring, bond pad map, macro places,
 supply grid, spare groups, clock structure and scripts out again from a
 repaired RTL. Its repairs keep the five channels of a sample together
 across a soft adc reset in traffic, assert a reset from either clock domain
@@ -35,7 +39,7 @@ that is not accepted, hold DROPS at 0 during a soft core reset, and limit
 the amplitude reciprocal to 2^24 - 1 (doc/plan.rst, sections "Resets" and
 "Pages at the end of an acquisition"; run 022). Each repair has a test in
 the chip testbench that fails on the RTL before it. Figures are from the
-release runs of release 2.4 (commit `6a716d6`, run 024); release 2.3
+release runs of release 2.4 (commit `3aa1d25`, run 025); release 2.3
 (run 022) is given for comparison.
 
 | target | limit | revision A | revision B | release 2.3, A / B |
@@ -53,11 +57,11 @@ release runs of release 2.4 (commit `6a716d6`, run 024); release 2.3
 | throughput at the top RF | 200.0 MSPS at 3,750 kHz (A), 5,000 kHz (B) | 200.0 MSPS at 3,750 kHz | 200.0 MSPS at 5,000 kHz | same |
 | enable faults detected by scan capture | all 296 detected or shown undetectable | 295 detected, 1 undetectable (NCO phase gate stuck open changes no state) | same netlist | same |
 | ECO instances, sign-off's frozen check | at most 1,500 (B) | against release 2.3's finished database: 28 added (8 by the DDR output reset's ECO, 8 gate delays and 12 hold buffers by the closing rounds), 6 removed, 4 resized, 0 moved; 89 nets rerouted | 0 added, resized, moved or removed | 25 / 0 |
-| static IR drop | 3% per rail | 0.26% (worst rail) | 0.27% | 0.26% / 0.27% |
+| static IR drop | 3% per rail | 0.26% (worst rail) | 0.28% | 0.26% / 0.27% |
 | placed cells | about 32,000 | 53,516 routed (TAPS 3) | same layout | 53,517 |
 | coverage, mutants | 90%, 26 of 30, 14 of 20 | 97.4% lines, 95.3% branches; 27 of 30, 16 of 20 | 27 of 30, 17 of 20 | 97.4% lines, 95.2% branches; 26 of 30, 16 / 17 of 20 |
-| DRC, kit's whole deck (main, density and extra rules) | no marker beyond release 2.1's | 0 (run 023, same layout) | same GDS | 0 |
-| DRC (release bars), antennas, LVS | clean | 0 (kit main rules with density), 0, LVS clean | same GDS | same |
+| DRC, kit's whole deck (main, density and extra rules) | no marker beyond release 2.1's | 0 (run 025) | same GDS | 0 |
+| DRC (release bars), antennas, LVS | clean | 0 (kit main rules with density, own TM2.bR deck), 0, LVS clean | same GDS | 0 (main rules with density; TM2.bR broken 14 times, not checked then), 0, clean |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (release) | SIGNOFF PASS (release) | SIGNOFF PASS (release) |
 
 Release 2.4 keeps release 2.3's misses of two targets that release 2.2
@@ -71,18 +75,23 @@ switch) is 9.232 mW (A), against release 2.2's 8.776 mW.
 
 ## State
 
-Release 2.4 (commit `6a716d6`) is signed off: both revisions end in SIGNOFF
+Release 2.4 (commit `3aa1d25`) is signed off: both revisions end in SIGNOFF
 PASS with the release bars of their own configuration
 (signoff/release_2_4.toml with the locked limits), from one `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of 6a716d6 with an empty build
+SIGNOFF_ARGS=--release` on a clean checkout of 3aa1d25 with an empty build
 folder and an empty home folder, which also passed the own checks of both
-revisions and the clock targets (run 024). Revision A's configuration holds
+revisions and the clock targets (run 025). Revision A's configuration holds
 its final layout to release 2.3's finished database with a [frozen] table,
-and revision B's holds B to A's final layout. Both DEFs are byte-identical
-to those of run 023, where `make handoff` built and checked the views of
-both revisions and the kit's whole DRC deck found no new marker.
+and revision B's holds B to A's final layout. Against the layout of
+6a716d6 (run 024) only TopMetal1, TopVia2 and TopMetal2 differ: the supply
+ring and pad straps keep TM2.bR, which that layout broke 14 times on each
+revision. On this layout the kit's whole DRC deck, extra rules included,
+found no marker that sign-off counts, and `make handoff` built and read back
+the views of both revisions (run 025).
 
-Closed: the DDR output reset, with its test (run 023), its sign-off against
+Closed: TopMetal2's space beside wide lines (TM2.bR), with the own deck in
+sign-off's drc check and its drawn case in CI (run 025), the DDR output
+reset, with its test (run 023), its sign-off against
 release 2.3's finished database (run 024), the bound at the pins that
 decides whether a page at the end of an acquisition is sent (interface
 specification, "Requests that meet on one address or resource";
@@ -92,7 +101,7 @@ pending in the sign-off configuration.
 
 ## Releases
 
-Release 2.4, commit `6a716d6` (runs 023 and 024). A clean checkout with an empty
+Release 2.4, commit `3aa1d25` (runs 023 to 025). A clean checkout with an empty
 build folder builds and signs off both revisions with
 
     make signoff SIGNOFF_ARGS=--release
@@ -101,7 +110,7 @@ It synthesizes release 2.3's RTL (the rtl folder with eco/ddr_reset.patch
 taken out) for the layout, lays it out, adds the DDR output reset by
 eco/ddr_reset.tcl and runs the closing rounds, and synthesizes the current
 RTL for sign-off's netlist comparison. `make full-deck` runs the kit's whole
-DRC deck on both revisions (one to two hours a GDS; run no whole sign-off
+DRC deck on both revisions (one to two and a half hours a GDS; run no whole sign-off
 beside it). `make handoff` then writes the
 hand-off views of both revisions (GDS with fill and seal ring, LEF
 abstract, Liberty and SPEF at the slow, typical and fast corners with a
@@ -114,6 +123,7 @@ In a checkout of the commit, with an empty build folder:
 
 | release | commit | what it is | build and sign-off |
 |---|---|---|---|
+| 2.4 before TM2.bR | `6a716d6` (run 024) | release 2.4 with the TopMetal2 rings 2 um apart and strap fingers 2 to 3 um from each other and the other net's wires, 14 breaks of TM2.bR a revision | `make signoff SIGNOFF_ARGS=--release` |
 | 2.3 | `ebe63ed` (run 022) | release 2.2's floorplan and scripts laid out again from the repaired RTL | `make signoff SIGNOFF_ARGS=--release` |
 | 2.2 | `eb624d5` (runs 019 to 021) | release 2.1's RTL with the clk_core tree by design, and the spare cell trial (`make signoff-trial`, `make full-deck` with the trial) | `make signoff SIGNOFF_ARGS=--release` |
 | 2.1 | `530a26c` (run 018) | release 2.0 with the supply pad straps mended, the kit's whole DRC deck clean | `make signoff SIGNOFF_ARGS=--release` |
@@ -136,7 +146,7 @@ outside the build and CI, and run at their own commits:
 | scripts/compare_masks.py, scripts/rewired_nets.py | the mask and net comparisons of a metal-only change | `eb624d5`: `make masks`, `make masks-bad`, `make rewired-nets`, `make rewired-nets-bad`; at `267a571` for release 1.3 |
 
 The test command (`.ci/run`) passed on a clean checkout of
-e8c716a with an empty home folder, in 6 minutes.
+57b04c6 with an empty home folder, in 7 minutes.
 
 ## Known weaknesses
 
@@ -195,9 +205,9 @@ e8c716a with an empty home folder, in 6 minutes.
 - The RTL comparison of the sign-off rests on random cycles for the points
   it does not prove (run 016 gives the count), the lane multipliers'
   products among them.
-- The kit's whole DRC deck takes one to two hours a GDS, so `make signoff`
+- The kit's whole DRC deck takes one to two and a half hours a GDS, so `make signoff`
   keeps the release bars, which leave the extra rules out, and `make
-  full-deck` runs them apart (runs 021 to 023). Sign-off's wells table writes
+  full-deck` runs them apart (runs 021 to 025). Sign-off's wells table writes
   516 NW.b1 markers inside the two 64 x 64 coefficient tables of its
   black-box copy of the GDS, which keeps the macros' wells but not their
   ties; the chip's own GDS gives none (doc/integration.rst).
@@ -225,10 +235,15 @@ e8c716a with an empty home folder, in 6 minutes.
 - Global route overflow is 18 tracks on 18 gcell edges, with the
   non-default rule on the clock nets above the leaves; detailed routing ends
   clean.
-- The pad straps (since release 2.1) hold one TopVia2 array per finger end,
-  and a finger beside the ring's own pad connection can be as narrow as
-  5.4 um; the supply still enters mostly through the ring's connections, as
-  in every release (run 018).
+- The pad straps (since release 2.1) hold one TopVia2 array per finger end.
+  With the 5 um that TM2.bR asks beside wide TopMetal2 lines, the fingers
+  at the west and east VSS pads are as narrow as 3.33 um (8.33 and 5.38 um
+  before, run 025); the supply enters there mostly through the ring's own
+  pad connections, as in every release (run 018).
+- The kit's deck runs TM2.bR but finds no pair of wide TopMetal2 lines
+  (run 025), so sign-off's drc check holds the layout to that rule through
+  the project's own deck (rules/topmetal2_wide_space.drc), whose drawn case
+  runs in CI. No other rule of the kit was checked for the same fault.
 - The shift-mode timing models hold only for one tester clock on all three
   clock pads, and the netlist for LVS is read back but not run through LVS
   on its own.
@@ -258,6 +273,7 @@ Other targets:
 | `make capture-timing`, `make enable-faults` | scan_en paths and tree nets in capture; enable faults detected by scan capture |
 | `make fifo-reset` | the FIFO reset handshake on a bench of its own, three seeds |
 | `make full-deck`, `make kit-cell-drc` | the kit's whole DRC deck, extra rules included, on both revisions (sign-off's drc check of signoff/full_deck.toml, with time and peak memory); the deck on the 64x64 coefficient table macro alone |
+| `make topmetal2-rule-case` | the own TM2.bR deck on drawn TopMetal2 line pairs: it must mark the four that break the rule and none of the five others |
 | `make signoff` | own checks of both revisions, then both whole sign-off runs side by side (`SIGNOFF_ARGS=--release` for a release) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists and SDC of both revisions, each read back, and the models against flat timing |
 | `make utilization`, `make scan-shift`, `make four-state` | utilization and hold-buffer share, scan shift through every chain, outputs known after reset |
@@ -273,7 +289,8 @@ Each own check has a target that feeds it a bad input and must fail
 `four-state-netlist-bad`, `eco-report-bad`, `handoff-check-bad`,
 `unit-picture-bad`, `clock-power-bad`, `rc-correlation-bad`,
 `spare-check-bad`, `capture-timing-bad`, `enable-faults-bad`,
-`fifo-reset-bad`, `clock-targets-bad`, `base-rtl-bad`).
+`fifo-reset-bad`, `clock-targets-bad`, `base-rtl-bad`); the own TM2.bR
+deck's is `topmetal2-rule-case`, whose drawn pairs break and keep the rule.
 
 ## Layout of the repository
 
@@ -290,6 +307,7 @@ Each own check has a target that feeds it a bad input and must fail
 | flow/ | flow settings and hook scripts, the spare groups' plan and placement |
 | eco/ | the DDR output reset's functional ECO and the RTL patch that separates release 2.3's RTL from the current one, timing rounds on a routed database (revision A's closing rounds and revision B); outside the build, release 1.3's metal-only change and the spare cell trial, each with its RTL patch |
 | scripts/ | project checks and reports |
+| rules/ | the own KLayout deck that sign-off's drc check runs (TM2.bR) |
 | signoff/ | sign-off configurations of release 2.4 and the full deck, release 2.2's trial, locked limits |
 | designs/ | design files for revisions A and B and release 2.2's trial |
 | runs/ | run table and run records |
