@@ -392,7 +392,7 @@ Phase tracker
 
 Each popped reference sample carries r (14-bit signed) and c (0 to 7), the
 number of samples dropped immediately before it. integ is the PI integral
-(32-bit signed) and P the NCO phase (32-bit unsigned)::
+(42-bit signed) and P the NCO phase (32-bit unsigned)::
 
     step_eff = (FREQ_WORD + (integ >>> 12)) mod 2^32
     stepmul  = ((c + 1) * step_eff) mod 2^32
@@ -429,7 +429,7 @@ from the latest If::
 Per sample::
 
     err   = sat16(((sat16(Qf >>> 14)) * Ramp) >>> 16)
-    integ <= sat32(integ + err * KI)
+    integ <= sat42(integ + err * KI)
     prop  = err * KP                          (32-bit signed)
     corr  = clamp(prop >>> 8, -(2^24 - 1), 2^24 - 1)
 
@@ -437,6 +437,11 @@ corr_valid is 1 for one cycle per sample, 11 core cycles after the cycle in
 which the sample is popped, so P includes its correction 12 cycles after the
 pop (the limit is 16). Pops are at least two core cycles apart. With
 loop_enable = 0, corr_valid is never 1 and integ is held at 0.
+
+integ >>> 12 moves step_eff by up to 2^29 either way, 6.25 MHz at f_adc =
+50 MHz. The integral thus carries the whole offset between the RF of
+FREQ_WORD and any RF from 0.78125 MHz to f_core / 20, and the correction
+carries only the phase error.
 
 Bin, coefficient address and buckets
 ------------------------------------

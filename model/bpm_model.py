@@ -8,6 +8,9 @@ SYNC = bytes([0x1A, 0xCF, 0xFC, 0x1D])
 POSITION_INVALID = 0x8000
 BINS = 32
 
+# the PI integral: integ >>> 12 moves the step by up to +-2^29 (+-6.25 MHz at 50 MSPS)
+INTEGRAL_BITS = 42
+
 FLAG_DAMAGED = 1
 FLAG_BASELINE_INITIAL = 2
 FLAG_BASELINE_INVALID = 4
@@ -413,7 +416,7 @@ def closed_loop(config, reference, latency=5, divider_interval=12, drops=None):
             reciprocal = min((1 << 24) - 1, (1 << 30) // amplitude)
         error = saturate((saturate(quadrature >> 14, 16) * reciprocal) >> 16, 16)
 
-        next_integral = saturate(integral + error * config.ki, 32)
+        next_integral = saturate(integral + error * config.ki, INTEGRAL_BITS)
         proportional = signed(error * config.kp, 32)
         correction = max(-(1 << 24) + 1, min((1 << 24) - 1, proportional >> 8))
         scheduled[index + latency] = (correction, next_integral)

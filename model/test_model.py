@@ -191,6 +191,32 @@ def closed_loop_lock():
         raise AssertionError(f"phase offset {offset:.4f} cycle")
 
 
+# a ramp of 50 kHz per ms from 1.583 MHz takes the RF 25 kHz from FREQ_WORD
+# within 0.5 ms; the phase lag of the loop must stay within one bin of its
+# value at the start of the ramp, which the integral's range decides
+@test
+def closed_loop_ramp():
+    config = model.Config(freq_word=model.frequency_word(1.583e6), kp=20000, ki=2000)
+    start = 5000
+    rate = 50e3 / 1e-3
+    turns = []
+    for k in range(start + 25000):
+        t = k / 50e6
+        ramp = 0.5 * rate * (t - start / 50e6) ** 2 if k > start else 0.0
+        turns.append(1.583e6 * t + ramp)
+    reference = [round(6000 * model.math.sin(2 * model.math.pi * turn)) for turn in turns]
+    trace = model.closed_loop(config, reference)
+    lags = []
+    for first in range(start, len(turns), 2500):
+        total = 0.0
+        for k in range(first, first + 2500):
+            total += (trace.phase[k] / (1 << 32) - turns[k] + 0.5) % 1.0 - 0.5
+        lags.append(total / 2500)
+    moved = max(abs(lag - lags[0]) for lag in lags)
+    if abs(lags[0] - 0.25) > 0.01 or moved > 1 / 32:
+        raise AssertionError(f"lag {lags[0]:.4f} cycle at the start, moved by up to {moved:.4f} cycle")
+
+
 def main():
     failures = 0
     for function in TESTS:

@@ -10,8 +10,12 @@ module loop_filter (
   input  logic        [15:0] ki,
   output logic               correction_valid,
   output logic signed [23:0] correction,
-  output logic signed [31:0] integral
+  output logic signed [41:0] integral
 );
+
+  // The integral moves the NCO step by integral >>> 12. Its 42 bits reach
+  // +-2^29 in the step, +-6.25 MHz at 50 MSPS, beyond the largest offset
+  // between FREQ_WORD and an RF from 0.78125 MHz to f_core / 20 (6 MHz).
 
   // proportional and integral products
   logic signed [23:0] proportional_product;
@@ -88,16 +92,16 @@ module loop_filter (
   end
 
   // saturating integrator
-  logic signed [32:0] integral_sum;
-  logic signed [31:0] integral_saturated;
+  logic signed [42:0] integral_sum;
+  logic signed [41:0] integral_saturated;
 
   assign integral_sum = integral + integral_step;
 
   always_comb begin
-    if (integral_sum[32] != integral_sum[31]) begin
-      integral_saturated = integral_sum[32] ? 32'sh8000_0000 : 32'sh7fff_ffff;
+    if (integral_sum[42] != integral_sum[41]) begin
+      integral_saturated = integral_sum[42] ? {1'b1, 41'd0} : {1'b0, {41{1'b1}}};
     end else begin
-      integral_saturated = integral_sum[31:0];
+      integral_saturated = integral_sum[41:0];
     end
   end
 

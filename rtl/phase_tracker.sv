@@ -62,7 +62,7 @@ module phase_tracker (
   end
 
   // effective step and its multiple for the drop count
-  logic signed [31:0] integral;
+  logic signed [41:0] integral;
   logic        [31:0] step_effective;
   logic        [3:0]  multiple;
   logic        [31:0] step_eight_or_one;
