@@ -180,6 +180,7 @@ module abeokuta_bpm_tb;
   logic [13:0] current [5];
 
   logic [31:0] synth_step = '0;
+  logic [31:0] synth_step_rate = '0;
   logic [31:0] synth_phase = '0;
   real         synth_gain [4] = '{1.0, 0.8, 0.6, 0.9};
   real         synth_peak = 5000.0;
@@ -213,6 +214,7 @@ module abeokuta_bpm_tb;
       current[3] = word[29:16];
       current[4] = word[13:0];
     end else if (adc_source == source_synth) begin
+      synth_step = synth_step + synth_step_rate;
       synth_phase = synth_phase + synth_step;
       turns = real'(synth_phase) / 4294967296.0;
       distance = turns - synth_centre;
@@ -310,6 +312,7 @@ module abeokuta_bpm_tb;
   logic [7:0]  log_dropped [max_log];
   real         log_time [max_log];
   int          log_peak [max_log];
+  real         log_centroid [max_log];
 
   function automatic logic [15:0] crc16(input int first, input int last);
     logic [15:0] crc;
@@ -423,6 +426,7 @@ module abeokuta_bpm_tb;
       log_dropped[rx_frames] = rx_buffer[10];
       log_time[rx_frames] = rx_start_time;
       log_peak[rx_frames] = peak_bin();
+      log_centroid[rx_frames] = bunch_centroid();
     end
     if (rx_expect_on && rx_expect_index < rx_expect_count) begin
       rx_expect_index++;
@@ -445,6 +449,36 @@ module abeokuta_bpm_tb;
       end
     end
     return peak;
+  endfunction
+
+  // centroid of bucket 0 in bins, over the bins above an eighth of the peak and counted from
+  // the peak, so that a bunch across bin 0 stays whole
+  function automatic real bunch_centroid();
+    logic signed [31:0] sum;
+    logic signed [31:0] peak_sum;
+    int peak;
+    int w;
+    real weight;
+    real moment;
+    real centroid;
+    peak = peak_bin();
+    peak_sum = {rx_buffer[16 + 8 * peak], rx_buffer[17 + 8 * peak], rx_buffer[18 + 8 * peak],
+                rx_buffer[19 + 8 * peak]};
+    weight = 0.0;
+    moment = 0.0;
+    for (int d = -15; d <= 16; d++) begin
+      w = (peak + d + 32) % 32;
+      sum = {rx_buffer[16 + 8 * w], rx_buffer[17 + 8 * w], rx_buffer[18 + 8 * w], rx_buffer[19 + 8 * w]};
+      if (sum > peak_sum / 8) begin
+        weight += real'(sum);
+        moment += real'(d) * real'(sum);
+      end
+    end
+    if (weight <= 0.0) begin
+      return real'(peak);
+    end
+    centroid = real'(peak) + moment / weight;
+    return centroid - 32.0 * $floor(centroid / 32.0);
   endfunction
 
   // the bunch stays in its bins only if the NCO phase is exact at every sample.
@@ -1537,6 +1571,79 @@ module abeokuta_bpm_tb;
     note("integral cleared when the loop opens");
   endtask
 
+  // frequency ramp in closed loop. The loop locks at 1.583 MHz with KP 20000 and KI 2000,
+  // then the reference ramps by 50 kHz per ms (86 step units per sample) for 400 us. A PI
+  // loop lags a linear ramp by a constant phase, so the bunch centroid must stay within a bin
+  // of its value in lock, which is 32 (0.05 + 0.5) = 17.6 with the NCO a quarter cycle ahead
+  // of the reference cosine.
+  task automatic check_ramp_tracking();
+    logic [31:0] ramp_rate = 32'd86;
+    real         ramp_us = 400.0;
+    int          ramp_frames = 39;
+    logic [31:0] step;
+    real         expected_centroid;
+    real         start_centroid;
+    real         deviation;
+    real         largest;
+    real         span_khz;
+    real         ramp_time;
+    int          worst;
+    step = step_for(1583.0);
+    synth_centre = 0.05;
+    start_synth(step);
+    program_synth(step, 1, 16, 32'h0000_1408);
+    spi_write(reg_loop_gain, {16'd2000, 16'd20000});
+    spi_write(reg_ctrl, ctrl_enable | ctrl_loop);
+    #100000;
+
+    // two frames in lock
+    wait (rx_state == rx_idle);
+    rx_check_h = 1;
+    rx_check_n = 16;
+    rx_positions = 1'b1;
+    rx_frames = 0;
+    rx_allow = 1'b1;
+    ramp_pulse();
+    wait_frames(2, 40.0, "frames in lock before the ramp");
+    start_centroid = (log_centroid[0] + log_centroid[1]) / 2.0;
+    expected_centroid = 32.0 * (synth_centre + 0.5);
+    if (start_centroid - expected_centroid > 1.0 || expected_centroid - start_centroid > 1.0) begin
+      fail($sformatf("bunch centroid %0.2f in lock, expected %0.2f", start_centroid, expected_centroid));
+    end
+
+    // ramp, with a page of 16 turns every 10.1 us at most
+    ramp_time = $realtime;
+    synth_step_rate = ramp_rate;
+    #(ramp_us * 1000.0);
+    synth_step_rate = '0;
+    span_khz = real'(synth_step - step) * 50.0e3 / 4294967296.0;
+    if (rx_frames - 2 < ramp_frames) begin
+      fail($sformatf("%0d frames in a ramp of %0.0f us, expected at least %0d", rx_frames - 2, ramp_us, ramp_frames));
+    end
+    check_new_acquisition(0, rx_frames, 1, 16, 1'b1);
+
+    // centroid of every frame against the one in lock
+    largest = 0.0;
+    worst = 0;
+    for (int i = 2; i < rx_frames && i < max_log; i++) begin
+      deviation = log_centroid[i] - start_centroid;
+      deviation = deviation - 32.0 * $floor(deviation / 32.0 + 0.5);
+      deviation = deviation < 0.0 ? -deviation : deviation;
+      if (deviation > largest) begin
+        largest = deviation;
+        worst = i;
+      end
+    end
+    if (largest > 1.0) begin
+      fail($sformatf("frame %0d, %0.0f us into a %0.1f kHz ramp: bunch centroid %0.2f, %0.2f bins from %0.2f in lock",
+                     worst, (log_time[worst] - ramp_time) / 1000.0, span_khz, log_centroid[worst], largest,
+                     start_centroid));
+    end
+    note($sformatf("NCO follows a %0.1f kHz ramp: bunch centroid %0.2f in lock, within %0.2f bins in %0d frames",
+                   span_khz, start_centroid, largest, rx_frames - 2));
+    synth_centre = 0.5;
+  endtask
+
   task automatic run_loop();
     int          reference_level [3] = '{8191, 8191, -8192};
     logic [15:0] table_sine [3] = '{16'h7fff, 16'hb1e0, 16'h3039};
@@ -1555,7 +1662,7 @@ module abeokuta_bpm_tb;
     real moved_turns;
     real expected_turns;
     int first;
-    watchdog_us = 4500.0;
+    watchdog_us = 5000.0;
     load_case("workload");
     set_core_period(period_ns);
     check_reciprocal_limit();
@@ -1647,6 +1754,7 @@ module abeokuta_bpm_tb;
     expect_status(32'h0000_0001, 32'h0000_0011, "closed loop");
     check_counters(3);
     note($sformatf("%0d frames in closed loop, positions within %0d", rx_frames - first, position_tolerance));
+    check_ramp_tracking();
   endtask
 
   // register test values: address, mask, reset value
