@@ -395,16 +395,17 @@ def closed_loop(config, reference, latency=5, divider_interval=12, drops=None):
     drops = drops or [0] * len(reference)
     shift = max(1, config.lpf_shift & 0xF)
     integral = 0
+    applied = 0
     inphase = quadrature = 0
     reciprocal = (1 << 24) - 1
     scheduled = {}
     trace = LoopTrace([], [], [], [], [])
     for index, sample in enumerate(reference):
         if index in scheduled:
-            correction, integral = scheduled.pop(index)
+            correction, applied = scheduled.pop(index)
             nco.cycle(corr=correction)
 
-        step_eff = (config.freq_word + (integral >> 12)) & MASK32
+        step_eff = (config.freq_word + (applied >> 12)) & MASK32
         carry = nco.cycle(stepmul=((drops[index] + 1) * step_eff) & MASK32)
         phase = nco.phase
 
@@ -416,14 +417,14 @@ def closed_loop(config, reference, latency=5, divider_interval=12, drops=None):
             reciprocal = min((1 << 24) - 1, (1 << 30) // amplitude)
         error = saturate((saturate(quadrature >> 14, 16) * reciprocal) >> 16, 16)
 
-        next_integral = saturate(integral + error * config.ki, INTEGRAL_BITS)
+        integral = saturate(integral + error * config.ki, INTEGRAL_BITS)
         proportional = signed(error * config.kp, 32)
         correction = max(-(1 << 24) + 1, min((1 << 24) - 1, proportional >> 8))
-        scheduled[index + latency] = (correction, next_integral)
+        scheduled[index + latency] = (correction, integral)
 
         trace.phase.append(phase)
         trace.error.append(error)
-        trace.integral.append(integral)
+        trace.integral.append(applied)
         trace.step.append(step_eff)
         trace.carry.append(carry)
     return trace

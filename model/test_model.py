@@ -217,6 +217,36 @@ def closed_loop_ramp():
         raise AssertionError(f"lag {lags[0]:.4f} cycle at the start, moved by up to {moved:.4f} cycle")
 
 
+# ramps of 500 kHz per ms across the whole RF range, up from 0.78125 MHz and
+# down from 5 MHz, with FREQ_WORD left at the start: the integral carries the
+# offset of 4.2 MHz, and the lag stays within one bin of its value at the start
+@test
+def closed_loop_range():
+    for first, last in ((0.78125e6, 5e6), (5e6, 0.78125e6)):
+        config = model.Config(freq_word=model.frequency_word(first), kp=30000, ki=20000)
+        start = 5000
+        rate = (last - first) / abs(last - first) * 500e3 / 1e-3
+        count = start + round(abs(last - first) / abs(rate) * 50e6)
+        turns = []
+        for k in range(count):
+            t = k / 50e6
+            turns.append(first * t + (0.5 * rate * (t - start / 50e6) ** 2 if k > start else 0.0))
+        reference = [round(6000 * model.math.sin(2 * model.math.pi * turn)) for turn in turns]
+        trace = model.closed_loop(config, reference)
+        lags = []
+        for begin in range(start, count - 5000, 5000):
+            total = 0.0
+            for k in range(begin, begin + 5000, 5):
+                total += (trace.phase[k] / (1 << 32) - turns[k] + 0.5) % 1.0 - 0.5
+            lags.append(total / 1000)
+        moved = max(abs(lag - lags[0]) for lag in lags)
+        offset = (trace.step[-1] - config.freq_word + (1 << 31)) % (1 << 32) - (1 << 31)
+        wanted = model.frequency_word(last) - config.freq_word
+        if abs(lags[0] - 0.25) > 0.01 or moved > 1 / 32 or abs(offset - wanted) > abs(wanted) / 100:
+            raise AssertionError(f"{first / 1e6} to {last / 1e6} MHz: lag {lags[0]:.4f} cycle at the start, "
+                                 f"moved by up to {moved:.4f} cycle, step offset {offset} for {wanted}")
+
+
 def main():
     failures = 0
     for function in TESTS:
