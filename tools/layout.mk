@@ -69,26 +69,11 @@ $(FLOW_WORK)/sealring.gds: flow/config.mk
 # flow's parasitics did not show: they time the finished layout on
 # OpenROAD's extraction at both corners, as sign-off does, repair it on the
 # routed database and leave the closed layout in place of the finished one.
-#
-# The functional ECO of the DDR output reset goes in first, on the finished
-# database of release 2.3's netlist (6_base.odb, the start of revision A's
-# frozen check, which reads it as 6_base.def), and the closing rounds time
-# and repair its result.
 CLOSURE_RESULTS := $(FLOW_RESULTS)/closure
-DDR_RESET_RESULTS := $(FLOW_RESULTS)/ddr_reset
 
-$(FLOW_RESULTS)/6_base.odb: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/sealring.gds flow/gds_fill.py \
+    eco/timing_rounds.tcl scripts/corner_parasitics.tcl constraints/func.sdc
 	$(ORFS) do-finish
-	cp $(FLOW_RESULTS)/6_final.odb $@
-
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_base.odb $(FLOW_WORK)/sealring.gds flow/gds_fill.py \
-    eco/ddr_reset.tcl eco/timing_rounds.tcl scripts/corner_parasitics.tcl constraints/func.sdc
-	rm -rf $(DDR_RESET_RESULTS)
-	mkdir -p $(DDR_RESET_RESULTS)
-	ECO_OUT=$(abspath $(DDR_RESET_RESULTS)) ECO_REPORT=$(abspath $(DDR_RESET_RESULTS))/eco.rpt \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/ddr_reset.tcl RUN_LOG_NAME_STEM=6_ddr_reset
-	cat $(DDR_RESET_RESULTS)/eco.rpt
-	cp $(addprefix $(DDR_RESET_RESULTS)/,6_final.odb 6_final.def 6_final.v) $(FLOW_RESULTS)/
 	rm -rf $(CLOSURE_RESULTS)
 	mkdir -p $(CLOSURE_RESULTS)
 	ECO_OUT=$(abspath $(CLOSURE_RESULTS)) ECO_REPORT=$(abspath $(CLOSURE_RESULTS))/eco.rpt ECO_ROUNDS=$(ECO_ROUNDS) \
