@@ -101,14 +101,16 @@ proc reroute {} {
   detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -verbose 0
 }
 
-# clock gates whose registers arrive early
+# clock groups that arrive early
 # Revision A's closing rounds (ECO_GATE_DELAYS) time the tree on the final
-# extraction, where a gate's branch can come out earlier than the builder's
-# estimate made it. A gate whose registers reach their clock before the
-# earliest ungated clk_core register at either corner gets a buf_1 in front of
-# its clock pin, which adds about 0.13 ns at the slow corner and 0.065 ns at
-# the fast one, unless that would take its latest register past the latest
-# ungated one at the slow corner.
+# extraction, where a branch can come out earlier than the builder's estimate
+# made it. A group of clk_core registers, those behind one clock gate or on
+# one leaf of the main tree, whose earliest register reaches its clock more
+# than 0.19 ns before the latest clk_core register at the slow corner, or
+# 0.11 ns at the fast one (10 ps inside the skew targets), gets a buf_1 in
+# front of the gate's clock pin or of the leaf's registers. That adds about
+# 0.13 ns at the slow corner and 0.065 ns at the fast one, and is left out
+# where it would take the group's latest register past the latest one.
 proc clock_gate_of { iterm } {
   set net [$iterm getNet]
   for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
@@ -129,7 +131,7 @@ proc clock_gate_of { iterm } {
   return ""
 }
 
-proc early_gates {} {
+proc early_groups {} {
   set groups [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     if { ![get_property $pin is_register_clock] || "clk_core" ni [lmap c [get_property $pin clocks] {get_name $c}] } {
@@ -140,22 +142,19 @@ proc early_gates {} {
       continue
     }
     set gate [clock_gate_of $iterm]
-    dict lappend groups $gate [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    set key [expr {$gate eq "" ? [list leaf [[$iterm getNet] getName]] : [list gate $gate]}]
+    dict lappend groups $key [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $pin]
   }
-  set ungated [dict get $groups ""]
-  set slow_first [tcl::mathfunc::min {*}[lmap pair $ungated {lindex $pair 0}]]
-  set slow_last [tcl::mathfunc::max {*}[lmap pair $ungated {lindex $pair 0}]]
-  set fast_first [tcl::mathfunc::min {*}[lmap pair $ungated {lindex $pair 1}]]
+  set all [concat {*}[dict values $groups]]
+  set slow_last [tcl::mathfunc::max {*}[lmap entry $all {lindex $entry 0}]]
+  set fast_last [tcl::mathfunc::max {*}[lmap entry $all {lindex $entry 1}]]
   set early {}
-  dict for {gate pairs} $groups {
-    if { $gate eq "" } {
-      continue
-    }
-    set slow [lmap pair $pairs {lindex $pair 0}]
-    set fast [lmap pair $pairs {lindex $pair 1}]
-    if { ([tcl::mathfunc::min {*}$slow] < $slow_first || [tcl::mathfunc::min {*}$fast] < $fast_first) &&
-         [tcl::mathfunc::max {*}$slow] + 0.14 <= $slow_last } {
-      lappend early $gate
+  dict for {key entries} $groups {
+    set slow [lmap entry $entries {lindex $entry 0}]
+    set fast [lmap entry $entries {lindex $entry 1}]
+    if { ([tcl::mathfunc::min {*}$slow] < $slow_last - 0.19 || [tcl::mathfunc::min {*}$fast] < $fast_last - 0.11) &&
+         [tcl::mathfunc::max {*}$slow] + 0.14 <= $slow_last && [tcl::mathfunc::max {*}$fast] + 0.07 <= $fast_last } {
+      lappend early [list {*}$key [lmap entry $entries {lindex $entry 2}]]
     }
   }
   return $early
@@ -163,10 +162,14 @@ proc early_gates {} {
 
 save
 extract
-set gate_delays {}
+set early_groups {}
 if { [info exists ::env(ECO_GATE_DELAYS)] } {
-  set gate_delays [early_gates]
-  puts $report "gates with early registers: [llength $gate_delays]"
+  set early_groups [early_groups]
+  puts $report "early clock groups: [llength [lsearch -all -index 0 $early_groups gate]] gates,\
+    [llength [lsearch -all -index 0 $early_groups leaf]] main tree leaves"
+  foreach group $early_groups {
+    puts $report "  [lindex $group 0] [lindex $group 1]: [llength [lindex $group 2]] registers"
+  }
 }
 set start [snapshot]
 puts $report "start: setup slow [worst max slow] ns, hold slow [worst min slow] ns, hold fast [worst min fast] ns\
@@ -176,7 +179,7 @@ report_paths $checks
 
 # rounds: repair on the routed database, then legalize and reroute only what moved
 for {set round 1} {$round <= $rounds} {incr round} {
-  if { $gate_delays eq "" && [worst max slow] >= 0 && [worst min slow] >= 0 && [worst min fast] >= 0 } {
+  if { $early_groups eq "" && [worst max slow] >= 0 && [worst min slow] >= 0 && [worst min fast] >= 0 } {
     puts $report "round $round: setup and hold met, no instance changed"
     break
   }
@@ -190,13 +193,23 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   global_route -start_incremental
-  foreach gate $gate_delays {
-    lassign [[$block findInst $gate] getLocation] x y
-    insert_buffer -load_pins [get_pins $gate/CLK] -buffer_cell sg13g2_buf_1 \
+  foreach group $early_groups {
+    lassign $group kind name pins
+    if { $kind eq "gate" } {
+      set inst [$block findInst $name]
+      set load_pins [get_pins $name/CLK]
+      set delay_name clock_gate_delay
+    } else {
+      set inst [[sta::sta_to_db_pin [lindex $pins 0]] getInst]
+      set load_pins $pins
+      set delay_name clock_leaf_delay
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -load_pins $load_pins -buffer_cell sg13g2_buf_1 \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y - 4000}]]] \
-      -buffer_name clock_gate_delay -net_name clock_gate_delay
+      -buffer_name $delay_name -net_name $delay_name
   }
-  set gate_delays {}
+  set early_groups {}
   repair_timing -setup -setup_margin 0.02 -skip_pin_swap
   repair_timing -hold -hold_margin 0.02
 
