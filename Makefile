@@ -1,49 +1,9 @@
-NETLIST ?= build/base/synth/abeokuta_bpm.v
+NETLIST ?= build/synth/abeokuta_bpm.v
 SDC ?= constraints/func.sdc
 
 include tools/synth.mk
 include tools/layout.mk
 include tools/handoff.mk
-
-# The layout is release 2.3's, made from its RTL, with the DDR output reset
-# added by a functional ECO on the finished database (eco/ddr_reset.tcl).
-# Release 2.3's RTL is the rtl folder with eco/ddr_reset.patch taken out; a
-# hunk that lands with an offset or fuzz fails, because the patch no longer
-# describes the change between the two. The patch is the output of
-# git diff ebe63ed 50bbeeb -- rtl (release 2.3 and the DDR output reset).
-BASE := build/base
-BASE_PATCH := eco/ddr_reset.patch
-BASE_RTL := $(BASE)/rtl.done
-BASE_RTL_FILES := $(patsubst rtl/%,$(BASE)/rtl/%,$(RTL_FILES))
-
-# rtl folder $(2) copied to $(1)/rtl with the patch taken out
-define base_rtl
-	rm -rf $(1)/rtl && mkdir -p $(1) && cp -r $(2) $(1)/rtl && \
-	if ! patch -d $(1) -p1 -R --no-backup-if-mismatch --batch --fuzz=0 < $(BASE_PATCH) > $(1)/patch.log 2>&1 \
-	  || grep -q "offset\|fuzz" $(1)/patch.log; then \
-	  grep -v "^patching file" $(1)/patch.log; rm -rf $(1)/rtl; false; \
-	fi
-endef
-
-$(BASE_RTL): $(RTL_FILES) $(BASE_PATCH)
-	rm -f $@
-	$(call base_rtl,$(BASE),rtl)
-	touch $@
-
-# must fail: the patch against an rtl folder with one more line at the top of
-# output_link.sv, where its hunks land with an offset
-.PHONY: base-rtl-bad
-base-rtl-bad: $(BASE_PATCH)
-	rm -rf $(BASE)/bad
-	mkdir -p $(BASE)/bad
-	cp -r rtl $(BASE)/bad/source
-	{ echo; cat rtl/output_link.sv; } > $(BASE)/bad/source/output_link.sv
-	$(call base_rtl,$(BASE)/bad,$(BASE)/bad/source); test $$? -eq 1
-	grep -q "offset 1 line" $(BASE)/bad/patch.log
-	test ! -d $(BASE)/bad/rtl
-
-$(NETLIST): $(BASE_RTL) $(SYNTH_INPUTS)
-	$(call synthesize,$(BASE)/synth,$(BASE_RTL_FILES))
 
 .PHONY: floorplan place picture check-place cts route gds floorplan-check floorplan-check-bad \
   routed-picture clock-report timing-report utilization utilization-a utilization-b utilization-bad
@@ -62,7 +22,7 @@ route: $(FLOW_RESULTS)/5_route.def
 
 gds: $(FLOW_RESULTS)/6_final.gds
 
-routed-picture: runs/img/release_2_4_routed.png runs/img/release_2_4_clock_tree.png
+routed-picture: runs/img/release_2_5_routed.png runs/img/release_2_5_clock_tree.png
 
 # clock figures after the tree and on the routed layout
 clock-report: $(FLOW_REPORTS)/4_cts_clock.rpt $(FLOW_REPORTS)/6_final_clock.rpt
@@ -198,12 +158,12 @@ runs/img/routed.png: $(FLOW_WORK)/routed.png
 	mkdir -p $(dir $@)
 	magick $< -colors 32 PNG8:$@
 
-runs/img/release_2_4_routed.png: $(FLOW_WORK)/routed.png
+runs/img/release_2_5_routed.png: $(FLOW_WORK)/routed.png
 	mkdir -p $(dir $@)
 	magick $< -colors 32 PNG8:$@
 
 # the clk_core tree of revision A: routed wires and cells by level
-runs/img/release_2_4_clock_tree.png: $(FLOW_REPORTS)/6_final_clock_tree.rpt $(FLOW_RESULTS)/6_final.def scripts/clock_picture.py
+runs/img/release_2_5_clock_tree.png: $(FLOW_REPORTS)/6_final_clock_tree.rpt $(FLOW_RESULTS)/6_final.def scripts/clock_picture.py
 	mkdir -p build/pictures
 	python3 scripts/clock_picture.py $(FLOW_RESULTS)/6_final.def $(FLOW_REPORTS)/6_final_clock_tree.nets \
 	  $(FLOW_REPORTS)/6_final_clock_tree.cells --out build/pictures/clock_tree.svg
@@ -346,16 +306,10 @@ fifo-reset-bad:
 	  $(FIFO_RESET_SEEDS); test $$? -eq 1
 	grep -q "^fifo_reset: FAIL at " $(FIFO_RESET)/bad/no_clear/seed_1.log
 
-# the placed netlist against release 2.3's RTL, with that synthesis's stages as hints
-.PHONY: equivalence-base
-equivalence-base: $(SCAN_NETLIST) $(NETLIST)
-	$(call equivalence_check,build/eqcheck_base,$(BASE_RTL_FILES),$(SCAN_NETLIST),$(BASE)/synth)
-
 # continuous integration: model, bench with coverage and mutants on the
 # release's RTL, the fifo reset bench, the flow through global placement with
-# its checks, the own TopMetal2 deck on its drawn case, equivalence of the synthesized netlist with the RTL and of the
-# placed netlist with release 2.3's RTL, and the early sign-off of the placed
-# layout
+# its checks, the own TopMetal2 deck on its drawn case, equivalence of the
+# placed netlist with the RTL, and the early sign-off of the placed layout
 .PHONY: ci model-test
 CI_OUT := build/ci
 CI_CORES := 8
@@ -364,13 +318,13 @@ model-test:
 	python3 model/test_model.py
 
 ci: model-test
-	signoff run signoff/release_2_4.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function
+	signoff run signoff/release_2_5.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function
 	$(MAKE) fifo-reset fifo-reset-bad
 	$(MAKE) place spare-check-placed
 	$(MAKE) floorplan-check-bad spare-check-bad
 	$(MAKE) eco-report-bad topmetal2-rule-case
-	$(MAKE) base-rtl-bad equivalence equivalence-base
-	signoff run signoff/release_2_4.toml --early $(FLOW_RESULTS)/3_3_place_gp.def -j $(CI_CORES) --out $(CI_OUT)/early
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(SCAN_NETLIST)
+	signoff run signoff/release_2_5.toml --early $(FLOW_RESULTS)/3_3_place_gp.def -j $(CI_CORES) --out $(CI_OUT)/early
 
 # revision B from revision A's routed database
 .PHONY: revision-b
@@ -480,8 +434,8 @@ spare-check-b: $(REVB_RESULTS)/6_final.def
 # distance of the NCO phase registers and the position unit to each macro's
 # pins at placement, and the test_mode tree's repeaters and loads; a release
 # built from another commit can be named for comparison
-MACRO_DISTANCE_DEFS ?= "release 2.3=$(FLOW_RESULTS)/3_3_place_gp.def"
-TREE_CELLS_NETLISTS ?= "release 2.4=$(REVA_NETLIST)"
+MACRO_DISTANCE_DEFS ?= "release 2.5=$(FLOW_RESULTS)/3_3_place_gp.def"
+TREE_CELLS_NETLISTS ?= "release 2.5=$(REVA_NETLIST)"
 
 .PHONY: macro-distance tree-cells
 macro-distance: $(FLOW_RESULTS)/3_3_place_gp.def
@@ -498,7 +452,7 @@ spare-table: doc/spare_groups.rst
 
 doc/spare_groups.rst doc/spare_instances.csv &: $(FLOW_RESULTS)/6_final.def flow/spare_groups.tcl scripts/spare_plan.py
 	$(SPARE_CHECK) $< --table doc/spare_groups.rst --instances doc/spare_instances.csv \
-	  --source "release 2.4's routed revision A"
+	  --source "release 2.5's routed revision A"
 
 # must fail twice: the placed layout without group g21, and with one input
 # of a spare gate moved from its tie onto a logic net
@@ -638,11 +592,8 @@ layer-rc: $(RC_FIT_SPEF)
 .PHONY: signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES := 7
-SIGNOFF_CONFIG := signoff/release_2_4.toml
-# the synthesis of the current RTL is the netlist that sign-off compares the
-# layout with; the layout itself is made from release 2.3's, whose finished
-# database (6_base.def) is the start of revision A's frozen check
-SIGNOFF_INPUTS := gds revision-b $(REVA_NETLIST) $(REVB_NETLIST) $(SYNTH_NETLIST) $(FLOW_RESULTS)/6_base.def
+SIGNOFF_CONFIG := signoff/release_2_5.toml
+SIGNOFF_INPUTS := gds revision-b $(REVA_NETLIST) $(REVB_NETLIST)
 SIGNOFF_CHECKS := own-checks-a own-checks-b
 
 signoff: $(SIGNOFF_INPUTS) $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/4_cts.def
