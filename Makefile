@@ -109,11 +109,10 @@ clock-tree-power: $(FLOW_REPORTS)/6_final_clock_tree.rpt
 
 # the clock targets on revision A's routed and extracted layout:
 # clk_core skew and mean latency, every sram's advance and the hold buffers;
-# the clk_core network's workload power (below release 2.1's 7.679 mW;
-# release 2.2's target of 15% below it, 6.527 mW, is not met by the repaired
-# layout) needs a sign-off run's power table
+# the clk_core network's workload power (15% below release 2.1's 7.679 mW)
+# needs a sign-off run's power table
 CLOCK_TARGETS := --skew-slow 0.20 --skew-fast 0.12 --latency 2.2 --advance 0.8 1.0
-CLOCK_POWER_TARGET := 7.679
+CLOCK_POWER_TARGET := 6.527
 
 clock-targets: $(FLOW_REPORTS)/6_final_clock.rpt $(FLOW_RESULTS)/6_final.def
 	python3 scripts/clock_targets.py $< $(CLOCK_TARGETS) --def $(FLOW_RESULTS)/6_final.def --hold-buffers 1819

@@ -16,11 +16,10 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# workload power below release 2.1's 60.25 mW; release 2.2's goal of 2%
-# below it (59.05 mW) is not met by the repaired layout
+# workload power at least 2% below release 2.1's 60.25 mW
 [[goal]]
 figure = "power_mw"
-max = 60.25
+max = 59.05
 
 # the clk_core tree's mean arrival at the slow corner; its skew, the sram
 # advance, the hold buffers and the tree's own power are checked by make

@@ -36,11 +36,10 @@ figure = "eco_instances"
 value = "cells_added + cells_resized + cells_moved + cells_removed"
 max = 1500
 
-# workload power below release 2.1's 61.42 mW; release 2.2's goal of 2%
-# below it (60.19 mW) is not met by the repaired layout
+# workload power at least 2% below release 2.1's 61.42 mW
 [[goal]]
 figure = "power_mw"
-max = 61.42
+max = 60.19
 
 [[goal]]
 figure = "clock_arrival_clk_core_func_slow_1p08V_125C_ns"
