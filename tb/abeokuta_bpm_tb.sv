@@ -1531,7 +1531,9 @@ module abeokuta_bpm_tb;
   // integral cleared when the loop opens. With r = 4112 and {sin, cos} = {512, 512}, If and Qf
   // settle at 2105343, so A = 128, Ramp = 2^23 and err = 16384. KI = 16384 then adds 2^28 per
   // sample, and two closed-loop samples move the NCO by 0 and then 2^16, leaving
-  // integ = 2^29. With FREQ_WORD = 0 the open loop must then hold the NCO still.
+  // integ = 2^29. With FREQ_WORD = 0 the open loop must then hold the NCO still. Then 32
+  // samples leave integ = 2^33 for a second open loop. With the first two they move the NCO
+  // by at most 497 * 2^16, less than two sine table entries.
   task automatic check_open_loop_integral();
     logic [31:0] phase;
     logic [31:0] closed;
@@ -1541,7 +1543,7 @@ module abeokuta_bpm_tb;
     spi_write(reg_lpf_shift, 32'd1);
     spi_write(reg_loop_gain, {16'd16384, 16'd0});
     spi_read(reg_nco_phase, phase);
-    for (int k = -1; k < 3; k++) begin
+    for (int k = -1; k < 4; k++) begin
       spi_write(sine_base + 15'((int'(phase[31:24]) + k) & 255), {16'd512, 16'd512});
     end
     sine_known = 1'b0;
@@ -1566,6 +1568,23 @@ module abeokuta_bpm_tb;
     advance_and_read(16, opened);
     if (opened != closed) begin
       fail($sformatf("open loop after integ reached 2^29, FREQ_WORD 0: NCO moved by %0d in 16 samples, expected 0",
+                     $signed(opened - closed)));
+    end
+
+    // 32 samples in closed loop, the last taken once the others have reached the integral
+    spi_write(reg_ctrl, ctrl_enable | ctrl_loop);
+    advance_and_read(31, phase);
+    advance_and_read(1, closed);
+    if (closed - phase != 32'd2031616) begin
+      fail($sformatf("32nd closed-loop sample with err 16384 and KI 16384: NCO moved by %0d, expected 2031616",
+                     $signed(closed - phase)));
+    end
+
+    // open loop
+    spi_write(reg_ctrl, ctrl_enable);
+    advance_and_read(16, opened);
+    if (opened != closed) begin
+      fail($sformatf("open loop after integ reached 2^33, FREQ_WORD 0: NCO moved by %0d in 16 samples, expected 0",
                      $signed(opened - closed)));
     end
     note("integral cleared when the loop opens");
