@@ -192,12 +192,16 @@ that shows each row, or says what has not been run.
        depends on clock alignment.
      - serious
      - The integral term is added to the step (and multiplied with it), and
-       the correction carries only the proportional term.
+       the correction carries only the proportional term. The integral is 42
+       bits wide, so it carries the offset from FREQ_WORD's RF to any RF from
+       0.78125 MHz to f_core / 20 (6.25 MHz either way).
      - loop (exact open-loop drift with a 20 kHz offset, proportional lock
-       within 0.02 turn, and the static phase error after a 10 kHz step of
-       FREQ_WORD against its prediction)
-     - passes (run 005); a first version of the run judged lock too loosely
-       and was replaced
+       within 0.02 turn, the static phase error after a 10 kHz step of
+       FREQ_WORD against its prediction, and the bunch within a bin of its
+       place in lock over a 50 kHz per ms ramp of 20 kHz); the model's ramps
+       of 25 kHz and across 0.78125 to 5 MHz both ways
+     - passes (runs 005 and 026); a first version of the run judged lock too
+       loosely and was replaced
    * - S4
      - A window that is accepted but leaves no sample outside it makes the
        baseline 0/0.

@@ -152,9 +152,12 @@ The NCO takes phase + step + correction in one three-input 32-bit add, and
 takes a correction in the cycle it arrives, whether or not a step falls in
 that cycle. The integral term enters the step (step_eff), so it is multiplied
 by the number of samples a pop stands for, and the correction carries only the
-proportional term. The amplitude reciprocal and the coefficient-address
-reciprocal come from two sequential dividers that run continuously outside the
-loop. The amplitude divider holds its quotient at 2^24 - 1 when the quotient
+proportional term. The integral is 42 bits wide, so step_eff reaches FREQ_WORD
+plus or minus 2^29 (6.25 MHz at 50 MSPS), and the integral alone carries the
+offset to any RF from 0.78125 MHz to f_core / 20. On a linear ramp the loop
+settles to a constant phase lag, in proportion to the ramp rate over KI. The
+amplitude reciprocal and the coefficient-address reciprocal come from two
+sequential dividers that run continuously outside the loop. The amplitude divider holds its quotient at 2^24 - 1 when the quotient
 would need more bits (A = 64), and the reciprocal resets to 2^24 - 1, the
 value for the reset amplitude of 64.
 
@@ -1184,8 +1187,9 @@ the enable is high, measured on the RTL simulation of revision A's workload
 run by scripts/gate_duty.py (enables written over release 1.0's signals in
 tests/gating/release_1_0.enables).
 The rows of the position unit's take, page information and pending groups,
-the frame counters and DROPS give the registers and enables of release 2.4;
-their duty and saving are the earlier figures and were not measured again.
+the frame counters and DROPS and the loop integral give the registers and
+enables of release 2.5; their duty and saving are the earlier figures and
+were not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -1520,7 +1524,7 @@ their duty and saving are the earlier figures and were not measured again.
      - integral
      - integral_valid, or clear of a non-zero integral
      - 1
-     - 32
+     - 42
      - clk_core
      - 0.000
      - 165
@@ -2329,5 +2333,15 @@ flow rebuilds release 2.3's netlist from the rtl folder with
 eco/ddr_reset.patch taken out, and sign-off proves the final netlist equal to
 the synthesis of the current RTL. Release 2.4's supply ring and pad straps
 keep the TopMetal2 space of section "Power grid"; against the layout of
-6a716d6 only TopMetal1, TopVia2 and TopMetal2 differ. Releases 2.2 and 2.3
-are built from their own commits (eb624d5 and ebe63ed).
+6a716d6 only TopMetal1, TopVia2 and TopMetal2 differ.
+
+Release 2.5 widens the phase loop's integral to 42 bits (section "Phase
+loop and its latency bound"), so that the loop follows a ramp across the
+whole RF range, and lays the repaired RTL out again with release 2.4's
+floorplan, supply grid, clock structure and scripts. Revision A's closing
+rounds put a buf_1 in front of each clk_core group, behind one clock gate or
+on one leaf of the main tree, whose earliest register arrives more than
+0.19 ns (slow corner) or 0.11 ns (fast corner) before the latest clk_core
+register, 10 ps inside the skew targets. Revision B is closed on revision
+A's routed database as before. Releases 2.2 to 2.4 are built from their own
+commits (eb624d5, ebe63ed and 3aa1d25).
