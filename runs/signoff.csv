@@ -245,6 +245,41 @@ abeokuta_bpm-release-2-4-b,setup_slack_ns,1.02978
 abeokuta_bpm-release-2-4-b,synth_cells,41864
 abeokuta_bpm-release-2-4-b,timed_endpoints,64514
 abeokuta_bpm-release-2-4-b,wire_length_um,2.68249e+06
+abeokuta_bpm-release-2-5-a,bench_rf_khz,3750
+abeokuta_bpm-release-2-5-a,bench_steady_end_ns,3.20123e+06
+abeokuta_bpm-release-2-5-a,bench_steady_start_ns,3.00943e+06
+abeokuta_bpm-release-2-5-a,bench_throughput_msps,200
+abeokuta_bpm-release-2-5-a,cell_area_um2,954777
+abeokuta_bpm-release-2-5-a,core_area_um2,2.44211e+06
+abeokuta_bpm-release-2-5-a,die_area_um2,5.35325e+06
+abeokuta_bpm-release-2-5-a,excepted_endpoints,1216
+abeokuta_bpm-release-2-5-a,exceptions,16
+abeokuta_bpm-release-2-5-a,hold_slack_ns,0.092792
+abeokuta_bpm-release-2-5-a,max_delays_ns,8
+abeokuta_bpm-release-2-5-a,period_ns,8.695
+abeokuta_bpm-release-2-5-a,power_mw,58.8004
+abeokuta_bpm-release-2-5-a,setup_slack_ns,1.44708
+abeokuta_bpm-release-2-5-a,synth_cells,42018
+abeokuta_bpm-release-2-5-a,timed_endpoints,64596
+abeokuta_bpm-release-2-5-a,wire_length_um,2.68619e+06
+abeokuta_bpm-release-2-5-b,bench_rf_khz,5000
+abeokuta_bpm-release-2-5-b,bench_steady_end_ns,3.15798e+06
+abeokuta_bpm-release-2-5-b,bench_steady_start_ns,3.00888e+06
+abeokuta_bpm-release-2-5-b,bench_throughput_msps,200
+abeokuta_bpm-release-2-5-b,cell_area_um2,954777
+abeokuta_bpm-release-2-5-b,core_area_um2,2.44211e+06
+abeokuta_bpm-release-2-5-b,die_area_um2,5.35325e+06
+abeokuta_bpm-release-2-5-b,eco_instances,0
+abeokuta_bpm-release-2-5-b,excepted_endpoints,1216
+abeokuta_bpm-release-2-5-b,exceptions,16
+abeokuta_bpm-release-2-5-b,hold_slack_ns,0.092792
+abeokuta_bpm-release-2-5-b,max_delays_ns,8
+abeokuta_bpm-release-2-5-b,period_ns,8.333
+abeokuta_bpm-release-2-5-b,power_mw,59.9039
+abeokuta_bpm-release-2-5-b,setup_slack_ns,1.33408
+abeokuta_bpm-release-2-5-b,synth_cells,42018
+abeokuta_bpm-release-2-5-b,timed_endpoints,64596
+abeokuta_bpm-release-2-5-b,wire_length_um,2.68619e+06
 abeokuta_bpm-spare-trial,bench_rf_khz,3750
 abeokuta_bpm-spare-trial,bench_steady_end_ns,3.20123e+06
 abeokuta_bpm-spare-trial,bench_steady_start_ns,3.00943e+06
