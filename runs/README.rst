@@ -297,3 +297,12 @@ slash. Hold is at the fast corner.
      - 18
      - 0 (kit's whole deck, extra rules included, and own TM2.bR deck, A = B; 14 TM2.bR markers a revision before); LVS clean
      - 946,324 (75.7%); IR 0.26% / 0.28%; only TopMetal1, TopVia2 and TopMetal2 differ from run 024
+   * - 026 release 2.5, A and B
+     - repaired RTL (42-bit loop integral, DDR output reset in the RTL), 42,018 cells
+     - release 2.4's scripts, new layout; closing rounds delay one gate and two leaves (skew 0.205 / 0.130 ns before, missed), ECO rounds at 8.333 ns change nothing; release runs of both revisions
+     - +1.696 / +1.334 (clk_core; all paths +1.447 / +1.334)
+     - 0 / 0
+     - +0.093
+     - 13
+     - 0 (kit's whole deck, extra rules included, and own TM2.bR deck, A = B; release bars 0); LVS clean
+     - 954,701 (76.1%); skew 0.178 / 0.104 ns, mean latency 1.948 ns, network 6.230 mW, 833 hold buffers; power 58.80 / 59.90 mW; IR 0.27% / 0.29%; placed utilization 73.92% (own check missed); 295 of 296 enable faults detected, 1 undetectable

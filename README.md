@@ -15,101 +15,88 @@ Revision A signs off at 115 MHz core clock. Revision B is the same RTL, closed a
 
 ## Targets and results
 
-Release 2.4 is the current production base: release 2.3's layout, with a
-reset of its own for the DDR output added by a functional ECO on release
-2.3's finished database (eco/ddr_reset.tcl, doc/plan.rst, sections "Resets"
-and "RTL freeze"), so that a soft core reset puts out_data at 0x00 within 4
-adc_clk cycles of rising edge 56 of the CTRL write. Sign-off's frozen
-check holds revision A's final layout to that database. Ports, pins and
-outline are kept, no cell has moved, and six buffers of the old DDR clear
-are removed. The clock tree is kept apart from the ECO's two new adc_clk
-flops and the eight clock gates behind which the closing rounds put a delay
-buffer. The supply ring's two TopMetal2 rings stand 5 um apart, and the
-supply pad straps keep 5 um beside each other and the other net's wires, as
-the kit's rule TM2.bR asks beside TopMetal2 lines wider than 5 um; the
-project's own deck for that rule runs in sign-off's drc check (run 025).
-Release 2.3 laid release 2.2's floorplan, pad ring, bond pad map, macro places,
-supply grid, spare groups, clock structure and scripts out again from a
-repaired RTL. Its repairs keep the five channels of a sample together
-across a soft adc reset in traffic, assert a reset from either clock domain
-on each FIFO side in step with that side's clock, send a page whose readout
-ended 300 ns or more before an accepted ramp_start whole with its own h, N
-and block (450 ns at the top RF), keep FRAMES and DROPS across a ramp_start
-that is not accepted, hold DROPS at 0 during a soft core reset, and limit
-the amplitude reciprocal to 2^24 - 1 (doc/plan.rst, sections "Resets" and
-"Pages at the end of an acquisition"; run 022). Each repair has a test in
-the chip testbench that fails on the RTL before it. Figures are from the
-release runs of release 2.4 (commit `3aa1d25`, run 025); release 2.3
-(run 022) is given for comparison.
+Release 2.5 is the current production base. Its RTL widens the phase
+loop's integral to 42 bits, so that the loop follows a ramp from the RF of
+FREQ_WORD to any RF from 0.78125 MHz to f_core / 20 (doc/plan.rst, section
+"Phase loop and its latency bound"; doc/interface.rst, "Phase tracker"; run
+026). The run loop
+of the chip testbench follows a 50 kHz per ms ramp over 20 kHz and fails on
+release 2.4's RTL. Release 2.5 lays the repaired RTL out again with release
+2.4's floorplan, pad ring, bond pad map, macro places, supply grid, spare
+groups, clock structure and scripts, so the DDR output reset that release
+2.4 added by a functional ECO now comes from the RTL. The supply ring and
+pad straps keep 5 um of TopMetal2 space beside lines wider than 5 um, as the
+kit's rule TM2.bR asks, and the project's own deck for that rule runs in
+sign-off's drc check (run 025). Revision A's closing rounds put a delay
+buffer in front of the clk_core groups that arrive early, here one clock
+gate and two main tree leaves, which brings the skew inside its targets.
+Figures are from the release runs of release 2.5 (commit `f467512`,
+run 026); release 2.4 (run 025) is given for comparison.
 
-| target | limit | revision A | revision B | release 2.3, A / B |
+| target | limit | revision A | revision B | release 2.4, A / B |
 |---|---|---|---|---|
-| clk_core skew at the register clock pins, slow / fast | 0.20 / 0.12 ns | 0.185 / 0.113 ns | same tree | 0.186 / 0.113 ns |
-| clk_core mean insertion delay, slow | 2.2 ns | 1.938 ns | same tree | 1.938 ns |
-| SRAM advance, slow, every macro | 0.8 to 1.0 ns | 0.875 to 0.943 ns | same tree | 0.875 to 0.943 ns |
-| clk_core network power in the workload (cells, gates, wires, register clock pins apart) | below release 2.1's 7.679 mW; release 2.2's 15% below it (6.527 mW) | 6.836 mW (-11.0%); release 2.2's target missed | same tree | 6.836 mW |
-| workload power, typical | below release 2.1's 60.25 / 61.42 mW; release 2.2's 2% below them (59.05 / 60.19 mW) | 59.31 mW; release 2.2's goal missed | 60.44 mW; missed | 59.31 / 60.43 mW |
-| hold buffers | fewer than release 2.1's 1,820, < 8% of cell area | 981 (1.27%) | same layout | 982 (1.27%) |
-| spare cells | 1 to 3% of the cell area, every register within 300 um of a complete group | 45 groups, 1,710 cells, 20,412 um2; farthest register 253.7 um | same layout | same groups, 253.7 um |
+| clk_core skew at the register clock pins, slow / fast | 0.20 / 0.12 ns | 0.178 / 0.104 ns | same tree | 0.185 / 0.113 ns |
+| clk_core mean insertion delay, slow | 2.2 ns | 1.948 ns | same tree | 1.938 ns |
+| SRAM advance, slow, every macro | 0.8 to 1.0 ns | 0.861 to 0.939 ns | same tree | 0.875 to 0.943 ns |
+| clk_core network power in the workload (cells, gates, wires, register clock pins apart) | 15% below release 2.1's 7.679 mW (6.527 mW) | 6.230 mW (-18.9%) | same tree | 6.836 mW |
+| workload power, typical | 2% below release 2.1's 60.25 / 61.42 mW (59.05 / 60.19 mW) | 58.80 mW | 59.90 mW | 59.31 / 60.44 mW |
+| hold buffers | fewer than release 2.1's 1,820, < 8% of cell area | 833 (1.06%) | same layout | 981 (1.27%) |
+| spare cells | 1 to 3% of the cell area, every register within 300 um of a complete group | 45 groups, 1,710 cells, 20,412 um2; farthest register 246.2 um | same layout | same groups, 253.7 um |
+| placed utilization (own check) | 72.8% within 1.0 point (release 1.2's plan; the spare groups take 0.84) | 73.92%, missed by 0.12 points | same placement | 73.76% |
 | die area | 2450 x 2185 um (release 1.2), locked bound 6,623,600 um2 | 5,353,250 um2 | same layout | same |
-| core clock | 8.695 ns (A), 8.333 ns (B) | setup +1.392 ns, slow corner, extracted | setup +1.030 ns at 8.333 ns | +1.392 / +1.030 ns |
-| hold, every mode and corner | >= 0 | +0.062 ns (fast) | +0.062 ns | +0.062 / +0.062 ns |
+| core clock | 8.695 ns (A), 8.333 ns (B) | setup +1.447 ns, slow corner, extracted | setup +1.334 ns at 8.333 ns | +1.392 / +1.030 ns |
+| hold, every mode and corner | >= 0 | +0.093 ns (fast) | +0.093 ns | +0.062 / +0.062 ns |
 | throughput at the top RF | 200.0 MSPS at 3,750 kHz (A), 5,000 kHz (B) | 200.0 MSPS at 3,750 kHz | 200.0 MSPS at 5,000 kHz | same |
+| closed loop on a ramp | follows the RF from FREQ_WORD's to any RF from 0.78125 MHz to f_RF,max | bench: bunch within 0.26 bin over a 50 kHz per ms ramp of 20 kHz; model: 0.78125 to 5 MHz both ways | same RTL | 32-bit integral, 6.1 kHz at most: 3.57 bins off at 20 kHz |
 | enable faults detected by scan capture | all 296 detected or shown undetectable | 295 detected, 1 undetectable (NCO phase gate stuck open changes no state) | same netlist | same |
-| ECO instances, sign-off's frozen check | at most 1,500 (B) | against release 2.3's finished database: 28 added (8 by the DDR output reset's ECO, 8 gate delays and 12 hold buffers by the closing rounds), 6 removed, 4 resized, 0 moved; 89 nets rerouted | 0 added, resized, moved or removed | 25 / 0 |
-| static IR drop | 3% per rail | 0.26% (worst rail) | 0.28% | 0.26% / 0.27% |
-| placed cells | about 32,000 | 53,516 routed (TAPS 3) | same layout | 53,517 |
-| coverage, mutants | 90%, 26 of 30, 14 of 20 | 97.4% lines, 95.3% branches; 27 of 30, 16 of 20 | 27 of 30, 17 of 20 | 97.4% lines, 95.2% branches; 26 of 30, 16 / 17 of 20 |
-| DRC, kit's whole deck (main, density and extra rules) | no marker beyond release 2.1's | 0 (run 025) | same GDS | 0 |
-| DRC (release bars), antennas, LVS | clean | 0 (kit main rules with density, own TM2.bR deck), 0, LVS clean | same GDS | 0 (main rules with density; TM2.bR broken 14 times, not checked then), 0, clean |
+| ECO instances | at most 1,500 (B, sign-off's frozen check) | 3 clock delays by the closing rounds | 0 added, resized, moved or removed | A: 28 against release 2.3's database; B: 0 |
+| static IR drop | 3% per rail | 0.27% (worst rail) | 0.29% | 0.26% / 0.28% |
+| placed cells | about 32,000 | 53,321 routed (TAPS 3) | same layout | 53,516 |
+| coverage, mutants | 90%, 26 of 30, 14 of 20 | 97.3% lines, 95.0% branches; 27 of 30, 16 of 20 | 27 of 30, 17 of 20 | 97.4% lines, 95.3% branches; 27 of 30, 16 / 17 of 20 |
+| DRC, kit's whole deck (main, density and extra rules) | no marker beyond release 2.1's | 0 (run 026) | same GDS | 0 |
+| DRC (release bars), antennas, LVS | clean | 0 (kit main rules with density, own TM2.bR deck), 0, LVS clean | same GDS | same |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (release) | SIGNOFF PASS (release) | SIGNOFF PASS (release) |
 
-Release 2.4 keeps release 2.3's misses of two targets that release 2.2
-met: the tree builder made 539 leaves on release 2.3's placement where it
-made 440 on release 2.2's, which costs 0.46 mW of clock network power, and
-release 2.3's repairs and 162 more hold buffers cost about 0.3 mW of logic
-power. The sign-off goals and `make clock-power-target` bound both below
-release 2.1's figures. Sign-off's own clock power figure (clock_power_mw,
-every clock's tree cells with the register clock-pin capacitance they
-switch) is 9.232 mW (A), against release 2.2's 8.776 mW.
+Release 2.5 meets release 2.2's power goals again, which releases 2.3 and
+2.4 missed: on the new placement the tree builder made 453 leaves where it
+made 539 on release 2.3's, and 148 fewer hold buffers were needed.
+Sign-off's own clock power figure (clock_power_mw, every clock's tree
+cells with the register clock-pin capacitance they switch) is 8.600 mW
+(A), against release 2.4's 9.232 mW. The placed utilization misses the own
+utilization check by 0.12 points (run 026, Known weaknesses).
 
 ## State
 
-Release 2.4 (commit `3aa1d25`) is signed off: both revisions end in SIGNOFF
-PASS with the release bars of their own configuration
-(signoff/release_2_4.toml with the locked limits), from one `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of 3aa1d25 with an empty build
-folder and an empty home folder, which also passed the own checks of both
-revisions and the clock targets (run 025). Revision A's configuration holds
-its final layout to release 2.3's finished database with a [frozen] table,
-and revision B's holds B to A's final layout. Against the layout of
-6a716d6 (run 024) only TopMetal1, TopVia2 and TopMetal2 differ: the supply
-ring and pad straps keep TM2.bR, which that layout broke 14 times on each
-revision. On this layout the kit's whole DRC deck, extra rules included,
-found no marker that sign-off counts, and `make handoff` built and read back
-the views of both revisions (run 025).
+Both revisions of release 2.5 (commit `f467512`) end in SIGNOFF PASS with
+the release bars of their own configuration (signoff/release_2_5.toml with
+the locked limits), from one `make signoff SIGNOFF_ARGS=--release` on a
+clean checkout of f467512 with an empty build folder and an empty home
+folder, which also met the clock targets (run 026). The own checks pass on
+both revisions but for the utilization check, which the placed design misses
+by 0.12 points, so that make target ends with "not signed off". Revision
+B's configuration holds B to A's final layout with a [frozen] table;
+revision A is a new layout and has none. The kit's whole DRC deck, extra
+rules included, found no marker that sign-off counts on this layout, and
+`make handoff` built and read back the views of both revisions (run 026).
 
-Closed: TopMetal2's space beside wide lines (TM2.bR), with the own deck in
-sign-off's drc check and its drawn case in CI (run 025), the DDR output
-reset, with its test (run 023), its sign-off against
-release 2.3's finished database (run 024), the bound at the pins that
-decides whether a page at the end of an acquisition is sent (interface
-specification, "Requests that meet on one address or resource";
-specification, "Pages at the end of an acquisition"), and everything of
-earlier releases. Open: release 2.2's power targets (above). Nothing is
-pending in the sign-off configuration.
+Closed: the closed loop on a ramp (the 42-bit integral, with its bench and
+model tests, run 026), TopMetal2's space beside wide lines (TM2.bR), with the
+own deck in sign-off's drc check and its drawn case in CI (run 025), the DDR
+output reset, with its test (run 023), release 2.2's power goals, met again
+by release 2.5, and everything of earlier releases. Open: the placed
+utilization (73.92% against 72.8% within 1.0 point). Nothing is pending in
+the sign-off configuration.
 
 ## Releases
 
-Release 2.4, commit `3aa1d25` (runs 023 to 025). A clean checkout with an empty
+Release 2.5, commit `f467512` (run 026). A clean checkout with an empty
 build folder builds and signs off both revisions with
 
     make signoff SIGNOFF_ARGS=--release
 
-It synthesizes release 2.3's RTL (the rtl folder with eco/ddr_reset.patch
-taken out) for the layout, lays it out, adds the DDR output reset by
-eco/ddr_reset.tcl and runs the closing rounds, and synthesizes the current
-RTL for sign-off's netlist comparison. `make full-deck` runs the kit's whole
+It synthesizes the RTL, lays it out, runs revision A's closing rounds and
+revision B's ECO rounds, and runs the own checks and sign-off of both
+revisions. `make full-deck` runs the kit's whole
 DRC deck on both revisions (one to two and a half hours a GDS; run no whole sign-off
 beside it). `make handoff` then writes the
 hand-off views of both revisions (GDS with fill and seal ring, LEF
@@ -123,6 +110,7 @@ In a checkout of the commit, with an empty build folder:
 
 | release | commit | what it is | build and sign-off |
 |---|---|---|---|
+| 2.4 | `3aa1d25` (runs 023 to 025) | release 2.3's layout with the DDR output reset added by a functional ECO, and the TopMetal2 space of TM2.bR; 32-bit loop integral | `make signoff SIGNOFF_ARGS=--release` |
 | 2.4 before TM2.bR | `6a716d6` (run 024) | release 2.4 with the TopMetal2 rings 2 um apart and strap fingers 2 to 3 um from each other and the other net's wires, 14 breaks of TM2.bR a revision | `make signoff SIGNOFF_ARGS=--release` |
 | 2.3 | `ebe63ed` (run 022) | release 2.2's floorplan and scripts laid out again from the repaired RTL | `make signoff SIGNOFF_ARGS=--release` |
 | 2.2 | `eb624d5` (runs 019 to 021) | release 2.1's RTL with the clk_core tree by design, and the spare cell trial (`make signoff-trial`, `make full-deck` with the trial) | `make signoff SIGNOFF_ARGS=--release` |
@@ -141,28 +129,41 @@ outside the build and CI, and run at their own commits:
 
 | files | what they made | commit and targets |
 |---|---|---|
+| eco/ddr_reset.patch, eco/ddr_reset.tcl | release 2.4's functional ECO (the DDR output reset) on release 2.3's finished layout, with the rules that take the patch out of the rtl folder for release 2.3's netlist | `3aa1d25`: `make signoff SIGNOFF_ARGS=--release`, `make equivalence-base`, `make base-rtl-bad` |
 | eco/gate_test_input.patch, eco/gate_test_input.tcl | release 1.3's metal-only change (the gates' test input on scan_en) on release 1.2's layout | `267a571`: `make signoff SIGNOFF_ARGS=--release` |
 | eco/spare_trial.patch, eco/spare_trial.tcl, tools/spare_trial_case.sh, tests/cases/spare_trial, signoff/spare_trial.toml, signoff/release_2_2_trial.toml, designs/abeokuta_bpm_release_2_2_trial.json | the spare cell trial on release 2.2's layout | `eb624d5`: `make spare-trial`, `make own-checks-trial`, `make signoff-trial` |
 | scripts/compare_masks.py, scripts/rewired_nets.py | the mask and net comparisons of a metal-only change | `eb624d5`: `make masks`, `make masks-bad`, `make rewired-nets`, `make rewired-nets-bad`; at `267a571` for release 1.3 |
 
 The test command (`.ci/run`) passed on a clean checkout of
-57b04c6 with an empty home folder, in 7 minutes.
+f467512 with an empty home folder, in 11 minutes.
 
 ## Known weaknesses
 
-- Power: release 2.4, like release 2.3, misses release 2.2's goals (workload
-  59.31 / 60.44 mW against 59.05 / 60.19, clk_core network 6.836 mW against
-  6.527). The tree
-  builder's leaves hold 5.4 registers on average on the repaired placement,
-  against 6.6 on release 2.2's, with slews and cluster spans well inside
-  their limits; a trial that let the leaf buffers drive their whole
-  capacitance limit built the same tree (run 022).
-- Size: 53,517 routed cells against the first estimate of about 32,000. The
+- Utilization: the placed design fills 73.92% of the core, 0.12 points
+  beyond the own check's 72.8% within 1.0 point, so `make signoff` ends
+  with "not signed off" although both sign-off runs pass. Design review D6
+  kept release 1.2's 72.8% when the spare groups took 0.84 points, which
+  left 0.16 points for growth; release 2.3's repairs and the wider integral
+  took them (run 026). The target was not changed. Routing is clean.
+- Power: release 2.5 meets release 2.2's goals by 0.25 mW (A) and 0.29 mW
+  (B) of workload power and 0.30 mW of clock network power. The margin
+  rests on the tree builder's leaf count, which moves with any change of
+  the placement (539 leaves on release 2.3's placement, 453 on release
+  2.5's, run 026).
+- Closed loop: the bench's ramp spans 20 kHz at 50 kHz per ms; the
+  integral's range across 0.78125 to 5 MHz is shown only by the reference
+  model (model/test_model.py), whose closed loop is not cycle exact. The
+  lag figures in the integration notes (one bin at 100 kHz per ms with KP
+  20000 and KI 200) come from the model. A frame's bunch centroid varies by
+  about 0.15 bin, and the bench's value in lock is the mean of two frames.
+  The integral's zero test, which opens its gate for the clear, is tested
+  at bits 29 and 33 only.
+- Size: 53,321 routed cells against the first estimate of about 32,000. The
   tracker's multiplies and dividers, the position unit's dividers and the
   lanes' filters cost more than the plan's estimate (run 001), and the tap
   count changes little.
 - Three mutants of 30 survive the bench on both revisions, and four (A) or
-  three (B) of 20 in control logic (run 023). The mixer's quadrature
+  three (B) of 20 in control logic (run 026). The mixer's quadrature
   saturation cannot be reached (the filter state stays below 2^29). Lost
   resets of the NCO's step flag, of a bank's stage-b valid flag and of the
   input FIFOs' core-side open flag change no output, because each follows
@@ -194,11 +195,11 @@ The test command (`.ci/run`) passed on a clean checkout of
   and the flop it uses is outside the scan chains unless the fix also
   restitches a chain. The mix has one nor4_1 and one a21o_1 a group, so a
   change like release 2.2's trial spans three groups, whose nets between
-  groups count in its timing. The trial was not made again on the layout of
-  release 2.3 or 2.4.
+  groups count in its timing. The trial was not made again on the layouts of
+  releases 2.3 to 2.5.
 - The group targets come from release 1.3's placement; release 2.0's own
   placement moved the units a little, and the distance rule was checked on
-  release 2.4's layouts (253.7 um at most).
+  release 2.5's layouts (246.2 um at most).
 - The flow's wire estimate still differs from sign-off's by up to 0.29 ns on
   single endpoints of the 100 worst (mean +0.017 ns, run 014); a trial at
   7.5 ns on release 1.1 needed 3,740 instances, over revision B's limit.
@@ -207,32 +208,24 @@ The test command (`.ci/run`) passed on a clean checkout of
   products among them.
 - The kit's whole DRC deck takes one to two and a half hours a GDS, so `make signoff`
   keeps the release bars, which leave the extra rules out, and `make
-  full-deck` runs them apart (runs 021 to 025). Sign-off's wells table writes
+  full-deck` runs them apart (runs 021 to 026). Sign-off's wells table writes
   516 NW.b1 markers inside the two 64 x 64 coefficient tables of its
   black-box copy of the GDS, which keeps the macros' wells but not their
   ties; the chip's own GDS gives none (doc/integration.rst).
 - The tree builder's result moves by up to 0.1 ns of skew for any change of
   its inputs (run 020), so a later change of the placement or the tree's
-  settings has to be judged by `make clock-targets` again. Release 2.4
-  meets the fast-corner skew target by 7 ps. A new layout of release 2.4's
-  RTL with the same scripts missed it (0.246 / 0.197 ns, SRAM advance up to
-  1.005 ns; at `50bbeeb`, `make gds clock-targets`), which is why release
-  2.4 is an ECO on release 2.3's layout (run 023).
-- Release 2.4's layout is release 2.3's netlist with the DDR output reset
-  put in by eco/ddr_reset.tcl, and the build takes release 2.3's RTL from the
-  rtl folder through eco/ddr_reset.patch. A further RTL change needs another
-  ECO of this kind, or a new layout, which then has to meet the clock
-  targets anew. The ECO's two flops lengthen scan chain 0 by two.
-- Revision A's frozen check names the eight clock gates that the closing
-  rounds delay among its exceptions, so their new clock drivers are judged
-  by sign-off's timing and clock checks and by `make clock-targets`, not by
-  the frozen check. Its exceptions are the tools' instance names, which a
-  change of the ECO or the rounds renumbers.
+  settings has to be judged by `make clock-targets` again. Release 2.5's
+  tree came out at 0.205 / 0.130 ns of skew, and meets the targets (0.178
+  / 0.104 ns) only because revision A's closing rounds delay the groups that
+  arrive early: the tracker's queue entry gate, whose branch starts high in
+  the tree, and two main tree leaves that drive one register each (run 026).
+  The rounds judge the groups on one extraction and do not check the skew
+  again after the delays are routed; `make clock-targets` does.
 - The branches below the gates are held (dont_touch), so no later repair
   resizes them; a spare flop that joins a gated group whose leaves are full
   needs a spare buf_2 as a new leaf (doc/integration.rst, section "Spare
   cells"), which no trial has tried.
-- Global route overflow is 18 tracks on 18 gcell edges, with the
+- Global route overflow is 13 tracks on 12 gcell edges, with the
   non-default rule on the clock nets above the leaves; detailed routing ends
   clean.
 - The pad straps (since release 2.1) hold one TopVia2 array per finger end.
@@ -267,7 +260,7 @@ Other targets:
 | target | what it builds or checks |
 |---|---|
 | `make synth` | synthesis of the current RTL, the netlist that sign-off compares the layout with |
-| `make place`, `make cts`, `make route`, `make gds` | revision A, stage by stage, from release 2.3's netlist with the spare groups placed in the floorplan; `make gds` adds the DDR output reset (eco/ddr_reset.tcl) before the closing rounds |
+| `make place`, `make cts`, `make route`, `make gds` | revision A, stage by stage, from the synthesized netlist with the spare groups placed in the floorplan; `make gds` runs the closing rounds on the finished database |
 | `make revision-b` | revision B from revision A's routed database |
 | `make spare-check-a`, `make spare-check-b`, `make spare-table` | the spare groups against the plan; their places for the integration notes |
 | `make capture-timing`, `make enable-faults` | scan_en paths and tree nets in capture; enable faults detected by scan capture |
@@ -278,7 +271,7 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists and SDC of both revisions, each read back, and the models against flat timing |
 | `make utilization`, `make scan-shift`, `make four-state` | utilization and hold-buffer share, scan shift through every chain, outputs known after reset |
 | `make eco-exercise` | the timing rounds on a copy of revision A at a period that it fails |
-| `make equivalence`, `make equivalence-base` | the synthesized netlist against the RTL; the placed netlist against release 2.3's RTL |
+| `make equivalence` | the synthesized netlist against the RTL (`EQUIVALENCE_NETLIST=` another netlist, the placed one in CI) |
 | `make gate-duty`, `make gating-equivalence` | enable duty of every clock gate in both workloads; release 1.0's RTL against the gated netlist with the gates as enables |
 | `make layer-rc`, `make rc-correlation` | the flow's layer and wire parasitics fitted to a routed layout's extraction; the flow's slack against sign-off's on the 100 worst setup endpoints |
 | `make timing-report`, `make clock-report`, `make unit-picture`, `make clock-power` | routed timing at both periods, clock figures, placement by unit, clock share of the power |
@@ -289,7 +282,7 @@ Each own check has a target that feeds it a bad input and must fail
 `four-state-netlist-bad`, `eco-report-bad`, `handoff-check-bad`,
 `unit-picture-bad`, `clock-power-bad`, `rc-correlation-bad`,
 `spare-check-bad`, `capture-timing-bad`, `enable-faults-bad`,
-`fifo-reset-bad`, `clock-targets-bad`, `base-rtl-bad`); the own TM2.bR
+`fifo-reset-bad`, `clock-targets-bad`); the own TM2.bR
 deck's is `topmetal2-rule-case`, whose drawn pairs break and keep the rule.
 
 ## Layout of the repository
@@ -305,10 +298,10 @@ deck's is `topmetal2-rule-case`, whose drawn pairs break and keep the rule.
 | tests/gating/ | release 1.0's enables and register names for the gating checks |
 | constraints/ | func.sdc, shift.sdc, capture.sdc |
 | flow/ | flow settings and hook scripts, the spare groups' plan and placement |
-| eco/ | the DDR output reset's functional ECO and the RTL patch that separates release 2.3's RTL from the current one, timing rounds on a routed database (revision A's closing rounds and revision B); outside the build, release 1.3's metal-only change and the spare cell trial, each with its RTL patch |
+| eco/ | timing rounds on a routed database (revision A's closing rounds and revision B); outside the build, release 1.3's metal-only change, the spare cell trial and release 2.4's DDR output reset, each with its RTL patch |
 | scripts/ | project checks and reports |
 | rules/ | the own KLayout deck that sign-off's drc check runs (TM2.bR) |
-| signoff/ | sign-off configurations of release 2.4 and the full deck, release 2.2's trial, locked limits |
+| signoff/ | sign-off configurations of release 2.5 and the full deck, release 2.2's trial, locked limits |
 | designs/ | design files for revisions A and B and release 2.2's trial |
 | runs/ | run table and run records |
 | tools/ | everything specific to the team's tools |
